@@ -1,0 +1,172 @@
+module fft_delay_line_64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        advance,
+  input  logic [31:0] push_data,
+  output logic [31:0] head_data
+);
+
+  localparam int ADDRESS_BITS = 6;
+  localparam int ENTRIES = 3;
+
+  // words are read four ahead of use, because a read takes three cycles and the
+  // stage can use a word every cycle
+  localparam logic [ADDRESS_BITS-1:0] READ_AHEAD = ADDRESS_BITS'(4);
+
+  logic                    control_clock;
+  logic                    control_enable;
+  logic [ADDRESS_BITS-1:0] write_address_q;
+  logic [ADDRESS_BITS-1:0] read_address_q;
+  logic [2:0]              head_select_q;
+  logic [1:0]              entry_write_q;
+
+  // word counters
+  assign control_enable = advance | ~rst_n;
+
+  clock_gate u_control_clock_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    if (!rst_n) begin
+      write_address_q <= '0;
+      read_address_q <= READ_AHEAD;
+      head_select_q <= 3'b001;
+    end else begin
+      write_address_q <= write_address_q + 1'b1;
+      read_address_q <= read_address_q + 1'b1;
+      head_select_q <= {head_select_q[1:0], head_select_q[2]};
+    end
+  end
+
+  // write data, also the macro data pins
+  logic        write_data_clock;
+  logic [31:0] write_data_q;
+
+  clock_gate u_write_data_clock_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    write_data_q <= push_data;
+  end
+
+  // macro pin registers
+  logic                    write_enable_q;
+  logic                    write_mask_q;
+  logic [ADDRESS_BITS-1:0] write_pin_address_q;
+  logic                    read_enable_q;
+  logic [ADDRESS_BITS-1:0] read_pin_address_q;
+  logic                    read_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable_q <= 1'b0;
+      write_mask_q <= 1'b0;
+      read_enable_q <= 1'b0;
+      read_done_q <= 1'b0;
+      entry_write_q <= '0;
+    end else begin
+      write_enable_q <= advance;
+      write_mask_q <= advance;
+      read_enable_q <= advance;
+      read_done_q <= read_enable_q;
+      if (read_done_q && entry_write_q == 2'(ENTRIES - 1)) begin
+        entry_write_q <= '0;
+      end else if (read_done_q) begin
+        entry_write_q <= entry_write_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_pin_address_q <= write_address_q;
+    read_pin_address_q <= read_address_q;
+  end
+
+  // macro, one sample a word in the lower half
+  logic        read_clock;
+  logic        write_clock;
+  logic [63:0] read_data;
+
+  clock_gate u_read_clock_gate (
+    .clk         (clk),
+    .enable      (read_enable_q),
+    .test_enable (test_enable),
+    .gated_clk   (read_clock)
+  );
+
+  clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable_q),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock)
+  );
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (read_clock),
+    .wclk      (write_clock),
+    .ren_in    (read_enable_q),
+    .wen_in    (write_enable_q),
+    .raddr_in  (read_pin_address_q),
+    .waddr_in  (write_pin_address_q),
+    .wdata_in  ({32'h0, write_data_q}),
+    .wmask_in  ({32'h0, {32{write_mask_q}}}),
+    .rdata_out (read_data)
+  );
+
+  // read-ahead entries, loaded only after a real read
+  logic [31:0] entries [ENTRIES];
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_entry_clock_gate (
+      .clk         (clk),
+      .enable      (read_done_q && entry_write_q == 2'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [31:0] entry_q;
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= read_data[31:0];
+    end
+
+    assign entries[entry] = entry_q;
+  end
+
+  // head, picked by a one-hot ring
+  logic        head_clock;
+  logic [31:0] head_q;
+  logic [31:0] next_head;
+
+  always_comb begin
+    next_head = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      next_head = next_head | ({32{head_select_q[entry]}} & entries[entry]);
+    end
+  end
+
+  clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_q <= next_head;
+  end
+
+  assign head_data = head_q;
+
+endmodule
