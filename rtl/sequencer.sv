@@ -1,0 +1,427 @@
+module sequencer #(
+  parameter int ANTENNAS = 4,
+  parameter int MERGE_CYCLES = 3,
+  parameter int FLAGS_CYCLES = 3
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_enable,
+
+  input  logic [3:0]          cfg_nr_shift,
+  input  logic [8:0]          cfg_cell_id,
+  input  logic [1:0]          cfg_crs_ports,
+  input  logic [1:0]          cfg_control_symbols,
+  input  logic [9:0]          cfg_mbsfn_subframes,
+  input  logic [15:0]         cfg_threshold,
+
+  input  logic                strobe,
+  input  logic [3:0]          strobe_symbol,
+  input  logic [3:0]          strobe_subframe,
+  input  logic [7:0]          strobe_sequence,
+  input  logic                first_useful,
+  input  logic                symbol_done,
+
+  output logic                read_valid,
+  output logic [1:0]          read_antenna,
+  output logic [10:0]         read_address,
+  output logic [5:0]          read_tag,
+  input  logic                read_grant,
+  input  logic                data_valid,
+  input  logic [38:0]         data,
+  input  logic [5:0]          data_tag,
+
+  output logic                grid_valid,
+  output logic [1:0]          grid_antenna,
+  output logic [9:0]          grid_offset,
+  output logic [38:0]         grid_word,
+
+  output logic                reorder_valid,
+  output logic [10:0]         reorder_address,
+  output logic [31:0]         reorder_data,
+  output logic                half_written,
+  output logic [1:0]          half_written_antenna,
+  input  logic                egress_start,
+  input  logic                half_sent,
+  input  logic                sent_half,
+
+  output logic                target_valid,
+  output logic [7:0]          target_seq,
+  output logic [1:0]          target_antenna,
+  output logic [3:0]          target_nr_shift,
+  output logic                nr_drop,
+  output logic                nr_deadline,
+  input  logic                map_valid,
+  input  logic [49:0]         map,
+  input  logic                re_valid,
+  input  logic [31:0]         re,
+  output logic                re_ready,
+
+  output logic                merge_valid,
+  output logic [38:0]         merge_word,
+  output logic [31:0]         merge_re,
+  output logic [49:0]         merge_map,
+  output logic [15:0]         merge_threshold,
+  output logic [1:0]          merge_antenna,
+  input  logic [31:0]         merge_value,
+  input  logic                merge_collision,
+  input  logic [1:0]          merge_collision_antenna,
+
+  output logic                flags_valid,
+  output logic [9:0]          flags_offset,
+  output logic [3:0]          flags_symbol,
+  output logic [3:0]          flags_subframe,
+  output logic [8:0]          flags_cell_id,
+  output logic [1:0]          flags_crs_ports,
+  output logic [1:0]          flags_control_symbols,
+  output logic [9:0]          flags_mbsfn_subframes,
+  input  logic [6:0]          flags,
+
+  output logic                fft_in_valid,
+  output logic                fft_in_first,
+  output logic [7:0]          fft_in_desc,
+  output logic [31:0]         fft_in_data,
+  input  logic                fft_out_valid,
+  input  logic                fft_out_first,
+  input  logic [7:0]          fft_out_desc,
+  input  logic [31:0]         fft_out_data,
+
+  output logic                inc_inverse_drop,
+  output logic [ANTENNAS-1:0] inc_collision
+);
+
+  // the earliest counter holds E minus the current cycle. It is loaded three
+  // cycles after the first useful sample is at the port, and s is 3, so the
+  // load value is 1024 * ANTENNAS - 1.
+  localparam int EARLIEST_LOAD = 1024 * ANTENNAS - 1;
+  localparam int START_MARGIN = 1024 + 1024 / (ANTENNAS - 1) + 64;
+  localparam int STEP_MODULUS = ANTENNAS - 1;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_FORWARD,
+    STATE_WAIT,
+    STATE_FEED,
+    STATE_DROP,
+    STATE_DROP_NEXT
+  } state_t;
+
+  typedef struct packed {
+    logic [3:0]  nr_shift;
+    logic [8:0]  cell_id;
+    logic [1:0]  crs_ports;
+    logic [1:0]  control_symbols;
+    logic [9:0]  mbsfn_subframes;
+    logic [15:0] threshold;
+    logic [3:0]  symbol;
+    logic [3:0]  subframe;
+    logic [7:0]  sequence_number;
+  } context_t;
+
+  context_t    slot [2];
+  context_t    fresh;
+  context_t    current;
+  context_t    flags_context;
+  logic        symbol_slot;
+  logic        flags_slot;
+
+  state_t      state;
+  logic [1:0]  antenna;
+  logic        symbol_pending;
+  logic        earliest_known;
+  logic [12:0] earliest_remaining;
+  logic        start_ok;
+  logic        zero_mode;
+  logic [11:0] budget;
+  logic [1:0]  budget_phase;
+  logic [1:0]  half_busy;
+  logic        egress_started;
+
+  logic        engine_idle;
+  logic        inverse_pop;
+  logic        inverse_done;
+  logic        waiting;
+  logic        inverse_ready;
+  logic        drop_now;
+  logic        start_forward;
+  logic        start_inverse;
+  logic        begin_drop;
+  logic        feed_start;
+  logic [1:0]  feed_antenna;
+  logic        feed_slot;
+  logic        deadline_hit;
+  logic        budget_clk;
+  logic        budget_enable;
+
+  // symbol contexts
+  assign fresh.nr_shift = cfg_nr_shift;
+  assign fresh.cell_id = cfg_cell_id;
+  assign fresh.crs_ports = cfg_crs_ports;
+  assign fresh.control_symbols = cfg_control_symbols;
+  assign fresh.mbsfn_subframes = cfg_mbsfn_subframes;
+  assign fresh.threshold = cfg_threshold;
+  assign fresh.symbol = strobe_symbol;
+  assign fresh.subframe = strobe_subframe;
+  assign fresh.sequence_number = strobe_sequence;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic     slot_clk;
+    logic     slot_enable;
+    context_t slot_content;
+
+    assign slot_enable = strobe & (symbol_slot != 1'(i));
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_content <= fresh;
+    end
+
+    assign slot[i] = slot_content;
+  end
+
+  assign current = slot[symbol_slot];
+  assign flags_context = slot[flags_slot];
+
+  // frame schedule
+  assign waiting = (state == STATE_WAIT) | ((state == STATE_FORWARD) & engine_idle);
+  assign inverse_ready = engine_idle & ~half_busy[antenna[0]] & ((antenna == 2'd0) | egress_started);
+  assign drop_now = earliest_known & ~start_ok;
+  assign start_forward = (state == STATE_IDLE) & (symbol_done | symbol_pending) & engine_idle;
+  assign start_inverse = waiting & ~drop_now & inverse_ready;
+  assign begin_drop = waiting & drop_now;
+  assign deadline_hit = (state == STATE_FEED) & ~zero_mode & earliest_known & ({1'b0, earliest_remaining} <= {2'b0, budget});
+
+  assign feed_start = start_forward | start_inverse;
+  assign feed_antenna = start_forward ? 2'd0 : antenna;
+  assign feed_slot = start_forward ? ~symbol_slot : symbol_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      antenna <= '0;
+      symbol_pending <= 1'b0;
+      symbol_slot <= 1'b0;
+      half_busy <= '0;
+      egress_started <= 1'b0;
+      zero_mode <= 1'b0;
+      nr_drop <= 1'b0;
+      nr_deadline <= 1'b0;
+      inc_inverse_drop <= 1'b0;
+    end else begin
+      nr_drop <= 1'b0;
+      nr_deadline <= 1'b0;
+      inc_inverse_drop <= 1'b0;
+
+      if (start_forward) begin
+        symbol_pending <= 1'b0;
+      end else if (symbol_done) begin
+        symbol_pending <= 1'b1;
+      end
+
+      if (egress_start) begin
+        egress_started <= 1'b1;
+      end
+      if (start_inverse) begin
+        egress_started <= 1'b0;
+      end
+
+      if (half_sent) begin
+        half_busy[sent_half] <= 1'b0;
+      end
+      if (start_inverse) begin
+        half_busy[antenna[0]] <= 1'b1;
+      end
+
+      if (deadline_hit) begin
+        zero_mode <= 1'b1;
+        nr_deadline <= 1'b1;
+      end
+
+      case (state)
+        STATE_IDLE: begin
+          if (start_forward) begin
+            state <= STATE_FORWARD;
+            antenna <= 2'd0;
+            symbol_slot <= ~symbol_slot;
+          end
+        end
+        STATE_FORWARD, STATE_WAIT: begin
+          if (begin_drop) begin
+            state <= STATE_DROP;
+          end else if (start_inverse) begin
+            state <= STATE_FEED;
+            zero_mode <= 1'b0;
+          end else if (state == STATE_FORWARD && engine_idle) begin
+            state <= STATE_WAIT;
+          end
+        end
+        STATE_FEED: begin
+          if (inverse_done) begin
+            if (antenna == 2'(ANTENNAS - 1)) begin
+              state <= STATE_IDLE;
+            end else begin
+              state <= STATE_WAIT;
+              antenna <= antenna + 2'd1;
+            end
+          end
+        end
+        STATE_DROP: begin
+          nr_drop <= 1'b1;
+          inc_inverse_drop <= 1'b1;
+          state <= STATE_DROP_NEXT;
+        end
+        STATE_DROP_NEXT: begin
+          if (antenna == 2'(ANTENNAS - 1)) begin
+            state <= STATE_IDLE;
+          end else begin
+            state <= STATE_DROP;
+            antenna <= antenna + 2'd1;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // earliest next forward start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      earliest_known <= 1'b0;
+      earliest_remaining <= '0;
+      start_ok <= 1'b1;
+    end else begin
+      if (first_useful) begin
+        earliest_known <= 1'b1;
+        earliest_remaining <= 13'(EARLIEST_LOAD);
+        start_ok <= 1'b1;
+      end else begin
+        if (symbol_done) begin
+          earliest_known <= 1'b0;
+        end
+        if (earliest_remaining != 13'd0) begin
+          earliest_remaining <= earliest_remaining - 13'd1;
+        end
+        start_ok <= earliest_remaining >= 13'(START_MARGIN + 2);
+      end
+    end
+  end
+
+  // deadline budget: remaining + remaining / (ANTENNAS - 1) + 64
+  assign budget_enable = start_inverse | ((state == STATE_FEED) & inverse_pop) | ~rst_n;
+
+  clock_gate u_budget_gate (
+    .clk         (clk),
+    .enable      (budget_enable),
+    .test_enable (test_enable),
+    .gated_clk   (budget_clk)
+  );
+
+  always_ff @(posedge budget_clk) begin
+    if (!rst_n) begin
+      budget <= '0;
+      budget_phase <= '0;
+    end else if (start_inverse) begin
+      budget <= 12'(START_MARGIN);
+      budget_phase <= 2'(1024 % STEP_MODULUS);
+    end else if (budget_phase == 2'd0) begin
+      budget <= budget - 12'd2;
+      budget_phase <= 2'(STEP_MODULUS - 1);
+    end else begin
+      budget <= budget - 12'd1;
+      budget_phase <= budget_phase - 2'd1;
+    end
+  end
+
+  // nr target
+  assign target_valid = state != STATE_IDLE;
+  assign target_seq = current.sequence_number;
+  assign target_antenna = antenna;
+  assign target_nr_shift = current.nr_shift;
+
+  // owner flags context
+  assign flags_symbol = flags_context.symbol;
+  assign flags_subframe = flags_context.subframe;
+  assign flags_cell_id = flags_context.cell_id;
+  assign flags_crs_ports = flags_context.crs_ports;
+  assign flags_control_symbols = flags_context.control_symbols;
+  assign flags_mbsfn_subframes = flags_context.mbsfn_subframes;
+
+  sequencer_feed #(
+    .ANTENNAS     (ANTENNAS),
+    .MERGE_CYCLES (MERGE_CYCLES)
+  ) u_feed (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .test_enable             (test_enable),
+    .start                   (feed_start),
+    .start_inverse           (start_inverse),
+    .start_antenna           (feed_antenna),
+    .start_slot              (feed_slot),
+    .engine_idle             (engine_idle),
+    .zero_mode               (zero_mode),
+    .inverse_pop             (inverse_pop),
+    .inverse_done            (inverse_done),
+    .read_valid              (read_valid),
+    .read_antenna            (read_antenna),
+    .read_address            (read_address),
+    .read_tag                (read_tag),
+    .read_grant              (read_grant),
+    .data_valid              (data_valid),
+    .data                    (data),
+    .data_tag                (data_tag),
+    .re_valid                (re_valid),
+    .re                      (re),
+    .re_ready                (re_ready),
+    .map_valid               (map_valid),
+    .map                     (map),
+    .threshold0              (slot[0].threshold),
+    .threshold1              (slot[1].threshold),
+    .merge_valid             (merge_valid),
+    .merge_word              (merge_word),
+    .merge_re                (merge_re),
+    .merge_map               (merge_map),
+    .merge_threshold         (merge_threshold),
+    .merge_antenna           (merge_antenna),
+    .merge_value             (merge_value),
+    .merge_collision         (merge_collision),
+    .merge_collision_antenna (merge_collision_antenna),
+    .fft_valid               (fft_in_valid),
+    .fft_first               (fft_in_first),
+    .fft_desc                (fft_in_desc),
+    .fft_data                (fft_in_data),
+    .inc_collision           (inc_collision)
+  );
+
+  sequencer_output #(
+    .FLAGS_CYCLES (FLAGS_CYCLES)
+  ) u_output (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .test_enable          (test_enable),
+    .fft_valid            (fft_out_valid),
+    .fft_first            (fft_out_first),
+    .fft_desc             (fft_out_desc),
+    .fft_data             (fft_out_data),
+    .flags_valid          (flags_valid),
+    .flags_offset         (flags_offset),
+    .flags_slot           (flags_slot),
+    .flags                (flags),
+    .grid_valid           (grid_valid),
+    .grid_antenna         (grid_antenna),
+    .grid_offset          (grid_offset),
+    .grid_word            (grid_word),
+    .reorder_valid        (reorder_valid),
+    .reorder_address      (reorder_address),
+    .reorder_data         (reorder_data),
+    .half_written         (half_written),
+    .half_written_antenna (half_written_antenna)
+  );
+
+endmodule
