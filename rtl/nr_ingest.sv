@@ -1,0 +1,180 @@
+module nr_ingest #(
+  parameter int ANTENNAS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+
+  input  logic        nr_valid,
+  output logic        nr_ready,
+  input  logic [63:0] nr_data,
+  input  logic        nr_first,
+  input  logic        nr_last,
+
+  input  logic [3:0]  cfg_nr_shift,
+  input  logic        target_valid,
+  input  logic [7:0]  target_seq,
+  input  logic [1:0]  target_antenna,
+  input  logic        drop,
+  input  logic        deadline,
+
+  output logic        map_valid,
+  output logic [49:0] map,
+  output logic        re_valid,
+  output logic [31:0] re,
+  input  logic        re_ready,
+
+  output logic        inc_nr_stale,
+  output logic        inc_nr_format,
+  output logic        inc_nr_late
+);
+
+  // frame bookkeeping; flush is built twice to share its load
+  logic       target_valid_q;
+  logic [7:0] target_seq_q;
+  logic [1:0] target_antenna_q;
+  logic       target_change;
+  logic       done_valid;
+  logic [7:0] done_seq;
+  logic [1:0] done_antenna;
+  logic       frame_active;
+  logic       late;
+  logic       flush;
+  logic       flush_stream;
+  logic [9:0] position;
+  logic       pop;
+  logic       frame_end;
+
+  assign target_change = target_valid != target_valid_q || target_seq != target_seq_q
+                       || target_antenna != target_antenna_q;
+  assign frame_active = target_valid && !(done_valid && done_seq == target_seq && done_antenna == target_antenna);
+  assign frame_end = frame_active && ((pop && position == 10'd1023) || drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_valid_q <= 1'b0;
+      target_seq_q <= 8'd0;
+      target_antenna_q <= 2'd0;
+      done_valid <= 1'b0;
+      done_seq <= 8'd0;
+      done_antenna <= 2'd0;
+      late <= 1'b0;
+      flush <= 1'b1;
+      flush_stream <= 1'b1;
+      position <= 10'd0;
+      inc_nr_late <= 1'b0;
+    end else begin
+      target_valid_q <= target_valid;
+      target_seq_q <= target_seq;
+      target_antenna_q <= target_antenna;
+      flush <= frame_end || target_change;
+      flush_stream <= frame_end || target_change;
+      inc_nr_late <= deadline && frame_active && !late;
+      if (frame_end) begin
+        done_valid <= 1'b1;
+        done_seq <= target_seq;
+        done_antenna <= target_antenna;
+      end
+      if (frame_end || target_change)
+        late <= 1'b0;
+      else if (deadline && frame_active)
+        late <= 1'b1;
+      if (frame_end || target_change)
+        position <= 10'd0;
+      else if (pop)
+        position <= position + 10'd1;
+    end
+  end
+
+  logic        map_loaded;
+  logic [49:0] map_bits;
+  logic        closed;
+  logic        section_valid;
+  logic [5:0]  section_start;
+  logic [5:0]  section_end;
+  logic        section_pop;
+  logic        beat_valid;
+  logic [57:0] beat_data;
+  logic        beat_pop;
+
+  nr_ingest_parser #(
+    .ANTENNAS (ANTENNAS)
+  ) u_parser (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .nr_valid       (nr_valid),
+    .nr_ready       (nr_ready),
+    .nr_data        (nr_data),
+    .nr_first       (nr_first),
+    .nr_last        (nr_last),
+    .target_valid   (target_valid),
+    .target_seq     (target_seq),
+    .target_antenna (target_antenna),
+    .frame_active   (frame_active),
+    .frame_late     (late),
+    .flush          (flush),
+    .map_loaded     (map_loaded),
+    .map_bits       (map_bits),
+    .target_closed  (closed),
+    .section_valid  (section_valid),
+    .section_start  (section_start),
+    .section_end    (section_end),
+    .section_pop    (section_pop),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_pop       (beat_pop),
+    .inc_nr_stale   (inc_nr_stale),
+    .inc_nr_format  (inc_nr_format)
+  );
+
+  logic        stream_enable;
+  logic        stream_valid;
+  logic [31:0] stream_data;
+
+  assign stream_enable = frame_active && !late && map_loaded && !flush && !target_change;
+
+  nr_ingest_stream u_stream (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .shift         (cfg_nr_shift),
+    .enable        (stream_enable),
+    .flush         (flush_stream),
+    .closed        (closed),
+    .section_valid (section_valid),
+    .section_start (section_start),
+    .section_end   (section_end),
+    .section_pop   (section_pop),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_pop      (beat_pop),
+    .out_valid     (stream_valid),
+    .out_data      (stream_data),
+    .out_pop       (pop && !late)
+  );
+
+  // after the deadline every remaining position is zero
+  logic frame_open;
+
+  assign frame_open = frame_active && !flush && !target_change;
+  assign re_valid = frame_open && (late || stream_valid);
+  assign pop = re_valid && re_ready;
+
+  always_comb begin
+    if (late)
+      re = 32'd0;
+    else
+      re = stream_data;
+  end
+
+  assign map_valid = frame_open && (map_loaded || late);
+
+  always_comb begin
+    if (map_loaded)
+      map = map_bits;
+    else
+      map = 50'd0;
+  end
+
+endmodule
