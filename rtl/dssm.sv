@@ -45,10 +45,6 @@ module dssm #(
 
   import dssm_pkg::*;
 
-  // owner pipeline latencies, equal to the localparams inside re_owner
-  localparam int MERGE_CYCLES = 3;
-  localparam int FLAGS_CYCLES = 4;
-
   if (ANTENNAS != 3 && ANTENNAS != 4) begin : g_antennas_check
     $error("dssm: ANTENNAS must be 3 or 4");
   end
@@ -56,6 +52,8 @@ module dssm #(
   logic        core_reset_n;
 
   logic        cfg_valid;
+  logic        nr_open;
+  logic        ingest_valid;
   logic [3:0]  cfg_nr_shift;
   logic [8:0]  cfg_cell_id;
   logic [1:0]  cfg_crs_ports;
@@ -160,7 +158,10 @@ module dssm #(
   );
 
   // ports held low in reset
-  assign nr_ready = ingest_ready & core_reset_n;
+  // no nr beat moves before the core has its configuration
+  assign nr_open = core_reset_n & cfg_valid;
+  assign nr_ready = ingest_ready & nr_open;
+  assign ingest_valid = nr_valid & nr_open;
   assign eg_valid = egress_valid & core_reset_n;
   assign scan_out = 8'd0;
 
@@ -218,7 +219,7 @@ module dssm #(
   sequencer #(
     .ANTENNAS     (ANTENNAS),
     .MERGE_CYCLES (MERGE_CYCLES),
-    .FLAGS_CYCLES (FLAGS_CYCLES)
+    .FLAGS_CYCLES (OWNER_FLAGS_CYCLES)
   ) u_sequencer (
     .clk                     (core_clk),
     .rst_n                   (core_reset_n),
@@ -342,7 +343,7 @@ module dssm #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .test_enable    (scan_en),
-    .nr_valid       (nr_valid),
+    .nr_valid       (ingest_valid),
     .nr_ready       (ingest_ready),
     .nr_data        (nr_data),
     .nr_first       (nr_first),

@@ -14,6 +14,10 @@ package dssm_pkg;
   localparam int FLAG_PRB_LSB = 32;
   localparam logic [5:0] PRB_NONE = 6'd63;
 
+  // owner pipeline latencies, in core cycles from input valid to output valid
+  localparam int OWNER_FLAGS_CYCLES = 4;
+  localparam int MERGE_CYCLES = 3;
+
   localparam int PRBS = 50;
   localparam int SYMBOLS_PER_FRAME = 140;
 

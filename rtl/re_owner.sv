@@ -26,9 +26,6 @@ module re_owner (
   output logic [1:0]  merge_out_antenna
 );
 
-  localparam int OWNER_FLAGS_CYCLES = 4;
-  localparam int MERGE_CYCLES = 3;
-
   re_owner_flags u_flags (
     .clk                (clk),
     .rst_n              (rst_n),
