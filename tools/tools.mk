@@ -1,0 +1,31 @@
+# synthesis, layout and equivalence tools
+
+SYNTH := gatesyn
+PNR := laypnr -exit -no_splash -threads $(THREADS)
+EQUIV := eqcheck
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | tail -1; eqcheck --version 2>&1 | head -1)
+
+# synthesis at the slow corner, with the sources, top, parameter and folder in the environment
+synthesize = $(SYNTH) tools/synth.tcl
+
+# equivalence of the stitched netlist with the RTL, in functional mode with scan_en held at 0.
+# The checker refuses paths through links and inputs in its working folder, so it runs in the
+# real build folder with its inputs one folder below.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_LIBS = $(sort $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2* /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*))
+EQUIV_MACRO_LIBS = $(foreach macro,fakeram7_2048x39 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64,/opt/orfs/flow/platforms/asap7/lib/NLDM/$(macro).lib)
+
+define equivalence
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) -G ANTENNAS=$(ANTENNAS) $(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),--lib $(lib)) \
+		--remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/ref.findings $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	tclsh tools/drop_port.tcl $(1) scan_out $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' \
+		-e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+endef
+
+.PHONY: tool-check
+tool-check:
+	@for tool in gatesyn laypnr eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
