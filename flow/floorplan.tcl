@@ -1,0 +1,155 @@
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $site] ne "NULL"} {
+        set site_master [$lib findSite $site]
+    }
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+
+# cell and macro area of the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "netlist: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+proc macro_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc place_at {inst x y orientation} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+set ant [lmap index {0 1 2 3} { macro_named *u_ant${index}* }]
+set reorder [macro_named *u_reorder*]
+set dl512 [macro_named *u_dl512*]
+set dl256 [macro_named *u_dl256*]
+set dl128 [macro_named *u_dl128*]
+set dl64 [macro_named *u_dl64*]
+lassign [macro_size $reorder] ram_width ram_height
+lassign [macro_size $dl512] dl512_width dl512_height
+lassign [macro_size $dl256] dl256_width dl256_height
+lassign [macro_size $dl128] dl128_width dl128_height
+lassign [macro_size $dl64] dl64_width dl64_height
+
+# core size, with the taps counted from a first pass at the size without them
+set tap_area 0.0
+foreach pass {sizing final} {
+    set core_area [expr {($cell_area + $macro_area + $tap_area) / $start_utilization}]
+    set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+    set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+    source $platform/openRoad/make_tracks.tcl
+
+    set west $core_margin
+    set south $core_margin
+    set east [expr {$core_margin + $core_width}]
+    set north [expr {$core_margin + $core_height}]
+
+    # antenna memories in two mirrored pairs, each pair facing one pin channel between them
+    set x [expr {$west + $ingress_width}]
+    place_at [lindex $ant 0] $x $south MY
+    set x [expr {$x + $ram_width + $pin_band}]
+    place_at [lindex $ant 1] $x $south R0
+    set x [expr {$x + $ram_width}]
+    place_at [lindex $ant 2] $x $south MY
+    set x [expr {$x + $ram_width + $pin_band}]
+    place_at [lindex $ant 3] $x $south R0
+    set pipeline_west [expr {$x + $ram_width}]
+
+    # reorder memory with its pins toward the pipeline and the egress strip east of it
+    set reorder_x [expr {$east - $egress_width - $ram_width}]
+    place_at $reorder $reorder_x $south R0
+    if {$reorder_x - $pipeline_west < $pin_band / 2} {
+        error "floorplan: pipeline region is only [expr {$reorder_x - $pipeline_west}] um wide"
+    }
+
+    # delay lines along the north edge, each with its pin band on its west side
+    set row_width [expr {3 * $pin_band + $dl512_width + $dl256_width + $dl64_width}]
+    set x [expr {$east - $egress_width - $row_width + $pin_band}]
+    place_at $dl512 $x [expr {$north - $macro_halo - $dl512_height}] R0
+    set x [expr {$x + $dl512_width + $pin_band}]
+    place_at $dl256 $x [expr {$north - $macro_halo - $dl256_height}] R0
+    place_at $dl128 $x [expr {$north - 3 * $macro_halo - $dl256_height - $dl128_height}] R0
+    set x [expr {$x + $dl256_width + $pin_band}]
+    place_at $dl64 $x [expr {$north - $macro_halo - $dl64_height}] R0
+
+    tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+    if {$pass eq "sizing"} {
+        set taps {}
+        set tap_area 0.0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $tap_master} {
+                lappend taps $inst
+            }
+        }
+        foreach inst $taps {
+            set master [$inst getMaster]
+            set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            odb::dbInst_destroy $inst
+        }
+        puts [format "taps at first size: %.1f um2" $tap_area]
+    }
+}
+puts [format "core %.3f x %.3f um" $core_width $core_height]
+
+# keep-outs. Tapcell leaves no rows in each macro's halo, and a soft blockage keeps the band
+# along the pin edge empty for the hold buffers of the macro inputs.
+foreach inst [concat $ant [list $reorder $dl512 $dl256 $dl128 $dl64]] {
+    set box [$inst getBBox]
+    set band_depth [expr {round(($pin_band - $macro_halo) * $dbu)}]
+    set clearance [expr {round(($macro_halo + $row_height) * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] + $clearance}]
+        set x1 [expr {[$box xMax] + $band_depth}]
+    } else {
+        set x0 [expr {[$box xMin] - $band_depth}]
+        set x1 [expr {[$box xMin] - $clearance}]
+    }
+    set band [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    $band setSoft
+}
+
+# pins by interface
+set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+source flow/save.tcl

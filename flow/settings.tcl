@@ -1,0 +1,50 @@
+set design dssm
+set platform /opt/orfs/flow/platforms/asap7
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_2048x39 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64}
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*]]
+}
+foreach macro $macro_masters {
+    lappend slow_libs $platform/lib/NLDM/$macro.lib
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# floorplan
+set start_utilization 0.53
+set aspect_ratio 1.2
+set core_margin 2.16
+set macro_halo 1.0
+set pin_band 20.0
+set ingress_width 18.0
+set egress_width 16.0
+set tap_distance 25
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# pins by edge
+set west_pins {lte_* nr_*}
+set east_pins {eg_*}
+set north_pins {core_clk fab_clk core_rst_n ahb_* sym_* scan_* test_mode}
+
+# placement
+set place_density 0.66
+set max_fanout 32
+
+# scan
+set scan_chains 8
+set fab_chain 7
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+# flops of synchronizer and reset_synchronizer stay plain and off the chains
+set unscanned_flops {*.stage1$* *.stage2$*}
