@@ -152,8 +152,12 @@ module nr_ingest_stream (
     .gated_clk   (queue_clk)
   );
 
+  // decoded write, so that no index falls outside the queue
   always_ff @(posedge queue_clk) begin
-    queue[queue_write] <= expand_data;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (queue_write == 3'(index))
+        queue[index] <= expand_data;
+    end
   end
 
   always_ff @(posedge clk) begin
