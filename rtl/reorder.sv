@@ -238,16 +238,23 @@ module reorder (
     end
   end
 
+  // the gate also opens in reset, so the tag outputs are known after it
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (pop | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
     eg_data <= fifo_data[read_pointer];
-    output_tag <= fifo_tag[read_pointer];
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n)
+      output_tag <= '0;
+    else
+      output_tag <= fifo_tag[read_pointer];
   end
 
   assign eg_first = output_tag[0];
