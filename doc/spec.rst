@@ -199,21 +199,41 @@ Numerical accuracy
 
 The signal-to-quantization-noise ratio (SQNR) of the bit-exact model is
 measured by the model check (``make model-check``) against a double-precision
-transform. The figures are entered here from that run.
+transform. Levels are complex RMS relative to full scale (32,768). The figures
+below are from that check's run in the simulator at commit a2b5a52 (seed 1).
+A second run under the sign-off command's simulator agreed within 0.3 dB.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 40 30 30
 
-   * - Path
-     - Compared with
-     - SQNR (dB)
-   * - Forward transform
-     - Double-precision DFT divided by 32, bins in natural order
-     - not yet measured
-   * - Round trip (forward, grid order, inverse, odd-sample negation)
-     - The input samples
-     - not yet measured
+   * - Input
+     - Forward (dB)
+     - Round trip (dB)
+   * - Random, -12 dBFS
+     - 71.8
+     - 69.2
+   * - Random, -20 dBFS
+     - 63.8
+     - 61.3
+   * - Random, -30 dBFS
+     - 54.0
+     - 51.5
+   * - Tone in bin 37, amplitude 1,000
+     - 61.0
+     - 57.4
+   * - Full-range uniform I and Q
+     - 10.5
+     - 10.3
+
+The forward transform is compared with the double-precision DFT divided by 32,
+bins in natural order. The round trip (forward, grid order, inverse,
+odd-sample negation) is compared with the input. Rounding leaves about 2.1 LSB
+RMS (complex) at the output, so an unclipped input at L dBFS gives about
+L + 84 dB forward and L + 81 dB round trip. The check requires L + 78 and
+L + 75, which leaves 6 dB of margin. A full-range uniform input clips about 8%
+of components in the five unscaled stages, which bounds its ratio near 9 dB.
+The check requires 8 dB for it.
 
 Transform structure
 -------------------
