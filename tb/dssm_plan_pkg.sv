@@ -1,0 +1,63 @@
+package dssm_plan_pkg;
+
+  import dssm_model_pkg::*;
+  import dssm_bench_pkg::*;
+
+  // one symbol as the deframer sends it
+  class symbol_plan;
+    int id;
+    longint start;
+    frame_t samples [ANTENNAS];
+    int cp = 72;
+    bit strobe = 1'b1;
+    bit frame = 1'b0;
+    int strobe_turn = 0;
+    int turns = -1;
+    int pause_turn = -1;
+    int pause_cycles = 0;
+    bit junk = 1'b1;
+
+    // NR content for the symbol that this plan's strobe opens
+    nr_message message;
+    int min_sections = 0;
+    int max_sections = 3;
+    int section_antennas = ANTENNAS;
+    int exponent_low = 0;
+    int exponent_high = 15;
+    int format_errors = 0;
+    int held_antenna = -1;
+    int hold_tag = 0;
+    bit stale_before = 1'b0;
+    bit message_queued = 1'b0;
+
+    function new(input int id_value, input longint start_value, input int cp_value);
+      id = id_value;
+      start = start_value;
+      cp = cp_value;
+    endfunction
+
+    function int total_turns();
+      return (turns < 0) ? cp + POINTS : turns;
+    endfunction
+
+    // the sample sent on a turn: cyclic prefix copied from the end of the symbol
+    function logic [31:0] sample(input int antenna, input int turn);
+      if (turn < cp)
+        return samples[antenna][POINTS - cp + turn];
+      if (turn - cp < POINTS)
+        return samples[antenna][turn - cp];
+      return $urandom();
+    endfunction
+  endclass
+
+  // one antenna-symbol that egress must deliver
+  class expected_block;
+    int symbol_id;
+    int antenna;
+    int sections;
+    int collisions;
+    bit late;
+    frame_t samples;
+  endclass
+
+endpackage

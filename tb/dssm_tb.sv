@@ -1,0 +1,1489 @@
+`timescale 1ns / 1ps
+
+module dssm_tb;
+
+  import dssm_model_pkg::*;
+  import dssm_bench_pkg::*;
+  import dssm_plan_pkg::*;
+
+  localparam int SYMBOL_SPACING = 13000;
+  localparam int LATENCY_LIMIT = 6400;
+  localparam int ANTENNA_SYMBOL_LIMIT = 3200;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fab_clk = 1'b0;
+  logic ahb_hresetn = 1'b0;
+  logic lte_valid = 1'b0;
+  logic [2:0] lte_antenna = '0;
+  logic [31:0] lte_data = '0;
+  logic sym_strobe = 1'b0;
+  logic sym_frame = 1'b0;
+  logic nr_valid = 1'b0;
+  logic nr_ready;
+  logic [63:0] nr_data = '0;
+  logic nr_first = 1'b0;
+  logic nr_last = 1'b0;
+  logic eg_valid;
+  logic eg_ready = 1'b0;
+  logic [31:0] eg_data;
+  logic [2:0] eg_antenna;
+  logic eg_first;
+  logic eg_last;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  dssm dut (.*);
+
+  // clocks
+  real period_ns = 0.8888;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8888;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always #1.25 fab_clk = ~fab_clk;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // verdict
+  string test_name = "workload";
+  int errors = 0;
+  int printed_errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (printed_errors < 40)
+      $display("ERROR t=%0t cycle=%0d: %s", $time, cycle, message);
+    else if (printed_errors == 40)
+      $display("ERROR further errors not printed");
+    printed_errors++;
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", errors);
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // expected state
+  config_t committed = RESET_CONFIG;
+  expected_block expected [$];
+  bit drops_allowed = 1'b0;
+  bit x_checks = 1'b0;
+  bit core_in_reset = 1'b1;
+  int expected_collisions [ANTENNAS];
+  int expected_late = 0;
+  int expected_stale = 0;
+  int expected_drops = 0;
+  int expected_strobe_errors = 0;
+  int expected_format = 0;
+  int expected_symbols = 0;
+  int expected_egress = 0;
+  int minimum_drops = 0;
+  bit ingress_armed = 1'b0;
+  bit ingress_open = 1'b0;
+  bit in_block = 1'b0;
+
+  task automatic clear_expected_counts();
+    foreach (expected_collisions[a])
+      expected_collisions[a] = 0;
+    expected_late = 0;
+    expected_stale = 0;
+    expected_drops = 0;
+    expected_strobe_errors = 0;
+    expected_format = 0;
+    expected_symbols = 0;
+    expected_egress = 0;
+  endtask
+
+  // figures
+  longint symbol_t0 [int];
+  longint first_egress [int];
+  longint latency_seen = -1;
+  bit latency_constant = 1'b1;
+  longint antenna_symbol_max = 0;
+
+  // register bus master
+
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0] size;
+    logic [1:0] trans;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+  } ahb_op_t;
+
+  bit ahb_busy = 1'b0;
+
+  function automatic ahb_op_t ahb_op(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    ahb_op_t op;
+    op.write = write;
+    op.address = address;
+    op.wdata = wdata;
+    op.size = 3'd2;
+    op.trans = 2'b10;
+    op.rdata = '0;
+    op.error = 1'b0;
+    op.done = 1'b0;
+    return op;
+  endfunction
+
+  task automatic ahb_drive_address(input ahb_op_t op, input bit valid);
+    if (valid) begin
+      ahb_hsel = 1'b1;
+      ahb_haddr = op.address;
+      ahb_htrans = op.trans;
+      ahb_hwrite = op.write;
+      ahb_hsize = op.size;
+    end else begin
+      ahb_hsel = $urandom_range(1);
+      ahb_haddr = 12'($urandom());
+      ahb_htrans = 2'($urandom_range(1));
+      ahb_hwrite = $urandom_range(1);
+      ahb_hsize = 3'd2;
+    end
+  endtask
+
+  // pipelined transfers; the next address overlaps the current data phase. Signals change on the
+  // falling edge because Verilator lets a process woken by a rising edge update before the design samples it.
+  task automatic ahb_sequence(ref ahb_op_t ops [$], input bit aligned = 1'b0);
+    int address_index = 0;
+    int data_index = -1;
+    int waits = 0;
+    while (ahb_busy)
+      @(posedge fab_clk);
+    ahb_busy = 1'b1;
+    if (!aligned)
+      @(negedge fab_clk);
+    ahb_drive_address(ops[0], 1'b1);
+    forever begin
+      @(posedge fab_clk);
+      if (!ahb_hresetn) begin
+        @(negedge fab_clk);
+        ahb_drive_address(ops[0], 1'b0);
+        ahb_htrans = 2'b00;
+        ahb_busy = 1'b0;
+        return;
+      end
+      if (ahb_hreadyout) begin
+        waits = 0;
+        if (data_index >= 0) begin
+          ops[data_index].rdata = ahb_hrdata;
+          ops[data_index].error = ahb_hresp;
+          ops[data_index].done = 1'b1;
+        end
+        data_index = (address_index < ops.size()) ? address_index : -1;
+        address_index++;
+        @(negedge fab_clk);
+        if (data_index < 0)
+          break;
+        ahb_hwdata = ops[data_index].write ? ops[data_index].wdata : 32'($urandom());
+        if (address_index < ops.size())
+          ahb_drive_address(ops[address_index], 1'b1);
+        else
+          ahb_drive_address(ops[0], 1'b0);
+      end else begin
+        waits++;
+        if (waits > 4000) begin
+          fail($sformatf("AHB transfer to 0x%03h never completes", ops[data_index].address));
+          break;
+        end
+      end
+    end
+    ahb_drive_address(ops[0], 1'b0);
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_op_t ops [$];
+    ops.push_back(ahb_op(1'b1, address, data));
+    ahb_sequence(ops);
+    if (!ops[0].done || ops[0].error)
+      fail($sformatf("AHB write 0x%03h: done %0b error %0b", address, ops[0].done, ops[0].error));
+  endtask
+
+  task automatic ahb_read_response(input logic [11:0] address, output logic [31:0] data, output bit error);
+    ahb_op_t ops [$];
+    ops.push_back(ahb_op(1'b0, address, '0));
+    ahb_sequence(ops);
+    data = ops[0].rdata;
+    error = ops[0].error || !ops[0].done;
+  endtask
+
+  task automatic ahb_check(input logic [11:0] address, input logic [31:0] expected_value, input string what);
+    logic [31:0] data;
+    bit error;
+    ahb_read_response(address, data, error);
+    if (error)
+      fail($sformatf("%s: read of 0x%03h gets ERROR", what, address));
+    else if (data !== expected_value)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected_value));
+  endtask
+
+  // configuration
+
+  function automatic logic [31:0] field_value(input config_t settings, input int index);
+    case (index)
+      0: return 32'(settings.nr_shift);
+      1: return 32'(settings.cell_id);
+      2: return 32'(settings.crs_ports);
+      3: return 32'(settings.control_symbols);
+      4: return 32'(settings.mbsfn_subframes);
+      default: return 32'(settings.threshold);
+    endcase
+  endfunction
+
+  function automatic int field_width(input int index);
+    case (index)
+      0: return 4;
+      1: return 9;
+      2: return 2;
+      3: return 2;
+      4: return 10;
+      default: return 16;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] field_address(input int index);
+    case (index)
+      0: return ADDR_NR_SHIFT;
+      1: return ADDR_CELL_ID;
+      2: return ADDR_CRS_PORTS;
+      3: return ADDR_CONTROL_SYMBOLS;
+      4: return ADDR_MBSFN_SUBFRAMES;
+      default: return ADDR_COLLISION_THRESHOLD;
+    endcase
+  endfunction
+
+  // upper bits written as ones read back as zero
+  task automatic program_config(input config_t settings);
+    ahb_op_t ops [$];
+    for (int index = 0; index < 6; index++)
+      ops.push_back(ahb_op(1'b1, field_address(index), field_value(settings, index) | (32'hFFFF_FFFF << field_width(index))));
+    for (int index = 0; index < 6; index++)
+      ops.push_back(ahb_op(1'b0, field_address(index), '0));
+    ahb_sequence(ops);
+    for (int index = 0; index < 6; index++)
+      if (ops[index].error || ops[6 + index].error || ops[6 + index].rdata !== field_value(settings, index))
+        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", field_address(index), ops[6 + index].rdata,
+                       field_value(settings, index)));
+  endtask
+
+  task automatic wait_commit();
+    logic [31:0] status;
+    bit error;
+    repeat (20)
+      @(posedge fab_clk);
+    for (int poll = 0; poll < 200; poll++) begin
+      ahb_read_response(ADDR_STATUS, status, error);
+      if (!error && !status[1])
+        return;
+    end
+    fail("STATUS.COMMIT_BUSY stays set");
+  endtask
+
+  // unmapped, read-only, wrong-size and unselected transfers
+  task automatic register_checks();
+    ahb_op_t ops [$];
+    ahb_op_t op;
+    ops.push_back(ahb_op(1'b1, ADDR_CELL_ID, 32'h0AA));
+    ops.push_back(ahb_op(1'b1, ADDR_ID, 32'h1234_5678));
+    ops.push_back(ahb_op(1'b1, ADDR_SYMBOLS, 32'hFFFF_FFFF));
+    ops.push_back(ahb_op(1'b1, 12'h02C, 32'hFFFF_FFFF));
+    op = ahb_op(1'b1, ADDR_CELL_ID, 32'h155);
+    op.size = 3'd1;
+    ops.push_back(op);
+    op = ahb_op(1'b0, ADDR_ID, '0);
+    op.size = 3'd0;
+    ops.push_back(op);
+    ops.push_back(ahb_op(1'b0, 12'h003, '0));
+    ops.push_back(ahb_op(1'b0, 12'h016, '0));
+    ops.push_back(ahb_op(1'b0, ADDR_SYMBOLS, '0));
+    ops.push_back(ahb_op(1'b0, 12'h02C, '0));
+    ops.push_back(ahb_op(1'b0, 12'h00C, '0));
+    ops.push_back(ahb_op(1'b0, 12'h070, '0));
+    ops.push_back(ahb_op(1'b0, 12'hFFC, '0));
+    ops.push_back(ahb_op(1'b0, ADDR_COMMIT, '0));
+    ahb_sequence(ops);
+    foreach (ops[k])
+      if (!ops[k].done)
+        fail($sformatf("register check %0d not completed", k));
+    if (ops[0].error || ops[1].error || ops[2].error || ops[3].error)
+      fail("write to a read-only or unmapped address gets ERROR");
+    if (!ops[4].error || !ops[5].error)
+      fail("transfer with hsize other than 2 does not get ERROR");
+    if (ops[6].error || ops[6].rdata !== ID_VALUE)
+      fail($sformatf("ID at address 0x003 reads 0x%08h", ops[6].rdata));
+    if (ops[7].error || ops[7].rdata !== 32'h0AA)
+      fail($sformatf("CELL_ID at address 0x016 reads 0x%08h after a halfword write", ops[7].rdata));
+    if (ops[8].error || ops[8].rdata !== 0)
+      fail($sformatf("SYMBOLS reads 0x%08h after a write", ops[8].rdata));
+    for (int k = 9; k < 14; k++)
+      if (ops[k].error || ops[k].rdata !== 0)
+        fail($sformatf("address 0x%03h reads 0x%08h", ops[k].address, ops[k].rdata));
+
+    // a transfer without hsel must not write
+    @(negedge fab_clk);
+    ahb_hsel = 1'b0;
+    ahb_haddr = ADDR_CELL_ID;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(negedge fab_clk);
+    ahb_hwdata = 32'h1FF;
+    ahb_htrans = 2'b00;
+    @(negedge fab_clk);
+    ahb_check(ADDR_CELL_ID, 32'h0AA, "CELL_ID after an unselected write");
+  endtask
+
+  // the handshake takes several fab cycles, so the read right behind the commit sees COMMIT_BUSY
+  task automatic commit_config(input config_t settings);
+    ahb_op_t ops [$];
+    program_config(settings);
+    ops.push_back(ahb_op(1'b1, ADDR_COMMIT, 32'h1));
+    ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0));
+    ahb_sequence(ops);
+    if (ops[0].error || ops[1].error || !ops[1].rdata[1])
+      fail($sformatf("STATUS reads 0x%08h right after COMMIT", ops[1].rdata));
+    wait_commit();
+    committed = settings;
+  endtask
+
+  // counters
+
+  task automatic check_counters(input string when);
+    for (int a = 0; a < 4; a++)
+      ahb_check(12'(ADDR_COLLISIONS0 + 4 * a), (a < ANTENNAS) ? expected_collisions[a] : 0,
+                $sformatf("%s COLLISIONS%0d", when, a));
+    ahb_check(ADDR_NR_LATE, expected_late, {when, " NR_LATE"});
+    ahb_check(ADDR_NR_STALE, expected_stale, {when, " NR_STALE"});
+    ahb_check(ADDR_INVERSE_DROPS, expected_drops, {when, " INVERSE_DROPS"});
+    ahb_check(ADDR_STROBE_ERRORS, expected_strobe_errors, {when, " STROBE_ERRORS"});
+    ahb_check(ADDR_GRID_WRITES_LOST, 0, {when, " GRID_WRITES_LOST"});
+    ahb_check(ADDR_NR_FORMAT, expected_format, {when, " NR_FORMAT"});
+    ahb_check(ADDR_SYMBOLS, expected_symbols, {when, " SYMBOLS"});
+    ahb_check(ADDR_EGRESS_SYMBOLS, expected_egress, {when, " EGRESS_SYMBOLS"});
+  endtask
+
+  // register bus checks, every fab cycle
+
+  bit fab_checks = 1'b0;
+  bit previous_error_first = 1'b0;
+  bit data_phase = 1'b0;
+  bit previous_bus_reset = 1'b1;
+
+  always @(posedge fab_clk) begin
+    if (fab_checks) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp}))
+        fail("hreadyout or hresp unknown");
+      if (previous_bus_reset && !(ahb_hreadyout && !ahb_hresp))
+        fail("slave not ready and OKAY during bus reset");
+      if (previous_error_first && !(ahb_hresp && ahb_hreadyout))
+        fail("ERROR response not completed in its second cycle");
+      if (ahb_hresp && ahb_hreadyout && !previous_error_first)
+        fail("ERROR response without its first cycle");
+      if (!data_phase && !previous_bus_reset && !(ahb_hreadyout && !ahb_hresp))
+        fail("slave responds with no transfer in its data phase");
+    end
+    previous_error_first = ahb_hresp && !ahb_hreadyout;
+    previous_bus_reset = !ahb_hresetn;
+    if (!ahb_hresetn)
+      data_phase = 1'b0;
+    else if (ahb_hreadyout)
+      data_phase = ahb_hsel && ahb_htrans[1];
+  end
+
+  // resets
+
+  task automatic bus_reset(input int cycles);
+    @(negedge fab_clk);
+    ahb_hresetn = 1'b0;
+    ahb_htrans = 2'b00;
+    repeat (cycles)
+      @(negedge fab_clk);
+    ahb_hresetn = 1'b1;
+  endtask
+
+  bit ingress_enabled = 1'b0;
+  logic [67:0] nr_queue [$];
+  bit nr_released [4] = '{default: 1'b0};
+
+  task automatic flush_core_state();
+    expected.delete();
+    nr_queue.delete();
+    ingress_armed = 1'b0;
+    ingress_open = 1'b0;
+    ingress_enabled = 1'b0;
+    in_block = 1'b0;
+    clear_expected_counts();
+  endtask
+
+  // asserted between edges; nr_ready and eg_valid must fall at once
+  task automatic assert_core_reset();
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    flush_core_state();
+    nr_queue.push_back({4'b0010, 6'd0, 8'd0, 50'(random_map())});
+    #(period_ns * 0.1);
+    if (nr_ready !== 1'b0 || eg_valid !== 1'b0)
+      fail($sformatf("nr_ready %b eg_valid %b just after core_rst_n falls", nr_ready, eg_valid));
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+  endtask
+
+  // the core takes symbols once its configuration has arrived
+  task automatic enable_ingress_later();
+    fork
+      begin
+        repeat (150)
+          @(posedge core_clk);
+        ingress_enabled = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic start_up(input config_t settings);
+    logic [31:0] status;
+    bit error;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    repeat (8)
+      @(posedge fab_clk);
+    x_checks = 1'b1;
+    fab_checks = 1'b1;
+    @(negedge fab_clk);
+    ahb_hresetn = 1'b1;
+    release_core_reset();
+    enable_ingress_later();
+    ahb_check(ADDR_ID, ID_VALUE, "ID");
+    repeat (60)
+      @(posedge fab_clk);
+    ahb_read_response(ADDR_STATUS, status, error);
+    if (error || status[0] || !status[3] || !status[2])
+      fail($sformatf("STATUS after start-up is 0x%08h", status));
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFB);
+    ahb_check(ADDR_STATUS, 32'hC, "STATUS after writing zero to BUS_RESET");
+    ahb_write(ADDR_STATUS, 32'h4);
+    ahb_check(ADDR_STATUS, 32'h8, "STATUS after clearing BUS_RESET");
+    register_checks();
+    commit_config(settings);
+    while (!ingress_enabled)
+      @(posedge core_clk);
+  endtask
+
+  // core-domain checks, every core cycle
+
+  bit idle_valid_reported = 1'b0;
+  logic previous_eg_valid = 1'b0;
+  logic previous_eg_ready = 1'b0;
+  logic [37:0] previous_eg_word = '0;
+
+  always @(posedge core_clk) begin
+    if (x_checks && !core_in_reset && $isunknown({nr_ready, eg_valid}))
+      fail("nr_ready or eg_valid unknown");
+    if (x_checks && !core_rst_n && (nr_ready !== 1'b0 || eg_valid !== 1'b0))
+      fail($sformatf("nr_ready %b eg_valid %b while the core is in reset", nr_ready, eg_valid));
+    if (core_rst_n && previous_eg_valid && !previous_eg_ready
+        && (eg_valid !== 1'b1 || {eg_data, eg_antenna, eg_first, eg_last} !== previous_eg_word))
+      fail("egress sample changed or withdrawn before it was taken");
+    if (eg_valid === 1'b1 && $isunknown({eg_data, eg_antenna, eg_first, eg_last}))
+      fail("egress sample unknown while eg_valid is high");
+    if (core_rst_n && eg_valid === 1'b1 && expected.size() == 0 && !in_block) begin
+      if (!idle_valid_reported)
+        fail("eg_valid high with nothing to send");
+      idle_valid_reported = 1'b1;
+    end
+    previous_eg_valid = core_rst_n && eg_valid;
+    previous_eg_ready = eg_ready;
+    previous_eg_word = {eg_data, eg_antenna, eg_first, eg_last};
+  end
+
+  // LTE ingress as the block sees it
+
+  bit ingress_complete = 1'b0;
+  int ingress_symbol = 0;
+  int ingress_subframe = 0;
+  int ingress_cp = 80;
+  int ingress_count [ANTENNAS];
+  frame_t ingress_samples [ANTENNAS];
+  config_t ingress_config;
+  symbol_plan ingress_plan;
+  int next_symbol_id = 0;
+
+  task automatic ingress_sample(input symbol_plan plan, input int antenna, input logic [31:0] data, input bit strobe,
+                                input bit frame);
+    if (!ingress_enabled || antenna >= ANTENNAS)
+      return;
+    if (strobe) begin
+      if (!ingress_armed && !frame)
+        return;
+      if (ingress_armed && ingress_open)
+        foreach (ingress_count[a])
+          if (ingress_count[a] != ingress_cp + POINTS) begin
+            expected_strobe_errors++;
+            break;
+          end
+      if (frame || !ingress_armed) begin
+        ingress_symbol = 0;
+        ingress_subframe = 0;
+      end else if (ingress_symbol == 13) begin
+        ingress_symbol = 0;
+        ingress_subframe = (ingress_subframe + 1) % 10;
+      end else begin
+        ingress_symbol++;
+      end
+      ingress_armed = 1'b1;
+      ingress_open = 1'b1;
+      ingress_complete = 1'b0;
+      ingress_cp = (ingress_symbol == 0 || ingress_symbol == 7) ? 80 : 72;
+      ingress_config = committed;
+      ingress_plan = plan;
+      foreach (ingress_count[a])
+        ingress_count[a] = 0;
+    end
+    if (!ingress_open)
+      return;
+    ingress_count[antenna]++;
+    if (ingress_count[antenna] > ingress_cp && ingress_count[antenna] <= ingress_cp + POINTS)
+      ingress_samples[antenna][ingress_count[antenna] - ingress_cp - 1] = data;
+    if (!ingress_complete) begin
+      foreach (ingress_count[a])
+        if (ingress_count[a] < ingress_cp + POINTS)
+          return;
+      ingress_complete = 1'b1;
+      symbol_reached_t0();
+    end
+  endtask
+
+  // NR message for the symbol, expected output of each antenna
+  function automatic nr_message build_message(input symbol_plan plan, input int sequence_number);
+    nr_message message;
+    int low = (plan.exponent_low < 0) ? 0 : plan.exponent_low;
+    logic [49:0] map = random_map();
+    if (plan.message != null) begin
+      plan.message.sequence_number = sequence_number;
+      return plan.message;
+    end
+    message = new(sequence_number, map);
+    for (int a = 0; a < plan.section_antennas; a++)
+      add_random_sections(message, a, $urandom_range(plan.max_sections, plan.min_sections), low, plan.exponent_high);
+    // an oversized section goes last for its antenna, an overlapping one sits inside the section before it
+    for (int k = 0; k < plan.format_errors; k++) begin
+      nr_section section;
+      int position;
+      int candidates [$];
+      foreach (message.sections[j])
+        if (!message.sections[j].format_error)
+          candidates.push_back(j);
+      if (candidates.size() == 0 || $urandom_range(1)) begin
+        int antenna = $urandom_range(ANTENNAS - 1);
+        int start = $urandom_range(49, 40);
+        position = 0;
+        while (position < message.sections.size() && message.sections[position].antenna <= antenna)
+          position++;
+        section = new(antenna, start, 11);
+      end else begin
+        nr_section previous;
+        int start;
+        position = candidates[$urandom_range(candidates.size() - 1)];
+        previous = message.sections[position];
+        start = $urandom_range(previous.start + previous.count - 1, previous.start);
+        section = new(previous.antenna, start, 1);
+        position++;
+      end
+      section.fill_random(low, plan.exponent_high);
+      section.format_error = 1'b1;
+      message.sections.insert(position, section);
+    end
+    return message;
+  endfunction
+
+  task automatic queue_message(input nr_message message, input int held_antenna, input int hold_tag);
+    message.add_beats(nr_queue, held_antenna, hold_tag);
+  endtask
+
+  task automatic symbol_reached_t0();
+    symbol_plan plan = ingress_plan;
+    int sequence_number = ingress_subframe * 14 + ingress_symbol;
+    context_t context_value = make_context(ingress_config, ingress_symbol, ingress_subframe);
+    nr_message message = build_message(plan, sequence_number);
+    int id = next_symbol_id++;
+
+    expected_symbols++;
+    symbol_t0[id] = cycle;
+    message.check_format();
+    expected_format += message.format_errors;
+
+    if (plan.stale_before) begin
+      int stale_number = (sequence_number + 139) % 140;
+      logic [49:0] stale_map = random_map();
+      nr_message stale = new(stale_number, stale_map);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        nr_section section = new(a, 0, PRBS);
+        section.fill_random(0, 3);
+        stale.sections.push_back(section);
+      end
+      stale.check_format();
+      queue_message(stale, -1, 0);
+      expected_stale++;
+    end
+    if (!plan.message_queued)
+      queue_message(message, plan.held_antenna, plan.hold_tag);
+
+    for (int a = 0; a < ANTENNAS; a++) begin
+      expected_block block = new;
+      frame_t grid;
+      block.symbol_id = id;
+      block.antenna = a;
+      block.sections = message.valid_sections(a);
+      block.late = plan.held_antenna >= 0 && a >= plan.held_antenna;
+      message.nr_grid(a, ingress_config.nr_shift, grid);
+      // held sections arrive after the deadline, so the frame merges zeros
+      if (block.late)
+        foreach (grid[j])
+          grid[j] = '0;
+      model_antenna_symbol(context_value, ingress_samples[a], grid, message.map, ingress_config.threshold,
+                           block.samples, block.collisions);
+      expected.push_back(block);
+    end
+    $display("symbol %0d (l %0d, subframe %0d) reached t0 at cycle %0d", id, ingress_symbol, ingress_subframe, cycle);
+  endtask
+
+  // LTE driver
+
+  symbol_plan lte_plan;
+
+  task automatic drive_idle_lte();
+    lte_valid = 1'b0;
+    lte_antenna = 3'($urandom());
+    lte_data = $urandom();
+    sym_strobe = $urandom_range(1);
+    sym_frame = $urandom_range(1);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge core_clk);
+  endtask
+
+  // idle cycles carry random strobes and data, which the block must ignore
+  task automatic idle_lte_until(input longint target);
+    while (cycle < target) begin
+      @(negedge core_clk);
+      drive_idle_lte();
+    end
+  endtask
+
+  task automatic send_lte(input symbol_plan plan, input int antenna, input logic [31:0] data, input bit strobe,
+                          input bit frame);
+    @(negedge core_clk);
+    lte_plan = plan;
+    lte_valid = 1'b1;
+    lte_antenna = 3'(antenna);
+    lte_data = data;
+    sym_strobe = strobe;
+    sym_frame = frame;
+  endtask
+
+  always @(posedge core_clk)
+    if (core_rst_n && lte_valid)
+      ingress_sample(lte_plan, lte_antenna, lte_data, sym_strobe, sym_frame);
+
+  task automatic send_symbol(input symbol_plan plan);
+    idle_lte_until(plan.start);
+    for (int turn = 0; turn < plan.total_turns(); turn++) begin
+      if (turn == plan.pause_turn)
+        repeat (plan.pause_cycles) begin
+          @(negedge core_clk);
+          drive_idle_lte();
+        end
+      // antenna tags past the last antenna are ignored by the block
+      if (plan.junk && turn % 97 == 50)
+        send_lte(plan, $urandom_range(7, ANTENNAS), $urandom(), 1'b0, 1'b0);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        bit strobe = plan.strobe && turn == plan.strobe_turn && a == 0;
+        send_lte(plan, a, plan.sample(a, turn), strobe, strobe && plan.frame);
+      end
+    end
+    @(negedge core_clk);
+    drive_idle_lte();
+  endtask
+
+  function automatic int cp_for(input int symbol);
+    return (symbol == 0 || symbol == 7) ? 80 : 72;
+  endfunction
+
+  function automatic symbol_plan gaussian_plan(input int id, input longint start, input int symbol, input real level);
+    int cp = cp_for(symbol);
+    symbol_plan plan = new(id, start, cp);
+    foreach (plan.samples[a])
+      gaussian_frame(level, plan.samples[a]);
+    plan.exponent_low = int'(committed.nr_shift) - 2;
+    plan.exponent_high = (committed.nr_shift > 10) ? 15 : int'(committed.nr_shift) + 5;
+    return plan;
+  endfunction
+
+  // NR driver
+
+  always @(posedge core_clk) begin
+    logic [67:0] beat;
+    if (nr_valid && nr_ready === 1'b1 && nr_queue.size() > 0) begin
+      void'(nr_queue.pop_front());
+    end
+    if (nr_queue.size() > 0 && (nr_queue[0][67:66] == 2'd0 || nr_released[nr_queue[0][67:66]])) begin
+      beat = nr_queue[0];
+      nr_valid <= 1'b1;
+      nr_first <= beat[65];
+      nr_last <= beat[64];
+      nr_data <= beat[63:0];
+    end else begin
+      nr_valid <= 1'b0;
+      nr_first <= $urandom_range(1);
+      nr_last <= $urandom_range(1);
+      nr_data <= {$urandom(), $urandom()};
+    end
+  end
+
+  // egress
+
+  int block_index = 0;
+  int block_antenna = 0;
+  longint block_first_cycle = 0;
+  frame_t block_samples;
+  bit random_stalls = 1'b0;
+  longint hold_from [$];
+  longint hold_to [$];
+  int stall_left = 0;
+  int run_left = 0;
+
+  function automatic bit ready_now();
+    foreach (hold_from[k])
+      if (cycle >= hold_from[k] && cycle < hold_to[k])
+        return 1'b0;
+    if (!random_stalls)
+      return 1'b1;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (run_left > 0) begin
+      run_left--;
+      return 1'b1;
+    end
+    run_left = $urandom_range(400, 20);
+    stall_left = $urandom_range(($urandom_range(9) == 0) ? 300 : 30, 1);
+    return 1'b0;
+  endfunction
+
+  function automatic int first_difference(input frame_t samples, output logic [31:0] expected_value,
+                                          output logic [31:0] received);
+    for (int n = 0; n < POINTS; n++)
+      if (samples[n] !== block_samples[n]) begin
+        expected_value = samples[n];
+        received = block_samples[n];
+        return n;
+      end
+    return -1;
+  endfunction
+
+  // a dropped frame and the later antennas of its symbol never come out
+  task automatic finish_block();
+    int chosen = -1;
+    int reference = -1;
+    int limit = drops_allowed ? expected.size() : ((expected.size() > 0) ? 1 : 0);
+    if (limit > 12)
+      limit = 12;
+    for (int k = 0; k < limit; k++) begin
+      logic [31:0] expected_value;
+      logic [31:0] received;
+      if (k > 0 && expected[k].symbol_id == expected[k - 1].symbol_id)
+        continue;
+      if (k > 0 && expected[k].antenna != 0)
+        continue;
+      if (expected[k].antenna != block_antenna)
+        continue;
+      if (reference < 0)
+        reference = k;
+      if (first_difference(expected[k].samples, expected_value, received) < 0) begin
+        chosen = k;
+        break;
+      end
+    end
+    if (expected.size() == 0) begin
+      fail($sformatf("antenna-symbol on antenna %0d with nothing expected", block_antenna));
+      return;
+    end
+    if (chosen < 0) begin
+      logic [31:0] expected_value;
+      logic [31:0] received;
+      int index;
+      chosen = (reference < 0) ? 0 : reference;
+      index = first_difference(expected[chosen].samples, expected_value, received);
+      if (expected[chosen].antenna != block_antenna)
+        fail($sformatf("antenna-symbol tagged antenna %0d, expected symbol %0d antenna %0d", block_antenna,
+                       expected[chosen].symbol_id, expected[chosen].antenna));
+      else
+        fail($sformatf("symbol %0d antenna %0d sample %0d: expected %08h got %08h (first sample taken at cycle %0d)",
+                       expected[chosen].symbol_id, block_antenna, index, expected_value, received, block_first_cycle));
+    end
+    for (int k = 0; k < chosen; k++) begin
+      expected_block dropped = expected.pop_front();
+      expected_drops++;
+      expected_stale += dropped.sections;
+      $display("symbol %0d antenna %0d dropped, %0d sections", dropped.symbol_id, dropped.antenna, dropped.sections);
+    end
+    begin
+      expected_block block = expected.pop_front();
+      int key = block.symbol_id * 8 + block.antenna;
+      expected_collisions[block.antenna] += block.collisions;
+      expected_egress++;
+      $display("symbol %0d antenna %0d matched, %0d collisions, %0d sections%s", block.symbol_id, block.antenna,
+               block.collisions, block.sections, block.late ? ", late" : "");
+      if (block.late) begin
+        expected_late++;
+        expected_stale += block.sections;
+      end
+      first_egress[key] = block_first_cycle;
+      if (block.antenna == 0) begin
+        longint latency = block_first_cycle - symbol_t0[block.symbol_id];
+        if (latency_seen < 0)
+          latency_seen = latency;
+        else if (latency != latency_seen)
+          latency_constant = 1'b0;
+        $display("symbol %0d latency %0d cycles", block.symbol_id, latency);
+      end else if (first_egress.exists(key - 1)) begin
+        longint interval = block_first_cycle - first_egress[key - 1];
+        if (interval > antenna_symbol_max)
+          antenna_symbol_max = interval;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && eg_valid === 1'b1 && eg_ready) begin
+      if (!in_block || eg_first) begin
+        if (in_block)
+          fail($sformatf("eg_first at sample %0d of an antenna-symbol", block_index));
+        else if (!eg_first)
+          fail("antenna-symbol starts without eg_first");
+        if (expected.size() == 0)
+          fail($sformatf("egress on antenna %0d with nothing expected", eg_antenna));
+        in_block = 1'b1;
+        block_index = 0;
+        block_antenna = eg_antenna;
+        block_first_cycle = cycle;
+      end else if (eg_antenna != block_antenna) begin
+        fail($sformatf("eg_antenna changes from %0d to %0d at sample %0d", block_antenna, eg_antenna, block_index));
+      end
+      if (eg_last !== (block_index == POINTS - 1))
+        fail($sformatf("eg_last %b at sample %0d", eg_last, block_index));
+      block_samples[block_index] = eg_data;
+      block_index++;
+      if (block_index == POINTS) begin
+        in_block = 1'b0;
+        finish_block();
+      end
+    end
+    eg_ready <= ready_now();
+  end
+
+  // run helpers
+
+  task automatic drain(input int limit);
+    longint give_up = cycle + limit;
+    while ((expected.size() > 0 || in_block) && cycle < give_up)
+      @(posedge core_clk);
+    repeat (200)
+      @(posedge core_clk);
+    if (expected.size() > 0)
+      fail($sformatf("%0d antenna-symbols never came out, first symbol %0d antenna %0d", expected.size(),
+                     expected[0].symbol_id, expected[0].antenna));
+  endtask
+
+  task automatic final_checks();
+    check_counters("end of run");
+    if (expected_drops < minimum_drops)
+      fail($sformatf("%0d inverse frames dropped, at least %0d expected", expected_drops, minimum_drops));
+    if (!drops_allowed && expected_drops > 0)
+      fail("inverse frames dropped");
+  endtask
+
+  task automatic report_figures();
+    $display("FIGURE latency_cycles %0d", latency_seen);
+    $display("FIGURE antenna_symbol_cycles %0d", antenna_symbol_max);
+    if (!latency_constant)
+      fail("latency differs between symbols");
+    if (latency_seen < 0 || latency_seen > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles outside 0..%0d", latency_seen, LATENCY_LIMIT));
+    if (antenna_symbol_max > ANTENNA_SYMBOL_LIMIT)
+      fail($sformatf("antenna-symbol interval %0d cycles above %0d", antenna_symbol_max, ANTENNA_SYMBOL_LIMIT));
+  endtask
+
+  function automatic config_t make_config(input int shift, input int cell_number, input int ports, input int control,
+                                          input int mbsfn, input int threshold);
+    config_t settings;
+    settings.nr_shift = 4'(shift);
+    settings.cell_id = 9'(cell_number);
+    settings.crs_ports = 2'(ports);
+    settings.control_symbols = 2'(control);
+    settings.mbsfn_subframes = 10'(mbsfn);
+    settings.threshold = 16'(threshold);
+    return settings;
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    symbol_plan plans [$];
+    longint base;
+    start_up(make_config(3, 13, 1, 2, 0, 200));
+    base = cycle + 200;
+    for (int k = 0; k < 6; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k % 2, -12.0);
+      plan.frame = (k % 2) == 0;
+      plan.min_sections = 1;
+      plans.push_back(plan);
+    end
+    foreach (plans[k])
+      send_symbol(plans[k]);
+    drain(20000);
+    report_figures();
+    final_checks();
+  endtask
+
+  task automatic run_config_change();
+    config_t settings [8];
+    longint base;
+    settings[0] = make_config(0, 0, 0, 1, 0, 0);
+    settings[1] = make_config(4, 10, 2, 2, 10'h001, 50);
+    settings[2] = make_config(2, 301, 1, 3, 10'h000, 7);
+    settings[3] = make_config(2, 301, 1, 3, 10'h000, 7);
+    settings[4] = make_config(6, 77, 3, 0, 10'h001, 0);
+    settings[5] = make_config(1, 5, 2, 1, 10'h3FE, 30000);
+    settings[6] = make_config(1, 5, 2, 1, 10'h3FE, 30000);
+    settings[7] = make_config(9, 404, 0, 2, 10'h001, 1);
+    start_up(settings[0]);
+    base = cycle + 200;
+    for (int k = 0; k < 8; k++) begin
+      symbol_plan plan;
+      // committed a few hundred cycles ahead of the strobe
+      if (k > 0 && settings[k] != settings[k - 1]) begin
+        wait_until(base + k * SYMBOL_SPACING - 900);
+        commit_config(settings[k]);
+        if (cycle >= base + k * SYMBOL_SPACING)
+          fail("commit did not finish ahead of the strobe");
+      end
+      plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
+      plan.frame = k == 0;
+      plan.min_sections = 1;
+      send_symbol(plan);
+    end
+    drain(20000);
+    final_checks();
+  endtask
+
+  task automatic run_collisions();
+    int thresholds [4] = '{0, 0, 6, 12};
+    longint base;
+    start_up(make_config(2, 42, 1, 1, 0, 0));
+    base = cycle + 200;
+    for (int k = 0; k < 4; k++) begin
+      int cp = cp_for(k);
+      longint start = base + k * SYMBOL_SPACING;
+      symbol_plan plan = new(k, start, cp);
+      config_t settings = committed;
+      context_t context_value;
+      nr_message message;
+      logic [49:0] map;
+      if (thresholds[k] != committed.threshold) begin
+        settings.threshold = 16'(thresholds[k]);
+        wait_until(base + k * SYMBOL_SPACING - 900);
+        commit_config(settings);
+      end
+      context_value = make_context(committed, k, 0);
+      map = random_map();
+      message = new(0, map);
+      // NR fills exactly the PRBs it owns, with zeros where LTE keeps reserved REs
+      for (int a = 0; a < ANTENNAS; a++) begin
+        for (int prb = 0; prb < PRBS; prb++) begin
+          if (message.map[prb]) begin
+            nr_section section = new(a, prb, 1);
+            section.fill_random(2, 7);
+            for (int element = 0; element < 12; element++) begin
+              logic [6:0] flags = model_owner_flags(context_value, model_re_offset(prb * 12 + element));
+              if (flags[6] || (k == 1 && a == 1 && element == 5))
+                section.elements[element] = (k == 1 && a == 1 && element == 5) ? 18'h00001 : 18'h0;
+            end
+            message.sections.push_back(section);
+          end
+        end
+        confined_frame(context_value, message.map, 5000 + 1000 * a, plan.samples[a]);
+      end
+      plan.message = message;
+      plan.frame = k == 0;
+      send_symbol(plan);
+    end
+    drain(20000);
+    final_checks();
+  endtask
+
+  task automatic run_compressed();
+    longint base;
+    symbol_plan plans [$];
+    start_up(make_config(3, 1, 1, 1, 0, 100));
+    drops_allowed = 1'b1;
+    minimum_drops = 1;
+    base = cycle + 200;
+    for (int k = 0; k < 4; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
+      plan.frame = k == 0;
+      plan.min_sections = 1;
+      plans.push_back(plan);
+    end
+    // symbol 1 ends as late as the stream allows: 5,200 cycles before symbol 2's first useful sample
+    plans[1].pause_turn = 600;
+    plans[1].pause_cycles = SYMBOL_SPACING + 4 * plans[2].cp - 5200 - 4 * (plans[1].cp + POINTS) + 1;
+    plans[1].junk = 1'b0;
+    plans[2].junk = 1'b0;
+    foreach (plans[k])
+      send_symbol(plans[k]);
+    drain(30000);
+    final_checks();
+    if (symbol_t0[2] - symbol_t0[1] != 9295)
+      fail($sformatf("t0 spacing %0d cycles, not 9,295", symbol_t0[2] - symbol_t0[1]));
+    // I1 still starts, I2 and I3 of symbol 1 are dropped
+    if (expected_drops != 2)
+      fail($sformatf("%0d inverse frames dropped, 2 expected", expected_drops));
+  endtask
+
+  task automatic run_backpressure();
+    longint base;
+    symbol_plan plans [$];
+    start_up(make_config(5, 99, 2, 1, 0, 300));
+    drops_allowed = 1'b1;
+    minimum_drops = 1;
+    random_stalls = 1'b1;
+    base = cycle + 200;
+    for (int k = 0; k < 5; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
+      plan.frame = k == 0;
+      plan.min_sections = 1;
+      plans.push_back(plan);
+    end
+    // a long stall across the strobe of symbol 2 and a shorter one later
+    hold_from.push_back(base + SYMBOL_SPACING + 4400 + 6500);
+    hold_to.push_back(base + SYMBOL_SPACING + 4400 + 6500 + 11000);
+    hold_from.push_back(base + 3 * SYMBOL_SPACING + 4400 + 7000);
+    hold_to.push_back(base + 3 * SYMBOL_SPACING + 4400 + 7000 + 2500);
+    foreach (plans[k])
+      send_symbol(plans[k]);
+    drain(40000);
+    final_checks();
+  endtask
+
+  task automatic run_core_reset();
+    config_t settings = make_config(3, 211, 2, 2, 10'h001, 150);
+    longint base;
+    logic [31:0] data;
+    bit error;
+    symbol_plan plans [$];
+    start_up(settings);
+    base = cycle + 200;
+    for (int k = 0; k < 3; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
+      plan.frame = k == 0;
+      plans.push_back(plan);
+    end
+    // at symbol 2's t0 a long stale message keeps nr_ready high while it is discarded, and
+    // egress of symbol 1 antenna 3 is held, so both handshakes are open when the reset comes
+    plans[2].stale_before = 1'b1;
+    fork
+      begin
+        foreach (plans[k])
+          send_symbol(plans[k]);
+      end
+      begin
+        ahb_op_t ops [$];
+        longint held = 0;
+        wait (symbol_t0.exists(2));
+        hold_from.push_back(symbol_t0[2] + 300);
+        hold_to.push_back(symbol_t0[2] + 1200);
+        wait_until(symbol_t0[2] + 400);
+        while (!(nr_ready === 1'b1 && eg_valid === 1'b1) && held < 400) begin
+          @(posedge core_clk);
+          held++;
+        end
+        if (held == 400)
+          fail("nr_ready and eg_valid never high together before the core reset");
+        // a counter read waits for its snapshot while the core enters reset
+        ops.push_back(ahb_op(1'b0, ADDR_SYMBOLS, '0));
+        fork
+          ahb_sequence(ops);
+          begin
+            int edges = 0;
+            @(posedge fab_clk);
+            @(posedge fab_clk);
+            while (ahb_hreadyout && edges < 20) begin
+              @(posedge fab_clk);
+              edges++;
+            end
+            if (edges == 20)
+              fail("counter read has no wait state");
+            assert_core_reset();
+          end
+        join
+        if (!ops[0].done || !ops[0].error)
+          fail("counter read waiting as the core enters reset does not end with ERROR");
+      end
+    join
+    repeat (100)
+      @(posedge fab_clk);
+    ahb_read_response(ADDR_NR_STALE, data, error);
+    if (!error)
+      fail("counter read during core reset does not get ERROR");
+    ahb_read_response(ADDR_STATUS, data, error);
+    if (error || !data[0])
+      fail($sformatf("STATUS during core reset reads 0x%08h", data));
+    ahb_check(ADDR_CELL_ID, 32'(settings.cell_id), "CELL_ID during core reset");
+    ahb_check(ADDR_ID, ID_VALUE, "ID during core reset");
+
+    // every port is used in the first cycle after the reset ends
+    begin
+      logic [49:0] map = random_map();
+      nr_message message = new(0, map);
+      logic [67:0] header;
+      add_random_sections(message, 0, 2, 1, 6);
+      add_random_sections(message, 2, 2, 1, 6);
+      nr_queue.delete();
+      queue_message(message, -1, 0);
+      header = nr_queue[0];
+      @(posedge core_clk);
+      #(period_ns * 0.4);
+      core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      lte_valid = 1'b1;
+      lte_antenna = 3'd0;
+      lte_data = $urandom();
+      sym_strobe = 1'b1;
+      sym_frame = 1'b1;
+      nr_valid = 1'b1;
+      nr_first = header[65];
+      nr_last = header[64];
+      nr_data = header[63:0];
+      fork
+        begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          drive_idle_lte();
+        end
+        begin
+          ahb_read_response(ADDR_SYMBOLS, data, error);
+          if (!error && data != 0)
+            fail($sformatf("SYMBOLS reads %0d just after core reset", data));
+        end
+      join
+      enable_ingress_later();
+      repeat (400)
+        @(posedge core_clk);
+      ahb_read_response(ADDR_STATUS, data, error);
+      if (error || data[0] || !data[3])
+        fail($sformatf("STATUS after core reset reads 0x%08h", data));
+      check_counters("after core reset");
+      // the message already waiting serves the first symbol after reset
+      plans.delete();
+      base = cycle + 100;
+      for (int k = 0; k < 3; k++) begin
+        symbol_plan plan = gaussian_plan(20 + k, base + k * SYMBOL_SPACING, k, -12.0);
+        plan.frame = k == 0;
+        plans.push_back(plan);
+      end
+      plans[0].message = message;
+      plans[0].message_queued = 1'b1;
+      foreach (plans[k])
+        send_symbol(plans[k]);
+    end
+    drain(20000);
+    final_checks();
+  endtask
+
+  task automatic run_bus_reset();
+    config_t settings = make_config(2, 333, 1, 3, 10'h001, 80);
+    config_t second = make_config(5, 17, 3, 1, 10'h000, 0);
+    longint base;
+    symbol_plan plans [$];
+    start_up(settings);
+    base = cycle + 200;
+    for (int k = 0; k < 4; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
+      plan.frame = k == 0;
+      plan.min_sections = 1;
+      plans.push_back(plan);
+    end
+    fork
+      begin
+        foreach (plans[k]) begin
+          send_symbol(plans[k]);
+          if (k == 2)
+            wait (committed == second);
+        end
+      end
+      begin
+        ahb_op_t ops [$];
+        logic [31:0] data;
+        bit error;
+        // bus reset while a counter snapshot is in flight
+        wait_until(base + SYMBOL_SPACING + 2000);
+        ops.push_back(ahb_op(1'b0, ADDR_COLLISIONS0, '0));
+        fork
+          ahb_sequence(ops);
+          begin
+            int edges = 0;
+            @(posedge fab_clk);
+            @(posedge fab_clk);
+            while (ahb_hreadyout && edges < 20) begin
+              @(posedge fab_clk);
+              edges++;
+            end
+            if (edges == 20)
+              fail("counter read has no wait state");
+            bus_reset(3);
+          end
+        join
+        // first cycle after the reset: write, then read back
+        ops.delete();
+        ops.push_back(ahb_op(1'b1, ADDR_CELL_ID, 32'h1A5));
+        ops.push_back(ahb_op(1'b0, ADDR_CELL_ID, '0));
+        ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0));
+        ops.push_back(ahb_op(1'b0, ADDR_NR_SHIFT, '0));
+        ops.push_back(ahb_op(1'b0, ADDR_CONTROL_SYMBOLS, '0));
+        ops.push_back(ahb_op(1'b0, ADDR_MBSFN_SUBFRAMES, '0));
+        ops.push_back(ahb_op(1'b0, ADDR_COLLISION_THRESHOLD, '0));
+        ops.push_back(ahb_op(1'b0, ADDR_CRS_PORTS, '0));
+        ahb_sequence(ops, 1'b1);
+        if (ops[0].error || ops[1].error || ops[1].rdata !== 32'h1A5)
+          fail($sformatf("first access after bus reset: CELL_ID reads 0x%08h", ops[1].rdata));
+        if (ops[2].rdata !== 32'h0000_000C)
+          fail($sformatf("STATUS after bus reset reads 0x%08h", ops[2].rdata));
+        if (ops[3].rdata !== 0 || ops[4].rdata !== 1 || ops[5].rdata !== 0 || ops[6].rdata !== 0 || ops[7].rdata !== 0)
+          fail("register storage not at reset values after bus reset");
+        ahb_write(ADDR_STATUS, 32'h4);
+        ahb_check(ADDR_STATUS, 32'h8, "STATUS after clearing BUS_RESET");
+        // a bus reset right behind a commit, in mid-handshake; the set is committed again before the next strobe
+        wait_until(base + 2 * SYMBOL_SPACING + 7000);
+        program_config(second);
+        ahb_write(ADDR_COMMIT, 32'h1);
+        bus_reset(2);
+        ahb_check(ADDR_ID, ID_VALUE, "ID after bus reset");
+        repeat (40)
+          @(posedge fab_clk);
+        ahb_check(ADDR_STATUS, 32'h0000_000C, "STATUS after bus reset in a commit");
+        ahb_check(ADDR_CONTROL_SYMBOLS, 32'h1, "CONTROL_SYMBOLS after bus reset in a commit");
+        ahb_write(ADDR_STATUS, 32'h4);
+        wait_until(base + 3 * SYMBOL_SPACING - 900);
+        commit_config(second);
+      end
+    join
+    drain(20000);
+    final_checks();
+  endtask
+
+  task automatic run_strobe_errors();
+    longint base;
+    symbol_plan plans [$];
+    start_up(make_config(1, 6, 1, 0, 0, 60));
+    base = cycle + 200;
+    for (int k = 0; k < 5; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, (k >= 3) ? k - 3 : k, -12.0);
+      plan.frame = k == 0 || k == 3;
+      plan.min_sections = 1;
+      plans.push_back(plan);
+    end
+    // symbol 1 loses its strobe, symbol 2's comes eight turns late
+    plans[1].strobe = 1'b0;
+    plans[2].strobe_turn = 8;
+    foreach (plans[k])
+      send_symbol(plans[k]);
+    drain(20000);
+    final_checks();
+    if (expected_strobe_errors != 2 || expected_symbols != 3)
+      fail($sformatf("stimulus gives %0d strobe errors and %0d symbols, not 2 and 3", expected_strobe_errors,
+                     expected_symbols));
+  endtask
+
+  task automatic run_full_scale();
+    longint base;
+    symbol_plan plans [$];
+    start_up(make_config(0, 3, 2, 1, 0, 0));
+    base = cycle + 200;
+    for (int k = 0; k < 4; k++) begin
+      int cp = cp_for(k);
+      longint start = base + k * SYMBOL_SPACING;
+      symbol_plan plan = new(k, start, cp);
+      plan.frame = k == 0;
+      plans.push_back(plan);
+    end
+    foreach (plans[0].samples[a])
+      full_range_frame(plans[0].samples[a]);
+    plans[0].exponent_low = 0;
+    plans[0].exponent_high = 15;
+    constant_frame(32'h8000_8000, plans[1].samples[0]);
+    constant_frame(32'h7FFF_7FFF, plans[1].samples[1]);
+    for (int n = 0; n < POINTS; n++)
+      plans[1].samples[2][n] = n[0] ? 32'h7FFF_8000 : 32'h8000_7FFF;
+    tone_frame(32767.0, 100.0, plans[1].samples[3]);
+    plans[1].exponent_low = 12;
+    plans[1].exponent_high = 15;
+    plans[1].max_sections = 4;
+    foreach (plans[2].samples[a])
+      gaussian_frame(-3.0, plans[2].samples[a]);
+    plans[2].exponent_low = 8;
+    plans[2].exponent_high = 15;
+    // NR owns every PRB at the most negative value, so the inverse saturates
+    begin
+      nr_message message = new(0, '1);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        nr_section section = new(a, 0, PRBS);
+        section.fill_constant(4'd15, (a % 2) ? 18'h20100 : {9'h0FF, 9'h100});
+        message.sections.push_back(section);
+      end
+      plans[3].message = message;
+      foreach (plans[3].samples[a])
+        full_range_frame(plans[3].samples[a]);
+    end
+    foreach (plans[k])
+      send_symbol(plans[k]);
+    drain(20000);
+    final_checks();
+  endtask
+
+  task automatic run_nr_late();
+    longint base;
+    symbol_plan plans [$];
+    start_up(make_config(4, 21, 1, 1, 0, 500));
+    drops_allowed = 1'b1;
+    base = cycle + 200;
+    for (int k = 0; k < 5; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
+      plan.frame = k == 0;
+      plan.min_sections = 1;
+      plans.push_back(plan);
+    end
+    // format errors and a stale message ahead of symbol 0
+    plans[0].format_errors = 3;
+    plans[0].stale_before = 1'b1;
+    // antenna 3's sections of symbol 1 arrive after the deadline
+    plans[1].held_antenna = 3;
+    plans[1].hold_tag = 1;
+    // a repeated old message, then sections for antenna 0 only
+    plans[2].stale_before = 1'b1;
+    plans[2].section_antennas = 1;
+    plans[2].format_errors = 1;
+    // antenna 2 is late, so antenna 3 is dropped
+    plans[3].held_antenna = 2;
+    plans[3].hold_tag = 2;
+    fork
+      begin
+        foreach (plans[k])
+          send_symbol(plans[k]);
+      end
+      begin
+        wait_until(base + 2 * SYMBOL_SPACING + 4400 + 1000);
+        nr_released[1] = 1'b1;
+        wait_until(base + 4 * SYMBOL_SPACING + 4400 + 1000);
+        nr_released[2] = 1'b1;
+      end
+    join
+    drain(20000);
+    final_checks();
+    if (expected_late != 2)
+      fail($sformatf("%0d late frames seen, expected 2", expected_late));
+    if (expected_drops != 1)
+      fail($sformatf("%0d frames dropped, expected 1 (symbol 3 antenna 3)", expected_drops));
+  endtask
+
+  // random configuration, levels and sections, from the seed
+  task automatic run_random();
+    longint base;
+    symbol_plan plans [$];
+    start_up(make_config($urandom_range(15), $urandom_range(503), $urandom_range(3), $urandom_range(3),
+                         $urandom_range(1023), $urandom_range(2000)));
+    base = cycle + 200;
+    for (int k = 0; k < 4; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -6.0 - real'($urandom_range(20)));
+      plan.frame = k == 0;
+      plan.max_sections = $urandom_range(6, 1);
+      plans.push_back(plan);
+    end
+    foreach (plans[k])
+      send_symbol(plans[k]);
+    drain(20000);
+    final_checks();
+  endtask
+
+  // watchdog
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, core_clk period %0.4f ns", test_name, period_ns);
+    foreach (expected_collisions[a])
+      expected_collisions[a] = 0;
+    case (test_name)
+      "workload": run_workload();
+      "config_change": run_config_change();
+      "collisions": run_collisions();
+      "compressed": run_compressed();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "bus_reset": run_bus_reset();
+      "strobe_errors": run_strobe_errors();
+      "full_scale": run_full_scale();
+      "nr_late": run_nr_late();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
