@@ -1,7 +1,8 @@
 # synthesis, layout and equivalence tools
 
 SYNTH := gatesyn
-PNR := laypnr -exit -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR := PNR_HOOKS=$(PNR_HOOKS) laypnr -exit -no_splash -threads $(THREADS)
 EQUIV := eqcheck
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | tail -1; eqcheck --version 2>&1 | head -1)
 
@@ -28,4 +29,11 @@ endef
 
 .PHONY: tool-check
 tool-check:
-	@for tool in gatesyn laypnr eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
+	@for tool in gatesyn laypnr eqcheck $(SIM); do command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
+
+# gate-level simulation in four states, with the PDK's cell models and without timing.
+# The cell models go in as libraries, ahead of the macro models, the netlist and the benches.
+SIM := poppy
+SIM_THREADS ?= 4
+gate_file_list = printf '%s\n' $(addprefix -v ,$(CELL_MODEL_FILES)) $(1) > $(2)
+gate_sim = $(SIM) sim -f $(1) -nospecify --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
