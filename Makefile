@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 
-.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow FORCE
+.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final signoff FORCE
 .DELETE_ON_ERROR:
 
 # Each stage keeps a digest of its inputs beside its output. The digest file is rewritten only
@@ -76,6 +76,61 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.sum | $(FLOW_DIR)/3_2_stitch.od
 
 place: $(FLOW_DIR)/3_3_place.odb checks
 
+# clock trees, then timing repair in both modes at both corners
+cts: $(FLOW_DIR)/4_1_cts.odb
+
+$(FLOW_DIR)/4_1_cts.sum: $(FLOW_DIR)/3_3_place.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/cts.tcl $(PNR_HOOKS) FORCE
+	$(call digest,cts)
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.sum | $(FLOW_DIR)/3_3_place.odb
+	$(call layout_stage,cts.tcl,cts,3_3_place)
+	$(call check,clock_report,$(FLOW_DIR)/4_1_cts.def,) > $(FLOW_DIR)/reports/4_1_cts.skew.rpt
+	@sed -n '/^corner/,/^  *macro/p' $(FLOW_DIR)/reports/4_1_cts.skew.rpt | head -4
+
+# global and detailed route, then one repair round on the extracted layout if slack is negative
+route: $(FLOW_DIR)/5_2_eco.odb
+
+$(FLOW_DIR)/5_1_route.sum: $(FLOW_DIR)/4_1_cts.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/route.tcl FORCE
+	$(call digest,route)
+$(FLOW_DIR)/5_1_route.odb: $(FLOW_DIR)/5_1_route.sum | $(FLOW_DIR)/4_1_cts.odb
+	$(call layout_stage,route.tcl,route,4_1_cts)
+
+$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_1_route.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/eco.tcl FORCE
+	$(call digest,eco)
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.sum | $(FLOW_DIR)/5_1_route.odb
+	$(call layout_stage,eco.tcl,eco,5_1_route)
+	$(call check,clock_report,$(FLOW_DIR)/5_2_eco.def,SPEF=$(FLOW_DIR)/5_2_eco.spef) > $(FLOW_DIR)/reports/5_2_eco.skew.rpt
+	$(call check,clock_report,$(FLOW_DIR)/5_2_eco.def,SPEF=$(FLOW_DIR)/5_2_eco.spef CORNER=FF) > $(FLOW_DIR)/reports/5_2_eco.skew_ff.rpt
+
+# final DEF and netlist, the GDS with the kit's cells, and a picture
+PYTHON_EXE ?= python3
+
+final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/5_2_eco.sum $(FLOW_SCRIPTS) flow/final.tcl scripts/stream_gds.py FORCE
+	$(call digest,final)
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.sum | $(FLOW_DIR)/5_2_eco.odb
+	$(call layout_stage,final.tcl,final,5_2_eco)
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
+	$(PYTHON_EXE) scripts/stream_gds.py $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/6_final.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.gds.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/6_final.gds.log
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def scripts/layout_image.tcl
+	DEF=$(FLOW_DIR)/6_final.def IMAGE=$(realpath $(FLOW_DIR))/6_final.png IMAGE_WIDTH=740 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+
+# every stage up to the GDS as far as its inputs changed, the whole sign-off, then the project's own checks
+# on the final layout; these run even when sign-off fails, and the target fails if either does
+final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
+	&& $(call check,clock_gate_share,$(FLOW_DIR)/6_final.def,) \
+	&& $(call check,fanout_check,$(FLOW_DIR)/6_final.def,) \
+	&& $(call check,floorplan_check,$(FLOW_DIR)/6_final.def,START_DEF=$(FLOW_DIR)/2_1_floorplan.def) \
+	&& $(call check,clock_report,$(FLOW_DIR)/6_final.def,SPEF=$(FLOW_DIR)/5_2_eco.spef) \
+	&& $(call check,clock_report,$(FLOW_DIR)/6_final.def,SPEF=$(FLOW_DIR)/5_2_eco.spef CORNER=FF) \
+	&& $(call check,hold_buffers,$(FLOW_DIR)/6_final.def,)
+
+signoff: final
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-full; status=$$?; \
+	{ $(final_checks); } > $(BUILD)/signoff-full-checks.log 2>&1 || { grep -E 'FAIL|fault' $(BUILD)/signoff-full-checks.log; status=1; }; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/signoff-full-checks.log; exit $$status
+
 # the project's own checks, in OpenROAD on the saved DEF
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 check = DEF=$(2) $(3) $(OPENROAD) scripts/$(1).tcl
@@ -119,6 +174,102 @@ units: $(FLOW_DIR)/3_3_place.odb
 
 image: $(FLOW_DIR)/3_3_place.odb
 	DEF=$(FLOW_DIR)/3_3_place.def IMAGE=$(realpath $(FLOW_DIR))/3_3_place.png $(OPENROAD) scripts/layout_image.tcl
+
+# netlist checks: scan definitions, scan shift, reset from an unknown state, idle power.
+# They take the routed netlist once it exists, else the placed one, and never rebuild either.
+NV_DIR := $(BUILD)/nv
+NV_STAGE = $(if $(wildcard $(FLOW_DIR)/6_final.v),6_final,3_3_place)
+NV_NETLIST = $(FLOW_DIR)/$(NV_STAGE).v
+NV_DEF = $(FLOW_DIR)/$(NV_STAGE).def
+NV_SPEF = $(if $(filter 6_final,$(NV_STAGE)),$(firstword $(wildcard $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/5_2_eco.spef)))
+SCAN_DIR ?= $(FLOW_DIR)
+CELL_MODEL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
+BENCH_FILES := model/dssm_model_pkg.sv tb/dssm_bench_pkg.sv tb/dssm_plan_pkg.sv tb/dssm_tb.sv
+
+.PHONY: scandef scan-check scan-check-fault reset-x-check reset-x-check-fault idle-power idle-power-fault nv-inputs
+
+scandef: nv-inputs
+	$(call check,scan_def,$(NV_DEF),SCAN_DIR=$(SCAN_DIR))
+
+nv-inputs:
+	@test -f $(NV_NETLIST) -a -f $(NV_DEF) || { echo "FAIL: no netlist and DEF of $(NV_STAGE)"; exit 1; }
+	@mkdir -p $(NV_DIR)
+	@echo "netlist: $(NV_NETLIST)"
+
+$(NV_DIR)/cell_shim.v: scripts/cell_shim.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/cell_shim.tcl $(CELL_MODEL_DIR) $@
+
+scan_table = $(call check,scan_def,$(NV_DEF),SCAN_DIR=$(NV_DIR)) > $(NV_DIR)/scan_def.log 2>&1 || { tail -5 $(NV_DIR)/scan_def.log; exit 1; }
+
+# a netlist bench: name, netlist, top, plusargs; it passes on a clean exit with its PASS line
+gate_run = start=$$(date +%s); $(call gate_sim,$(NV_DIR)/$(1).f,$(3),1,$(4)) > $(NV_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -E '^(chain |window |read |t=|PASS|FAIL)' $(NV_DIR)/$(1).log | tail -24; echo "$(1) on $(2): $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -q '^PASS' $(NV_DIR)/$(1).log
+define gate_check
+	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(MACRO_MODELS) $(2) tb/$(3).sv,$(NV_DIR)/$(1).f)
+	@$(call gate_run,$(1),$(2),$(3),$(4))
+endef
+# the same on a bad input, which must fail
+define gate_check_fails
+	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(MACRO_MODELS) $(2) tb/$(3).sv,$(NV_DIR)/$(1).f)
+	@if ( $(call gate_run,$(1),$(2),$(3),$(4)) ); then echo "FAIL: $(3) passed $(2)"; exit 1; \
+		else echo "$(3) failed on $(2), as it must"; fi
+endef
+
+scan-check: nv-inputs $(NV_DIR)/cell_shim.v
+	@$(scan_table)
+	@grep -E '^(chain|PASS)' $(NV_DIR)/scan_def.log
+	$(call gate_check,scan_shift,$(NV_NETLIST),scan_shift_tb,+chains=$(NV_DIR)/$(TOP).scanchains)
+
+scan-check-fault: nv-inputs $(NV_DIR)/cell_shim.v
+	@$(scan_table)
+	@$(call check,netlist_fault,$(NV_DEF),FAULT=scan SCAN_TABLE=$(NV_DIR)/$(TOP).scanchains NETLIST_OUT=$(NV_DIR)/scan_fault.v) \
+		> $(NV_DIR)/scan_fault.log 2>&1 || { tail -5 $(NV_DIR)/scan_fault.log; exit 1; }
+	@grep '^fault:' $(NV_DIR)/scan_fault.log
+	$(call gate_check_fails,scan_shift_fault,$(NV_DIR)/scan_fault.v,scan_shift_tb,+chains=$(NV_DIR)/$(TOP).scanchains)
+
+reset-x-check: nv-inputs $(NV_DIR)/cell_shim.v
+	$(call gate_check,reset_x,$(NV_NETLIST),reset_x_tb,)
+
+RESET_FAULT_PORT ?= ahb_hresetn
+reset-x-check-fault: nv-inputs $(NV_DIR)/cell_shim.v
+	@$(call check,netlist_fault,$(NV_DEF),FAULT=reset RESET_PORT=$(RESET_FAULT_PORT) NETLIST_OUT=$(NV_DIR)/reset_fault.v) \
+		> $(NV_DIR)/reset_fault.log 2>&1 || { tail -5 $(NV_DIR)/reset_fault.log; exit 1; }
+	@grep '^fault:' $(NV_DIR)/reset_fault.log
+	$(call gate_check_fails,reset_x_fault,$(NV_DIR)/reset_fault.v,reset_x_tb,)
+
+# Activity comes from two windows of the workload run on the netlist, each dumped by a run of
+# its own. Idle is the capture of symbol 0, before the pipeline first starts (cycle 4997 in RTL).
+# Burst is the capture of symbol 2 while the pipeline runs the frames of symbol 1.
+POWER_WINDOW_CYCLES ?= 2000
+idle_START ?= 2000
+burst_START ?= 27000
+
+define power_window
+	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(BENCH_FILES) $(MACRO_MODELS) $(NV_NETLIST) tb/power_tb.sv,$(NV_DIR)/power_$(1).f)
+	@start=$$(date +%s); $(call gate_sim,$(NV_DIR)/power_$(1).f,power_tb,1,+test=workload +window=$(1) +window_start=$($(1)_START) \
+		+window_cycles=$(POWER_WINDOW_CYCLES) +vcd=$(NV_DIR)/power_$(1).vcd) > $(NV_DIR)/power_$(1).log 2>&1 \
+		|| { rm -f $(NV_DIR)/power_$(1).vcd; tail -5 $(NV_DIR)/power_$(1).log; exit 1; }; \
+		grep '^window' $(NV_DIR)/power_$(1).log; echo "$(1) window: $$(( $$(date +%s) - start )) s"
+endef
+
+power_check = $(call check,idle_power,$(NV_DEF),IDLE_VCD=$(NV_DIR)/power_$(1).vcd BURST_VCD=$(NV_DIR)/power_$(2).vcd SPEF=$(NV_SPEF))
+
+idle-power: nv-inputs $(NV_DIR)/cell_shim.v
+	$(call power_window,idle)
+	$(call power_window,burst)
+	$(call check,clock_gate_share,$(NV_DEF),)
+	@start=$$(date +%s); $(call power_check,idle,burst) > $(NV_DIR)/idle_power.log 2>&1; status=$$?; \
+		grep -E '^(parasitics|idle|burst|PASS|FAIL)' $(NV_DIR)/idle_power.log; echo "idle_power: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# on the windows of the last idle-power run, swapped
+idle-power-fault: nv-inputs
+	@if $(call power_check,burst,idle) > $(NV_DIR)/idle_power_fault.log 2>&1; then \
+		echo "FAIL: idle_power passed with the windows swapped"; exit 1; \
+		else echo "idle_power failed with the windows swapped, as it must: $$(grep FAIL: $(NV_DIR)/idle_power_fault.log)"; fi
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv

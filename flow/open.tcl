@@ -12,8 +12,17 @@ if {$from_database} {
         read_lef $platform/lef/$macro.lef
     }
 }
+# both corners and both modes once the clock tree is in
+set timed_scenes [expr {[info exists ::env(FLOW_STEP)] && $::env(FLOW_STEP) in {cts route eco final}}]
 foreach lib $slow_libs {
     read_liberty $lib
+}
+if {$timed_scenes} {
+    foreach lib $fast_libs {
+        if {$lib ni $slow_libs} {
+            read_liberty $lib
+        }
+    }
 }
 if {!$from_database} {
     read_verilog $::env(NETLIST)
@@ -25,4 +34,14 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-read_sdc constraints/func.sdc
+if {$timed_scenes} {
+    read_sdc -mode func constraints/func.sdc
+    read_sdc -mode shift constraints/shift.sdc
+    define_scene func_ss -mode func -liberty $slow_libs
+    define_scene func_ff -mode func -liberty $fast_libs
+    define_scene shift_ss -mode shift -liberty $slow_libs
+    define_scene shift_ff -mode shift -liberty $fast_libs
+    set_scene func_ss
+} else {
+    read_sdc constraints/func.sdc
+}

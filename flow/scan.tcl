@@ -13,20 +13,33 @@ proc unscanned {name} {
     return 0
 }
 
-# a tie-off that no longer drives anything goes, with its net
+# a tie-off or buffer that no longer drives anything goes, with its net, and so on back along a buffer's input.
+# Synthesis drives the unstitched scan outputs through buffers named like the ports, which would read as
+# a second driver of each port once the chains take them over.
 proc drop_if_unloaded {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
         return
     }
+    set drivers {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] || ![regexp {^(TIE|BUF)} $master]} {
             return
         }
+        lappend drivers [$iterm getInst]
     }
-    foreach iterm [$net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
+    set inputs {}
+    foreach inst $drivers {
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            lappend inputs [$input getNet]
+        }
+        odb::dbInst_destroy $inst
     }
     odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        drop_if_unloaded $input
+    }
 }
 
 switch $::env(FLOW_STEP) {

@@ -9,8 +9,14 @@ set slow_libs {}
 foreach vt {LVT SLVT} {
     lappend slow_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*]]
 }
+set fast_libs {}
+foreach vt {LVT SLVT} {
+    lappend fast_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*]]
+}
+# the macros have one typical view, which serves both corners
 foreach macro $macro_masters {
     lappend slow_libs $platform/lib/NLDM/$macro.lib
+    lappend fast_libs $platform/lib/NLDM/$macro.lib
 }
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
@@ -41,6 +47,23 @@ set north_pins {core_clk fab_clk core_rst_n ahb_* sym_* scan_* test_mode}
 # placement
 set place_density 0.66
 set max_fanout 32
+
+# clock tree and timing repair, in ps
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set placed_hold_margin 10
+set routed_hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing and fill
+# each threshold flavour fills its own implant, so both need fillers
+set filler_masters {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_masters ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # scan
 set scan_chains 8

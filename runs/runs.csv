@@ -5,3 +5,15 @@ place-01,2026-12-20,uncommitted,detailed placement,37.5,0.0,-7.4 (ideal clocks),
 place-02,2026-12-20,uncommitted,detailed placement,17.2,0.0,-7.3 (ideal clocks),1 track on 1 edge,not routed,6537.7,54.9,not counted
 place-03,2026-12-20,uncommitted,detailed placement,39.8,0.0,-7.3 (ideal clocks),1 track on 1 edge,not routed,6533.8,54.9,37320
 place-04,2026-12-20,uncommitted,detailed placement,39.9,0.0,-7.3 (ideal clocks),1 track on 1 edge,not routed,6534.4,54.9,37326
+place-05,2026-12-20,a980923 + uncommitted flow,detailed placement,39.9,0.0,-7.3 (ideal clocks),not read,not routed,6534.4,54.9,37553
+cts-01,2026-12-20,a980923 + uncommitted flow,clock tree and repair,21.2,0.0,9.6 (FF),not routed,not routed,6895.4,55.7,41754
+route-01,2026-12-20,a980923 + uncommitted flow,detailed route and extraction,26.8,0.0,7.7 (FF),0,0,7004.4,55.9,43647
+signoff-01,2026-12-20,a980923 + uncommitted flow,whole sign-off (FAIL),31.8,0.0,7.9 (FF),0,0,7005.0,55.9,43647
+place-06,2026-12-20,a980923 + uncommitted flow,detailed placement,39.8,0.0,-7.3 (ideal clocks),1 track on 1 edge,not routed,6533.4,54.9,37546
+cts-02,2026-12-20,a980923 + uncommitted flow,clock tree and repair,10.1,0.0,9.5 (FF),not routed,not routed,6889.4,55.7,41766
+route-02,2026-12-20,a980923 + uncommitted flow,detailed route and extraction,24.1,0.0,6.8 (FF),0,0,7008.4,55.9,43845
+signoff-02,2026-12-20,a980923 + uncommitted flow,"sign-off, logic, timing, layout and decks (FAIL)",27.5,0.0,7.3 (FF),0,0,7009.1,55.9,43845
+place-07,2026-12-20,888b7d1 + uncommitted flow,detailed placement,30.6,0.0,-7.5 (ideal clocks),1 track on 1 edge,not routed,6549.4,55.0,37524
+cts-03,2026-12-20,888b7d1 + uncommitted flow,clock tree and repair,0.6,0.0,9.5 (FF),not routed,not routed,6951.4,55.8,42257
+route-03,2026-12-20,888b7d1 + uncommitted flow,detailed route and extraction,28.0,0.0,7.3 (FF),0,0,7085.4,56.1,44361
+signoff-03,2026-12-20,888b7d1 + uncommitted flow,"sign-off, logic, timing, layout and decks (PARTIAL, all passed)",35.4,0.0,7.4 (FF),0,0,7085.3,56.1,44361

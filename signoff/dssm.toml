@@ -1,9 +1,13 @@
 include = "signoff/dssm.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/synth/dssm.v"
-def = "build/flow/3_3_place.def"
+def = "build/flow/$layout.def"
+gds = "build/flow/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -33,3 +37,78 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# structures the interfaces leave unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are word aligned and only word transfers are taken, so the byte lanes of the address are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes sequential and non-sequential transfers alike and needs only htrans[1] to tell a transfer from idle"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable field is wider than 16 bits (the collision threshold is the widest)"
+
+[[allow]]
+what = "unread_input"
+names = ["nr_data[58]", "nr_data[59]"]
+reason = "bits 59 and 58 are zero in the message header, the section header and every data beat, and zero bits are not checked"
+
+[[allow]]
+what = "constant_output"
+names = ["eg_antenna[2]"]
+reason = "the antenna tag is three bits wide at the port, and with four antennas its top bit is always 0"
+
+# register block crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.config_req", "u_regs.u_ahb.snapshot_req"]
+to = ["u_regs.u_sync_config_req.stage1", "u_regs.u_sync_snapshot_req.stage1"]
+reason = "configuration and snapshot requests from the bus side, each a level held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.config_ack", "u_regs.u_core.snapshot_ack"]
+to = ["u_regs.u_sync_config_ack.stage1", "u_regs.u_sync_snapshot_ack.stage1"]
+reason = "acknowledges of the two handshakes, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.cfg_valid", "u_regs.u_core.core_in_reset"]
+to = ["u_regs.u_sync_config_loaded.stage1", "u_regs.u_sync_core_reset.stage1"]
+reason = "status bits read over the bus: configuration loaded and core in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.config_hold"]
+to = ["u_regs.u_core.cfg_nr_shift", "u_regs.u_core.cfg_cell_id", "u_regs.u_core.cfg_crs_ports", "u_regs.u_core.cfg_control_symbols", "u_regs.u_core.cfg_mbsfn_subframes", "u_regs.u_core.cfg_threshold"]
+reason = "the committed set is held from the request until the acknowledge, and the core loads it behind a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.snapshot_index"]
+to = ["u_regs.u_core.select"]
+reason = "the counter index is held with the snapshot request, and the core takes it only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot"]
+to = ["u_regs.u_ahb.ahb_hrdata"]
+reason = "the snapshot register is loaded before the acknowledge rises and held until the next request, and the bus side reads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n clears the reset synchronizer at once and is released through its two stages on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands core_rst_n straight to the scan flops, so the core reset is controlled from the pin in test"

@@ -1,0 +1,76 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/report.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* ICG*}
+set stage [file tail $::env(FLOW_OUT)]
+set block [ord::get_db_block]
+read_spef [file rootname $::env(FLOW_IN)].spef
+report_stage_timing ${stage}_start
+
+# worst setup at the slow corner and worst hold over both modes at the fast one
+proc worst {side scenes} {
+    set worst inf
+    foreach scene $scenes {
+        with_output_to_variable text {
+            report_checks -path_delay $side -scenes $scene -format end -group_path_count 1 -endpoint_count 1
+        }
+        foreach line [split $text \n] {
+            if {[lindex $line end] in {(MET) (VIOLATED)}} {
+                set worst [expr {min($worst, double([lindex $line end-1]))}]
+            }
+        }
+    }
+    return $worst
+}
+
+# one repair round on the routed database while any slack is negative
+set setup [worst max {func_ss shift_ss}]
+set hold [worst min {func_ss func_ff shift_ss shift_ff}]
+puts "eco: worst setup $setup ps, worst hold $hold ps"
+if {$setup < 0 || $hold < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+    }
+    if {$hold < 0} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $routed_hold_margin
+        set_dont_use $hold_cells
+    }
+    detailed_placement
+
+    # wires of every net whose cells were added, resized or moved are routed again
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
+            }
+        }
+    }
+    puts "eco: wires of $touched nets removed"
+    global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
+    filler_placement $filler_masters
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/$stage.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+source flow/save.tcl
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUT).spef
+read_spef $::env(FLOW_OUT).spef
+report_stage_timing $stage
