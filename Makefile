@@ -273,3 +273,25 @@ idle-power-fault: nv-inputs
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/equiv
+
+# model against a double-precision transform
+.PHONY: model-check sim lint-antennas
+model-check:
+	@mkdir -p $(BUILD)/model
+	$(model_sim) > $(BUILD)/model/model_check.log 2>&1; status=$$?; grep -E "^SQNR|BENCH" $(BUILD)/model/model_check.log; exit $$status
+
+# one bench run on the RTL: make sim TEST=workload
+TEST ?= workload
+SEED ?= 1
+sim:
+	@mkdir -p $(BUILD)/sim
+	$(call rtl_sim,tb/dssm_tb.f,dssm_tb,$(SEED),+test=$(TEST) +period_ns=0.8888) > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; \
+		grep -E "^FIGURE|BENCH" $(BUILD)/sim/$(TEST).log; exit $$status
+
+# antenna count: 3 elaborates, 5 must be refused
+lint-antennas:
+	@mkdir -p $(BUILD)/lint
+	$(call rtl_elaborate,3) > $(BUILD)/lint/antennas_3.log 2>&1
+	@if $(call rtl_elaborate,5) > $(BUILD)/lint/antennas_5.log 2>&1; then echo "ANTENNAS=5 elaborated"; exit 1; fi
+	@grep -h "ANTENNAS must be" $(BUILD)/lint/antennas_5.log
+	@echo "ANTENNAS=3 accepted, ANTENNAS=5 refused"
