@@ -105,7 +105,7 @@ requirements, and later changes of the architecture add rows to it.
        requirements, and five antennas would need ingress parked in another
        memory, which is a different design. Values other than 3 and 4 are
        rejected at elaboration, and the specification says so.
-     - lint run antennas_3_5
+     - lint run antennas_3_5 (``make lint-antennas``)
    * - DR11
      - The fakeram views are typical-only with a 50 ps input hold at every
        corner. At FF each of about 730 macro inputs needs three to five
@@ -143,7 +143,7 @@ requirements, and later changes of the architecture add rows to it.
      - medium
      - Each macro clock is gated by its access enable.
      - power check and idle-power measurement (scripts/idle_power.tcl), run
-       record signoff-01
+       records signoff-03 and netlist-01
    * - DR16
      - Scan flip-flops alone take about 2,550 um\ :sup:`2`, and flip-flops
        with only a QN output add inverters in the delay lines, so the cell
