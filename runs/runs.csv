@@ -17,4 +17,4 @@ place-07,2026-12-20,888b7d1 + uncommitted flow,detailed placement,30.6,0.0,-7.5 
 cts-03,2026-12-20,888b7d1 + uncommitted flow,clock tree and repair,0.6,0.0,9.5 (FF),not routed,not routed,6951.4,55.8,42257
 route-03,2026-12-20,888b7d1 + uncommitted flow,detailed route and extraction,28.0,0.0,7.3 (FF),0,0,7085.4,56.1,44361
 signoff-03,2026-12-20,888b7d1 + uncommitted flow,"sign-off, logic, timing, layout and decks (PARTIAL, all passed)",35.4,0.0,7.4 (FF),0,0,7085.3,56.1,44361
-netlist-01,2026-12-20,a980923,scan shift, reset from X and idle power on the routed netlist,,,,,,,,
+netlist-01,2026-12-20,a980923,"scan shift, reset from X and idle power on the routed netlist",,,,,,,,
