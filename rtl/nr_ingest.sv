@@ -70,6 +70,8 @@ module nr_ingest #(
       flush <= frame_end || target_change;
       flush_stream <= frame_end || target_change;
       inc_nr_late <= deadline && frame_active && !late;
+      if (!target_valid)
+        done_valid <= 1'b0;
       if (frame_end) begin
         done_valid <= 1'b1;
         done_seq <= target_seq;
@@ -89,6 +91,8 @@ module nr_ingest #(
   logic        map_loaded;
   logic [49:0] map_bits;
   logic        closed;
+  logic [1:0]  held_sections;
+  logic        parser_stale;
   logic        section_valid;
   logic [5:0]  section_start;
   logic [5:0]  section_end;
@@ -117,6 +121,7 @@ module nr_ingest #(
     .map_loaded     (map_loaded),
     .map_bits       (map_bits),
     .target_closed  (closed),
+    .held_sections  (held_sections),
     .section_valid  (section_valid),
     .section_start  (section_start),
     .section_end    (section_end),
@@ -124,13 +129,14 @@ module nr_ingest #(
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_pop       (beat_pop),
-    .inc_nr_stale   (inc_nr_stale),
+    .inc_nr_stale   (parser_stale),
     .inc_nr_format  (inc_nr_format)
   );
 
   logic        stream_enable;
   logic        stream_valid;
   logic [31:0] stream_data;
+  logic        tail_open;
 
   assign stream_enable = frame_active && !late && map_loaded && !flush && !target_change;
 
@@ -151,7 +157,8 @@ module nr_ingest #(
     .beat_pop      (beat_pop),
     .out_valid     (stream_valid),
     .out_data      (stream_data),
-    .out_pop       (pop && !late)
+    .out_pop       (pop && !late),
+    .tail_open     (tail_open)
   );
 
   // after the deadline every remaining position is zero
@@ -176,5 +183,41 @@ module nr_ingest #(
     else
       map = 50'd0;
   end
+
+  // sections left over when a frame is dropped or ends late
+  logic       discard_end;
+  logic [2:0] discard_count;
+  logic [2:0] stale_owed;
+  logic [2:0] stale_owed_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      discard_end <= 1'b0;
+    else
+      discard_end <= frame_end && (drop || late);
+  end
+
+  // the queue is read in the flush cycle, when it still holds what the frame left
+  always_comb begin
+    discard_count = 3'd0;
+    if (discard_end)
+      discard_count = 3'(held_sections) + 3'(tail_open);
+  end
+
+  // the counter takes one a cycle, so the discarded sections queue behind the parser
+  always_comb begin
+    stale_owed_next = stale_owed + discard_count;
+    if (stale_owed != 3'd0 && !parser_stale)
+      stale_owed_next = stale_owed_next - 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stale_owed <= 3'd0;
+    else
+      stale_owed <= stale_owed_next;
+  end
+
+  assign inc_nr_stale = parser_stale || stale_owed != 3'd0;
 
 endmodule

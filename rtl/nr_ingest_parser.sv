@@ -22,6 +22,7 @@ module nr_ingest_parser #(
   output logic        map_loaded,
   output logic [49:0] map_bits,
   output logic        target_closed,
+  output logic [1:0]  held_sections,
 
   // sections of the target antenna, in order
   output logic        section_valid,
@@ -129,16 +130,15 @@ module nr_ingest_parser #(
 
   assign is_message = !message_open || hold_first;
   assign message_keep = target_valid && frame_active && !frame_late && tag == target_seq && !map_loaded;
-  assign message_stale = target_valid && (tag_stale || (tag == target_seq && map_loaded));
+  assign message_stale = target_valid && tag_stale;
 
   assign format_error = {1'b0, antenna} >= 3'(ANTENNAS) || prb_count == 6'd0 || prb_limit > 7'd50
                       || (previous_valid && previous_antenna == antenna && start_prb <= previous_last_prb);
 
-  assign section_for_target = target_valid && header_seq == target_seq && antenna == target_antenna;
+  assign section_for_target = map_loaded && antenna == target_antenna;
   assign section_accept = section_for_target && frame_active && !frame_late;
-  assign section_drop = message_discard || format_error
-                      || (target_valid && (header_seq != target_seq || antenna < target_antenna
-                                           || (antenna == target_antenna && (!frame_active || frame_late))));
+  assign section_drop = message_discard || format_error || !map_loaded || antenna < target_antenna
+                      || (antenna == target_antenna && (!frame_active || frame_late));
   assign section_space = section_count < ($clog2(SECTIONS)+1)'(SECTIONS);
 
   // processing of a taken beat
@@ -189,6 +189,9 @@ module nr_ingest_parser #(
     end else begin
       inc_nr_stale <= 1'b0;
       inc_nr_format <= 1'b0;
+      // sequence numbers repeat after a resync, so the header is bound to one symbol
+      if (!target_valid)
+        header_loaded <= 1'b0;
       if (take_message) begin
         previous_valid <= 1'b0;
         if (message_keep) begin
@@ -335,6 +338,7 @@ module nr_ingest_parser #(
   end
 
   assign section_valid = section_count != '0;
+  assign held_sections = section_count;
   assign section_start = sections[section_read][11:6];
   assign section_end = sections[section_read][5:0];
 

@@ -17,7 +17,8 @@ module nr_ingest_stream (
 
   output logic        out_valid,
   output logic [31:0] out_data,
-  input  logic        out_pop
+  input  logic        out_pop,
+  output logic        tail_open
 );
 
   localparam int DEPTH = 6;
@@ -179,6 +180,20 @@ module nr_ingest_stream (
       outstanding <= outstanding + 3'(emit) - 3'(out_pop);
     end
   end
+
+  // pops until the last re of the latest finished section is out
+  logic [2:0] tail_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      tail_left <= 3'd0;
+    else if (section_pop)
+      tail_left <= outstanding + 3'd1 - 3'(out_pop);
+    else if (out_pop && tail_left != 3'd0)
+      tail_left <= tail_left - 3'd1;
+  end
+
+  assign tail_open = tail_left != 3'd0;
 
   assign out_valid = queue_count != 3'd0;
   // one-hot read select keeps each select flop at 32 loads

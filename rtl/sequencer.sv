@@ -194,7 +194,9 @@ module sequencer #(
   assign start_forward = (state == STATE_IDLE) & (symbol_done | symbol_pending) & engine_idle;
   assign start_inverse = waiting & ~drop_now & inverse_ready;
   assign begin_drop = waiting & drop_now;
-  assign deadline_hit = (state == STATE_FEED) & ~zero_mode & earliest_known & ({1'b0, earliest_remaining} <= {2'b0, budget});
+  // a hit on the last position would land on the next frame
+  assign deadline_hit = (state == STATE_FEED) & ~zero_mode & ~inverse_done & earliest_known
+                      & ({1'b0, earliest_remaining} <= {2'b0, budget});
 
   assign feed_start = start_forward | start_inverse;
   assign feed_antenna = start_forward ? 2'd0 : antenna;
