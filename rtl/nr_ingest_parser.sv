@@ -201,7 +201,10 @@ module nr_ingest_parser #(
           message_done <= hold_last;
         end else begin
           message_discard <= 1'b1;
-          inc_nr_stale <= 1'b1;
+          if (tag > 8'd139)
+            inc_nr_format <= 1'b1;
+          else
+            inc_nr_stale <= 1'b1;
           if (message_open)
             message_done <= 1'b1;
         end
