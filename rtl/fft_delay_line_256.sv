@@ -9,6 +9,7 @@ module fft_delay_line_256 (
 
   localparam int ADDRESS_BITS = 7;
   localparam int ENTRIES = 3;
+  localparam int SELECT_COPIES = 4;
 
   // words are read three ahead of use, because a read takes three cycles and the
   // stage can use a word every two cycles
@@ -19,7 +20,7 @@ module fft_delay_line_256 (
   logic                    lane_q;
   logic [ADDRESS_BITS-1:0] write_address_q;
   logic [ADDRESS_BITS-1:0] read_address_q;
-  logic [5:0]              head_select_q;
+  logic [5:0]              head_select_q [SELECT_COPIES];
   logic [1:0]              entry_write_q;
   logic                    word_done;
 
@@ -39,14 +40,18 @@ module fft_delay_line_256 (
       lane_q <= 1'b0;
       write_address_q <= '0;
       read_address_q <= READ_AHEAD;
-      head_select_q <= 6'b000010;
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        head_select_q[part] <= 6'b000010;
+      end
     end else begin
       lane_q <= ~lane_q;
       if (lane_q) begin
         write_address_q <= write_address_q + 1'b1;
         read_address_q <= read_address_q + 1'b1;
       end
-      head_select_q <= {head_select_q[4:0], head_select_q[5]};
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        head_select_q[part] <= {head_select_q[part][4:0], head_select_q[part][5]};
+      end
     end
   end
 
@@ -74,7 +79,7 @@ module fft_delay_line_256 (
 
   // macro pin registers
   logic                    write_enable_q;
-  logic [1:0]              write_mask_q;
+  logic [7:0]              write_mask_q;
   logic [ADDRESS_BITS-1:0] write_pin_address_q;
   logic                    read_enable_q;
   logic [ADDRESS_BITS-1:0] read_pin_address_q;
@@ -89,7 +94,7 @@ module fft_delay_line_256 (
       entry_write_q <= '0;
     end else begin
       write_enable_q <= word_done;
-      write_mask_q <= {2{word_done}};
+      write_mask_q <= {8{word_done}};
       read_enable_q <= word_done;
       read_done_q <= read_enable_q;
       if (read_done_q && entry_write_q == 2'(ENTRIES - 1)) begin
@@ -108,7 +113,15 @@ module fft_delay_line_256 (
   // macro
   logic        read_clock;
   logic        write_clock;
+  logic [63:0] write_mask;
   logic [63:0] read_data;
+
+  // one mask copy per byte, because a copy per lane drove 32 pins and set the worst path
+  always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      write_mask[8*part+:8] = {8{write_mask_q[part]}};
+    end
+  end
 
   clock_gate u_read_clock_gate (
     .clk         (clk),
@@ -132,7 +145,7 @@ module fft_delay_line_256 (
     .raddr_in  (read_pin_address_q),
     .waddr_in  (write_pin_address_q),
     .wdata_in  ({write_lanes[1], write_lanes[0]}),
-    .wmask_in  ({{32{write_mask_q[1]}}, {32{write_mask_q[0]}}}),
+    .wmask_in  (write_mask),
     .rdata_out (read_data)
   );
 
@@ -163,10 +176,13 @@ module fft_delay_line_256 (
   logic [31:0] head_q;
   logic [31:0] next_head;
 
+  // the ring is kept in one copy per head byte, so that no select bit drives more than 32 loads
   always_comb begin
     next_head = '0;
     for (int position = 0; position < 6; position++) begin
-      next_head = next_head | ({32{head_select_q[position]}} & entries[position/2][(position%2)*32+:32]);
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        next_head[8*part+:8] = next_head[8*part+:8] | ({8{head_select_q[part][position]}} & entries[position/2][(position%2)*32+8*part+:8]);
+      end
     end
   end
 

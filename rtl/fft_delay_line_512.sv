@@ -8,6 +8,7 @@ module fft_delay_line_512 (
 );
 
   localparam int ENTRIES = 2;
+  localparam int SELECT_COPIES = 4;
 
   // one port serves a write and then a read after every eighth advance, and words are
   // read two ahead of use, so each read has eight cycles to arrive
@@ -17,7 +18,7 @@ module fft_delay_line_512 (
   logic       control_enable;
   logic [2:0] lane_q;
   logic [5:0] write_address_q;
-  logic [15:0] head_select_q;
+  logic [15:0] head_select_q [SELECT_COPIES];
   logic       word_done;
 
   // lane and word counters
@@ -35,13 +36,17 @@ module fft_delay_line_512 (
     if (!rst_n) begin
       lane_q <= '0;
       write_address_q <= '0;
-      head_select_q <= 16'h0002;
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        head_select_q[part] <= 16'h0002;
+      end
     end else begin
       lane_q <= lane_q + 1'b1;
       if (lane_q == 3'd7) begin
         write_address_q <= write_address_q + 1'b1;
       end
-      head_select_q <= {head_select_q[14:0], head_select_q[15]};
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        head_select_q[part] <= {head_select_q[part][14:0], head_select_q[part][15]};
+      end
     end
   end
 
@@ -149,8 +154,8 @@ module fft_delay_line_512 (
     assign entries[entry] = entry_q;
   end
 
-  // head, picked by a one-hot ring over entry and lane so that no select bit
-  // drives more than one load per data bit
+  // head, picked by a one-hot ring over entry and lane, kept in one copy per head byte
+  // so that no select bit drives more than 32 loads
   logic        head_clock;
   logic [31:0] head_q;
   logic [31:0] next_head;
@@ -158,7 +163,9 @@ module fft_delay_line_512 (
   always_comb begin
     next_head = '0;
     for (int position = 0; position < 16; position++) begin
-      next_head = next_head | ({32{head_select_q[position]}} & entries[position/8][(position%8)*32+:32]);
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        next_head[8*part+:8] = next_head[8*part+:8] | ({8{head_select_q[part][position]}} & entries[position/8][(position%8)*32+8*part+:8]);
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module fft_delay_line_64 (
 
   localparam int ADDRESS_BITS = 6;
   localparam int ENTRIES = 3;
+  localparam int SELECT_COPIES = 4;
 
   // words are read four ahead of use, because a read takes three cycles and the
   // stage can use a word every cycle
@@ -18,7 +19,7 @@ module fft_delay_line_64 (
   logic                    control_enable;
   logic [ADDRESS_BITS-1:0] write_address_q;
   logic [ADDRESS_BITS-1:0] read_address_q;
-  logic [2:0]              head_select_q;
+  logic [2:0]              head_select_q [SELECT_COPIES];
   logic [1:0]              entry_write_q;
 
   // word counters
@@ -35,11 +36,15 @@ module fft_delay_line_64 (
     if (!rst_n) begin
       write_address_q <= '0;
       read_address_q <= READ_AHEAD;
-      head_select_q <= 3'b001;
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        head_select_q[part] <= 3'b001;
+      end
     end else begin
       write_address_q <= write_address_q + 1'b1;
       read_address_q <= read_address_q + 1'b1;
-      head_select_q <= {head_select_q[1:0], head_select_q[2]};
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        head_select_q[part] <= {head_select_q[part][1:0], head_select_q[part][2]};
+      end
     end
   end
 
@@ -60,7 +65,7 @@ module fft_delay_line_64 (
 
   // macro pin registers
   logic                    write_enable_q;
-  logic                    write_mask_q;
+  logic [3:0]              write_mask_q;
   logic [ADDRESS_BITS-1:0] write_pin_address_q;
   logic                    read_enable_q;
   logic [ADDRESS_BITS-1:0] read_pin_address_q;
@@ -69,13 +74,13 @@ module fft_delay_line_64 (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable_q <= 1'b0;
-      write_mask_q <= 1'b0;
+      write_mask_q <= '0;
       read_enable_q <= 1'b0;
       read_done_q <= 1'b0;
       entry_write_q <= '0;
     end else begin
       write_enable_q <= advance;
-      write_mask_q <= advance;
+      write_mask_q <= {4{advance}};
       read_enable_q <= advance;
       read_done_q <= read_enable_q;
       if (read_done_q && entry_write_q == 2'(ENTRIES - 1)) begin
@@ -94,7 +99,15 @@ module fft_delay_line_64 (
   // macro, one sample a word in the lower half
   logic        read_clock;
   logic        write_clock;
+  logic [31:0] write_mask;
   logic [63:0] read_data;
+
+  // one mask copy per byte, because a single copy drove 32 pins and set the worst path
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      write_mask[8*part+:8] = {8{write_mask_q[part]}};
+    end
+  end
 
   clock_gate u_read_clock_gate (
     .clk         (clk),
@@ -118,7 +131,7 @@ module fft_delay_line_64 (
     .raddr_in  (read_pin_address_q),
     .waddr_in  (write_pin_address_q),
     .wdata_in  ({32'h0, write_data_q}),
-    .wmask_in  ({32'h0, {32{write_mask_q}}}),
+    .wmask_in  ({32'h0, write_mask}),
     .rdata_out (read_data)
   );
 
@@ -149,10 +162,13 @@ module fft_delay_line_64 (
   logic [31:0] head_q;
   logic [31:0] next_head;
 
+  // the ring is kept in one copy per head byte, so that no select bit drives more than 32 loads
   always_comb begin
     next_head = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      next_head = next_head | ({32{head_select_q[entry]}} & entries[entry]);
+      for (int part = 0; part < SELECT_COPIES; part++) begin
+        next_head[8*part+:8] = next_head[8*part+:8] | ({8{head_select_q[part][entry]}} & entries[entry][8*part+:8]);
+      end
     end
   end
 

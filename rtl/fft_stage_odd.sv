@@ -29,7 +29,7 @@ module fft_stage_odd
   logic                  pending_q;
   logic                  out_inverse_q;
   logic [DESC_W-1:0]     desc_q;
-  logic [3:0]            half_q;
+  logic [5:0]            half_q;
   logic [1:0]            rotate_forward_q;
   logic [1:0]            rotate_inverse_q;
   logic                  first_q;
@@ -87,7 +87,7 @@ module fft_stage_odd
       if (emit_first) begin
         out_inverse_q <= desc_q[DESC_INVERSE];
       end
-      half_q <= {4{position[COUNT_BITS-1]}};
+      half_q <= {6{position[COUNT_BITS-1]}};
       rotate_forward_q <= {2{rotate & ~out_inverse_q}};
       rotate_inverse_q <= {2{rotate & out_inverse_q}};
       first_q <= emit_first;
@@ -150,24 +150,36 @@ module fft_stage_odd
     end
   end
 
+  logic [31:0] half_sum;
+  logic [31:0] rotated_head;
+
+  assign half_sum = {half_sum_re, half_sum_im};
+
   always_comb begin
-    if (half_q[2]) begin
-      out_data[31:16] = half_sum_re;
-    end else if (rotate_forward_q[0]) begin
-      out_data[31:16] = a_im;
+    if (rotate_forward_q[0]) begin
+      rotated_head[31:16] = a_im;
     end else if (rotate_inverse_q[0]) begin
-      out_data[31:16] = negated_head_im;
+      rotated_head[31:16] = negated_head_im;
     end else begin
-      out_data[31:16] = a_re;
+      rotated_head[31:16] = a_re;
     end
-    if (half_q[3]) begin
-      out_data[15:0] = half_sum_im;
-    end else if (rotate_forward_q[1]) begin
-      out_data[15:0] = negated_head_re;
+    if (rotate_forward_q[1]) begin
+      rotated_head[15:0] = negated_head_re;
     end else if (rotate_inverse_q[1]) begin
-      out_data[15:0] = a_re;
+      rotated_head[15:0] = a_re;
     end else begin
-      out_data[15:0] = a_im;
+      rotated_head[15:0] = a_im;
+    end
+  end
+
+  // half_q keeps one copy per output byte, because a copy per 16 bits reached 37 loads
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      if (half_q[2+part]) begin
+        out_data[8*part+:8] = half_sum[8*part+:8];
+      end else begin
+        out_data[8*part+:8] = rotated_head[8*part+:8];
+      end
     end
   end
 

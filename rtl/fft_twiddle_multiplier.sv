@@ -128,13 +128,13 @@ module fft_twiddle_multiplier
   logic [7:0] remainder;
   logic       reflect;
   logic       first1_q;
-  logic       inverse1_q;
-  logic [7:0] folded1_q;
-  logic       swap1_q;
+  logic [1:0] inverse1_q;
+  logic [7:0] folded1_q [8];
+  logic [1:0] swap1_q;
   logic       negate_cosine1_q;
   logic       negate_sine1_q;
   logic       bypass_one1_q;
-  logic       bypass_quarter1_q;
+  logic [1:0] bypass_quarter1_q;
   logic [31:0] sample1_q;
 
   assign remainder = index0_q[7:0];
@@ -149,19 +149,23 @@ module fft_twiddle_multiplier
 
   always_ff @(posedge level1_clock) begin
     first1_q <= first0_q;
-    inverse1_q <= inverse0_q;
-    folded1_q <= reflect ? 8'(-remainder) : remainder;
-    swap1_q <= reflect ^ index0_q[8];
+    inverse1_q <= {2{inverse0_q}};
+    for (int copy = 0; copy < 8; copy++) begin
+      folded1_q[copy] <= reflect ? 8'(-remainder) : remainder;
+    end
+    swap1_q <= {2{reflect ^ index0_q[8]}};
     negate_cosine1_q <= index0_q[8] ^ index0_q[9];
     negate_sine1_q <= index0_q[9] ^ ~inverse0_q;
     bypass_one1_q <= bypass_one0_q;
-    bypass_quarter1_q <= bypass_quarter0_q;
+    bypass_quarter1_q <= {2{bypass_quarter0_q}};
     sample1_q <= sample0_q;
   end
 
   // level 2: table, signs and data recoding
   logic        level2_clock;
-  logic [7:0]  table_index;
+  logic [7:0]  table_index [8];
+  logic [15:0] table_cosines [8];
+  logic [15:0] table_sines [8];
   logic [15:0] table_cosine;
   logic [15:0] table_sine;
   logic [15:0] cosine_magnitude;
@@ -169,28 +173,44 @@ module fft_twiddle_multiplier
   logic        first2_q;
   logic [15:0] cosine2_q;
   logic [15:0] sine2_q;
-  logic [23:0] digits_re2_q;
-  logic [23:0] digits_im2_q;
+  logic [23:0] digits_re2_q [2];
+  logic [23:0] digits_im2_q [2];
   logic        bypass2_q;
   logic [31:0] bypass_data2_q;
   logic [31:0] rotated;
 
-  assign table_index = folded1_q & STEP_MASK;
+  // the table is built once for each output nibble, each from its own index copy, because
+  // one index bit reaches 43 loads in a shared table and 41 in a table byte
+  for (genvar part = 0; part < 8; part++) begin : g_table
+    assign table_index[part] = folded1_q[part] & STEP_MASK;
 
-  fft_twiddle_table u_table (
-    .index  (table_index),
-    .cosine (table_cosine),
-    .sine   (table_sine)
-  );
-
-  assign cosine_magnitude = swap1_q ? table_sine : table_cosine;
-  assign sine_magnitude = swap1_q ? table_cosine : table_sine;
+    fft_twiddle_table u_table (
+      .index  (table_index[part]),
+      .cosine (table_cosines[part]),
+      .sine   (table_sines[part])
+    );
+  end
 
   always_comb begin
-    if (inverse1_q) begin
-      rotated = {negate_saturated(sample1_q[15:0]), sample1_q[31:16]};
+    for (int part = 0; part < 4; part++) begin
+      table_cosine[4*part+:4] = table_cosines[part][4*part+:4];
+      table_sine[4*part+:4] = table_sines[4+part][4*part+:4];
+    end
+  end
+
+  assign cosine_magnitude = swap1_q[0] ? table_sine : table_cosine;
+  assign sine_magnitude = swap1_q[1] ? table_cosine : table_sine;
+
+  always_comb begin
+    if (inverse1_q[1]) begin
+      rotated[31:16] = negate_saturated(sample1_q[15:0]);
     end else begin
-      rotated = {sample1_q[15:0], negate_saturated(sample1_q[31:16])};
+      rotated[31:16] = sample1_q[15:0];
+    end
+    if (inverse1_q[0]) begin
+      rotated[15:0] = sample1_q[31:16];
+    end else begin
+      rotated[15:0] = negate_saturated(sample1_q[31:16]);
     end
   end
 
@@ -205,10 +225,13 @@ module fft_twiddle_multiplier
     first2_q <= first1_q;
     cosine2_q <= negate_cosine1_q ? 16'(-cosine_magnitude) : cosine_magnitude;
     sine2_q <= negate_sine1_q ? 16'(-sine_magnitude) : sine_magnitude;
-    digits_re2_q <= booth_digits(sample1_q[31:16]);
-    digits_im2_q <= booth_digits(sample1_q[15:0]);
-    bypass2_q <= bypass_one1_q | bypass_quarter1_q;
-    bypass_data2_q <= bypass_quarter1_q ? rotated : sample1_q;
+    for (int copy = 0; copy < 2; copy++) begin
+      digits_re2_q[copy] <= booth_digits(sample1_q[31:16]);
+      digits_im2_q[copy] <= booth_digits(sample1_q[15:0]);
+    end
+    bypass2_q <= bypass_one1_q | bypass_quarter1_q[0];
+    bypass_data2_q[31:16] <= bypass_quarter1_q[1] ? rotated[31:16] : sample1_q[31:16];
+    bypass_data2_q[15:0] <= bypass_quarter1_q[0] ? rotated[15:0] : sample1_q[15:0];
   end
 
   // level 3: partial products to three rows
@@ -218,23 +241,24 @@ module fft_twiddle_multiplier
   logic        first3_q;
   logic [32:0] rows_re3_q [3];
   logic [32:0] rows_im3_q [3];
-  logic        bypass3_q;
+  logic [1:0]  bypass3_q;
   logic [31:0] bypass_data3_q;
 
-  // re = a*c - b*d and im = a*d + b*c, with W = c + j*d
+  // re = a*c - b*d and im = a*d + b*c, with W = c + j*d, and each tree has its own
+  // copy of the digits to keep them under 32 loads
   fft_product_tree u_tree_re (
-    .first_digits        (digits_re2_q),
+    .first_digits        (digits_re2_q[0]),
     .first_multiplicand  (cosine2_q),
-    .second_digits       (digits_im2_q),
+    .second_digits       (digits_im2_q[0]),
     .second_multiplicand (sine2_q),
     .negate_second       (1'b1),
     .rows                (rows_re)
   );
 
   fft_product_tree u_tree_im (
-    .first_digits        (digits_re2_q),
+    .first_digits        (digits_re2_q[1]),
     .first_multiplicand  (sine2_q),
-    .second_digits       (digits_im2_q),
+    .second_digits       (digits_im2_q[1]),
     .second_multiplicand (cosine2_q),
     .negate_second       (1'b0),
     .rows                (rows_im)
@@ -251,7 +275,7 @@ module fft_twiddle_multiplier
     first3_q <= first2_q;
     rows_re3_q <= rows_re;
     rows_im3_q <= rows_im;
-    bypass3_q <= bypass2_q;
+    bypass3_q <= {2{bypass2_q}};
     bypass_data3_q <= bypass_data2_q;
   end
 
@@ -271,10 +295,15 @@ module fft_twiddle_multiplier
   assign total_im = sum_im + carry_im;
 
   always_comb begin
-    if (bypass3_q) begin
-      out_data = bypass_data3_q;
+    if (bypass3_q[1]) begin
+      out_data[31:16] = bypass_data3_q[31:16];
     end else begin
-      out_data = {saturate(total_re[32:15]), saturate(total_im[32:15])};
+      out_data[31:16] = saturate(total_re[32:15]);
+    end
+    if (bypass3_q[0]) begin
+      out_data[15:0] = bypass_data3_q[15:0];
+    end else begin
+      out_data[15:0] = saturate(total_im[32:15]);
     end
   end
 
