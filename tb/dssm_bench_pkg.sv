@@ -117,6 +117,7 @@ package dssm_bench_pkg;
     logic [17:0] elements [$];
     bit valid;
     bit format_error;
+    bit held;
 
     function new(input int antenna_value, input int start_value, input int count_value);
       antenna = antenna_value;
@@ -130,6 +131,13 @@ package dssm_bench_pkg;
         for (int k = 0; k < 12; k++)
           elements.push_back(18'($urandom()));
       end
+    endfunction
+
+    function void refill(input int count_value, input int exponent_low, input int exponent_high);
+      count = count_value;
+      exponent.delete();
+      elements.delete();
+      fill_random(exponent_low, exponent_high);
     endfunction
 
     function void fill_constant(input logic [3:0] exponent_value, input logic [17:0] element);
@@ -177,12 +185,55 @@ package dssm_bench_pkg;
       return total;
     endfunction
 
-    function void nr_grid(input int antenna, input logic [3:0] shift, output frame_t grid);
+    function int held_sections(input int antenna);
+      int total = 0;
+      foreach (sections[k])
+        if (sections[k].valid && sections[k].held && sections[k].antenna == antenna)
+          total++;
+      return total;
+    endfunction
+
+    function int last_prb(input int antenna);
+      int result = -1;
+      foreach (sections[k])
+        if (sections[k].valid && sections[k].antenna == antenna)
+          result = sections[k].start + sections[k].count - 1;
+      return result;
+    endfunction
+
+    // last valid section of the antenna made to end at PRB 49, or kept below it
+    function void set_tail(input int antenna, input bit at_end, input int exponent_low, input int exponent_high);
+      int last = -1;
+      int earlier = 0;
+      nr_section section;
+      foreach (sections[k])
+        if (sections[k].antenna == antenna && !sections[k].format_error)
+          last = k;
+      if (last < 0)
+        return;
+      section = sections[last];
+      foreach (sections[k])
+        if (k < last && sections[k].antenna == antenna && !sections[k].format_error)
+          earlier++;
+      if (at_end)
+        section.refill(PRBS - section.start, exponent_low, exponent_high);
+      else if (section.start + section.count == PRBS && section.count > 1)
+        section.refill(section.count - 1, exponent_low, exponent_high);
+      else if (section.start + section.count == PRBS && earlier > 0)
+        sections.delete(last);
+      else if (section.start + section.count == PRBS) begin
+        section.start = 40;
+        section.refill(5, exponent_low, exponent_high);
+      end
+    endfunction
+
+    // held sections have not arrived by the deadline
+    function void nr_grid(input int antenna, input logic [3:0] shift, input bit arrived_only, output frame_t grid);
       foreach (grid[offset])
         grid[offset] = '0;
       foreach (sections[k]) begin
         nr_section section = sections[k];
-        if (!section.valid || section.antenna != antenna)
+        if (!section.valid || section.antenna != antenna || (arrived_only && section.held))
           continue;
         for (int prb = 0; prb < section.count; prb++)
           for (int element = 0; element < 12; element++) begin
@@ -193,11 +244,14 @@ package dssm_bench_pkg;
       end
     endfunction
 
-    // beats as {hold, first, last, data}; hold marks beats held back until released
-    function void add_beats(ref logic [67:0] beats [$], input int held_antenna_low, input int hold_tag);
+    // beats as {hold, first, last, data}; hold marks beats held back until released, from the held
+    // antenna's first section header on, or from its first data beat on
+    function void add_beats(ref logic [67:0] beats [$], input int held_antenna, input int hold_tag,
+                            input bit hold_from_data = 1'b0);
       logic [63:0] data;
       int total;
       int index = 0;
+      bit first_held = 1'b0;
       total = 1;
       foreach (sections[k])
         total += 1 + 4 * sections[k].count;
@@ -206,10 +260,16 @@ package dssm_bench_pkg;
       index++;
       foreach (sections[k]) begin
         nr_section section = sections[k];
-        logic [1:0] hold = (hold_tag != 0 && section.antenna >= held_antenna_low) ? 2'(hold_tag) : 2'd0;
+        bit holding = hold_tag != 0 && section.antenna >= held_antenna;
+        logic [1:0] hold = holding ? 2'(hold_tag) : 2'd0;
+        logic [1:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
+                                  ? 2'(hold_tag) : 2'd0;
+        section.held = holding && section.antenna == held_antenna;
+        if (holding)
+          first_held = 1'b1;
         data = {6'd0, 2'(section.antenna), 6'(section.start), 6'(section.count), 44'd0};
         index++;
-        beats.push_back({hold, 1'b0, index == total, data});
+        beats.push_back({header_hold, 1'b0, index == total, data});
         for (int prb = 0; prb < section.count; prb++)
           for (int beat = 0; beat < 4; beat++) begin
             data = {section.exponent[prb], 6'd0, section.elements[12 * prb + 3 * beat + 2],

@@ -27,7 +27,10 @@ package dssm_plan_pkg;
     int format_errors = 0;
     int held_antenna = -1;
     int hold_tag = 0;
+    bit hold_from_data = 1'b0;
+    int tail_at_end = -1;
     bit stale_before = 1'b0;
+    bit bad_sequence_before = 1'b0;
     bit message_queued = 1'b0;
 
     function new(input int id_value, input longint start_value, input int cp_value);
@@ -57,6 +60,8 @@ package dssm_plan_pkg;
     int sections;
     int collisions;
     bit late;
+    int held_sections;
+    bit must_drop;
     frame_t samples;
   endclass
 

@@ -96,6 +96,7 @@ module dssm_tb;
   config_t committed = RESET_CONFIG;
   expected_block expected [$];
   bit drops_allowed = 1'b0;
+  bit exact_drops = 1'b0;
   bit x_checks = 1'b0;
   bit core_in_reset = 1'b1;
   int expected_collisions [ANTENNAS];
@@ -141,6 +142,7 @@ module dssm_tb;
     logic [31:0] rdata;
     bit error;
     bit done;
+    int wait_states;
   } ahb_op_t;
 
   bit ahb_busy = 1'b0;
@@ -155,6 +157,7 @@ module dssm_tb;
     op.rdata = '0;
     op.error = 1'b0;
     op.done = 1'b0;
+    op.wait_states = 0;
     return op;
   endfunction
 
@@ -196,6 +199,8 @@ module dssm_tb;
         return;
       end
       if (ahb_hreadyout) begin
+        if (data_index >= 0)
+          ops[data_index].wait_states = waits;
         waits = 0;
         if (data_index >= 0) begin
           ops[data_index].rdata = ahb_hrdata;
@@ -363,6 +368,18 @@ module dssm_tb;
     ahb_htrans = 2'b00;
     @(negedge fab_clk);
     ahb_check(ADDR_CELL_ID, 32'h0AA, "CELL_ID after an unselected write");
+  endtask
+
+  // only counter reads wait for a snapshot
+  task automatic wait_state_checks();
+    logic [11:0] addresses [5] = '{ADDR_ID, ADDR_CELL_ID, 12'h070, 12'h0FC, 12'hFFC};
+    foreach (addresses[k]) begin
+      ahb_op_t ops [$];
+      ops.push_back(ahb_op(1'b0, addresses[k], '0));
+      ahb_sequence(ops);
+      if (!ops[0].done || ops[0].error || ops[0].wait_states != 0)
+        fail($sformatf("read of 0x%03h: error %0b, %0d wait states", addresses[k], ops[0].error, ops[0].wait_states));
+    end
   endtask
 
   // the handshake takes several fab cycles, so the read right behind the commit sees COMMIT_BUSY
@@ -630,11 +647,14 @@ module dssm_tb;
       section.format_error = 1'b1;
       message.sections.insert(position, section);
     end
+    if (plan.held_antenna > 0 && plan.tail_at_end >= 0)
+      message.set_tail(plan.held_antenna - 1, plan.tail_at_end == 1, low, plan.exponent_high);
     return message;
   endfunction
 
-  task automatic queue_message(input nr_message message, input int held_antenna, input int hold_tag);
-    message.add_beats(nr_queue, held_antenna, hold_tag);
+  task automatic queue_message(input nr_message message, input int held_antenna, input int hold_tag,
+                               input bit hold_from_data = 1'b0);
+    message.add_beats(nr_queue, held_antenna, hold_tag, hold_from_data);
   endtask
 
   task automatic symbol_reached_t0();
@@ -643,6 +663,7 @@ module dssm_tb;
     context_t context_value = make_context(ingress_config, ingress_symbol, ingress_subframe);
     nr_message message = build_message(plan, sequence_number);
     int id = next_symbol_id++;
+    int late_antenna = -1;
 
     expected_symbols++;
     symbol_t0[id] = cycle;
@@ -662,8 +683,27 @@ module dssm_tb;
       queue_message(stale, -1, 0);
       expected_stale++;
     end
+    // a sequence number above 139 that equals the wanted one modulo 140
+    if (plan.bad_sequence_before) begin
+      nr_message bad = new((sequence_number + 140 > 255) ? 255 : sequence_number + 140, random_map());
+      for (int a = 0; a < ANTENNAS; a++)
+        add_random_sections(bad, a, 2, 0, 6);
+      bad.check_format();
+      queue_message(bad, -1, 0);
+      expected_format++;
+    end
     if (!plan.message_queued)
-      queue_message(message, plan.held_antenna, plan.hold_tag);
+      queue_message(message, plan.held_antenna, plan.hold_tag, plan.hold_from_data);
+
+    // the frame that waits on the held beat passes its deadline, and the start rule drops the later antennas;
+    // with the section header held, frame h-1 cannot close unless its last section ends at PRB 49
+    if (plan.held_antenna >= 0) begin
+      late_antenna = plan.held_antenna;
+      if (!plan.hold_from_data && plan.held_antenna > 0 && message.last_prb(plan.held_antenna - 1) != PRBS - 1)
+        late_antenna = plan.held_antenna - 1;
+      $display("symbol %0d: frame %0d expected late, %0d later frames dropped", id, late_antenna,
+               ANTENNAS - 1 - late_antenna);
+    end
 
     for (int a = 0; a < ANTENNAS; a++) begin
       expected_block block = new;
@@ -671,12 +711,10 @@ module dssm_tb;
       block.symbol_id = id;
       block.antenna = a;
       block.sections = message.valid_sections(a);
-      block.late = plan.held_antenna >= 0 && a >= plan.held_antenna;
-      message.nr_grid(a, ingress_config.nr_shift, grid);
-      // held sections arrive after the deadline, so the frame merges zeros
-      if (block.late)
-        foreach (grid[j])
-          grid[j] = '0;
+      block.late = a == late_antenna;
+      block.must_drop = late_antenna >= 0 && a > late_antenna;
+      block.held_sections = message.held_sections(a);
+      message.nr_grid(a, ingress_config.nr_shift, block.late, grid);
       model_antenna_symbol(context_value, ingress_samples[a], grid, message.map, ingress_config.threshold,
                            block.samples, block.collisions);
       expected.push_back(block);
@@ -863,6 +901,8 @@ module dssm_tb;
     end
     for (int k = 0; k < chosen; k++) begin
       expected_block dropped = expected.pop_front();
+      if (exact_drops && !dropped.must_drop)
+        fail($sformatf("symbol %0d antenna %0d dropped, not expected", dropped.symbol_id, dropped.antenna));
       expected_drops++;
       expected_stale += dropped.sections;
       $display("symbol %0d antenna %0d dropped, %0d sections", dropped.symbol_id, dropped.antenna, dropped.sections);
@@ -874,9 +914,11 @@ module dssm_tb;
       expected_egress++;
       $display("symbol %0d antenna %0d matched, %0d collisions, %0d sections%s", block.symbol_id, block.antenna,
                block.collisions, block.sections, block.late ? ", late" : "");
+      if (exact_drops && block.must_drop)
+        fail($sformatf("symbol %0d antenna %0d sent, expected dropped", block.symbol_id, block.antenna));
       if (block.late) begin
         expected_late++;
-        expected_stale += block.sections;
+        expected_stale += block.held_sections;
       end
       first_egress[key] = block_first_cycle;
       if (block.antenna == 0) begin
@@ -1180,6 +1222,7 @@ module dssm_tb;
     if (error || !data[0])
       fail($sformatf("STATUS during core reset reads 0x%08h", data));
     ahb_check(ADDR_CELL_ID, 32'(settings.cell_id), "CELL_ID during core reset");
+    ahb_check(12'h070, 32'h0, "unmapped 0x070 during core reset");
     ahb_check(ADDR_ID, ID_VALUE, "ID during core reset");
 
     // every port is used in the first cycle after the reset ends
@@ -1247,6 +1290,7 @@ module dssm_tb;
     longint base;
     symbol_plan plans [$];
     start_up(settings);
+    wait_state_checks();
     base = cycle + 200;
     for (int k = 0; k < 4; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
@@ -1325,6 +1369,7 @@ module dssm_tb;
   task automatic run_strobe_errors();
     longint base;
     symbol_plan plans [$];
+    symbol_plan last;
     start_up(make_config(1, 6, 1, 0, 0, 60));
     base = cycle + 200;
     for (int k = 0; k < 5; k++) begin
@@ -1336,13 +1381,25 @@ module dssm_tb;
     // symbol 1 loses its strobe, symbol 2's comes eight turns late
     plans[1].strobe = 1'b0;
     plans[2].strobe_turn = 8;
+    // once the pipeline is idle, 96 bare strobes move the numbering on to subframe 7, symbol 0
+    for (int k = 0; k < 96; k++) begin
+      symbol_plan plan = new(100 + k, base + 5 * SYMBOL_SPACING + 4 * k, 72);
+      plan.turns = 1;
+      plans.push_back(plan);
+    end
+    last = gaussian_plan(5, base + 6 * SYMBOL_SPACING, 0, -12.0);
+    last.min_sections = 2;
+    plans.push_back(last);
     foreach (plans[k])
       send_symbol(plans[k]);
     drain(20000);
     final_checks();
-    if (expected_strobe_errors != 2 || expected_symbols != 3)
-      fail($sformatf("stimulus gives %0d strobe errors and %0d symbols, not 2 and 3", expected_strobe_errors,
+    if (expected_strobe_errors != 98 || expected_symbols != 4)
+      fail($sformatf("stimulus gives %0d strobe errors and %0d symbols, not 98 and 4", expected_strobe_errors,
                      expected_symbols));
+    if (ingress_subframe != 7 || ingress_symbol != 0)
+      fail($sformatf("last symbol is in subframe %0d symbol %0d, not subframe 7 symbol 0", ingress_subframe,
+                     ingress_symbol));
   endtask
 
   task automatic run_full_scale();
@@ -1396,8 +1453,9 @@ module dssm_tb;
     symbol_plan plans [$];
     start_up(make_config(4, 21, 1, 1, 0, 500));
     drops_allowed = 1'b1;
+    exact_drops = 1'b1;
     base = cycle + 200;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 6; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
@@ -1406,16 +1464,23 @@ module dssm_tb;
     // format errors and a stale message ahead of symbol 0
     plans[0].format_errors = 3;
     plans[0].stale_before = 1'b1;
-    // antenna 3's sections of symbol 1 arrive after the deadline
+    // antenna 3's section header held, antenna 2 ends below PRB 49: frame 2 late, frame 3 dropped
     plans[1].held_antenna = 3;
     plans[1].hold_tag = 1;
-    // a repeated old message, then sections for antenna 0 only
+    plans[1].tail_at_end = 0;
+    // a repeated old message, one numbered above 139, then sections for antenna 0 only
     plans[2].stale_before = 1'b1;
+    plans[2].bad_sequence_before = 1'b1;
     plans[2].section_antennas = 1;
     plans[2].format_errors = 1;
-    // antenna 2 is late, so antenna 3 is dropped
+    // antenna 2's first data beat held: frame 2 late with no NR REs, frame 3 dropped
     plans[3].held_antenna = 2;
     plans[3].hold_tag = 2;
+    plans[3].hold_from_data = 1'b1;
+    // antenna 3's section header held, antenna 2 ends at PRB 49: frame 2 complete, frame 3 late
+    plans[4].held_antenna = 3;
+    plans[4].hold_tag = 3;
+    plans[4].tail_at_end = 1;
     fork
       begin
         foreach (plans[k])
@@ -1426,14 +1491,16 @@ module dssm_tb;
         nr_released[1] = 1'b1;
         wait_until(base + 4 * SYMBOL_SPACING + 4400 + 1000);
         nr_released[2] = 1'b1;
+        wait_until(base + 5 * SYMBOL_SPACING + 4400 + 1000);
+        nr_released[3] = 1'b1;
       end
     join
     drain(20000);
     final_checks();
-    if (expected_late != 2)
-      fail($sformatf("%0d late frames seen, expected 2", expected_late));
-    if (expected_drops != 1)
-      fail($sformatf("%0d frames dropped, expected 1 (symbol 3 antenna 3)", expected_drops));
+    if (expected_late != 3)
+      fail($sformatf("%0d late frames seen, expected 3", expected_late));
+    if (expected_drops != 2)
+      fail($sformatf("%0d frames dropped, expected 2 (antenna 3 of symbols 1 and 3)", expected_drops));
   endtask
 
   // random configuration, levels and sections, from the seed
