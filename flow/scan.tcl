@@ -148,6 +148,7 @@ switch $::env(FLOW_STEP) {
         }
 
         set band_height [expr {10 * [$block getDbUnitsPerMicron]}]
+        set core [$block getCoreArea]
         for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set ordered {}
             foreach entry [lindex $chains $chain] {
@@ -174,15 +175,32 @@ switch $::env(FLOW_STEP) {
                 }
             }
 
-            # the scan output leaves its tie-off for the last flop of the chain
+            # The scan output leaves its tie-off for an AND of the last flop with scan_en, so that
+            # it reads 0 in functional mode as in the RTL, where the last flop may have no reset.
             set port [$block findBTerm "scan_out\[$chain\]"]
             set tied [$port getNet]
             $port disconnect
-            $port connect $previous
             drop_if_unloaded $tied
+            set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain"]
+            [$gate findITerm A] connect $previous
+            [$gate findITerm B] connect $scan_enable
+            set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+            [$gate findITerm Y] connect $gated
+            $port connect $gated
+
+            # next to the port, for detailed placement to legalize
+            set pin [$port getBBox]
+            set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+            set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
             puts "scan: chain $chain has [llength $ordered] flops"
         }
     }
+}
+
+if {$::env(FLOW_STEP) eq "stitch"} {
+    global_connect
 }
 
 source flow/save.tcl

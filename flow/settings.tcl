@@ -44,6 +44,10 @@ set west_pins {lte_* nr_*}
 set east_pins {eg_*}
 set north_pins {core_clk fab_clk core_rst_n ahb_* sym_* scan_* test_mode}
 
+# power grid
+set mesh_pitch 10.8
+set regfile_masters {fakeregfile_128x64 fakeregfile_64x64}
+
 # placement
 set place_density 0.66
 set max_fanout 32
@@ -68,6 +72,7 @@ foreach vt {L SL} {
 # scan
 set scan_chains 8
 set fab_chain 7
+set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 # flops of synchronizer and reset_synchronizer stay plain and off the chains
 set unscanned_flops {*.stage1$* *.stage2$*}

@@ -18,3 +18,7 @@ cts-03,2026-12-20,888b7d1 + uncommitted flow,clock tree and repair,0.6,0.0,9.5 (
 route-03,2026-12-20,888b7d1 + uncommitted flow,detailed route and extraction,28.0,0.0,7.3 (FF),0,0,7085.4,56.1,44361
 signoff-03,2026-12-20,888b7d1 + uncommitted flow,"sign-off, logic, timing, layout and decks (PARTIAL, all passed)",35.4,0.0,7.4 (FF),0,0,7085.3,56.1,44361
 netlist-01,2026-12-20,a980923,"scan shift, reset from X and idle power on the routed netlist",,,,,,,,
+ir-01,2026-12-20,68bbbc4 + uncommitted RTL and flow,"sign-off, power, ir, grid, routing and drc (PARTIAL, all passed)",28.8,0.0,8.9 (FF),0,0,7084.2,56.1,44760
+route-04,2026-12-20,ced2cd4 + uncommitted flow,"detailed route (FAIL, 188 violations on M4 at u_dl256, stopped at extraction)",not read,not read,not read,0,188,not counted,not counted,not counted
+ir-02,2026-12-20,d9d69e8 + uncommitted flow,"sign-off, power, ir, grid, routing and drc (PARTIAL, all passed)",33.9,0.0,8.3 (FF),0,0,7054.7,56.0,44182
+signoff-04,2026-12-20,d9d69e8 + uncommitted flow,"sign-off, logic, timing, layout and decks (FAIL: rtl)",42.2,0.0,8.0 (FF),0,0,7054.7,56.0,44182

@@ -196,6 +196,27 @@ proc next_flop {net} {
     }
     return ""
 }
+# whether a net follows a port, through buffers and pairs of inverters
+proc driven_from {net port {inverted 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return [expr {!$inverted}]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+            set input [[$inst findITerm A] getNet]
+            if {$input eq "NULL"} {
+                return 0
+            }
+            return [driven_from $input $port [expr {$inverted ^ [regexp {^(INV|CKINV)} $cell]}]]
+        }
+    }
+    return 0
+}
+# the scan outputs leave through an AND with scan_en
 proc reaches_port {net port} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} {
@@ -204,7 +225,14 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set pin [[$iterm getMTerm] getName]
+        set cell [[$inst getMaster] getName]
+        set passes [expr {$pin eq "A" && [regexp {^(BUF|INV|HB)} $cell]}]
+        if {$pin in {A B} && [regexp {^AND2x} $cell]} {
+            set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+            set passes [expr {$other ne "NULL" && [driven_from $other scan_en]}]
+        }
+        if {$passes} {
             if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
                 return 1
             }

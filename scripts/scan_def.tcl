@@ -24,8 +24,29 @@ proc clock_source {net} {
     return $source
 }
 
-# chain elements that a net reaches through buffers and inverters, each as a list of kind
-# (flop or port), object and the number of inverters on the way
+# whether a net follows a port, through buffers and pairs of inverters
+proc driven_from {net port {inverted 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return [expr {!$inverted}]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+            set input [[$inst findITerm A] getNet]
+            if {$input eq "NULL"} {
+                return 0
+            }
+            return [driven_from $input $port [expr {$inverted ^ [regexp {^(INV|CKINV)} $cell]}]]
+        }
+    }
+    return 0
+}
+
+# chain elements that a net reaches through buffers, inverters and the scan output gates,
+# each as a list of kind (flop or port), object and the number of inverters on the way
 proc next_element {net port} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -37,9 +58,15 @@ proc next_element {net port} {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         set cell [[$inst getMaster] getName]
+        set passes [expr {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $cell]}]
+        # an AND with scan_en passes the chain in shift
+        if {$pin in {A B} && [regexp {^AND2x} $cell]} {
+            set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+            set passes [expr {$other ne "NULL" && [driven_from $other scan_en]}]
+        }
         if {$pin eq "SI"} {
             lappend found [list flop $inst 0]
-        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $cell]} {
+        } elseif {$passes} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} {
                 continue
