@@ -43,12 +43,13 @@ module nr_ingest #(
   logic       flush_stream;
   logic [9:0] position;
   logic       pop;
+  logic       feed_pop;
   logic       frame_end;
 
   assign target_change = target_valid != target_valid_q || target_seq != target_seq_q
                        || target_antenna != target_antenna_q;
   assign frame_active = target_valid && !(done_valid && done_seq == target_seq && done_antenna == target_antenna);
-  assign frame_end = frame_active && ((pop && position == 10'd1023) || drop);
+  assign frame_end = frame_active && ((feed_pop && position == 10'd1023) || drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,7 +84,7 @@ module nr_ingest #(
         late <= 1'b1;
       if (frame_end || target_change)
         position <= 10'd0;
-      else if (pop)
+      else if (feed_pop)
         position <= position + 10'd1;
     end
   end
@@ -168,6 +169,9 @@ module nr_ingest #(
   assign re_valid = frame_open && (late || stream_valid);
   assign pop = re_valid && re_ready;
 
+  // in the deadline cycle the feed already pops with re_valid low, so count re_ready itself
+  assign feed_pop = frame_open && re_ready;
+
   always_comb begin
     if (late)
       re = 32'd0;
@@ -194,7 +198,7 @@ module nr_ingest #(
     if (!rst_n)
       discard_end <= 1'b0;
     else
-      discard_end <= frame_end && (drop || late);
+      discard_end <= frame_end && (drop || late || deadline);
   end
 
   // the queue is read in the flush cycle, when it still holds what the frame left

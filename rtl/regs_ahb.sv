@@ -41,7 +41,6 @@ module regs_ahb
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
-    PHASE_READ,
     PHASE_SNAPSHOT,
     PHASE_ERROR
   } phase_t;
@@ -87,7 +86,11 @@ module regs_ahb
   logic [9:0] access_word;
   logic       write_valid;
   logic       write_config;
+  logic       read_fab;
   logic       snapshot_done;
+  logic       snapshot_show;
+  logic       snapshot_shown;
+  logic [31:0] snapshot_value;
   logic [31:0] read_value;
   logic       read_load;
   logic       read_clk;
@@ -102,9 +105,11 @@ module regs_ahb
       ahb_hresp <= 1'b0;
       write_valid <= 1'b0;
       write_config <= 1'b0;
+      read_fab <= 1'b0;
     end else begin
       write_valid <= 1'b0;
       write_config <= 1'b0;
+      read_fab <= 1'b0;
       case (phase)
         PHASE_IDLE: begin
           ahb_hresp <= 1'b0;
@@ -120,14 +125,9 @@ module regs_ahb
               phase <= PHASE_SNAPSHOT;
               ahb_hreadyout <= 1'b0;
             end else begin
-              phase <= PHASE_READ;
-              ahb_hreadyout <= 1'b0;
+              read_fab <= 1'b1;
             end
           end
-        end
-        PHASE_READ: begin
-          phase <= PHASE_IDLE;
-          ahb_hreadyout <= 1'b1;
         end
         PHASE_SNAPSHOT: begin
           if (core_in_reset) begin
@@ -306,22 +306,35 @@ module regs_ahb
       snapshot_index <= 4'(access_word - WORD_FIRST_COUNTER);
   end
 
-  // read data
+  // fab register read, decoded in the data phase
   always_comb begin
-    case (access_word)
-      ADDR_ID[11:2]: read_value = ID_VALUE;
-      ADDR_STATUS[11:2]: read_value = {28'd0, core_config_loaded, bus_reset_seen, config_busy, core_in_reset};
-      ADDR_NR_SHIFT[11:2]: read_value = {28'd0, nr_shift};
-      ADDR_CELL_ID[11:2]: read_value = {23'd0, cell_id};
-      ADDR_CRS_PORTS[11:2]: read_value = {30'd0, crs_ports};
-      ADDR_CONTROL_SYMBOLS[11:2]: read_value = {30'd0, control_symbols};
-      ADDR_MBSFN_SUBFRAMES[11:2]: read_value = {22'd0, mbsfn_subframes};
-      ADDR_COLLISION_THRESHOLD[11:2]: read_value = {16'd0, threshold};
-      default: read_value = 32'd0;
-    endcase
+    read_value = 32'd0;
+    if (read_fab) begin
+      case (access_word)
+        ADDR_ID[11:2]: read_value = ID_VALUE;
+        ADDR_STATUS[11:2]: read_value = {28'd0, core_config_loaded, bus_reset_seen, config_busy, core_in_reset};
+        ADDR_NR_SHIFT[11:2]: read_value = {28'd0, nr_shift};
+        ADDR_CELL_ID[11:2]: read_value = {23'd0, cell_id};
+        ADDR_CRS_PORTS[11:2]: read_value = {30'd0, crs_ports};
+        ADDR_CONTROL_SYMBOLS[11:2]: read_value = {30'd0, control_symbols};
+        ADDR_MBSFN_SUBFRAMES[11:2]: read_value = {22'd0, mbsfn_subframes};
+        ADDR_COLLISION_THRESHOLD[11:2]: read_value = {16'd0, threshold};
+        default: read_value = 32'd0;
+      endcase
+    end
   end
 
-  assign read_load = phase == PHASE_READ || snapshot_done || !rst_n;
+  // snapshot held for its last data cycle only, zero otherwise
+  assign snapshot_show = snapshot_done && !core_in_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      snapshot_shown <= 1'b0;
+    else
+      snapshot_shown <= snapshot_show;
+  end
+
+  assign read_load = snapshot_show || snapshot_shown || !rst_n;
 
   clock_gate u_read_gate (
     .clk         (clk),
@@ -331,12 +344,12 @@ module regs_ahb
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n)
-      ahb_hrdata <= 32'd0;
-    else if (phase == PHASE_READ)
-      ahb_hrdata <= read_value;
+    if (!rst_n || !snapshot_show)
+      snapshot_value <= 32'd0;
     else
-      ahb_hrdata <= snapshot;
+      snapshot_value <= snapshot;
   end
+
+  assign ahb_hrdata = read_value | snapshot_value;
 
 endmodule
