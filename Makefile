@@ -152,7 +152,7 @@ ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 	$(call check,floorplan_check,$(FLOW_DIR)/3_2_stitch.def,START_DEF=$(FLOW_DIR)/2_1_floorplan.def)
 
 bench:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 ci: bench ci-flow
 
