@@ -128,8 +128,11 @@ final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
 
 signoff: final
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-full; status=$$?; \
-	{ $(final_checks); } > $(BUILD)/signoff-full-checks.log 2>&1 || { grep -E 'FAIL|fault' $(BUILD)/signoff-full-checks.log; status=1; }; \
-	grep -E '^(PASS|FAIL)' $(BUILD)/signoff-full-checks.log; exit $$status
+	{ $(call check,utilization,$(FLOW_DIR)/2_1_floorplan.def,) && $(final_checks); } > $(BUILD)/signoff-full-checks.log 2>&1 \
+		|| { grep -E 'FAIL|fault' $(BUILD)/signoff-full-checks.log; status=1; }; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/signoff-full-checks.log; \
+	$(MAKE) --no-print-directory scan-check reset-x-check idle-power || status=1; \
+	exit $$status
 
 # the project's own checks, in OpenROAD on the saved DEF
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
