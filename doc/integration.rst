@@ -151,8 +151,9 @@ mesh with the chip's supply taken as ideal there, and the chip's grid down to
 the block's mesh keeps the other 1.5%. The block is signed off against the 3%
 limit and designed to its 1.5% share, with 1.5 mW assumed for each
 fakeram7_2048x39 and 0.6 mW for each other macro (9.9 mW per instance, 59.4 mW
-for the six). The block's measured drop is recorded in run record signoff-01
-and is not yet measured.
+for the six). The block's grid is fed over its M9 pins, which stand at a
+10.8 um pitch for each rail. Its measured drop is 1.19% on VDD and 0.70% on VSS
+(run records ir-02 and signoff-04), inside its share.
 
 Latency
 -------
@@ -162,9 +163,11 @@ LTE sample (t0) to the first egress sample of its antenna 0. It is constant
 when the deframer keeps the stream contract (the interface specification,
 section LTE ingress), the NR sections are on time and egress keeps up. The
 requirements bound it at 1,024 x (4 + 2) + 256 = 6,400 ``core_clk`` cycles,
-5.69 us. The schedule gives about 6,220 cycles, 5.53 us (estimate, the
-specification, section Symbol schedule). The measured figure is printed by
-bench run workload and handed over with the views. It is not yet measured.
+5.69 us. The schedule gives about 6,220 cycles (estimate, the specification,
+section Symbol schedule). Bench run workload measures 6,192 cycles (5.50 us),
+the same for every symbol of the run, and 2,431 cycles between the first
+samples of consecutive antenna-symbols, against the bound of 3,200 (sign-off
+bench check at commit ed67994).
 
 Sections are on time when each beat is offered no later than the block asks
 for it. The message header and the sections of antenna 0 are needed from the

@@ -755,13 +755,16 @@ the interface specification, section Concurrent requests.
 Scan
 ----
 
-All flip-flops except those of the reset synchronizers are scan flip-flops.
+All flip-flops except those of the reset synchronizer and the two-flop
+synchronizers are scan flip-flops, so that no chain ends on a synchronizer.
 The flip-flops are swapped for scan flip-flops after the floorplan and stitched
 by location after a first global placement. Each chain holds the flip-flops of
 one clock domain. The block has eight chains. Chain 7 (``scan_in[7]`` to
 ``scan_out[7]``) holds the ``fab_clk`` flip-flops, and chains 0 to 6 hold the
 ``core_clk`` flip-flops, balanced in length. The macros are not on the chains.
-Their pins are held by the wrapper registers, which are.
+Their pins are held by the wrapper registers, which are. Each ``scan_out`` is
+the last flip-flop of its chain ANDed with ``scan_en``, so it reads 0 in
+functional mode, as the RTL ties it.
 
 ``scan_en`` drives the test enable of all clock gates, so the gated clocks
 run during shift. ``test_mode`` selects ``core_rst_n`` itself in place of the
