@@ -82,7 +82,9 @@
       "+test=bus_reset",
       "+test=strobe_errors",
       "+test=full_scale",
-      "+test=nr_late"
+      "+test=nr_late",
+      "+test=random",
+      "+test=contract_breach"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,6 +17,15 @@ package dssm_plan_pkg;
     int pause_cycles = 0;
     bit junk = 1'b1;
 
+    // useful samples sent antenna by antenna after a round-robin cyclic prefix
+    int burst_antenna [$];
+    int burst_count [$];
+    longint burst_start [$];
+
+    // antenna-symbols whose schedule is left open, or that the drop rule removes
+    bit [ANTENNAS-1:0] may_drop = '0;
+    bit [ANTENNAS-1:0] must_drop = '0;
+
     // NR content for the symbol that this plan's strobe opens
     nr_message message;
     int min_sections = 0;
@@ -51,6 +60,11 @@ package dssm_plan_pkg;
         return samples[antenna][turn - cp];
       return $urandom();
     endfunction
+    function void add_burst(input int antenna, input int count, input longint start_cycle = -1);
+      burst_antenna.push_back(antenna);
+      burst_count.push_back(count);
+      burst_start.push_back(start_cycle);
+    endfunction
   endclass
 
   // one antenna-symbol that egress must deliver
@@ -62,6 +76,7 @@ package dssm_plan_pkg;
     bit late;
     int held_sections;
     bit must_drop;
+    bit may_drop;
     frame_t samples;
   endclass
 

@@ -107,6 +107,7 @@ module dssm_tb;
   int expected_format = 0;
   int expected_symbols = 0;
   int expected_egress = 0;
+  int expected_grid_lost = 0;
   int minimum_drops = 0;
   bit ingress_armed = 1'b0;
   bit ingress_open = 1'b0;
@@ -122,6 +123,7 @@ module dssm_tb;
     expected_format = 0;
     expected_symbols = 0;
     expected_egress = 0;
+    expected_grid_lost = 0;
   endtask
 
   // figures
@@ -405,7 +407,7 @@ module dssm_tb;
     ahb_check(ADDR_NR_STALE, expected_stale, {when, " NR_STALE"});
     ahb_check(ADDR_INVERSE_DROPS, expected_drops, {when, " INVERSE_DROPS"});
     ahb_check(ADDR_STROBE_ERRORS, expected_strobe_errors, {when, " STROBE_ERRORS"});
-    ahb_check(ADDR_GRID_WRITES_LOST, 0, {when, " GRID_WRITES_LOST"});
+    ahb_check(ADDR_GRID_WRITES_LOST, expected_grid_lost, {when, " GRID_WRITES_LOST"});
     ahb_check(ADDR_NR_FORMAT, expected_format, {when, " NR_FORMAT"});
     ahb_check(ADDR_SYMBOLS, expected_symbols, {when, " SYMBOLS"});
     ahb_check(ADDR_EGRESS_SYMBOLS, expected_egress, {when, " EGRESS_SYMBOLS"});
@@ -562,6 +564,26 @@ module dssm_tb;
   symbol_plan ingress_plan;
   int next_symbol_id = 0;
 
+  // grid write-back after write_back_t0, with s + R at most 72
+  localparam int WRITE_BACK_SLACK = 72;
+  localparam int WRITE_BACK_MARGIN = 16;
+  longint write_back_t0 = -1;
+
+  // only F3 is known to write every cycle, because the flush or I0 behind it never waits. A useful
+  // sample anywhere else in the write-back might or might not meet a grid write, so it is refused.
+  function automatic void classify_write(input int antenna);
+    longint offset = cycle - write_back_t0;
+    bit possible = offset >= 1023 - WRITE_BACK_MARGIN && offset <= 5118 + WRITE_BACK_SLACK + WRITE_BACK_MARGIN;
+    bit certain = antenna == ANTENNAS - 1 && offset >= 4095 + WRITE_BACK_SLACK + WRITE_BACK_MARGIN
+                  && offset <= 5118 - WRITE_BACK_MARGIN;
+    if (write_back_t0 < 0 || !possible)
+      return;
+    if (certain)
+      expected_grid_lost++;
+    else
+      fail($sformatf("useful sample on antenna %0d at t0 + %0d may or may not meet a grid write", antenna, offset));
+  endfunction
+
   task automatic ingress_sample(input symbol_plan plan, input int antenna, input logic [31:0] data, input bit strobe,
                                 input bit frame);
     if (!ingress_enabled || antenna >= ANTENNAS)
@@ -596,8 +618,10 @@ module dssm_tb;
     if (!ingress_open)
       return;
     ingress_count[antenna]++;
-    if (ingress_count[antenna] > ingress_cp && ingress_count[antenna] <= ingress_cp + POINTS)
+    if (ingress_count[antenna] > ingress_cp && ingress_count[antenna] <= ingress_cp + POINTS) begin
       ingress_samples[antenna][ingress_count[antenna] - ingress_cp - 1] = data;
+      classify_write(antenna);
+    end
     if (!ingress_complete) begin
       foreach (ingress_count[a])
         if (ingress_count[a] < ingress_cp + POINTS)
@@ -702,7 +726,7 @@ module dssm_tb;
       if (!plan.hold_from_data && plan.held_antenna > 0 && message.last_prb(plan.held_antenna - 1) != PRBS - 1)
         late_antenna = plan.held_antenna - 1;
       $display("symbol %0d: frame %0d expected late, %0d later frames dropped", id, late_antenna,
-               ANTENNAS - 1 - late_antenna);
+               (plan.may_drop == '0) ? ANTENNAS - 1 - late_antenna : 0);
     end
 
     for (int a = 0; a < ANTENNAS; a++) begin
@@ -712,7 +736,8 @@ module dssm_tb;
       block.antenna = a;
       block.sections = message.valid_sections(a);
       block.late = a == late_antenna;
-      block.must_drop = late_antenna >= 0 && a > late_antenna;
+      block.may_drop = plan.may_drop[a];
+      block.must_drop = plan.must_drop[a] || (late_antenna >= 0 && a > late_antenna && !block.may_drop);
       block.held_sections = message.held_sections(a);
       message.nr_grid(a, ingress_config.nr_shift, block.late, grid);
       model_antenna_symbol(context_value, ingress_samples[a], grid, message.map, ingress_config.threshold,
@@ -762,7 +787,33 @@ module dssm_tb;
     if (core_rst_n && lte_valid)
       ingress_sample(lte_plan, lte_antenna, lte_data, sym_strobe, sym_frame);
 
+  task automatic send_bursts(input symbol_plan plan);
+    int turn [ANTENNAS];
+    idle_lte_until(plan.start);
+    for (int t = 0; t < plan.cp; t++)
+      for (int a = 0; a < ANTENNAS; a++) begin
+        bit strobe = plan.strobe && t == 0 && a == 0;
+        send_lte(plan, a, plan.sample(a, t), strobe, strobe && plan.frame);
+      end
+    foreach (turn[a])
+      turn[a] = plan.cp;
+    foreach (plan.burst_antenna[k]) begin
+      int antenna = plan.burst_antenna[k];
+      idle_lte_until(plan.burst_start[k]);
+      repeat (plan.burst_count[k]) begin
+        send_lte(plan, antenna, plan.sample(antenna, turn[antenna]), 1'b0, 1'b0);
+        turn[antenna]++;
+      end
+    end
+    @(negedge core_clk);
+    drive_idle_lte();
+  endtask
+
   task automatic send_symbol(input symbol_plan plan);
+    if (plan.burst_antenna.size() > 0) begin
+      send_bursts(plan);
+      return;
+    end
     idle_lte_until(plan.start);
     for (int turn = 0; turn < plan.total_turns(); turn++) begin
       if (turn == plan.pause_turn)
@@ -901,7 +952,7 @@ module dssm_tb;
     end
     for (int k = 0; k < chosen; k++) begin
       expected_block dropped = expected.pop_front();
-      if (exact_drops && !dropped.must_drop)
+      if (exact_drops && !dropped.must_drop && !dropped.may_drop)
         fail($sformatf("symbol %0d antenna %0d dropped, not expected", dropped.symbol_id, dropped.antenna));
       expected_drops++;
       expected_stale += dropped.sections;
@@ -1503,6 +1554,76 @@ module dssm_tb;
       fail($sformatf("%0d frames dropped, expected 2 (antenna 3 of symbols 1 and 3)", expected_drops));
   endtask
 
+  // two breaches of the stream contract, each followed by a clean gap
+  task automatic run_contract_breach();
+    longint base;
+    longint t0;
+    symbol_plan plans [$];
+    start_up(make_config(2, 58, 1, 1, 0, 100));
+    drops_allowed = 1'b1;
+    exact_drops = 1'b1;
+    base = cycle + 200;
+    for (int k = 0; k < 6; k++) begin
+      symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
+      plan.frame = k == 0;
+      plan.min_sections = 1;
+      plans.push_back(plan);
+    end
+
+    // symbol 2 strobes 50 cycles after symbol 1's t0 and writes antenna 3 into F3's grid write-back.
+    // The drop rule keeps I0, may keep I1 and drops I2 and I3, so the damaged grid is never sent.
+    plans[1].must_drop = 4'b1100;
+    plans[1].may_drop = 4'b0010;
+    plans[2].junk = 1'b0;
+    send_symbol(plans[0]);
+    send_symbol(plans[1]);
+    t0 = symbol_t0[1];
+    write_back_t0 = t0;
+    plans[2].start = t0 + 50;
+    plans[2].add_burst(3, 850, t0 + 4220);
+    plans[2].add_burst(1, POINTS, t0 + 5250);
+    plans[2].add_burst(3, POINTS - 850);
+    plans[2].add_burst(0, POINTS);
+    plans[2].add_burst(2, POINTS);
+    send_symbol(plans[2]);
+    write_back_t0 = -1;
+    if (expected_grid_lost == 0)
+      fail("no useful sample met F3's grid write-back");
+
+    // symbol 4 sends antenna 1 last in one burst. I1 of symbol 3 waits on its held NR section until the
+    // deadline and is then stalled by the burst, so it is still being fed at symbol 4's t0.
+    plans[3].start = plans[2].start + SYMBOL_SPACING + 4000;
+    plans[3].held_antenna = 1;
+    plans[3].hold_tag = 1;
+    plans[3].tail_at_end = 1;
+    plans[3].may_drop = 4'b1100;
+    plans[4].start = plans[3].start + SYMBOL_SPACING;
+    plans[4].junk = 1'b0;
+    plans[4].may_drop = '1;
+    plans[4].add_burst(0, POINTS);
+    plans[4].add_burst(2, POINTS);
+    plans[4].add_burst(3, POINTS);
+    plans[4].add_burst(1, POINTS);
+    plans[5].start = plans[4].start + 2 * SYMBOL_SPACING;
+    fork
+      begin
+        for (int k = 3; k < 6; k++)
+          send_symbol(plans[k]);
+      end
+      begin
+        while (!symbol_t0.exists(4))
+          @(posedge core_clk);
+        wait_until(symbol_t0[4] + 1200);
+        nr_released[1] = 1'b1;
+      end
+    join
+    drain(40000);
+    final_checks();
+    if (expected_late != 1)
+      fail($sformatf("%0d late frames seen, expected 1 (symbol 3 antenna 1)", expected_late));
+    $display("lost grid writes expected %0d", expected_grid_lost);
+  endtask
+
   // random configuration, levels and sections, from the seed
   task automatic run_random();
     longint base;
@@ -1548,6 +1669,7 @@ module dssm_tb;
       "full_scale": run_full_scale();
       "nr_late": run_nr_late();
       "random": run_random();
+      "contract_breach": run_contract_breach();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
