@@ -178,6 +178,10 @@ units: $(FLOW_DIR)/3_3_place.odb
 image: $(FLOW_DIR)/3_3_place.odb
 	DEF=$(FLOW_DIR)/3_3_place.def IMAGE=$(realpath $(FLOW_DIR))/3_3_place.png $(OPENROAD) scripts/layout_image.tcl
 
+# the README's picture: the routed layout at 480 pixels wide in 64 colours
+readme-image: $(FLOW_DIR)/6_final.png
+	convert $< -resize 480x -colors 64 PNG8:doc/images/layout.png
+
 # netlist checks: scan definitions, scan shift, reset from an unknown state, idle power.
 # They take the routed netlist once it exists, else the placed one, and never rebuild either.
 NV_DIR := $(BUILD)/nv

@@ -22,3 +22,6 @@ ir-01,2026-12-20,68bbbc4 + uncommitted RTL and flow,"sign-off, power, ir, grid, 
 route-04,2026-12-20,ced2cd4 + uncommitted flow,"detailed route (FAIL, 188 violations on M4 at u_dl256, stopped at extraction)",not read,not read,not read,0,188,not counted,not counted,not counted
 ir-02,2026-12-20,d9d69e8 + uncommitted flow,"sign-off, power, ir, grid, routing and drc (PARTIAL, all passed)",33.9,0.0,8.3 (FF),0,0,7054.7,56.0,44182
 signoff-04,2026-12-20,d9d69e8 + uncommitted flow,"sign-off, logic, timing, layout and decks (FAIL: rtl)",42.2,0.0,8.0 (FF),0,0,7054.7,56.0,44182
+signoff-05,2026-12-20,0a992a5,"whole sign-off (FAIL: crossings entry, record open)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
+signoff-06,2026-12-20,1c02cea,"whole sign-off with --record (FAIL: stale record row only)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
+signoff-07,2026-12-20,f781c1a,"whole sign-off (PASS)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831

@@ -1,0 +1,132 @@
+# Linnet-DSSM
+
+Linnet-DSSM merges one radio unit's downlink LTE and NR traffic on a shared 10 MHz carrier.
+LTE samples from the CPRI deframer go through a 1024-point radix-2² single-path delay feedback
+transform to a grid, NR resource elements replace LTE ones wherever NR owns them, and the
+inverse transform returns time-domain samples to the CPRI framer. One pipeline does both
+transforms for four antennas. The block is hardened flat on ASAP7 at 1,125 MHz with nine SRAM
+macros and about 44,000 placed cells.
+
+<img src="doc/images/layout.png" alt="routed layout of dssm" width="400">
+
+The picture is the routed layout of run signoff-05 (commit 0a992a5, made by
+`make readme-image`): the five tall antenna and reorder memories stand on the south edge, the delay-line memories and the transform pipeline lie in the strip
+above them, the ingress logic is on the west edge and egress on the east.
+
+## Status
+
+**Signed off: SIGNOFF PASS** in the whole sign-off run signoff-07 at commit f781c1a, on the
+layout that `make signoff` built from the same RTL, constraints and flow (run signoff-05), with
+every one of the project's own checks passing on that layout. `signoff/pending` holds no open
+item of the sign-off command. It keeps two rows of the project's own, each a locked limit that may
+misstate the requirements: the planned size (`cells = 100000`, twice the requirements' estimate)
+and the IR limit (3% for the chip, where the requirements share it between levels; the block
+takes 1.5% and measures 0.85%). A `make signoff` from a fresh clone has not yet been run on the final commit.
+
+The RTL is frozen at commit 155565b. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit. At freeze the floorplan script sizes the outline
+for 53% starting utilization (cells, taps and macros over the core; 52.98% measured by
+`scripts/utilization.tcl`): die 203.796 by 243.810 um (49,687.5 um²), core 199.476 by
+239.490 um (47,772.5 um²).
+
+Closed: every target in the table below, every check of the sign-off command, the project's own
+checks (utilization, SLVT share, clock-gate share, fanout after
+placement, floorplan and scan rules, scan shift through every chain, four-state reset, idle
+power), and the review table's runs (`doc/design_review.rst`).
+
+Open, or not measured by anything here:
+
+- Every figure that rests on the fakeram Liberty (macro timing, macro power, IR drop) is an
+  estimate, because the view is typical-only; the sign-off command times it with a 10% derate.
+- Two behaviours are reached only by a stream that breaks the deframer's contract (a grid write
+  lost to ingress, and a symbol's t0 while the previous symbol's inverse still runs). Bench run
+  contract_breach exercises both and checks what the specification still defines there, but the
+  specification leaves the schedule in the second case open.
+- At full load the pipeline is busy for most of each symbol (forward frames, inverse frames and
+  the flush advances that push each inverse out), so the idle-power figure rests on the one
+  window with capture running and the pipeline idle, the first symbol's capture.
+- Outside the stream contract the output is not specified; only the counters are promised.
+- The kit has no layout for the four macro types, so DRC and LVS treat the nine macros as black
+  boxes at their LEF pins, and ASAP7 has no antenna rules.
+
+## Targets and results
+
+Figures name the run that produced them; runs are recorded in `runs/runs.csv` and `runs/*.rst`.
+
+| Target | Requirement | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C; 27 ps setup uncertainty | setup slack +35.3 ps (func, SS) | signoff-07 |
+| Hold | 8 ps uncertainty, met at FF too | hold slack +7.9 ps (func and shift, FF) | signoff-07 |
+| Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met (included in the slack above) | signoff-07 |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +696 ps | signoff-07 |
+| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met; port-register skew 12.0 ps (core) and 1.7 ps (fab) at SS | signoff-07 |
+| Outline | 1.2:1 tall, 53% starting utilization | die 203.8 x 243.8 um, 52.98% at the start, 56.0% routed | signoff-07 |
+| Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | signoff-07 |
+| Static IR | at most 3% per rail (block share 1.5%) | VDD 0.74%, VSS 0.85% (estimate) | signoff-07 |
+| SLVT share | at most 32% of cells | 2.8% | signoff-05, `slvt_share` |
+| Idle power | standard cells at most 15% of burst | 12.7% (3.05 of 24.06 mW) | signoff-05, `idle-power` |
+| Clock gating | at least 90% of flops behind clock gates | 95.7% (9,912 of 10,354) | signoff-05, `clock_gate_share` |
+| Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,587 over 32, also before repair buffers | signoff-05, `fanout_check` |
+| Throughput | at most 3,200 cycles per antenna-symbol | 2,431 cycles | bench run workload |
+| Latency | constant, at most 6,400 cycles | 6,192 cycles, equal for every symbol | bench run workload |
+| Size | about 50,000 placed cells (estimate), nine SRAM macros | 36,626 cells from synthesis, 44,831 placed, nine macros | signoff-07 |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass; 0 router violations, opens or shorts | signoff-07 |
+
+| Verification | Result | Run |
+| --- | --- | --- |
+| Bench, 12 runs against the model, on RTL and both netlists | pass, 12.7 s together | signoff-07 |
+| Coverage | 99.46% of lines, 98.95% of branches | signoff-07 |
+| Mutants | 30 of 30, and 20 of 20 in control | signoff-07 |
+| Equivalence, netlist against RTL | proved (and the final netlist against the synthesized one) | signoff-07, CI |
+| Clock-domain crossings | 10 of 10 listed and of their scheme | signoff-07 |
+| Scan shift through all 8 chains (10,340 flops) | pass | signoff-05 |
+| Four-state reset: no control output unknown | pass | signoff-05 |
+| Model SQNR, forward at -20 dBFS | 63.8 dB | `make model-check` |
+
+## Building and testing
+
+The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off command's
+lock, design and bench checks (and mutants and coverage), then the flow through global placement
+with its checks, the equivalence of that netlist with the RTL, and the early sign-off of the
+placed design.
+
+| Target | What it does |
+| --- | --- |
+| `make ci` | the CI checks above |
+| `make sim TEST=workload` | one bench run on the RTL in the simulator |
+| `make model-check` | the reference model against a double-precision transform (SQNR) |
+| `make lint-antennas` | `ANTENNAS` 3 elaborates and 5 is refused |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, each restarting from its saved database when its inputs' content changes |
+| `make checks` | utilization, SLVT share, clock-gate share, fanout and floorplan rules on the placed design |
+| `make scan-check`, `reset-x-check`, `idle-power`, `scandef` | the netlist checks: shift through every chain, four-state reset, idle over burst power, scan definitions |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the project's own checks |
+
+`THREADS` (default 8) pins the thread count of every tool, so that runs repeat exactly. Build
+products go to `build/`.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (version 1.6d), which judges the
+design, and the synthesis, layout, simulation and equivalence tools named with their versions and
+steps in [tools/README.rst](tools/README.rst). OpenROAD, KLayout and Verilator do the rest. The
+ASAP7 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`); none of its files is
+copied here.
+
+## Repository
+
+| Folder | Content |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | bit-accurate reference model and its floating-point check |
+| `tb/` | top-level testbench, netlist benches, models of the macros and of three cells for our own simulations |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and final stages |
+| `scripts/` | the project's own checks, the twiddle table generator, the GDS streamer |
+| `tools/` | everything specific to the four tools |
+| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `doc/` | specification, interface specification, review table, integration notes |
+| `runs/` | the runs table and a record of each run that decided something |
+
+The specification (`doc/spec.rst`) starts with the design, then numerics, schedule and budgets,
+memories, clocks, resets, scan and floorplan. Everything seen at the ports and registers is in
+`doc/interface.rst`.
