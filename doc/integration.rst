@@ -152,8 +152,8 @@ the block's mesh keeps the other 1.5%. The block is signed off against the 3%
 limit and designed to its 1.5% share, with 1.5 mW assumed for each
 fakeram7_2048x39 and 0.6 mW for each other macro (9.9 mW per instance, 59.4 mW
 for the six). The block's grid is fed over its M9 pins, which stand at a
-10.8 um pitch for each rail. Its measured drop is 1.19% on VDD and 0.70% on VSS
-(run records ir-02 and signoff-04), inside its share.
+10.8 um pitch for each rail. Its measured drop is 0.74% on VDD and 0.85% on VSS
+(run record signoff-07), inside its share.
 
 Latency
 -------
