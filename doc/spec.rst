@@ -11,7 +11,7 @@ single-path delay feedback (SDF) pipeline performs both transforms for all
 antennas.
 
 The block is hardened flat on ASAP7 with a core clock of 1,125 MHz. It
-contains about 44,000 placed cells and nine SRAM macros. The gateway
+contains about 45,000 placed cells and nine SRAM macros. The gateway
 carries six instances, one per radio unit. Everything seen at the ports and
 registers is specified in the interface specification. The chip-level view is
 given in the integration notes.
@@ -827,11 +827,13 @@ The first synthesis came out well under this plan (run record synth-01):
 35,606 cells at ``ANTENNAS`` = 4 and 35,111 at 3, because the transform needs
 about 22,000 cells rather than 35,000. The block is built at 4, the value
 nearer 50,000 placed cells. The planned size is therefore corrected to about
-36,000 cells from synthesis and about 44,000 placed cells once the clock trees,
-hold buffers and repair are in (44,361 in run route-03). The outline is sized
+37,000 cells from synthesis and about 45,000 placed cells once the clock trees,
+hold buffers and repair are in. At the frozen RTL (the register copies that keep
+every transform flop at 32 loads or fewer included) synthesis gives 36,626 cells
+and the routed block holds 44,831 (run record signoff-07). The outline is sized
 from the synthesized netlist, so the core is smaller than the estimate in the
-outline table below: 198.72 by 238.41 um (47,377 um\ :sup:`2`, run record
-signoff-03).
+outline table below: 199.476 by 239.490 um (47,772.5 um\ :sup:`2`), in a die
+of 203.796 by 243.810 um (run record signoff-07).
 
 The macro inputs need hold buffers because the fakeram views are typical-only
 with a 50 ps input hold at every corner. At FF each of about 730 macro inputs
