@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 
-.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final signoff FORCE
+.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final views signoff FORCE
 .DELETE_ON_ERROR:
 
 # Each stage keeps a digest of its inputs beside its output. The digest file is rewritten only
@@ -115,6 +115,33 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
 	@tail -3 $(FLOW_DIR)/6_final.gds.log
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def scripts/layout_image.tcl
 	DEF=$(FLOW_DIR)/6_final.def IMAGE=$(realpath $(FLOW_DIR))/6_final.png IMAGE_WIDTH=740 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+
+# hand-off views of the final layout, each timing model and SPEF from a session with one corner
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib _SS.spef _FF.spef .v _func.sdc _shift.sdc .scandef)
+
+views: $(VIEW_FILES)
+	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) scripts/views_check.tcl
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl
+	$(call layout_stage,views.tcl,$*,6_final)
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl
+	$(call layout_stage,views.tcl,lef,6_final)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.v $@
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.$*.sdc $@
+$(VIEWS_DIR)/$(TOP).scandef: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory scandef
+	cp $(SCAN_DIR)/$(TOP).scandef $@
 
 # every stage up to the GDS as far as its inputs changed, the whole sign-off, then the project's own checks
 # on the final layout; these run even when sign-off fails, and the target fails if either does

@@ -42,6 +42,56 @@ The fakeram Liberty has a typical view only, so the figures that rest on it,
 and the macro arcs of the block's own models, are estimates timed with a 10%
 derate.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views into ``build/views/`` from the final layout in
+``build/flow/``, which it builds first if needed. The timing models and the
+SPEF are written in one session for each corner, because with both corners
+loaded the fast model takes the slow clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``dssm.gds``
+     - Copy of the final GDS
+   * - LEF
+     - ``dssm.lef``
+     - ``write_abstract_lef`` on the final database
+   * - Liberty, SS and FF
+     - ``dssm_SS.lib``, ``dssm_FF.lib``
+     - ``write_timing_model`` on the extracted layout, from the final
+       functional SDC with its ``set_driving_cell`` lines removed, so that no
+       driver delay is added to the arcs
+   * - Netlist
+     - ``dssm.v``
+     - Copy of the final netlist, without taps and fill
+   * - SPEF, SS and FF
+     - ``dssm_SS.spef``, ``dssm_FF.spef``
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``, then
+       ``write_spef``
+   * - SDC
+     - ``dssm_func.sdc``, ``dssm_shift.sdc``
+     - Copies of the constraints as written for the final layout
+   * - Scan definitions
+     - ``dssm.scandef``
+     - Output of ``make scandef`` on the final DEF
+
+The kit's extraction rules hold one process corner, so the two SPEF files
+carry the same resistance and capacitance. The timing models leave out the
+exceptions with ``-to`` between the two clocks, so a port path that crosses
+from one clock to the other is timed more tightly in a model than at the
+block's sign-off. The target ends by reading the views back in OpenROAD. The
+LEF and both Liberty files must hold exactly the 253 ports of the netlist as
+pins, and every driver with a load must be annotated by each SPEF read on the
+netlist. The 65 open outputs (unused adder carries and macro data bits) have no
+wire and are not annotated.
+
 Pins
 ----
 
