@@ -25,3 +25,4 @@ signoff-04,2026-12-20,d9d69e8 + uncommitted flow,"sign-off, logic, timing, layou
 signoff-05,2026-12-20,0a992a5,"whole sign-off (FAIL: crossings entry, record open)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
 signoff-06,2026-12-20,1c02cea,"whole sign-off with --record (FAIL: stale record row only)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
 signoff-07,2026-12-20,f781c1a,"whole sign-off (PASS)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
+signoff-08,2026-12-20,9a2599c,"make signoff from a fresh clone (PASS)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831

@@ -5,7 +5,7 @@ LTE samples from the CPRI deframer go through a 1024-point radix-2² single-path
 transform to a grid, NR resource elements replace LTE ones wherever NR owns them, and the
 inverse transform returns time-domain samples to the CPRI framer. One pipeline does both
 transforms for four antennas. The block is hardened flat on ASAP7 at 1,125 MHz with nine SRAM
-macros and about 44,000 placed cells.
+macros and about 45,000 placed cells.
 
 <img src="doc/images/layout.png" alt="routed layout of dssm" width="400">
 
@@ -21,7 +21,8 @@ every one of the project's own checks passing on that layout. `signoff/pending` 
 item of the sign-off command. It keeps two rows of the project's own, each a locked limit that may
 misstate the requirements: the planned size (`cells = 100000`, twice the requirements' estimate)
 and the IR limit (3% for the chip, where the requirements share it between levels; the block
-takes 1.5% and measures 0.85%). A `make signoff` from a fresh clone has not yet been run on the final commit.
+takes 1.5% and measures 0.85%). `make signoff` from a fresh clone of commit 9a2599c rebuilt the same layout byte for byte and
+gave SIGNOFF PASS with every own check passing, in 25 minutes (run signoff-08).
 
 The RTL is frozen at commit 155565b. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit. At freeze the floorplan script sizes the outline
@@ -100,6 +101,7 @@ placed design.
 | `make checks` | utilization, SLVT share, clock-gate share, fanout and floorplan rules on the placed design |
 | `make scan-check`, `reset-x-check`, `idle-power`, `scandef` | the netlist checks: shift through every chain, four-state reset, idle over burst power, scan definitions |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the project's own checks |
+| `make views` | the hand-off views from the final layout: GDS, LEF, SS and FF Liberty, netlist, SS and FF SPEF, SDC of both modes, scan definitions |
 
 `THREADS` (default 8) pins the thread count of every tool, so that runs repeat exactly. Build
 products go to `build/`.
