@@ -2,7 +2,9 @@ Review table
 ============
 
 This table is the result of the review of the architecture plan against the
-requirements, and later changes of the architecture add rows to it.
+requirements, and later changes of the architecture add rows to it. DR17 to
+DR22 come from a second review of the plan, whose cases were then run on the
+design.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,59 @@ requirements, and later changes of the architecture add rows to it.
        with hold buffers. The outline is sized from the first synthesis, with
        the tap cells counted in the utilization.
      - first synthesis count and utilization script, run record synth-01
+   * - DR17
+     - The drop rule fixes the earliest next forward start at the next
+       symbol's first useful sample plus 4,095 cycles. At the gateway's
+       sample rate the next t0 is about 80,000 cycles away, yet I2 and I3 of
+       every symbol are dropped whenever that sample comes at t0 + 5,200.
+     - high
+     - The earliest next t0 is recomputed in every cycle from the cycle and
+       the useful samples still to come.
+     - bench run compressed
+   * - DR18
+     - F3's last results leave only as I0's samples push them. With I0
+       waiting 300 cycles for antenna 0's NR REs, F3's grid writes run past
+       t0 + 5,200 and lose the port to the next ingress, and I3 later sends
+       the previous symbol's bins.
+     - high
+     - Grid writes wait in a queue behind ingress, and reads stop while it
+       fills. Flush samples already push F3 out when I0 waits for its reorder
+       half.
+     - bench runs nr_late and backpressure
+   * - DR19
+     - NR data carries only ``nr_first`` and ``nr_last``. After one late or
+       missing NR symbol, every later symbol could be merged with its
+       predecessor's map and REs.
+     - high
+     - Already handled by the design. Each message header carries its
+       symbol's sequence number (14 x subframe + symbol). An older message is
+       discarded and counted, and a newer one waits.
+     - bench run nr_late
+   * - DR20
+     - ``core_rst_n`` reaches ``nr_ready`` and ``eg_valid`` through
+       combinational gating, so an assertion 200 ps before a clock edge
+       changes them inside the neighbours' setup window, and the packet
+       buffer may retire a beat that a reset ``nr_ingest`` never takes.
+     - high
+     - The core reset is synchronized on assertion too, and the two ports are
+       closed by a register one cycle before the logic behind them is reset.
+     - bench run core_reset, port budgets in the sign-off timing
+   * - DR21
+     - The requirements accept five antennas, but ``ANTENNAS`` of 5 is
+       refused. F4's write-back meets the next ingress, and the reorder
+       memory's schedule cannot serve a fifth inverse in time.
+     - high
+     - Open. The write-back is now served by the grid-write queue, but with
+       the next symbol at full rate the ten frames and the ingress stalls do
+       not fit one symbol period on the present memories (the specification,
+       section Open cases).
+     - lint run antennas_3_5 (``make lint-antennas``), open item
+   * - DR22
+     - A slow symbol followed by one at full rate keeps every deframer rule,
+       but the next t0 comes 9,295 cycles after t0 and I2 and I3 are dropped,
+       while the requirements allow no loss.
+     - high
+     - Open. Back-to-back inverse frames need a second output memory and a
+       bubble-free read after I0 to keep the latency constant (the
+       specification, section Open cases).
+     - bench run compressed (shows the loss), open item

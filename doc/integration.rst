@@ -227,3 +227,17 @@ antenna's inverse frame, about 2,110 cycles apart. A section that comes
 later delays the output until the NR deadline, after which its REs are replaced
 by zeros and counted. Egress backpressure delays the output and can drop later
 antennas of a symbol, each counted.
+
+Each NR message names its symbol by its sequence number (14 x subframe +
+symbol), and the block applies it only to that symbol. The packet buffer must
+send a symbol's message with the symbol's own number, in symbol order, and may
+leave out the message of a symbol it has lost. A message that comes after its
+symbol has been sent is taken and discarded (NR_STALE counts one), and the
+following symbols keep their own messages, so a late or missing NR symbol
+never shifts later ones.
+
+A symbol sent at full rate right after a slow one (the next t0 9,295 cycles
+after t0) loses I2 and I3 of the earlier symbol, each counted in
+INVERSE_DROPS. The requirements allow no loss there, and this is an open case
+of the design (the specification, section Open cases). At the gateway's
+sample rate no frame is dropped.

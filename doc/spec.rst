@@ -530,10 +530,13 @@ position ``p + 1023``. The budgets below are for four antennas.
    1,023 advances later, so the last grid write lands at
    t0 + ``s`` + 5,118 + ``R``. The next symbol's first useful sample can arrive
    at t0 + 5,200 and may go to any antenna memory, and ingress has no
-   backpressure. The write must land first, so ``s + R`` must be at most 81.
-   The design sets ``s`` at most 8 and ``R`` at most 64, which leaves 9 cycles.
-   This is the tightest register budget in the block. The latency bound alone
-   would allow about 250.
+   backpressure. With sections on time and egress not held, the write lands
+   first when ``s + R`` is at most 81. The design sets ``s`` at most 8 and
+   ``R`` at most 64. The latency bound alone would allow about 250.
+   When I0 waits for NR REs, F3's last results leave only as I0's samples
+   push them, so the write-back can run past t0 + 5,200. Grid writes then wait
+   in the grid-write queue behind ingress (see `Memories`_), and none is lost.
+   When I0 waits for its reorder half, flush samples push F3 out instead.
 
 2. **Latency.** I0 reads antenna 0 from t0 + ``s`` + 4,096 to
    t0 + ``s`` + 5,119, which ends before any new ingress can arrive, so I0
@@ -568,19 +571,27 @@ position ``p + 1023``. The budgets below are for four antennas.
 
 5. **Closer symbols.** The stream contract alone allows the next t0 only
    5,200 + 4,095 = 9,295 cycles after t0, when one symbol is sent slowly and the
-   next at full rate. No schedule on a one-port reorder memory fits that, so
-   the block stays correct and counts a loss instead (drop rule below). At the
-   planned ``s`` and ``R``, I1 still starts and I2 and I3 are dropped
-   (INVERSE_DROPS counts two). Bench run compressed covers this case.
+   next at full rate. The present schedule does not fit that, so the block
+   stays correct and counts a loss instead (drop rule below). At the planned
+   ``s`` and ``R``, I1 still starts and I2 and I3 are dropped (INVERSE_DROPS
+   counts two). Bench run compressed shows this case. The requirements allow
+   no loss here, so the case is open (see `Open cases`_).
 
 Drop rule
 ~~~~~~~~~
 
 The forward frames of a symbol never wait. ``E`` is the earliest cycle at
-which the next symbol's forward frames can start. It is unknown until the next
-symbol's first useful sample has been accepted, at cycle ``u``, and is then
-``u + 4095 + s``. An inverse frame can start at cycle ``T`` only if ``E`` is
-unknown or
+which the next symbol's forward frames can start. From a symbol's t0 on, with
+``U`` the number of useful samples of the next symbol accepted so far, the
+next t0 cannot come before
+
+* max(``now``, t0 + 5,199) + 1024 ``A`` while ``U`` is 0, and
+* ``now`` + 1024 ``A`` - ``U`` once ``U`` is above 0,
+
+because ingress takes at most one sample per cycle and the stream contract
+leaves at least 5,200 cycles before the next symbol's first useful sample.
+``E`` is that bound plus ``s``. It is evaluated in every cycle and never
+decreases. An inverse frame can start at cycle ``T`` only if
 
 ``T + 1024 + floor(1024 / (A - 1)) + 64 <= E``
 
@@ -594,12 +605,20 @@ frames start is dropped at that point at the latest. The rule also ends
 the case of a long egress stall, in which the next inverse cannot start until
 its reorder half has been sent (the review table, DR5 and DR6).
 
+At the gateway's sample rate (15.36 Msample/s for each antenna, about one
+useful sample in 18 cycles) the bound moves on with every cycle that brings no
+sample, and no frame is dropped. Only a symbol sent at full rate from
+t0 + 5,200 on brings ``E`` down to t0 + 9,295 + ``s``, the case of budget 5.
+An earlier form of the rule fixed ``E`` at the next symbol's first useful
+sample plus 4,095 + ``s``, which dropped I2 and I3 of every symbol at the
+gateway's rate (the review table, DR17).
+
 NR deadline
 ~~~~~~~~~~~
 
 An inverse frame waits for NR REs that have not arrived, with no advance. While
 a frame is being fed, with ``remaining`` the number of its positions not yet
-fed, the frame stops waiting when ``E`` is known and
+fed, the frame stops waiting when
 
 ``now + remaining + floor(remaining / (A - 1)) + 64 >= E``
 
@@ -618,8 +637,55 @@ sample and the next symbol's first useful sample, and start symbols at least
 is this specification's addition. It limits the port cycles that ingress takes
 from an inverse read to one in ``A``, which the drop rule and the NR deadline
 count on. A burst of samples for one antenna would stall that antenna's inverse
-for as long as the burst lasts. Under the stream contract no grid write meets an ingress write, and every
-inverse that starts ends before the next forward frames.
+for as long as the burst lasts. Under the stream contract the grid-write queue
+never overflows, so no grid write is lost, and every inverse that starts ends
+before the next forward frames.
+
+Open cases
+~~~~~~~~~~
+
+Two cases of the requirements are not met by the present schedule. Both are
+listed as open items of the project, and neither is covered by a passing test.
+
+**A symbol at full rate after a slow one (budget 5).** The next t0 can come
+9,295 cycles after t0, and the present schedule then drops I2 and I3. Sending
+every antenna without loss and with constant latency would need all four
+inverse frames fed by t0 + 9,295 + ``s``. The frames themselves take 8,192
+advances from t0 + ``s``, and the inverse reads of antennas 1 to 3 lose about
+one cycle in four to the next symbol's ingress, about 680 cycles in all, which
+still fits. Two limits of the present memories stand in the way:
+
+* The reorder memory takes a write and a read for every output sample, so
+  egress of consecutive antennas starts at least 2,048 cycles apart. Inverse
+  outputs must therefore alternate between the reorder memory and grid halves
+  that their inverse frame has already read, with a write queue behind
+  ingress, so that inverse frames can follow each other directly.
+* I0's outputs leave the pipeline only as I1's samples push them. I1 reads an
+  antenna memory that the next symbol's ingress also writes, so with the next
+  symbol at full rate I0's last output is written about 320 cycles later than
+  with a flush, and the first output comes about t0 + 6,510, beyond the
+  latency bound of 6,400 and no longer constant. Flushing after I0 instead
+  costs 1,023 advances, and the frames then need about 9,900 cycles against
+  9,295. The frame after I0 must therefore read a memory that ingress does
+  not write.
+
+A schedule that meets both needs the roles of the five 2048-word memories to
+change from symbol to symbol (for example, one antenna's grid kept in the
+reorder memory), which is a change of the architecture plan and gets its own
+review before any RTL.
+
+**Five antennas.** The requirements accept 3 to 5 antennas, and ``ANTENNAS``
+of 5 is refused at elaboration. A fifth antenna needs a fifth antenna memory
+(ten macros) and the grid-write queue of the present design for F4's
+write-back, which meets the next ingress at full rate. At normal spacing the
+ten frames fit. With the next symbol at full rate from t0 + 5,200, its t0 can
+come 5,200 + 5,119 = 10,319 cycles after t0, while the ten frames need 10,240
+advances and the inverse reads lose about 1,200 further cycles to ingress on
+the one-port antenna memories. So five antennas need the same change of
+memory roles, with the latency budgeted against 1,024 x 7 + 256 = 7,424
+cycles.
+
+Test plan entries for both cases are in `Verification`_.
 
 Memories
 --------
@@ -646,8 +712,8 @@ cycle, twice what the requirements assume, so the clock runs only on accesses
        with owner flags
      - 1,024 ingress writes, 1,024 forward reads, 1,024 grid writes, 1,024
        inverse reads
-     - an ingress write wins, a read that meets it waits one cycle, a grid
-       write that meets it is lost and counted
+     - an ingress write wins, then the oldest queued grid write, then a read,
+       which waits
    * - ``u_reorder``
      - fakeram7_2048x39, one port
      - two halves used in turn, each one antenna's time-domain output
@@ -676,9 +742,19 @@ cycle, twice what the requirements assume, so the clock runs only on accesses
      - separate ports
 
 The delay-line counts are for the eight frames of a symbol and grow with the
-flush advances. Under the stream contract the only accesses that meet are the
-inverse reads of antennas 1 to 3 and the next symbol's ingress writes, and the
-reorder writes and egress reads after egress backpressure. The outcomes seen at
+flush advances. Under the stream contract the accesses that meet are the
+inverse reads of antennas 1 to 3 and the next symbol's ingress writes, F3's
+grid writes and the next ingress when I0 has waited for NR REs, and the
+reorder writes and egress reads after egress backpressure.
+
+Grid writes pass through a queue in front of the antenna memories. A grid
+write goes to its memory in a cycle in which no ingress write is on that
+memory, oldest first, and otherwise waits in the queue. Once the queue holds
+a few entries, no new memory read and no flush sample is issued, so the
+samples already in the pipeline still find room. Under the stream contract an
+antenna memory takes at most one ingress write in ``A`` cycles, and the queue
+never overflows. A grid write that finds it full, which only a breach of the
+contract can cause, is lost and counted in GRID_WRITES_LOST. The outcomes seen at
 the ports are listed in the interface specification, section Concurrent
 requests.
 
@@ -970,16 +1046,86 @@ Antenna count
 
 The requirements accept 3 to 5 antenna-carriers. This design accepts
 ``ANTENNAS`` of 3 and 4 only, and any other value stops elaboration with an
-error. With five antennas F4 starts at t0 + ``s`` + 4,096, and its last grid
-write lands at t0 + ``s`` + 6,142 + ``R``, well after the next symbol's
-ingress may start at t0 + 5,200 on the same one-port memories. Budget 1 cannot
-close. Five antennas would need ingress parked in another memory, which is a
-different design (the review table, DR10). The block is built at 4, with the
-nine macros of the requirements.
+error. The block is built at 4, with the nine macros of the requirements. Five
+antennas are an open case (see `Open cases`_, and the review table, DR10 and
+DR21).
 
 With three antennas ``u_ant3`` is not built, COLLISIONS3 reads 0, and the
 latency bound is 1,024 x 5 + 256 = 5,376 cycles, against about 5,200 expected
 (estimate).
+
+Verification
+------------
+
+The testbench checks every egress sample against the reference model, and
+every counter and register at the end of each run. Its twelve runs, with what
+each one shows beyond the steady flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - Cases
+     - Review items
+   * - workload
+     - six symbols 13,000 cycles apart at full rate, throughput, latency and
+       the activity for power
+     - DR1, DR2, DR5
+   * - config_change
+     - commits just before a strobe, every symbol of a subframe
+     - DR3
+   * - collisions
+     - collision counts at several thresholds
+     - DR4
+   * - compressed
+     - the next t0 9,295 cycles after t0 (I2 and I3 dropped), and a symbol
+       whose successor starts at t0 + 5,200 and arrives at a slow rate (no
+       drop)
+     - DR5, DR17
+   * - backpressure
+     - egress held across a strobe, and held while F3 ends so that I0 waits
+       for its reorder half with the next ingress at t0 + 5,200
+     - DR2, DR6, DR18
+   * - core_reset
+     - core reset alone in mid-traffic, asserted between clock edges, a
+       counter read as the core enters reset, every port in the first cycle
+       after release
+     - DR7, DR8, DR20
+   * - bus_reset
+     - bus reset alone, in a snapshot and in a commit, first access after it
+     - DR7, DR8
+   * - strobe_errors
+     - a lost and a late strobe, renumbering at ``sym_frame``
+     - DR9
+   * - full_scale
+     - full-scale and saturating inputs and NR values
+     - DR13, DR14
+   * - nr_late
+     - late and held sections, format errors, stale messages, antenna 0's NR
+       REs 300 cycles late with the next ingress at t0 + 5,200, and a whole
+       message held past its symbol and then discarded
+     - DR5, DR18, DR19
+   * - random
+     - random configuration, levels and sections
+     -
+   * - contract_breach
+     - two breaches of the stream contract, each followed by a clean gap
+     - DR5
+
+The model check (``make model-check``) measures the numerical accuracy, and
+the project's scripts cover scan shift through every chain, the four-state
+reset, idle power and the antenna-count elaboration.
+
+The open cases are shown as they stand: bench run compressed counts two
+dropped frames, and the antenna-count lint (``make lint-antennas``) shows 5
+refused. The testbench holds no run yet that requires them to pass. These are
+planned with the schedule that meets them:
+
+* the compressed symbol pair with every antenna-symbol sent and the latency
+  equal to the workload's, and
+* the workload and compressed runs at ``ANTENNAS`` of 5, with the latency
+  bound of 7,424 cycles.
 
 Sign-off
 --------
