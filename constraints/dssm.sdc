@@ -148,8 +148,9 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # core reset
 if {$mode eq "func"} {
-    # core_rst_n is asserted asynchronously. It clears the reset synchronizer and, through the
-    # clear arc, pulls the core reset low at once, so it gets a delay bound instead of a budget.
+    # the zero input delay only ties core_rst_n to core_clk, without which the first synchronizer flop reads as unconstrained
+    set_input_delay {*}$core_reference 0.0 [get_ports core_rst_n]
+    # asynchronous core_rst_n feeds only that flop, so it takes a delay bound instead of a budget
     set_max_delay 888.8 -ignore_clock_latency -from [get_ports core_rst_n]
     # an asynchronous input has no hold relation to either clock
     set_false_path -hold -from [get_ports core_rst_n]

@@ -125,9 +125,11 @@ Clocks and resets
      - 400 MHz (2.5 ns), asynchronous to ``core_clk`` with no phase relation
        assumed, with 75 ps setup and 8 ps hold uncertainty
    * - ``core_rst_n``
-     - may be asserted and released at any time. ``core_clk`` must run for the
-       reset to take effect, and the core stays in reset for two ``core_clk``
-       edges after the release.
+     - may be asserted and released at any time and must stay low for at
+       least three ``core_clk`` cycles. ``core_clk`` must run for the reset to
+       take effect. ``nr_ready`` and ``eg_valid`` close two edges after the
+       assertion, and the core stays in reset for three edges after the
+       release (the interface specification, section Core reset).
    * - ``ahb_hresetn``
      - must be generated synchronously to ``fab_clk`` and held low for at least
        one ``fab_clk`` rising edge. The block has no synchronizer for it, so it

@@ -39,8 +39,8 @@ Clocks and resets
      - in
      - 1
      -
-     - core reset, active low, asserted asynchronously, released through a
-       two-flop synchronizer
+     - core reset, active low, may change at any time, taken through a two-flop
+       synchronizer on ``core_clk`` when it falls and when it rises
    * - ``fab_clk``
      - in
      - 1
@@ -113,7 +113,7 @@ NR sections
      - out
      - 1
      - core
-     - the block takes the beat, low while the core is in reset
+     - the block takes the beat, low around a core reset (see `Core reset`_)
    * - ``nr_data``
      - in
      - 64
@@ -146,7 +146,7 @@ Egress
      - out
      - 1
      - core
-     - a sample is offered, low while the core is in reset
+     - a sample is offered, low around a core reset (see `Core reset`_)
    * - ``eg_ready``
      - in
      - 1
@@ -695,16 +695,27 @@ Behaviour around resets
 Core reset
 ~~~~~~~~~~
 
-``nr_ready`` and ``eg_valid`` fall in the cycle in which ``core_rst_n`` is
-asserted. In core reset, LTE samples are ignored and no NR beat or egress
-sample moves. The symbols in flight are lost without being counted, an
-antenna-symbol cut short is not completed, and the counters return to 0.
+``core_rst_n`` is sampled at the rising edges of ``core_clk``, which must run
+for a core reset to take effect. It must be held low for at least three
+``core_clk`` cycles. Below, edge 1 is the first rising edge that samples the
+new level of ``core_rst_n``. That is the first rising edge after the change,
+or the second when the change falls inside the synchronizer's setup and hold
+window.
 
-After ``core_rst_n`` rises, the core leaves reset two ``core_clk`` edges later.
-It then requests the committed set, and until the set has arrived it ignores
-LTE samples and holds ``nr_ready`` low. Ingress then waits for a strobe with
-``sym_frame``. Egress resumes with ``eg_first`` on the first antenna-symbol of
-a symbol that reached t0 after the reset.
+After ``core_rst_n`` falls, ``nr_ready`` and ``eg_valid`` fall just after
+edge 2. A beat or sample can move at edge 2 and at no later edge, and an egress
+sample offered but not taken by then is withdrawn. The core enters reset just
+after edge 3 and its flip-flops take their reset values at edge 4. In core
+reset, LTE samples are ignored and no NR beat or egress sample moves. The
+symbols in flight are lost without being counted, an antenna-symbol cut short
+is not completed, and the counters return to 0.
+
+After ``core_rst_n`` rises, the core leaves reset and both ports are enabled
+just after edge 3, and the core runs from edge 4 on. It then requests the
+committed set, and until the set has arrived it ignores LTE samples and holds
+``nr_ready`` low. Ingress then waits for a strobe with ``sym_frame``. Egress
+resumes with ``eg_first`` on the first antenna-symbol of a symbol that reached
+t0 after the reset.
 
 On the bus, the fab registers work normally during and after a core reset. The
 outcomes for the core registers are listed under `Concurrent requests`_.

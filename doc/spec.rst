@@ -718,17 +718,54 @@ gateway's power budget is set on the average.
 Resets
 ------
 
-``core_rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer with asynchronous clear. The synchronizer output, ``core_reset_n``,
-is the synchronous active-low reset of the core flip-flops that need one.
-Datapath registers (delay lines and pipeline data) have no reset.
-``ahb_hresetn`` is synchronous to ``fab_clk`` and is used directly as the
-synchronous reset of the fab flip-flops. No ASAP7 scan flip-flop has an
+``core_rst_n`` may change at any time, with no relation to ``core_clk``. It
+feeds a chain of three plain registers on ``core_clk``, none with an
+asynchronous clear. The first two form a two-flop synchronizer, and the third
+delays the core reset by one more cycle. The third register's output,
+``core_reset_n``, is the synchronous active-low reset of the core flip-flops
+that need one. Datapath registers (delay lines and pipeline data) have no
+reset. ``ahb_hresetn`` is synchronous to ``fab_clk`` and is used directly as
+the synchronous reset of the fab flip-flops. No ASAP7 scan flip-flop has an
 asynchronous reset, which is why both domains use synchronous resets.
 
-``nr_ready`` and ``eg_valid`` are ANDed with ``core_reset_n`` at the ports, so
-they fall in the cycle in which ``core_rst_n`` is asserted and no port accepts
-a transfer while the logic behind it is in reset.
+``nr_ready`` and ``eg_valid`` are ANDed with a port enable, which is high while
+the second and third registers are both high. The ports therefore close one
+cycle before ``core_reset_n`` falls and open in the cycle in which it rises.
+No port accepts a transfer while the logic behind it is in reset, and both
+ports change only just after ``core_clk`` edges, as every other core output
+does, so they are held to their output budgets by static timing.
+
+In the table, edge 1 is the first rising edge of ``core_clk`` that samples the
+new level of ``core_rst_n``. A change inside the first register's setup and
+hold window may be taken at that edge or the next, so edge 1 is the first or
+the second rising edge after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Signal
+     - After ``core_rst_n`` falls
+     - After ``core_rst_n`` rises
+   * - ``nr_ready``, ``eg_valid``
+     - low just after edge 2
+     - enabled just after edge 3
+   * - ``core_reset_n``
+     - low just after edge 3
+     - high just after edge 3
+   * - core flip-flops
+     - take their reset values at edge 4
+     - leave their reset values from edge 4 on
+
+The architecture plan has the assertion of ``core_rst_n`` act at once. This
+specification synchronizes the assertion as well as the release, because an
+assertion between edges would change ``nr_ready`` and ``eg_valid`` inside the
+neighbours' setup window. The core therefore needs ``core_clk`` running to
+enter reset, and its flip-flops are reset at the fourth or fifth rising edge
+after ``core_rst_n`` falls. The shortest reset pulse is given in the interface
+specification, section Core reset. With ``test_mode`` at 1, ``core_reset_n``
+is ``core_rst_n`` itself, through a fixed inverter and AO22 select, and the
+port enable still comes from the registers.
 
 A reset of one domain leaves the other running.
 

@@ -50,6 +50,7 @@ module dssm #(
   end
 
   logic        core_reset_n;
+  logic        port_open;
 
   logic        cfg_valid;
   logic        nr_open;
@@ -154,15 +155,16 @@ module dssm #(
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
     .test_mode   (test_mode),
-    .rst_n       (core_reset_n)
+    .rst_n       (core_reset_n),
+    .port_open   (port_open)
   );
 
   // ports held low in reset
   // no nr beat moves before the core has its configuration
-  assign nr_open = core_reset_n & cfg_valid;
+  assign nr_open = port_open & cfg_valid;
   assign nr_ready = ingest_ready & nr_open;
   assign ingest_valid = nr_valid & nr_open;
-  assign eg_valid = egress_valid & core_reset_n;
+  assign eg_valid = egress_valid & port_open;
   assign scan_out = 8'd0;
 
   lte_ingress #(
@@ -377,7 +379,7 @@ module dssm #(
     .half_sent            (half_sent),
     .sent_half            (sent_half),
     .eg_valid             (egress_valid),
-    .eg_ready             (eg_ready),
+    .eg_ready             (eg_ready & port_open),
     .eg_data              (eg_data),
     .eg_antenna           (eg_antenna),
     .eg_first             (eg_first),

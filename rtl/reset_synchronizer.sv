@@ -2,23 +2,24 @@ module reset_synchronizer (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic port_open
 );
 
   logic stage1;
   logic stage2;
+  logic stage3;
   logic test_mode_n;
 
-  // asserted at once, released two edges later
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // assertion and release both on clock edges
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
+    stage3 <= stage2;
   end
+
+  // ports close one edge ahead of the core reset, so no transfer reaches logic on its way into reset
+  assign port_open = stage2 & stage3;
 
   // test mode hands the reset straight to the scan flops.
   // The select is built from fixed cells because a mapped mux may keep a consensus term
@@ -34,7 +35,7 @@ module reset_synchronizer (
     .A1 (test_mode),
     .A2 (async_rst_n),
     .B1 (test_mode_n),
-    .B2 (stage2),
+    .B2 (stage3),
     .Y  (rst_n)
   );
 

@@ -102,10 +102,11 @@ to = ["u_regs.u_ahb.snapshot_value"]
 reason = "the snapshot register is loaded before the acknowledge rises and held until the next request, and the bus side loads it into its read register only in the cycle in which it sees the synchronized acknowledge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
 modes = ["func"]
-reason = "core_rst_n clears the reset synchronizer at once and is released through its two stages on core_clk"
+reason = "core_rst_n is asserted and released at any time and passes through two plain flops on core_clk, so the core reset and the port gating change only at core_clk edges"
 
 [[crossing]]
 scheme = "other"
