@@ -18,8 +18,8 @@ foreach macro {fakeram7_2048x39 fakeram7_64x256 fakeregfile_128x64 fakeregfile_6
 
 # cells barred from mapping
 # scan flops come in after the floorplan, and DFFHQx4 and DFFLQx4 have no scan twin.
-# DFFASRHQNx1 stays allowed, because the reset synchronizer needs its asynchronous clear and is kept off the chains.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+# no flop has an asynchronous clear, so DFFASRHQNx1 is barred as well.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASR* DHL* DLL*}
 unset_dont_use {ICGx2_ASAP7_75t_L}
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
