@@ -309,8 +309,8 @@ The deframer must
 
 Under this contract no grid write is lost, and every inverse frame that starts
 ends before the next symbol's forward frames. Antenna-symbols can still be
-dropped when a slow symbol is followed by a fast one (the specification,
-section Symbol schedule). Outside the contract the output is not specified, but
+dropped when a slow symbol is followed by one at full rate (the specification,
+sections Symbol schedule and Open cases). Outside the contract the output is not specified, but
 the counters below still report what the block saw.
 
 Symbol numbering and samples
@@ -614,7 +614,7 @@ back the storage, not the set that the core uses.
      - GRID_WRITES_LOST
      - RO, core
      - 0
-     - [31:0] grid writes lost to an ingress write
+     - [31:0] grid writes lost because the grid-write queue was full
    * - 0x064
      - NR_FORMAT
      - RO, core
@@ -751,9 +751,11 @@ Concurrent requests
        pipeline takes a bubble, with no effect on the output. Under the stream
        contract only inverse reads of antennas 1 to 3 meet ingress.
    * - Ingress write and a grid write on one antenna memory
-     - The ingress write takes the port, the grid write is lost, and
-       GRID_WRITES_LOST counts one. This cannot happen under the stream
-       contract.
+     - The ingress write takes the port and the grid write waits in the
+       grid-write queue, with no effect on the output. While the queue is
+       backed up the pipeline takes no new input. A grid write that finds the
+       queue full is lost and GRID_WRITES_LOST counts one, which cannot happen
+       under the stream contract.
    * - Reorder write and egress read
      - The write takes the port and the egress read waits. ``eg_valid`` can be
        low for that cycle, and the order of samples is kept.

@@ -320,7 +320,8 @@ at most 48. The pipeline has no backpressure.
 When no frame is ready and the pipeline still holds a frame whose output is not
 complete, the sequencer feeds flush samples (valid zeros with no memory read)
 until the output is complete or a new frame starts. Otherwise no valid enters
-and the stages' clock gates stay closed.
+and the stages' clock gates stay closed. Neither reads nor flush samples are
+issued while the grid-write queue is backed up (see `Memories`_).
 
 Frame marker and descriptor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,14 +748,19 @@ inverse reads of antennas 1 to 3 and the next symbol's ingress writes, F3's
 grid writes and the next ingress when I0 has waited for NR REs, and the
 reorder writes and egress reads after egress backpressure.
 
-Grid writes pass through a queue in front of the antenna memories. A grid
-write goes to its memory in a cycle in which no ingress write is on that
-memory, oldest first, and otherwise waits in the queue. Once the queue holds
-a few entries, no new memory read and no flush sample is issued, so the
-samples already in the pipeline still find room. Under the stream contract an
-antenna memory takes at most one ingress write in ``A`` cycles, and the queue
-never overflows. A grid write that finds it full, which only a breach of the
-contract can cause, is lost and counted in GRID_WRITES_LOST. The outcomes seen at
+Grid writes pass through a queue of 24 entries in front of the antenna
+memories. A grid write goes to its memory in a cycle in which no ingress write
+is on that memory, oldest first, and otherwise waits in the queue. Once the
+queue holds 8 entries, no new memory read and no flush sample is issued. At
+most 44 samples are then on their way to the queue: up to 8 outstanding reads,
+3 merge stages, the 27 cycles of ``PIPE_CYCLES`` and 6 output stages. Under
+the stream contract only the last forward frame's write-back can meet ingress,
+so the queued writes are for one memory, which takes at most one ingress write
+in ``A`` cycles. The queue then grows by at most floor((44 + ``A`` - 1) /
+``A``) more entries, 11 with four antennas and 15 with three, to a peak of 19
+or 23, and never overflows. A grid write that finds it full, which only a
+breach of the contract can cause, is lost and counted in GRID_WRITES_LOST.
+Each added cycle of pipeline latency needs one more entry. The outcomes seen at
 the ports are listed in the interface specification, section Concurrent
 requests.
 
