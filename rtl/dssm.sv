@@ -69,7 +69,6 @@ module dssm #(
   logic [3:0]  strobe_symbol;
   logic [3:0]  strobe_subframe;
   logic [7:0]  strobe_sequence;
-  logic        first_useful;
   logic        symbol_done;
 
   logic        read_valid;
@@ -77,6 +76,7 @@ module dssm #(
   logic [10:0] read_address;
   logic [5:0]  read_tag;
   logic        read_grant;
+  logic        grid_backlog;
   logic        data_valid;
   logic [38:0] data;
   logic [5:0]  data_tag;
@@ -185,7 +185,6 @@ module dssm #(
     .strobe_symbol    (strobe_symbol),
     .strobe_subframe  (strobe_subframe),
     .strobe_sequence  (strobe_sequence),
-    .first_useful     (first_useful),
     .symbol_done      (symbol_done),
     .inc_strobe_error (inc_strobe_error)
   );
@@ -210,6 +209,7 @@ module dssm #(
     .read_address        (read_address),
     .read_tag            (read_tag),
     .read_grant          (read_grant),
+    .backlog             (grid_backlog),
     .data_valid          (data_valid),
     .data                (data),
     .data_tag            (data_tag),
@@ -234,13 +234,14 @@ module dssm #(
     .strobe_symbol           (strobe_symbol),
     .strobe_subframe         (strobe_subframe),
     .strobe_sequence         (strobe_sequence),
-    .first_useful            (first_useful),
     .symbol_done             (symbol_done),
+    .ingress_write           (ingress_valid),
     .read_valid              (read_valid),
     .read_antenna            (read_antenna),
     .read_address            (read_address),
     .read_tag                (read_tag),
     .read_grant              (read_grant),
+    .grid_backlog            (grid_backlog),
     .data_valid              (data_valid),
     .data                    (data),
     .data_tag                (data_tag),

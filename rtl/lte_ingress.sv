@@ -21,7 +21,6 @@ module lte_ingress #(
   output logic [3:0]  strobe_symbol,
   output logic [3:0]  strobe_subframe,
   output logic [7:0]  strobe_sequence,
-  output logic        first_useful,
   output logic        symbol_done,
   output logic        inc_strobe_error
 );
@@ -42,7 +41,6 @@ module lte_ingress #(
   logic [7:0]        sequence_number;
   logic [10:0]       count [ANTENNAS];
   logic [ANTENNAS-1:0] complete;
-  logic              started;
 
   logic              accept;
   logic              take_strobe;
@@ -197,23 +195,16 @@ module lte_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete <= '0;
-      started <= 1'b0;
       strobe <= 1'b0;
-      first_useful <= 1'b0;
       symbol_done <= 1'b0;
       inc_strobe_error <= 1'b0;
     end else begin
       if (take_strobe) begin
         complete <= '0;
-        started <= 1'b0;
-      end else if (useful) begin
-        started <= 1'b1;
-        if (offset[9:0] == 10'd1023) begin
-          complete[antenna] <= 1'b1;
-        end
+      end else if (useful & (offset[9:0] == 10'd1023)) begin
+        complete[antenna] <= 1'b1;
       end
       strobe <= take_strobe;
-      first_useful <= useful & ~started;
       symbol_done <= last_of_symbol;
       inc_strobe_error <= take_strobe & synced & count_mismatch;
     end

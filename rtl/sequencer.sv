@@ -18,14 +18,15 @@ module sequencer #(
   input  logic [3:0]          strobe_symbol,
   input  logic [3:0]          strobe_subframe,
   input  logic [7:0]          strobe_sequence,
-  input  logic                first_useful,
   input  logic                symbol_done,
+  input  logic                ingress_write,
 
   output logic                read_valid,
   output logic [1:0]          read_antenna,
   output logic [10:0]         read_address,
   output logic [5:0]          read_tag,
   input  logic                read_grant,
+  input  logic                grid_backlog,
   input  logic                data_valid,
   input  logic [38:0]         data,
   input  logic [5:0]          data_tag,
@@ -89,10 +90,12 @@ module sequencer #(
   output logic [ANTENNAS-1:0] inc_collision
 );
 
-  // the earliest counter holds E minus the current cycle. It is loaded three
-  // cycles after the first useful sample is at the port, and s is 3, so the
-  // load value is 1024 * ANTENNAS - 1.
-  localparam int EARLIEST_LOAD = 1024 * ANTENNAS - 1;
+  // the earliest counter holds E minus the current cycle, 1024 * ANTENNAS less the
+  // useful samples written since t0. A write reaches it three cycles after its sample
+  // was at the port, and s is 3, so the count needs no other offset. Until the first
+  // write the counter stays above every start margin, which makes the t0 + 5199 form
+  // of the rule need no logic of its own.
+  localparam int EARLIEST_LOAD = 1024 * ANTENNAS;
   localparam int START_MARGIN = 1024 + 1024 / (ANTENNAS - 1) + 64;
   localparam int STEP_MODULUS = ANTENNAS - 1;
 
@@ -127,8 +130,9 @@ module sequencer #(
   state_t      state;
   logic [1:0]  antenna;
   logic        symbol_pending;
-  logic        earliest_known;
   logic [12:0] earliest_remaining;
+  logic        earliest_clk;
+  logic        earliest_enable;
   logic        start_ok;
   logic        zero_mode;
   logic [11:0] budget;
@@ -190,12 +194,12 @@ module sequencer #(
   // frame schedule
   assign waiting = (state == STATE_WAIT) | ((state == STATE_FORWARD) & engine_idle);
   assign inverse_ready = engine_idle & ~half_busy[antenna[0]] & ((antenna == 2'd0) | egress_started);
-  assign drop_now = earliest_known & ~start_ok;
+  assign drop_now = ~start_ok;
   assign start_forward = (state == STATE_IDLE) & (symbol_done | symbol_pending) & engine_idle;
   assign start_inverse = waiting & ~drop_now & inverse_ready;
   assign begin_drop = waiting & drop_now;
   // a hit on the last position would land on the next frame
-  assign deadline_hit = (state == STATE_FEED) & ~zero_mode & ~inverse_done & earliest_known
+  assign deadline_hit = (state == STATE_FEED) & ~zero_mode & ~inverse_done
                       & ({1'b0, earliest_remaining} <= {2'b0, budget});
 
   assign feed_start = start_forward | start_inverse;
@@ -292,26 +296,32 @@ module sequencer #(
     end
   end
 
-  // earliest next forward start
+  // earliest next forward start, also reloaded at a strobe because a symbol lost at
+  // ingress leaves writes that the next t0 does not need
+  assign earliest_enable = symbol_done | strobe | ingress_write | ~rst_n;
+
+  clock_gate u_earliest_gate (
+    .clk         (clk),
+    .enable      (earliest_enable),
+    .test_enable (test_enable),
+    .gated_clk   (earliest_clk)
+  );
+
+  always_ff @(posedge earliest_clk) begin
+    if (!rst_n) begin
+      earliest_remaining <= 13'(EARLIEST_LOAD);
+    end else if (symbol_done | strobe) begin
+      earliest_remaining <= 13'(EARLIEST_LOAD);
+    end else begin
+      earliest_remaining <= earliest_remaining - 13'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      earliest_known <= 1'b0;
-      earliest_remaining <= '0;
       start_ok <= 1'b1;
     end else begin
-      if (first_useful) begin
-        earliest_known <= 1'b1;
-        earliest_remaining <= 13'(EARLIEST_LOAD);
-        start_ok <= 1'b1;
-      end else begin
-        if (symbol_done) begin
-          earliest_known <= 1'b0;
-        end
-        if (earliest_remaining != 13'd0) begin
-          earliest_remaining <= earliest_remaining - 13'd1;
-        end
-        start_ok <= earliest_remaining >= 13'(START_MARGIN + 2);
-      end
+      start_ok <= earliest_remaining >= 13'(START_MARGIN + 2);
     end
   end
 
@@ -375,6 +385,7 @@ module sequencer #(
     .read_address            (read_address),
     .read_tag                (read_tag),
     .read_grant              (read_grant),
+    .hold                    (grid_backlog),
     .data_valid              (data_valid),
     .data                    (data),
     .data_tag                (data_tag),

@@ -20,6 +20,7 @@ module sequencer_feed #(
   output logic [10:0]         read_address,
   output logic [5:0]          read_tag,
   input  logic                read_grant,
+  input  logic                hold,
   input  logic                data_valid,
   input  logic [38:0]         data,
   input  logic [5:0]          data_tag,
@@ -111,7 +112,7 @@ module sequencer_feed #(
   assign candidate_end = (candidate_position == 10'd1023) & (candidate_inverse | (candidate_antenna == 2'(ANTENNAS - 1)));
   assign request_free = ~read_valid | read_grant;
   assign credit_ok = credit < 4'(DEPTH);
-  assign load = candidate_valid & request_free & credit_ok;
+  assign load = candidate_valid & request_free & credit_ok & ~hold;
 
   assign issue_enable = start | load | ~rst_n;
 
@@ -239,7 +240,7 @@ module sequencer_feed #(
   assign inverse_done = pop & head_inverse & head_tag[TAG_LAST];
 
   // zeros push out the last frame when nothing else is queued
-  assign flush = (flush_needed != 10'd0) & engine_idle & ~start & ~read_valid & (credit == 4'd0);
+  assign flush = (flush_needed != 10'd0) & engine_idle & ~start & ~read_valid & (credit == 4'd0) & ~hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
