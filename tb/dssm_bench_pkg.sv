@@ -109,6 +109,10 @@ package dssm_bench_pkg;
 
   // NR messages
 
+  // queued beat {hold tag, first, last, data}, where a tag other than 0 waits for its release
+  localparam int HOLD_TAGS = 8;
+  typedef logic [68:0] nr_beat_t;
+
   class nr_section;
     int antenna;
     int start;
@@ -244,10 +248,10 @@ package dssm_bench_pkg;
       end
     endfunction
 
-    // beats as {hold, first, last, data}; hold marks beats held back until released, from the held
-    // antenna's first section header on, or from its first data beat on
-    function void add_beats(ref logic [67:0] beats [$], input int held_antenna, input int hold_tag,
-                            input bit hold_from_data = 1'b0);
+    // beats held back until released: from the held antenna's first section header on, or from its
+    // first data beat on, and with hold_header the message header as well
+    function void add_beats(ref nr_beat_t beats [$], input int held_antenna, input int hold_tag,
+                            input bit hold_from_data = 1'b0, input bit hold_header = 1'b0);
       logic [63:0] data;
       int total;
       int index = 0;
@@ -256,14 +260,14 @@ package dssm_bench_pkg;
       foreach (sections[k])
         total += 1 + 4 * sections[k].count;
       data = {6'd0, 8'(sequence_number), map};
-      beats.push_back({2'd0, 1'b1, total == 1, data});
+      beats.push_back({(hold_header && hold_tag != 0) ? 3'(hold_tag) : 3'd0, 1'b1, total == 1, data});
       index++;
       foreach (sections[k]) begin
         nr_section section = sections[k];
         bit holding = hold_tag != 0 && section.antenna >= held_antenna;
-        logic [1:0] hold = holding ? 2'(hold_tag) : 2'd0;
-        logic [1:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
-                                  ? 2'(hold_tag) : 2'd0;
+        logic [2:0] hold = holding ? 3'(hold_tag) : 3'd0;
+        logic [2:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
+                                  ? 3'(hold_tag) : 3'd0;
         section.held = holding && section.antenna == held_antenna;
         if (holding)
           first_held = 1'b1;

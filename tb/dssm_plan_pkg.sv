@@ -15,6 +15,8 @@ package dssm_plan_pkg;
     int turns = -1;
     int pause_turn = -1;
     int pause_cycles = 0;
+    int slow_turn = -1;
+    int turn_cycles = ANTENNAS;
     bit junk = 1'b1;
 
     // useful samples sent antenna by antenna after a round-robin cyclic prefix
@@ -37,6 +39,9 @@ package dssm_plan_pkg;
     int held_antenna = -1;
     int hold_tag = 0;
     bit hold_from_data = 1'b0;
+    bit hold_header = 1'b0;
+    bit held_in_time = 1'b0;
+    bit message_stale = 1'b0;
     int tail_at_end = -1;
     bit stale_before = 1'b0;
     bit bad_sequence_before = 1'b0;

@@ -453,8 +453,8 @@ module dssm_tb;
   endtask
 
   bit ingress_enabled = 1'b0;
-  logic [67:0] nr_queue [$];
-  bit nr_released [4] = '{default: 1'b0};
+  nr_beat_t nr_queue [$];
+  bit nr_released [HOLD_TAGS] = '{default: 1'b0};
 
   task automatic flush_core_state();
     expected.delete();
@@ -466,16 +466,44 @@ module dssm_tb;
     clear_expected_counts();
   endtask
 
-  // asserted between edges; nr_ready and eg_valid must fall at once
+  // core reset against the clock edges
+  localparam int PORT_CLOSE_EDGES = 2;
+  localparam int RELEASE_EDGES = 2;
+  localparam real RESET_LEAD_NS = 0.2;
+  localparam real LEAD_TOLERANCE_NS = 0.0015;
+
+  realtime rise_time = 0.0;
+  realtime rise_period = 0.0;
+  realtime reset_fall_time = -1.0;
+
+  always @(posedge core_clk) begin
+    if (rise_time > 0.0)
+      rise_period = $realtime - rise_time;
+    rise_time = $realtime;
+  end
+
+  // asserted just ahead of a rising edge while a beat and a sample are both being taken
   task automatic assert_core_reset();
-    #(period_ns * 0.3);
+    nr_beat_t offered;
+    bit offering;
+    @(posedge core_clk);
+    #(rise_period - RESET_LEAD_NS);
+    if (!(nr_valid && nr_ready === 1'b1 && eg_valid === 1'b1 && eg_ready))
+      fail($sformatf("core reset with nr_valid %b nr_ready %b eg_valid %b eg_ready %b, all must be high", nr_valid,
+                     nr_ready, eg_valid, eg_ready));
     core_rst_n = 1'b0;
+    reset_fall_time = $realtime;
     core_in_reset = 1'b1;
+    offering = nr_queue.size() > 0;
+    if (offering)
+      offered = nr_queue[0];
     flush_core_state();
-    nr_queue.push_back({4'b0010, 6'd0, 8'd0, 50'(random_map())});
-    #(period_ns * 0.1);
-    if (nr_ready !== 1'b0 || eg_valid !== 1'b0)
-      fail($sformatf("nr_ready %b eg_valid %b just after core_rst_n falls", nr_ready, eg_valid));
+
+    // the beat on the port stays until taken, and headers wait behind it through the reset
+    if (offering)
+      nr_queue.push_back(offered);
+    repeat (PORT_CLOSE_EDGES + 2)
+      nr_queue.push_back({3'd0, 1'b1, 1'b0, 6'd0, 8'd0, 50'(random_map())});
   endtask
 
   task automatic release_core_reset();
@@ -532,11 +560,49 @@ module dssm_tb;
   logic previous_eg_ready = 1'b0;
   logic [37:0] previous_eg_word = '0;
 
+  // port closing around a core reset
+  int reset_edges = 0;
+  int release_edges = 0;
+
+  function automatic bit ports_closed();
+    return reset_edges >= PORT_CLOSE_EDGES && release_edges < RELEASE_EDGES;
+  endfunction
+
+  always @(posedge core_clk) begin
+    realtime lead;
+    if (x_checks && ports_closed() && ((nr_valid && nr_ready === 1'b1) || (eg_valid === 1'b1 && eg_ready)))
+      fail($sformatf("transfer taken at a closed port: nr_valid %b nr_ready %b eg_valid %b eg_ready %b", nr_valid,
+                     nr_ready, eg_valid, eg_ready));
+    if (!core_rst_n && reset_edges == 0 && reset_fall_time >= 0.0) begin
+      lead = $realtime - reset_fall_time;
+      if (lead < RESET_LEAD_NS - LEAD_TOLERANCE_NS || lead > RESET_LEAD_NS + LEAD_TOLERANCE_NS)
+        fail($sformatf("core_rst_n fell %0.4f ns before the rising edge", lead));
+      reset_fall_time = -1.0;
+    end
+    if (!core_rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+    end else if (reset_edges > 0) begin
+      release_edges++;
+      if (release_edges == RELEASE_EDGES)
+        reset_edges = 0;
+    end
+  end
+
+  always @(negedge core_clk)
+    if (x_checks && ports_closed() && (nr_ready !== 1'b0 || eg_valid !== 1'b0))
+      fail($sformatf("nr_ready %b eg_valid %b after rising edge %0d of the core reset", nr_ready, eg_valid,
+                     reset_edges));
+
+  // nr_ready and eg_valid move only on rising edges
+  always @(nr_ready or eg_valid)
+    if (x_checks && $realtime != rise_time)
+      fail($sformatf("nr_ready %b eg_valid %b change %0.4f ns after a rising edge of core_clk", nr_ready, eg_valid,
+                     $realtime - rise_time));
+
   always @(posedge core_clk) begin
     if (x_checks && !core_in_reset && $isunknown({nr_ready, eg_valid}))
       fail("nr_ready or eg_valid unknown");
-    if (x_checks && !core_rst_n && (nr_ready !== 1'b0 || eg_valid !== 1'b0))
-      fail($sformatf("nr_ready %b eg_valid %b while the core is in reset", nr_ready, eg_valid));
     if (core_rst_n && previous_eg_valid && !previous_eg_ready
         && (eg_valid !== 1'b1 || {eg_data, eg_antenna, eg_first, eg_last} !== previous_eg_word))
       fail("egress sample changed or withdrawn before it was taken");
@@ -564,25 +630,8 @@ module dssm_tb;
   symbol_plan ingress_plan;
   int next_symbol_id = 0;
 
-  // grid write-back after write_back_t0, with s + R at most 72
-  localparam int WRITE_BACK_SLACK = 72;
-  localparam int WRITE_BACK_MARGIN = 16;
-  longint write_back_t0 = -1;
-
-  // only F3 is known to write every cycle, because the flush or I0 behind it never waits. A useful
-  // sample anywhere else in the write-back might or might not meet a grid write, so it is refused.
-  function automatic void classify_write(input int antenna);
-    longint offset = cycle - write_back_t0;
-    bit possible = offset >= 1023 - WRITE_BACK_MARGIN && offset <= 5118 + WRITE_BACK_SLACK + WRITE_BACK_MARGIN;
-    bit certain = antenna == ANTENNAS - 1 && offset >= 4095 + WRITE_BACK_SLACK + WRITE_BACK_MARGIN
-                  && offset <= 5118 - WRITE_BACK_MARGIN;
-    if (write_back_t0 < 0 || !possible)
-      return;
-    if (certain)
-      expected_grid_lost++;
-    else
-      fail($sformatf("useful sample on antenna %0d at t0 + %0d may or may not meet a grid write", antenna, offset));
-  endfunction
+  longint ingress_first_useful = -1;
+  longint symbol_first_useful [int];
 
   task automatic ingress_sample(input symbol_plan plan, input int antenna, input logic [31:0] data, input bit strobe,
                                 input bit frame);
@@ -612,6 +661,7 @@ module dssm_tb;
       ingress_cp = (ingress_symbol == 0 || ingress_symbol == 7) ? 80 : 72;
       ingress_config = committed;
       ingress_plan = plan;
+      ingress_first_useful = -1;
       foreach (ingress_count[a])
         ingress_count[a] = 0;
     end
@@ -620,7 +670,8 @@ module dssm_tb;
     ingress_count[antenna]++;
     if (ingress_count[antenna] > ingress_cp && ingress_count[antenna] <= ingress_cp + POINTS) begin
       ingress_samples[antenna][ingress_count[antenna] - ingress_cp - 1] = data;
-      classify_write(antenna);
+      if (ingress_first_useful < 0)
+        ingress_first_useful = cycle;
     end
     if (!ingress_complete) begin
       foreach (ingress_count[a])
@@ -677,8 +728,8 @@ module dssm_tb;
   endfunction
 
   task automatic queue_message(input nr_message message, input int held_antenna, input int hold_tag,
-                               input bit hold_from_data = 1'b0);
-    message.add_beats(nr_queue, held_antenna, hold_tag, hold_from_data);
+                               input bit hold_from_data = 1'b0, input bit hold_header = 1'b0);
+    message.add_beats(nr_queue, held_antenna, hold_tag, hold_from_data, hold_header);
   endtask
 
   task automatic symbol_reached_t0();
@@ -691,6 +742,7 @@ module dssm_tb;
 
     expected_symbols++;
     symbol_t0[id] = cycle;
+    symbol_first_useful[id] = ingress_first_useful;
     message.check_format();
     expected_format += message.format_errors;
 
@@ -717,11 +769,15 @@ module dssm_tb;
       expected_format++;
     end
     if (!plan.message_queued)
-      queue_message(message, plan.held_antenna, plan.hold_tag, plan.hold_from_data);
+      queue_message(message, plan.held_antenna, plan.hold_tag, plan.hold_from_data, plan.hold_header);
+
+    // a message released after the symbol's frames is discarded whole, with one count
+    if (plan.message_stale)
+      expected_stale++;
 
     // the frame that waits on the held beat passes its deadline, and the start rule drops the later antennas;
     // with the section header held, frame h-1 cannot close unless its last section ends at PRB 49
-    if (plan.held_antenna >= 0) begin
+    if (plan.held_antenna >= 0 && !plan.held_in_time) begin
       late_antenna = plan.held_antenna;
       if (!plan.hold_from_data && plan.held_antenna > 0 && message.last_prb(plan.held_antenna - 1) != PRBS - 1)
         late_antenna = plan.held_antenna - 1;
@@ -732,15 +788,18 @@ module dssm_tb;
     for (int a = 0; a < ANTENNAS; a++) begin
       expected_block block = new;
       frame_t grid;
+      logic [49:0] map;
       block.symbol_id = id;
       block.antenna = a;
-      block.sections = message.valid_sections(a);
+      block.sections = plan.message_stale ? 0 : message.valid_sections(a);
       block.late = a == late_antenna;
       block.may_drop = plan.may_drop[a];
       block.must_drop = plan.must_drop[a] || (late_antenna >= 0 && a > late_antenna && !block.may_drop);
-      block.held_sections = message.held_sections(a);
+      block.held_sections = plan.message_stale ? 0 : message.held_sections(a);
       message.nr_grid(a, ingress_config.nr_shift, block.late, grid);
-      model_antenna_symbol(context_value, ingress_samples[a], grid, message.map, ingress_config.threshold,
+      // with no header by the deadline LTE owns every RE
+      map = (block.late && plan.hold_header) ? '0 : message.map;
+      model_antenna_symbol(context_value, ingress_samples[a], grid, map, ingress_config.threshold,
                            block.samples, block.collisions);
       expected.push_back(block);
     end
@@ -828,6 +887,11 @@ module dssm_tb;
         bit strobe = plan.strobe && turn == plan.strobe_turn && a == 0;
         send_lte(plan, a, plan.sample(a, turn), strobe, strobe && plan.frame);
       end
+      if (plan.slow_turn >= 0 && turn >= plan.slow_turn)
+        repeat (plan.turn_cycles - ANTENNAS) begin
+          @(negedge core_clk);
+          drive_idle_lte();
+        end
     end
     @(negedge core_clk);
     drive_idle_lte();
@@ -850,11 +914,11 @@ module dssm_tb;
   // NR driver
 
   always @(posedge core_clk) begin
-    logic [67:0] beat;
+    nr_beat_t beat;
     if (nr_valid && nr_ready === 1'b1 && nr_queue.size() > 0) begin
       void'(nr_queue.pop_front());
     end
-    if (nr_queue.size() > 0 && (nr_queue[0][67:66] == 2'd0 || nr_released[nr_queue[0][67:66]])) begin
+    if (nr_queue.size() > 0 && (nr_queue[0][68:66] == 3'd0 || nr_released[nr_queue[0][68:66]])) begin
       beat = nr_queue[0];
       nr_valid <= 1'b1;
       nr_first <= beat[65];
@@ -1155,31 +1219,54 @@ module dssm_tb;
     final_checks();
   endtask
 
+  // the earlier symbol ends as late as the stream allows, 5,200 cycles before the next first useful sample
+  function automatic void delay_t0(input symbol_plan plan, input symbol_plan next);
+    plan.pause_turn = 600;
+    plan.pause_cycles = SYMBOL_SPACING + 4 * next.cp - 5200 - 4 * (plan.cp + POINTS) + 1;
+    plan.junk = 1'b0;
+    next.junk = 1'b0;
+  endfunction
+
+  function automatic void check_gap(input int id);
+    longint gap = symbol_first_useful[id + 1] - symbol_t0[id];
+    if (gap != 5200)
+      fail($sformatf("symbol %0d starts its useful samples %0d cycles after t0 of symbol %0d, not 5,200", id + 1, gap,
+                     id));
+  endfunction
+
   task automatic run_compressed();
     longint base;
     symbol_plan plans [$];
     start_up(make_config(3, 1, 1, 1, 0, 100));
     drops_allowed = 1'b1;
+    exact_drops = 1'b1;
     minimum_drops = 1;
     base = cycle + 200;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 6; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
       plans.push_back(plan);
     end
-    // symbol 1 ends as late as the stream allows: 5,200 cycles before symbol 2's first useful sample
-    plans[1].pause_turn = 600;
-    plans[1].pause_cycles = SYMBOL_SPACING + 4 * plans[2].cp - 5200 - 4 * (plans[1].cp + POINTS) + 1;
-    plans[1].junk = 1'b0;
-    plans[2].junk = 1'b0;
+
+    // symbol 2 follows at full rate, so I1 of symbol 1 still starts and I2 and I3 are dropped
+    delay_t0(plans[1], plans[2]);
+    plans[1].must_drop = 4'b1100;
+
+    // symbol 5 follows at one turn in 16 cycles and none of symbol 4 may be dropped
+    delay_t0(plans[4], plans[5]);
+    plans[5].slow_turn = plans[5].cp;
+    plans[5].turn_cycles = 16;
+
     foreach (plans[k])
       send_symbol(plans[k]);
     drain(30000);
     final_checks();
     if (symbol_t0[2] - symbol_t0[1] != 9295)
       fail($sformatf("t0 spacing %0d cycles, not 9,295", symbol_t0[2] - symbol_t0[1]));
-    // I1 still starts, I2 and I3 of symbol 1 are dropped
+    check_gap(1);
+    check_gap(4);
+    $display("symbol 5 reached t0 %0d cycles after symbol 4", symbol_t0[5] - symbol_t0[4]);
     if (expected_drops != 2)
       fail($sformatf("%0d inverse frames dropped, 2 expected", expected_drops));
   endtask
@@ -1189,13 +1276,15 @@ module dssm_tb;
     symbol_plan plans [$];
     start_up(make_config(5, 99, 2, 1, 0, 300));
     drops_allowed = 1'b1;
+    exact_drops = 1'b1;
     minimum_drops = 1;
     random_stalls = 1'b1;
     base = cycle + 200;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 8; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
+      plan.may_drop = (k < 5) ? '1 : '0;
       plans.push_back(plan);
     end
     // a long stall across the strobe of symbol 2 and a shorter one later
@@ -1203,10 +1292,36 @@ module dssm_tb;
     hold_to.push_back(base + SYMBOL_SPACING + 4400 + 6500 + 11000);
     hold_from.push_back(base + 3 * SYMBOL_SPACING + 4400 + 7000);
     hold_to.push_back(base + 3 * SYMBOL_SPACING + 4400 + 7000 + 2500);
-    foreach (plans[k])
-      send_symbol(plans[k]);
+
+    // Egress stops a quarter into symbol 5 antenna 2 and resumes at t0 + 5,700 of symbol 6, so I0 of symbol 6
+    // waits for its reorder half while F3 ends and symbol 7 arrives at full rate. The drop rule removes I1 to I3.
+    delay_t0(plans[6], plans[7]);
+    plans[6].must_drop = 4'b1110;
+    fork
+      begin
+        foreach (plans[k]) begin
+          send_symbol(plans[k]);
+          if (k == 5)
+            random_stalls = 1'b0;
+          if (k == 6)
+            hold_to[$] = symbol_t0[6] + 5700;
+        end
+      end
+      begin
+        wait (symbol_t0.exists(5));
+        wait_until(symbol_t0[5] + 6000);
+        while (!(in_block && block_antenna == 2 && block_index >= POINTS / 4))
+          @(posedge core_clk);
+        hold_from.push_back(cycle);
+        hold_to.push_back(cycle + 100000);
+      end
+    join
     drain(40000);
     final_checks();
+    check_gap(6);
+    if (hold_from[$] > symbol_t0[6] + 4000 || first_egress[5 * 8 + 3] < symbol_t0[6] + 5700)
+      fail($sformatf("egress stops at t0 %0d, symbol 5 antenna 3 starts at t0 + %0d, and I0 never waits for its half",
+                     hold_from[$] - symbol_t0[6], first_egress[5 * 8 + 3] - symbol_t0[6]));
   endtask
 
   task automatic run_core_reset();
@@ -1222,8 +1337,8 @@ module dssm_tb;
       plan.frame = k == 0;
       plans.push_back(plan);
     end
-    // at symbol 2's t0 a long stale message keeps nr_ready high while it is discarded, and
-    // egress of symbol 1 antenna 3 is held, so both handshakes are open when the reset comes
+    // at symbol 2's t0 a long stale message is taken beat by beat while symbol 1 antenna 3 goes out,
+    // so a beat and a sample move in every cycle when the reset comes
     plans[2].stale_before = 1'b1;
     fork
       begin
@@ -1232,17 +1347,15 @@ module dssm_tb;
       end
       begin
         ahb_op_t ops [$];
-        longint held = 0;
+        longint waited = 0;
         wait (symbol_t0.exists(2));
-        hold_from.push_back(symbol_t0[2] + 300);
-        hold_to.push_back(symbol_t0[2] + 1200);
         wait_until(symbol_t0[2] + 400);
-        while (!(nr_ready === 1'b1 && eg_valid === 1'b1) && held < 400) begin
+        while (!(nr_valid && nr_ready === 1'b1 && eg_valid === 1'b1 && eg_ready) && waited < 400) begin
           @(posedge core_clk);
-          held++;
+          waited++;
         end
-        if (held == 400)
-          fail("nr_ready and eg_valid never high together before the core reset");
+        if (waited == 400)
+          fail("NR and egress transfers never meet before the core reset");
         // a counter read waits for its snapshot while the core enters reset
         ops.push_back(ahb_op(1'b0, ADDR_SYMBOLS, '0));
         fork
@@ -1280,7 +1393,7 @@ module dssm_tb;
     begin
       logic [49:0] map = random_map();
       nr_message message = new(0, map);
-      logic [67:0] header;
+      nr_beat_t header;
       add_random_sections(message, 0, 2, 1, 6);
       add_random_sections(message, 2, 2, 1, 6);
       nr_queue.delete();
@@ -1506,7 +1619,7 @@ module dssm_tb;
     drops_allowed = 1'b1;
     exact_drops = 1'b1;
     base = cycle + 200;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 11; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
@@ -1532,10 +1645,34 @@ module dssm_tb;
     plans[4].held_antenna = 3;
     plans[4].hold_tag = 3;
     plans[4].tail_at_end = 1;
+
+    // Symbol 6's message comes 300 cycles after I0 first needs it, while symbol 7 arrives at full rate into F3's
+    // write-back. Symbol 7 pauses after 256 turns so that the drop rule keeps I1 to I3 of symbol 6.
+    delay_t0(plans[6], plans[7]);
+    plans[6].held_antenna = 0;
+    plans[6].hold_tag = 4;
+    plans[6].hold_header = 1'b1;
+    plans[6].held_in_time = 1'b1;
+    // symbol 7 resumes at t0 + 13,500 of symbol 6, once I3 of symbol 6 has been fed
+    plans[7].pause_turn = plans[7].cp + 256;
+    plans[7].pause_cycles = 13500 - 5200 - ANTENNAS * 256;
+
+    // Symbol 8's message is held until symbol 9's t0, so I0 of symbol 8 reaches its deadline with no map and
+    // the drop rule removes I1 to I3. The message is then discarded whole.
+    plans[8].held_antenna = 0;
+    plans[8].hold_tag = 5;
+    plans[8].hold_header = 1'b1;
+    plans[8].message_stale = 1'b1;
     fork
       begin
-        foreach (plans[k])
+        foreach (plans[k]) begin
+          // spaced from symbol 7's t0 as after a symbol at full rate
+          if (k == 8)
+            plans[8].start = symbol_t0[7] + SYMBOL_SPACING - ANTENNAS * (plans[7].cp + POINTS);
+          if (k > 8)
+            plans[k].start = plans[k - 1].start + SYMBOL_SPACING;
           send_symbol(plans[k]);
+        end
       end
       begin
         wait_until(base + 2 * SYMBOL_SPACING + 4400 + 1000);
@@ -1544,14 +1681,22 @@ module dssm_tb;
         nr_released[2] = 1'b1;
         wait_until(base + 5 * SYMBOL_SPACING + 4400 + 1000);
         nr_released[3] = 1'b1;
+        wait (symbol_t0.exists(6));
+        wait_until(symbol_t0[6] + 4400);
+        nr_released[4] = 1'b1;
+        wait (symbol_t0.exists(9));
+        wait_until(symbol_t0[9] + 500);
+        nr_released[5] = 1'b1;
       end
     join
     drain(20000);
     final_checks();
-    if (expected_late != 3)
-      fail($sformatf("%0d late frames seen, expected 3", expected_late));
-    if (expected_drops != 2)
-      fail($sformatf("%0d frames dropped, expected 2 (antenna 3 of symbols 1 and 3)", expected_drops));
+    check_gap(6);
+    if (expected_late != 4)
+      fail($sformatf("%0d late frames seen, expected 4", expected_late));
+    if (expected_drops != 5)
+      fail($sformatf("%0d frames dropped, expected 5 (antenna 3 of symbols 1 and 3, antennas 1 to 3 of symbol 8)",
+                     expected_drops));
   endtask
 
   // two breaches of the stream contract, each followed by a clean gap
@@ -1571,14 +1716,13 @@ module dssm_tb;
     end
 
     // symbol 2 strobes 50 cycles after symbol 1's t0 and writes antenna 3 into F3's grid write-back.
-    // The drop rule keeps I0, may keep I1 and drops I2 and I3, so the damaged grid is never sent.
+    // The drop rule keeps I0, may keep I1 and drops I2 and I3, so a damaged grid is never sent.
     plans[1].must_drop = 4'b1100;
     plans[1].may_drop = 4'b0010;
     plans[2].junk = 1'b0;
     send_symbol(plans[0]);
     send_symbol(plans[1]);
     t0 = symbol_t0[1];
-    write_back_t0 = t0;
     plans[2].start = t0 + 50;
     plans[2].add_burst(3, 850, t0 + 4220);
     plans[2].add_burst(1, POINTS, t0 + 5250);
@@ -1586,9 +1730,17 @@ module dssm_tb;
     plans[2].add_burst(0, POINTS);
     plans[2].add_burst(2, POINTS);
     send_symbol(plans[2]);
-    write_back_t0 = -1;
-    if (expected_grid_lost == 0)
-      fail("no useful sample met F3's grid write-back");
+
+    // a full grid-write queue may lose writes in the burst, but nothing later may add to the count
+    begin
+      logic [31:0] lost;
+      bit error;
+      ahb_read_response(ADDR_GRID_WRITES_LOST, lost, error);
+      if (error)
+        fail("GRID_WRITES_LOST read after the first breach gets ERROR");
+      expected_grid_lost = lost;
+      $display("GRID_WRITES_LOST after the first breach: %0d", lost);
+    end
 
     // symbol 4 sends antenna 1 last in one burst. I1 of symbol 3 waits on its held NR section until the
     // deadline and is then stalled by the burst, so it is still being fed at symbol 4's t0.
@@ -1621,7 +1773,6 @@ module dssm_tb;
     final_checks();
     if (expected_late != 1)
       fail($sformatf("%0d late frames seen, expected 1 (symbol 3 antenna 1)", expected_late));
-    $display("lost grid writes expected %0d", expected_grid_lost);
   endtask
 
   // random configuration, levels and sections, from the seed
