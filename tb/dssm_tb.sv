@@ -1731,13 +1731,17 @@ module dssm_tb;
     plans[2].add_burst(2, POINTS);
     send_symbol(plans[2]);
 
-    // a full grid-write queue may lose writes in the burst, but nothing later may add to the count
+    // The burst blocks antenna 3's memory for 850 cycles during F3's write-back, so the queue stops
+    // reads at 8 entries while 36 to 44 samples are still on their way, against 24 entries. Nothing
+    // later may add to the count.
     begin
       logic [31:0] lost;
       bit error;
       ahb_read_response(ADDR_GRID_WRITES_LOST, lost, error);
       if (error)
         fail("GRID_WRITES_LOST read after the first breach gets ERROR");
+      if (lost < 8 + 36 - 24 || lost > 8 + 44 - 24)
+        fail($sformatf("GRID_WRITES_LOST reads %0d after the first breach, not 20 to 28", lost));
       expected_grid_lost = lost;
       $display("GRID_WRITES_LOST after the first breach: %0d", lost);
     end
