@@ -204,8 +204,8 @@ the block's mesh keeps the other 1.5%. The block is signed off against the 3%
 limit and designed to its 1.5% share, with 1.5 mW assumed for each
 fakeram7_2048x39 and 0.6 mW for each other macro (9.9 mW per instance, 59.4 mW
 for the six). The block's grid is fed over its M9 pins, which stand at a
-10.8 um pitch for each rail. Its measured drop is 0.74% on VDD and 0.85% on VSS
-(run record signoff-07), inside its share.
+10.8 um pitch for each rail. Its measured drop is 0.83% on VDD and 0.81% on VSS
+(run record signoff-09), inside its share.
 
 Latency
 -------
@@ -218,8 +218,8 @@ requirements bound it at 1,024 x (4 + 2) + 256 = 6,400 ``core_clk`` cycles,
 5.69 us. The schedule gives about 6,220 cycles (estimate, the specification,
 section Symbol schedule). Bench run workload measures 6,192 cycles (5.50 us),
 the same for every symbol of the run, and 2,431 cycles between the first
-samples of consecutive antenna-symbols, against the bound of 3,200 (sign-off
-bench check at commit ed67994).
+samples of consecutive antenna-symbols, against the bound of 3,200 (run record
+signoff-09).
 
 Sections are on time when each beat is offered no later than the block asks
 for it. The message header and the sections of antenna 0 are needed from the

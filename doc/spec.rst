@@ -11,7 +11,7 @@ single-path delay feedback (SDF) pipeline performs both transforms for all
 antennas.
 
 The block is hardened flat on ASAP7 with a core clock of 1,125 MHz. It
-contains about 45,000 placed cells and nine SRAM macros. The gateway
+contains about 50,000 placed cells and nine SRAM macros. The gateway
 carries six instances, one per radio unit. Everything seen at the ports and
 registers is specified in the interface specification. The chip-level view is
 given in the integration notes.
@@ -947,12 +947,12 @@ The first synthesis came out well under this plan (run record synth-01):
 about 22,000 cells rather than 35,000. The block is built at 4, the value
 nearer 50,000 placed cells. The planned size is therefore corrected to about
 37,000 cells from synthesis and about 45,000 placed cells once the clock trees,
-hold buffers and repair are in. At the frozen RTL (the register copies that keep
-every transform flop at 32 loads or fewer included) synthesis gives 36,626 cells
-and the routed block holds 44,831 (run record signoff-07). The outline is sized
-from the synthesized netlist, so the core is smaller than the estimate in the
-outline table below: 199.476 by 239.490 um (47,772.5 um\ :sup:`2`), in a die
-of 203.796 by 243.810 um (run record signoff-07).
+hold buffers and repair are in. The grid-write queue (24 entries of 51 bits)
+later added about 3,800 cells. At the present RTL synthesis gives 40,380
+cells and the routed block holds 49,599 (run record signoff-09). The outline is
+sized from the synthesized netlist, so the core is smaller than the estimate
+in the outline table below: 201.744 by 242.190 um (48,860.4 um\ :sup:`2`), in
+a die of 206.064 by 246.510 um (run record signoff-09).
 
 The macro inputs need hold buffers because the fakeram views are typical-only
 with a 50 ps input hold at every corner. At FF each of about 730 macro inputs

@@ -26,3 +26,4 @@ signoff-05,2026-12-20,0a992a5,"whole sign-off (FAIL: crossings entry, record ope
 signoff-06,2026-12-20,1c02cea,"whole sign-off with --record (FAIL: stale record row only)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
 signoff-07,2026-12-20,f781c1a,"whole sign-off (PASS)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
 signoff-08,2026-12-20,9a2599c,"make signoff from a fresh clone (PASS)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
+signoff-09,2026-12-20,3bc4ea6,"make signoff after the schedule and reset fixes (FAIL: record only)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599
