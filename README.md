@@ -5,44 +5,59 @@ LTE samples from the CPRI deframer go through a 1024-point radix-2² single-path
 transform to a grid, NR resource elements replace LTE ones wherever NR owns them, and the
 inverse transform returns time-domain samples to the CPRI framer. One pipeline does both
 transforms for four antennas. The block is hardened flat on ASAP7 at 1,125 MHz with nine SRAM
-macros and about 45,000 placed cells.
+macros and about 50,000 placed cells.
 
 <img src="doc/images/layout.png" alt="routed layout of dssm" width="400">
 
-The picture is the routed layout of run signoff-05 (commit 0a992a5, made by
-`make readme-image`): the five tall antenna and reorder memories stand on the south edge, the delay-line memories and the transform pipeline lie in the strip
-above them, the ingress logic is on the west edge and egress on the east.
+The picture is the routed layout of run signoff-09 (commit 3bc4ea6, made by
+`make readme-image`): the five tall antenna and reorder memories stand on the south edge, the
+delay-line memories and the transform pipeline lie in the strip above them, the ingress logic is
+on the west edge and egress on the east.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** in the whole sign-off run signoff-07 at commit f781c1a, on the
-layout that `make signoff` built from the same RTL, constraints and flow (run signoff-05), with
-every one of the project's own checks passing on that layout. `signoff/pending` holds no open
-item of the sign-off command. It keeps two rows of the project's own, each a locked limit that may
-misstate the requirements: the planned size (`cells = 100000`, twice the requirements' estimate)
-and the IR limit (3% for the chip, where the requirements share it between levels; the block
-takes 1.5% and measures 0.85%). `make signoff` from a fresh clone of commit 9a2599c rebuilt the same layout byte for byte and
-gave SIGNOFF PASS with every own check passing, in 25 minutes (run signoff-08).
+**Signed off: SIGNOFF PASS** in the whole sign-off run signoff-10 at commit fbedcdf (with
+`--record`, which renewed `runs/signoff.csv`), on the layout that `make signoff` built from the
+same RTL, constraints and flow in run signoff-09, with every one of the project's own checks
+passing on that layout. Two requirements are still open (below), so the block is signed off by
+the command but not done. The previous RTL (commit 155565b) was signed off in run signoff-07.
 
-The RTL is frozen at commit 155565b. A later RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit. At freeze the floorplan script sizes the outline
-for 53% starting utilization (cells, taps and macros over the core; 52.98% measured by
-`scripts/utilization.tcl`): die 203.796 by 243.810 um (49,687.5 um²), core 199.476 by
-239.490 um (47,772.5 um²).
+The RTL changed after that freeze to answer three cases of a second review of the plan (the
+review table, DR17, DR18 and DR20): the drop rule now follows the next symbol's useful samples
+cycle by cycle, grid writes wait in a queue behind ingress instead of being lost, and the core
+reset closes `nr_ready` and `eg_valid` through registers one cycle before the logic behind them is
+reset. The RTL is frozen again at commit 68571f3. The floorplan script sizes the outline for 53%
+starting utilization (52.99% measured by `scripts/utilization.tcl`): die 206.064 by 246.510 um
+(50,796.8 um²), core 201.744 by 242.190 um (48,860.4 um²).
 
-Closed: every target in the table below, every check of the sign-off command, the project's own
-checks (utilization, SLVT share, clock-gate share, fanout after
+`signoff/pending` holds no open item of the sign-off command. It keeps four rows of the
+project's own:
+
+- **Open requirement: no loss after a slow symbol.** A symbol sent at full rate right after a
+  slow one keeps the deframer's rules but brings the next t0 9,295 cycles after t0, and the
+  schedule then drops I2 and I3 of the earlier symbol, each counted (bench run compressed).
+  The requirements allow no loss there. Meeting it needs the roles of the five 2048-word
+  memories to change from symbol to symbol (`doc/spec.rst`, section Open cases; DR22).
+- **Open requirement: five antennas.** `ANTENNAS` = 5 is refused at elaboration, while the
+  requirements accept 3 to 5. It needs a fifth antenna memory and the same change (DR21).
+- Two locked limits that may misstate the requirements: the planned size (`cells = 100000`,
+  twice the requirements' estimate) and the IR limit (3% for the chip, where the requirements
+  share it between levels; the block takes 1.5% and measures 0.83%).
+
+Closed: every target in the table below but the two open requirements, every check of the
+sign-off command, the project's own checks (utilization, SLVT share, clock-gate share, fanout after
 placement, floorplan and scan rules, scan shift through every chain, four-state reset, idle
-power), and the review table's runs (`doc/design_review.rst`).
+power), and the review table's runs (`doc/design_review.rst`) except DR21 and DR22.
 
 Open, or not measured by anything here:
 
+- The two open requirements above.
 - Every figure that rests on the fakeram Liberty (macro timing, macro power, IR drop) is an
   estimate, because the view is typical-only; the sign-off command times it with a 10% derate.
 - Two behaviours are reached only by a stream that breaks the deframer's contract (a grid write
-  lost to ingress, and a symbol's t0 while the previous symbol's inverse still runs). Bench run
-  contract_breach exercises both and checks what the specification still defines there, but the
-  specification leaves the schedule in the second case open.
+  lost to a full queue, and a symbol's t0 while the previous symbol's inverse still runs). Bench
+  run contract_breach exercises both and checks what the specification still defines there, but
+  the specification leaves the schedule in the second case open.
 - At full load the pipeline is busy for most of each symbol (forward frames, inverse frames and
   the flush advances that push each inverse out), so the idle-power figure rests on the one
   window with capture running and the pipeline idle, the first symbol's capture.
@@ -56,32 +71,34 @@ Figures name the run that produced them; runs are recorded in `runs/runs.csv` an
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C; 27 ps setup uncertainty | setup slack +35.3 ps (func, SS) | signoff-07 |
-| Hold | 8 ps uncertainty, met at FF too | hold slack +7.9 ps (func and shift, FF) | signoff-07 |
-| Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met (included in the slack above) | signoff-07 |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +696 ps | signoff-07 |
-| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met; port-register skew 12.0 ps (core) and 1.7 ps (fab) at SS | signoff-07 |
-| Outline | 1.2:1 tall, 53% starting utilization | die 203.8 x 243.8 um, 52.98% at the start, 56.0% routed | signoff-07 |
-| Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | signoff-07 |
-| Static IR | at most 3% per rail (block share 1.5%) | VDD 0.74%, VSS 0.85% (estimate) | signoff-07 |
-| SLVT share | at most 32% of cells | 2.8% | signoff-05, `slvt_share` |
-| Idle power | standard cells at most 15% of burst | 12.7% (3.05 of 24.06 mW) | signoff-05, `idle-power` |
-| Clock gating | at least 90% of flops behind clock gates | 95.7% (9,912 of 10,354) | signoff-05, `clock_gate_share` |
-| Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,587 over 32, also before repair buffers | signoff-05, `fanout_check` |
-| Throughput | at most 3,200 cycles per antenna-symbol | 2,431 cycles | bench run workload |
-| Latency | constant, at most 6,400 cycles | 6,192 cycles, equal for every symbol | bench run workload |
-| Size | about 50,000 placed cells (estimate), nine SRAM macros | 36,626 cells from synthesis, 44,831 placed, nine macros | signoff-07 |
-| DRC, LVS, routing | no class of error beyond a stock block's | pass; 0 router violations, opens or shorts | signoff-07 |
+| Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C; 27 ps setup uncertainty | setup slack +33.9 ps (func, SS) | signoff-09 |
+| Hold | 8 ps uncertainty, met at FF too | hold slack +5.2 ps (func and shift, FF) | signoff-09 |
+| Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met (included in the slack above) | signoff-09 |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +672 ps | signoff-09 |
+| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met; port-register skew 9.1 ps (core) and 2.4 ps (fab) at SS | signoff-09 |
+| Outline | 1.2:1 tall, 53% starting utilization | die 206.1 x 246.5 um, 52.99% at the start, 56.2% routed | signoff-09 |
+| Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | signoff-09 |
+| Static IR | at most 3% per rail (block share 1.5%) | VDD 0.83%, VSS 0.81% (estimate) | signoff-09 |
+| SLVT share | at most 32% of cells | 3.4% | signoff-09, `slvt_share` |
+| Idle power | standard cells at most 15% of burst | 13.2% (3.25 of 24.61 mW) | signoff-09, `idle-power` |
+| Clock gating | at least 90% of flops behind clock gates | 96.3% (11,155 of 11,582) | signoff-09, `clock_gate_share` |
+| Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,587 over 32 | signoff-09, `fanout_check` |
+| Throughput | at most 3,200 cycles per antenna-symbol | 2,431 cycles | signoff-09, bench run workload |
+| Latency | constant, at most 6,400 cycles | 6,192 cycles, equal for every symbol | signoff-09, bench run workload |
+| No lost antenna-symbol within the deframer's rules | none lost | two lost after a slow symbol (open) | bench run compressed |
+| Antenna count | 3 to 5 accepted | 3 and 4 (5 open) | `make lint-antennas` |
+| Size | about 50,000 placed cells (estimate), nine SRAM macros | 40,380 cells from synthesis, 49,599 placed, nine macros | signoff-09 |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass; 0 router violations, opens or shorts | signoff-09 |
 
 | Verification | Result | Run |
 | --- | --- | --- |
-| Bench, 12 runs against the model, on RTL and both netlists | pass, 12.7 s together | signoff-07 |
-| Coverage | 99.46% of lines, 98.95% of branches | signoff-07 |
-| Mutants | 30 of 30, and 20 of 20 in control | signoff-07 |
-| Equivalence, netlist against RTL | proved (and the final netlist against the synthesized one) | signoff-07, CI |
-| Clock-domain crossings | 10 of 10 listed and of their scheme | signoff-07 |
-| Scan shift through all 8 chains (10,340 flops) | pass | signoff-05 |
-| Four-state reset: no control output unknown | pass | signoff-05 |
+| Bench, 12 runs against the model, on RTL and both netlists | pass, 21.7 s together | signoff-09 |
+| Coverage | 99.57% of lines, 99.07% of branches | signoff-09 |
+| Mutants | 30 of 30, and 20 of 20 in control | signoff-10 |
+| Equivalence, netlist against RTL | proved (and the final netlist against the synthesized one) | signoff-09, CI |
+| Clock-domain crossings | 10 of 10 listed and of their scheme | signoff-09 |
+| Scan shift through all 8 chains (11,567 flops) | pass | signoff-09 |
+| Four-state reset: no control output unknown | pass | signoff-09 |
 | Model SQNR, forward at -20 dBFS | 63.8 dB | `make model-check` |
 
 ## Building and testing
