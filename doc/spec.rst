@@ -592,7 +592,10 @@ next t0 cannot come before
 because ingress takes at most one sample per cycle and the stream contract
 leaves at least 5,200 cycles before the next symbol's first useful sample.
 ``E`` is that bound plus ``s``. It is evaluated in every cycle and never
-decreases. An inverse frame can start at cycle ``T`` only if
+decreases. The sequencer keeps ``E`` less the present cycle in a counter that
+is loaded with 1024 ``A`` at t0 and at each strobe and falls by one for each
+useful sample written. While ``U`` is 0 that value lies below the bound and
+above every margin below, so the outcome is the same. An inverse frame can start at cycle ``T`` only if
 
 ``T + 1024 + floor(1024 / (A - 1)) + 64 <= E``
 
