@@ -28,3 +28,4 @@ signoff-07,2026-12-20,f781c1a,"whole sign-off (PASS)",35.3,0.0,7.9 (FF),0,0,7251
 signoff-08,2026-12-20,9a2599c,"make signoff from a fresh clone (PASS)",35.3,0.0,7.9 (FF),0,0,7251.8,56.0,44831
 signoff-09,2026-12-20,3bc4ea6,"make signoff after the schedule and reset fixes (FAIL: record only)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599
 signoff-10,2026-12-20,fbedcdf,"whole sign-off with --record on the signoff-09 layout (PASS)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599
+signoff-11,2026-12-20,7f95a92,"make signoff from a fresh clone (PASS)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599

@@ -16,11 +16,12 @@ on the west edge and egress on the east.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** in the whole sign-off run signoff-10 at commit fbedcdf (with
-`--record`, which renewed `runs/signoff.csv`), on the layout that `make signoff` built from the
-same RTL, constraints and flow in run signoff-09, with every one of the project's own checks
-passing on that layout. Two requirements are still open (below), so the block is signed off by
-the command but not done. The previous RTL (commit 155565b) was signed off in run signoff-07.
+**Signed off: SIGNOFF PASS** in run signoff-11: `make signoff` from a fresh clone of commit
+7f95a92 (empty HOME, lock beside it) rebuilt every stage, gave SIGNOFF PASS with all 29 checks
+(the record included) and passed every one of the project's own checks, in about 31 minutes. Its
+netlist and layout equal those of run signoff-09 byte for byte, and run signoff-10 renewed the
+record. Two requirements are still open (below), so the block is signed off by the command but
+not done. The previous RTL (commit 155565b) was signed off in run signoff-07.
 
 The RTL changed after that freeze to answer three cases of a second review of the plan (the
 review table, DR17, DR18 and DR20): the drop rule now follows the next symbol's useful samples
