@@ -818,7 +818,9 @@ the second and third registers are both high. The ports therefore close one
 cycle before ``core_reset_n`` falls and open in the cycle in which it rises.
 No port accepts a transfer while the logic behind it is in reset, and both
 ports change only just after ``core_clk`` edges, as every other core output
-does, so they are held to their output budgets by static timing.
+does, so they are held to their output budgets by static timing. Egress sees
+``eg_ready`` only while its port is open, so no sample counts as sent after the
+port has closed.
 
 In the table, edge 1 is the first rising edge of ``core_clk`` that samples the
 new level of ``core_rst_n``. A change inside the first register's setup and
@@ -845,7 +847,7 @@ the second rising edge after the change.
 The architecture plan has the assertion of ``core_rst_n`` act at once. This
 specification synchronizes the assertion as well as the release, because an
 assertion between edges would change ``nr_ready`` and ``eg_valid`` inside the
-neighbours' setup window. The core therefore needs ``core_clk`` running to
+neighbours' setup window (the review table, DR20). The core therefore needs ``core_clk`` running to
 enter reset, and its flip-flops are reset at the fourth or fifth rising edge
 after ``core_rst_n`` falls. The shortest reset pulse is given in the interface
 specification, section Core reset. With ``test_mode`` at 1, ``core_reset_n``
