@@ -236,7 +236,10 @@ send a symbol's message with the symbol's own number, in symbol order, and may
 leave out the message of a symbol it has lost. A message that comes after its
 symbol has been sent is taken and discarded (NR_STALE counts one), and the
 following symbols keep their own messages, so a late or missing NR symbol
-never shifts later ones.
+never shifts later ones. The symbol whose message is missing still costs
+output: its I0 waits for the header until the NR deadline and is then sent
+with LTE alone (NR_LATE counts one), and its later antennas are dropped, each
+counted in INVERSE_DROPS (bench run nr_late).
 
 A symbol sent at full rate right after a slow one (the next t0 9,295 cycles
 after t0) loses I2 and I3 of the earlier symbol, each counted in
