@@ -88,3 +88,21 @@ max = 3200
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6400
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 6400
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_cycles - bench_min_latency_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_max_dropped_antenna_symbols"
+max = 0
+
+# outline at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 52000
