@@ -13,7 +13,7 @@ module lte_ingress #(
   input  logic        sym_frame,
 
   output logic        write_valid,
-  output logic [1:0]  write_antenna,
+  output logic [2:0]  write_antenna,
   output logic [9:0]  write_address,
   output logic [31:0] write_data,
 
@@ -45,7 +45,7 @@ module lte_ingress #(
   logic              accept;
   logic              take_strobe;
   logic              antenna_ok;
-  logic [1:0]        antenna;
+  logic [2:0]        antenna;
   logic              sample;
   logic [10:0]       index;
   logic [10:0]       prefix;
@@ -91,7 +91,7 @@ module lte_ingress #(
   assign accept = valid_q & config_loaded & (synced | (strobe_q & frame_q));
   assign take_strobe = accept & strobe_q;
   assign antenna_ok = antenna_q < 3'(ANTENNAS);
-  assign antenna = antenna_q[1:0];
+  assign antenna = antenna_q;
   assign sample = accept & antenna_ok;
   assign index = count[antenna];
   assign prefix = long_prefix ? 11'd80 : 11'd72;
@@ -101,7 +101,7 @@ module lte_ingress #(
   always_comb begin
     others_complete = 1'b1;
     for (int a = 0; a < ANTENNAS; a++) begin
-      if (2'(a) != antenna) begin
+      if (3'(a) != antenna) begin
         others_complete = others_complete & complete[a];
       end
     end
@@ -123,7 +123,7 @@ module lte_ingress #(
     logic        hit;
     logic [10:0] antenna_count;
 
-    assign hit = sample & (antenna == 2'(a));
+    assign hit = sample & (antenna == 3'(a));
     assign count_enable = take_strobe | hit | ~rst_n;
 
     clock_gate u_count_gate (

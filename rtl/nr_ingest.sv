@@ -14,7 +14,7 @@ module nr_ingest #(
   input  logic [3:0]  cfg_nr_shift,
   input  logic        target_valid,
   input  logic [7:0]  target_seq,
-  input  logic [1:0]  target_antenna,
+  input  logic [2:0]  target_antenna,
   input  logic        drop,
   input  logic        deadline,
 
@@ -32,11 +32,11 @@ module nr_ingest #(
   // frame bookkeeping; flush is built twice to share its load
   logic       target_valid_q;
   logic [7:0] target_seq_q;
-  logic [1:0] target_antenna_q;
+  logic [2:0] target_antenna_q;
   logic       target_change;
   logic       done_valid;
   logic [7:0] done_seq;
-  logic [1:0] done_antenna;
+  logic [2:0] done_antenna;
   logic       frame_active;
   logic       late;
   logic       flush;
@@ -55,10 +55,10 @@ module nr_ingest #(
     if (!rst_n) begin
       target_valid_q <= 1'b0;
       target_seq_q <= 8'd0;
-      target_antenna_q <= 2'd0;
+      target_antenna_q <= 3'd0;
       done_valid <= 1'b0;
       done_seq <= 8'd0;
-      done_antenna <= 2'd0;
+      done_antenna <= 3'd0;
       late <= 1'b0;
       flush <= 1'b1;
       flush_stream <= 1'b1;

@@ -14,7 +14,7 @@ module nr_ingest_parser #(
   // frame being served
   input  logic        target_valid,
   input  logic [7:0]  target_seq,
-  input  logic [1:0]  target_antenna,
+  input  logic [2:0]  target_antenna,
   input  logic        frame_active,
   input  logic        frame_late,
   input  logic        flush,
@@ -73,13 +73,13 @@ module nr_ingest_parser #(
 
   // header fields
   logic [7:0] tag;
-  logic [1:0] antenna;
+  logic [2:0] antenna;
   logic [5:0] start_prb;
   logic [5:0] prb_count;
   logic [6:0] prb_limit;
 
   assign tag = hold_data[57:50];
-  assign antenna = hold_data[57:56];
+  assign antenna = hold_data[58:56];
   assign start_prb = hold_data[55:50];
   assign prb_count = hold_data[49:44];
   assign prb_limit = {1'b0, start_prb} + {1'b0, prb_count};
@@ -93,7 +93,7 @@ module nr_ingest_parser #(
   logic [7:0] data_left;
   logic       section_keep;
   logic       previous_valid;
-  logic [1:0] previous_antenna;
+  logic [2:0] previous_antenna;
   logic [5:0] previous_last_prb;
   logic       closed;
 
@@ -132,7 +132,7 @@ module nr_ingest_parser #(
   assign message_keep = target_valid && frame_active && !frame_late && tag == target_seq && !map_loaded;
   assign message_stale = target_valid && tag_stale;
 
-  assign format_error = {1'b0, antenna} >= 3'(ANTENNAS) || prb_count == 6'd0 || prb_limit > 7'd50
+  assign format_error = antenna >= 3'(ANTENNAS) || prb_count == 6'd0 || prb_limit > 7'd50
                       || (previous_valid && previous_antenna == antenna && start_prb <= previous_last_prb);
 
   assign section_for_target = map_loaded && antenna == target_antenna;
@@ -182,7 +182,7 @@ module nr_ingest_parser #(
       header_loaded <= 1'b0;
       header_seq <= 8'd0;
       previous_valid <= 1'b0;
-      previous_antenna <= 2'd0;
+      previous_antenna <= 3'd0;
       previous_last_prb <= 6'd0;
       inc_nr_stale <= 1'b0;
       inc_nr_format <= 1'b0;
@@ -259,7 +259,7 @@ module nr_ingest_parser #(
   assign peek = hold_valid && !hold_taken;
   assign closed_set = peek && frame_active && message_open && !message_discard && map_loaded
                     && data_left == 8'd0
-                    && (hold_first || (antenna > target_antenna && {1'b0, antenna} < 3'(ANTENNAS)));
+                    && (hold_first || (antenna > target_antenna && antenna < 3'(ANTENNAS)));
 
   always_ff @(posedge clk) begin
     if (!rst_n)

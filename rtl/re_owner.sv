@@ -19,11 +19,11 @@ module re_owner (
   input  logic [31:0] merge_in_nr,
   input  logic [49:0] merge_in_map,
   input  logic [15:0] merge_in_threshold,
-  input  logic [1:0]  merge_in_antenna,
+  input  logic [2:0]  merge_in_antenna,
   output logic        merge_out_valid,
   output logic [31:0] merge_out_data,
   output logic        merge_out_collision,
-  output logic [1:0]  merge_out_antenna
+  output logic [2:0]  merge_out_antenna
 );
 
   re_owner_flags u_flags (

@@ -7,11 +7,11 @@ module re_owner_merge (
   input  logic [31:0] in_nr,
   input  logic [49:0] in_map,
   input  logic [15:0] in_threshold,
-  input  logic [1:0]  in_antenna,
+  input  logic [2:0]  in_antenna,
   output logic        out_valid,
   output logic [31:0] out_data,
   output logic        out_collision,
-  output logic [1:0]  out_antenna
+  output logic [2:0]  out_antenna
 );
 
   logic valid1;
@@ -25,7 +25,7 @@ module re_owner_merge (
   logic [31:0] nr1;
   logic [49:0] map1;
   logic [15:0] threshold1;
-  logic [1:0]  antenna1;
+  logic [2:0]  antenna1;
 
   clock_gate u_gate1 (
     .clk         (clk),
@@ -77,7 +77,7 @@ module re_owner_merge (
   logic [16:0] lte_i_abs2;
   logic [16:0] lte_q_abs2;
   logic [15:0] threshold2;
-  logic [1:0]  antenna2;
+  logic [2:0]  antenna2;
 
   clock_gate u_gate2 (
     .clk         (clk),

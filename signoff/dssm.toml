@@ -56,8 +56,8 @@ reason = "no writable field is wider than 16 bits (the collision threshold is th
 
 [[allow]]
 what = "unread_input"
-names = ["nr_data[58]", "nr_data[59]"]
-reason = "bits 59 and 58 are zero in the message header, the section header and every data beat, and zero bits are not checked"
+names = ["nr_data[59]"]
+reason = "bit 59 is zero in the message header, the section header and every data beat, and zero bits are not checked"
 
 [[allow]]
 what = "constant_output"
