@@ -39,6 +39,6 @@ gate_file_list = printf '%s\n' $(addprefix -v ,$(CELL_MODEL_FILES)) $(1) > $(2)
 gate_sim = $(SIM) sim -f $(1) -nospecify --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
 
 # RTL simulation and elaboration in four states, with our own models of the clock gate and macros
-rtl_sim = $(SIM) sim -f tb/rtl.f -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
-rtl_elaborate = $(SIM) elab -f tb/rtl.f tb/cells/*.sv tb/macros/*.sv --top $(TOP) -G ANTENNAS=$(1)
+rtl_sim = $(SIM) sim $(RTL) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
+rtl_elaborate = $(SIM) elab $(RTL) tb/cells/*.sv tb/macros/*.sv --top $(TOP) -G ANTENNAS=$(1)
 model_sim = $(SIM) sim model/dssm_model_pkg.sv model/model_check_tb.sv --top model_check_tb --seed 1 --threads $(SIM_THREADS)
