@@ -322,10 +322,12 @@ sim:
 	$(call rtl_sim,tb/dssm_tb.f,dssm_tb,$(SEED),+test=$(TEST) +period_ns=0.8888) > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; \
 		grep -E "^FIGURE|BENCH" $(BUILD)/sim/$(TEST).log; exit $$status
 
-# antenna count: 3 elaborates, 5 must be refused
+# antenna count: 3, 4 and 5 elaborate, 6 must be refused
 lint-antennas:
 	@mkdir -p $(BUILD)/lint
 	$(call rtl_elaborate,3) > $(BUILD)/lint/antennas_3.log 2>&1
-	@if $(call rtl_elaborate,5) > $(BUILD)/lint/antennas_5.log 2>&1; then echo "ANTENNAS=5 elaborated"; exit 1; fi
-	@grep -h "ANTENNAS must be" $(BUILD)/lint/antennas_5.log
-	@echo "ANTENNAS=3 accepted, ANTENNAS=5 refused"
+	$(call rtl_elaborate,4) > $(BUILD)/lint/antennas_4.log 2>&1
+	$(call rtl_elaborate,5) > $(BUILD)/lint/antennas_5.log 2>&1
+	@if $(call rtl_elaborate,6) > $(BUILD)/lint/antennas_6.log 2>&1; then echo "ANTENNAS=6 elaborated"; exit 1; fi
+	@grep -h "ANTENNAS must be" $(BUILD)/lint/antennas_6.log
+	@echo "ANTENNAS=3, 4 and 5 accepted, ANTENNAS=6 refused"

@@ -4,6 +4,7 @@
     "rtl/dssm_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/dssm.sv",
+    "rtl/egress.sv",
     "rtl/fft_delay_line_128.sv",
     "rtl/fft_delay_line_256.sv",
     "rtl/fft_delay_line_512.sv",
@@ -15,8 +16,8 @@
     "rtl/fft_stage_odd.sv",
     "rtl/fft_twiddle_multiplier.sv",
     "rtl/fft_twiddle_table.sv",
-    "rtl/grid_bank.sv",
     "rtl/lte_ingress.sv",
+    "rtl/memory_bank.sv",
     "rtl/nr_ingest.sv",
     "rtl/nr_ingest_expand.sv",
     "rtl/nr_ingest_parser.sv",
@@ -28,7 +29,6 @@
     "rtl/regs_ahb.sv",
     "rtl/regs_core.sv",
     "rtl/regs_counter.sv",
-    "rtl/reorder.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/sequencer.sv",
     "rtl/sequencer_feed.sv",

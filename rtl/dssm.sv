@@ -45,8 +45,8 @@ module dssm #(
 
   import dssm_pkg::*;
 
-  if (ANTENNAS != 3 && ANTENNAS != 4) begin : g_antennas_check
-    $error("dssm: ANTENNAS must be 3 or 4");
+  if (ANTENNAS < 3 || ANTENNAS > 5) begin : g_antennas_check
+    $error("dssm: ANTENNAS must be 3, 4 or 5");
   end
 
   logic        core_reset_n;
@@ -63,7 +63,7 @@ module dssm #(
   logic [15:0] cfg_threshold;
 
   logic        ingress_valid;
-  logic [1:0]  ingress_antenna;
+  logic [2:0]  ingress_antenna;
   logic [9:0]  ingress_address;
   logic [31:0] ingress_data;
   logic        strobe;
@@ -73,33 +73,34 @@ module dssm #(
   logic        symbol_done;
 
   logic        read_valid;
-  logic [1:0]  read_antenna;
+  logic [2:0]  read_memory;
   logic [10:0] read_address;
-  logic [5:0]  read_tag;
+  logic [6:0]  read_tag;
   logic        read_grant;
   logic        grid_backlog;
   logic        data_valid;
   logic [38:0] data;
-  logic [5:0]  data_tag;
+  logic [6:0]  data_tag;
 
-  logic        grid_valid;
-  logic [1:0]  grid_antenna;
-  logic [9:0]  grid_offset;
-  logic [38:0] grid_word;
+  logic        write_valid;
+  logic        write_output;
+  logic        write_last;
+  logic [2:0]  write_antenna;
+  logic [2:0]  write_memory;
+  logic [10:0] write_address;
+  logic [38:0] write_word;
 
-  logic        reorder_valid;
-  logic [10:0] reorder_address;
-  logic [31:0] reorder_data;
-  logic        half_written;
-  logic [1:0]  half_written_antenna;
-  logic        egress_start;
-  logic        half_sent;
-  logic        sent_half;
+  logic        egress_read_valid;
+  logic [2:0]  egress_read_memory;
+  logic [10:0] egress_read_address;
+  logic        egress_read_grant;
+  logic        egress_data_valid;
+  logic [31:0] egress_data;
   logic        egress_valid;
 
   logic        target_valid;
   logic [7:0]  target_seq;
-  logic [1:0]  target_antenna;
+  logic [2:0]  target_antenna;
   logic [3:0]  target_nr_shift;
   logic        nr_drop;
   logic        nr_deadline;
@@ -115,11 +116,11 @@ module dssm #(
   logic [31:0] merge_re;
   logic [49:0] merge_map;
   logic [15:0] merge_threshold;
-  logic [1:0]  merge_antenna;
+  logic [2:0]  merge_antenna;
   logic        merge_out_valid;
   logic [31:0] merge_value;
   logic        merge_collision;
-  logic [1:0]  merge_collision_antenna;
+  logic [2:0]  merge_collision_antenna;
 
   logic        flags_valid;
   logic [9:0]  flags_offset;
@@ -149,6 +150,7 @@ module dssm #(
   logic        inc_grid_write_lost;
   logic        inc_nr_format;
   logic        inc_egress_symbol;
+  logic        inc_egress_abandoned;
 
   // core reset
   reset_synchronizer u_core_reset (
@@ -191,10 +193,10 @@ module dssm #(
     .inc_strobe_error (inc_strobe_error)
   );
 
-  grid_bank #(
+  memory_bank #(
     .ANTENNAS (ANTENNAS),
-    .TAG_W    (6)
-  ) u_grid_bank (
+    .TAG_W    (7)
+  ) u_memory_bank (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
     .test_enable         (scan_en),
@@ -202,12 +204,12 @@ module dssm #(
     .ingress_antenna     (ingress_antenna),
     .ingress_address     (ingress_address),
     .ingress_data        (ingress_data),
-    .grid_valid          (grid_valid),
-    .grid_antenna        (grid_antenna),
-    .grid_offset         (grid_offset),
-    .grid_word           (grid_word),
+    .write_valid         (write_valid),
+    .write_memory        (write_memory),
+    .write_address       (write_address),
+    .write_word          (write_word),
     .read_valid          (read_valid),
-    .read_antenna        (read_antenna),
+    .read_memory         (read_memory),
     .read_address        (read_address),
     .read_tag            (read_tag),
     .read_grant          (read_grant),
@@ -215,6 +217,12 @@ module dssm #(
     .data_valid          (data_valid),
     .data                (data),
     .data_tag            (data_tag),
+    .egress_valid        (egress_read_valid),
+    .egress_memory       (egress_read_memory),
+    .egress_address      (egress_read_address),
+    .egress_grant        (egress_read_grant),
+    .egress_data_valid   (egress_data_valid),
+    .egress_data         (egress_data),
     .inc_grid_write_lost (inc_grid_write_lost)
   );
 
@@ -239,7 +247,7 @@ module dssm #(
     .symbol_done             (symbol_done),
     .ingress_write           (ingress_valid),
     .read_valid              (read_valid),
-    .read_antenna            (read_antenna),
+    .read_memory             (read_memory),
     .read_address            (read_address),
     .read_tag                (read_tag),
     .read_grant              (read_grant),
@@ -247,18 +255,13 @@ module dssm #(
     .data_valid              (data_valid),
     .data                    (data),
     .data_tag                (data_tag),
-    .grid_valid              (grid_valid),
-    .grid_antenna            (grid_antenna),
-    .grid_offset             (grid_offset),
-    .grid_word               (grid_word),
-    .reorder_valid           (reorder_valid),
-    .reorder_address         (reorder_address),
-    .reorder_data            (reorder_data),
-    .half_written            (half_written),
-    .half_written_antenna    (half_written_antenna),
-    .egress_start            (egress_start),
-    .half_sent               (half_sent),
-    .sent_half               (sent_half),
+    .write_valid             (write_valid),
+    .write_output            (write_output),
+    .write_last              (write_last),
+    .write_antenna           (write_antenna),
+    .write_memory            (write_memory),
+    .write_address           (write_address),
+    .write_word              (write_word),
     .target_valid            (target_valid),
     .target_seq              (target_seq),
     .target_antenna          (target_antenna),
@@ -367,25 +370,34 @@ module dssm #(
     .inc_nr_late    (inc_nr_late)
   );
 
-  reorder u_egress (
+  egress #(
+    .ANTENNAS (ANTENNAS)
+  ) u_egress (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .test_enable          (scan_en),
-    .write_valid          (reorder_valid),
-    .write_address        (reorder_address),
-    .write_data           (reorder_data),
-    .half_written         (half_written),
-    .half_written_antenna (half_written_antenna),
-    .egress_start         (egress_start),
-    .half_sent            (half_sent),
-    .sent_half            (sent_half),
+    .write_valid          (write_valid),
+    .write_output         (write_output),
+    .write_last           (write_last),
+    .write_antenna        (write_antenna),
+    .write_memory         (write_memory),
+    .write_half           (write_address[10]),
+    .drop                 (nr_drop),
+    .drop_antenna         (target_antenna),
+    .read_valid           (egress_read_valid),
+    .read_memory          (egress_read_memory),
+    .read_address         (egress_read_address),
+    .read_grant           (egress_read_grant),
+    .data_valid           (egress_data_valid),
+    .data                 (egress_data),
     .eg_valid             (egress_valid),
     .eg_ready             (eg_ready & port_open),
     .eg_data              (eg_data),
     .eg_antenna           (eg_antenna),
     .eg_first             (eg_first),
     .eg_last              (eg_last),
-    .inc_egress_symbol    (inc_egress_symbol)
+    .inc_egress_symbol    (inc_egress_symbol),
+    .inc_egress_abandoned (inc_egress_abandoned)
   );
 
   regs #(

@@ -4,9 +4,7 @@ package dssm_pkg;
   localparam int DESC_W = 8;
   localparam int DESC_INVERSE = 0;
   localparam int DESC_ANTENNA_LSB = 1;
-  localparam int DESC_SLOT = 3;
-  localparam int DESC_TO_REORDER = 4;
-  localparam int DESC_HALF = 5;
+  localparam int DESC_SLOT = 4;
 
   // grid word: sample and owner flags
   localparam int GRID_W = 39;
@@ -17,6 +15,76 @@ package dssm_pkg;
   // owner pipeline latencies, in core cycles from input valid to output valid
   localparam int OWNER_FLAGS_CYCLES = 4;
   localparam int MERGE_CYCLES = 3;
+
+  // memories of the bank; P, Q and Z are the three grid memories
+  localparam int MEMORIES = 6;
+  localparam logic [2:0] MEMORY_SAMPLE0 = 3'd0;
+  localparam logic [2:0] MEMORY_SAMPLE1 = 3'd1;
+  localparam logic [2:0] MEMORY_SAMPLE2 = 3'd2;
+  localparam logic [2:0] MEMORY_GRID0 = 3'd3;
+  localparam logic [2:0] MEMORY_GRID1 = 3'd4;
+  localparam logic [2:0] MEMORY_GRID2 = 3'd5;
+
+  // placements as {memory, half}
+  function automatic logic [3:0] sample_place(input logic [2:0] antenna);
+    return {1'b0, antenna[2:1], antenna[0]};
+  endfunction
+
+  function automatic logic [3:0] grid_place(input int antennas, input logic [2:0] antenna);
+    logic [3:0] place;
+    place = {MEMORY_GRID0, 1'b0};
+    if (antennas == 3) begin
+      case (antenna)
+        3'd1: place = {MEMORY_GRID1, 1'b0};
+        3'd2: place = {MEMORY_SAMPLE1, 1'b1};
+        default: place = {MEMORY_GRID0, 1'b0};
+      endcase
+    end else if (antennas == 4) begin
+      case (antenna)
+        3'd1: place = {MEMORY_GRID1, 1'b0};
+        3'd2: place = {MEMORY_GRID2, 1'b0};
+        3'd3: place = {MEMORY_GRID2, 1'b1};
+        default: place = {MEMORY_GRID0, 1'b0};
+      endcase
+    end else begin
+      case (antenna)
+        3'd1: place = {MEMORY_GRID1, 1'b1};
+        3'd2: place = {MEMORY_GRID0, 1'b0};
+        3'd3: place = {MEMORY_GRID0, 1'b1};
+        3'd4: place = {MEMORY_GRID2, 1'b0};
+        default: place = {MEMORY_GRID1, 1'b0};
+      endcase
+    end
+    return place;
+  endfunction
+
+  function automatic logic [3:0] output_place(input int antennas, input logic [2:0] antenna);
+    logic [3:0] place;
+    place = {MEMORY_GRID0, 1'b0};
+    if (antennas == 3) begin
+      case (antenna)
+        3'd1: place = {MEMORY_GRID1, 1'b0};
+        3'd2: place = {MEMORY_GRID0, 1'b1};
+        default: place = {MEMORY_GRID0, 1'b0};
+      endcase
+    end else if (antennas == 4) begin
+      case (antenna)
+        3'd1: place = {MEMORY_GRID1, 1'b0};
+        3'd2: place = {MEMORY_GRID0, 1'b1};
+        3'd3: place = {MEMORY_GRID2, 1'b1};
+        default: place = {MEMORY_GRID0, 1'b0};
+      endcase
+    end else begin
+      case (antenna)
+        3'd1: place = {MEMORY_GRID1, 1'b0};
+        3'd2: place = {MEMORY_GRID1, 1'b1};
+        3'd3: place = {MEMORY_GRID0, 1'b0};
+        3'd4: place = {MEMORY_GRID0, 1'b1};
+        default: place = {MEMORY_GRID2, 1'b1};
+      endcase
+    end
+    return place;
+  endfunction
 
   localparam int PRBS = 50;
   localparam int SYMBOLS_PER_FRAME = 140;

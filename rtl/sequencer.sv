@@ -22,32 +22,26 @@ module sequencer #(
   input  logic                ingress_write,
 
   output logic                read_valid,
-  output logic [1:0]          read_antenna,
+  output logic [2:0]          read_memory,
   output logic [10:0]         read_address,
-  output logic [5:0]          read_tag,
+  output logic [6:0]          read_tag,
   input  logic                read_grant,
   input  logic                grid_backlog,
   input  logic                data_valid,
   input  logic [38:0]         data,
-  input  logic [5:0]          data_tag,
+  input  logic [6:0]          data_tag,
 
-  output logic                grid_valid,
-  output logic [1:0]          grid_antenna,
-  output logic [9:0]          grid_offset,
-  output logic [38:0]         grid_word,
-
-  output logic                reorder_valid,
-  output logic [10:0]         reorder_address,
-  output logic [31:0]         reorder_data,
-  output logic                half_written,
-  output logic [1:0]          half_written_antenna,
-  input  logic                egress_start,
-  input  logic                half_sent,
-  input  logic                sent_half,
+  output logic                write_valid,
+  output logic                write_output,
+  output logic                write_last,
+  output logic [2:0]          write_antenna,
+  output logic [2:0]          write_memory,
+  output logic [10:0]         write_address,
+  output logic [38:0]         write_word,
 
   output logic                target_valid,
   output logic [7:0]          target_seq,
-  output logic [1:0]          target_antenna,
+  output logic [2:0]          target_antenna,
   output logic [3:0]          target_nr_shift,
   output logic                nr_drop,
   output logic                nr_deadline,
@@ -62,10 +56,10 @@ module sequencer #(
   output logic [31:0]         merge_re,
   output logic [49:0]         merge_map,
   output logic [15:0]         merge_threshold,
-  output logic [1:0]          merge_antenna,
+  output logic [2:0]          merge_antenna,
   input  logic [31:0]         merge_value,
   input  logic                merge_collision,
-  input  logic [1:0]          merge_collision_antenna,
+  input  logic [2:0]          merge_collision_antenna,
 
   output logic                flags_valid,
   output logic [9:0]          flags_offset,
@@ -96,8 +90,19 @@ module sequencer #(
   // write the counter stays above every start margin, which makes the t0 + 5199 form
   // of the rule need no logic of its own.
   localparam int EARLIEST_LOAD = 1024 * ANTENNAS;
-  localparam int START_MARGIN = 1024 + 1024 / (ANTENNAS - 1) + 64;
+  localparam int START_DELAY = 3;
+
+  // Only at three antennas does an inverse read meet ingress (I2 on u_sample1, which
+  // ingress takes one cycle in three), so only there does the margin count read bubbles.
+  localparam int BUBBLE_MARGIN = (ANTENNAS == 3) ? 1024 / (ANTENNAS - 1) : 0;
+  localparam int START_MARGIN = 1024 + BUBBLE_MARGIN + 64 + START_DELAY;
   localparam int STEP_MODULUS = ANTENNAS - 1;
+
+  // Flush samples between I1 and I2 at three and four antennas, where outputs 0 and 2
+  // share P. Output 0's last egress read comes 1,025 cycles after its last write, and
+  // output 2's first write 1,025 advances plus at least one idle cycle after it, because
+  // I2's first sample waits for its NR REs behind I1's last. So none are needed.
+  localparam int GAP_SAMPLES = 0;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -128,7 +133,7 @@ module sequencer #(
   logic        flags_slot;
 
   state_t      state;
-  logic [1:0]  antenna;
+  logic [2:0]  antenna;
   logic        symbol_pending;
   logic [12:0] earliest_remaining;
   logic        earliest_clk;
@@ -136,9 +141,7 @@ module sequencer #(
   logic        start_ok;
   logic        zero_mode;
   logic [11:0] budget;
-  logic [1:0]  budget_phase;
-  logic [1:0]  half_busy;
-  logic        egress_started;
+  logic        budget_extra;
 
   logic        engine_idle;
   logic        inverse_pop;
@@ -150,7 +153,7 @@ module sequencer #(
   logic        start_inverse;
   logic        begin_drop;
   logic        feed_start;
-  logic [1:0]  feed_antenna;
+  logic [2:0]  feed_antenna;
   logic        feed_slot;
   logic        deadline_hit;
   logic        budget_clk;
@@ -193,7 +196,7 @@ module sequencer #(
 
   // frame schedule
   assign waiting = (state == STATE_WAIT) | ((state == STATE_FORWARD) & engine_idle);
-  assign inverse_ready = engine_idle & ~half_busy[antenna[0]] & ((antenna == 2'd0) | egress_started);
+  assign inverse_ready = engine_idle;
   assign drop_now = ~start_ok;
   assign start_forward = (state == STATE_IDLE) & (symbol_done | symbol_pending) & engine_idle;
   assign start_inverse = waiting & ~drop_now & inverse_ready;
@@ -203,7 +206,7 @@ module sequencer #(
                       & ({1'b0, earliest_remaining} <= {2'b0, budget});
 
   assign feed_start = start_forward | start_inverse;
-  assign feed_antenna = start_forward ? 2'd0 : antenna;
+  assign feed_antenna = start_forward ? 3'd0 : antenna;
   assign feed_slot = start_forward ? ~symbol_slot : symbol_slot;
 
   always_ff @(posedge clk) begin
@@ -212,8 +215,6 @@ module sequencer #(
       antenna <= '0;
       symbol_pending <= 1'b0;
       symbol_slot <= 1'b0;
-      half_busy <= '0;
-      egress_started <= 1'b0;
       zero_mode <= 1'b0;
       nr_drop <= 1'b0;
       nr_deadline <= 1'b0;
@@ -229,20 +230,6 @@ module sequencer #(
         symbol_pending <= 1'b1;
       end
 
-      if (egress_start) begin
-        egress_started <= 1'b1;
-      end
-      if (start_inverse) begin
-        egress_started <= 1'b0;
-      end
-
-      if (half_sent) begin
-        half_busy[sent_half] <= 1'b0;
-      end
-      if (start_inverse) begin
-        half_busy[antenna[0]] <= 1'b1;
-      end
-
       if (deadline_hit) begin
         zero_mode <= 1'b1;
         nr_deadline <= 1'b1;
@@ -252,7 +239,7 @@ module sequencer #(
         STATE_IDLE: begin
           if (start_forward) begin
             state <= STATE_FORWARD;
-            antenna <= 2'd0;
+            antenna <= 3'd0;
             symbol_slot <= ~symbol_slot;
           end
         end
@@ -268,11 +255,11 @@ module sequencer #(
         end
         STATE_FEED: begin
           if (inverse_done) begin
-            if (antenna == 2'(ANTENNAS - 1)) begin
+            if (antenna == 3'(ANTENNAS - 1)) begin
               state <= STATE_IDLE;
             end else begin
               state <= STATE_WAIT;
-              antenna <= antenna + 2'd1;
+              antenna <= antenna + 3'd1;
             end
           end
         end
@@ -282,11 +269,11 @@ module sequencer #(
           state <= STATE_DROP_NEXT;
         end
         STATE_DROP_NEXT: begin
-          if (antenna == 2'(ANTENNAS - 1)) begin
+          if (antenna == 3'(ANTENNAS - 1)) begin
             state <= STATE_IDLE;
           end else begin
             state <= STATE_DROP;
-            antenna <= antenna + 2'd1;
+            antenna <= antenna + 3'd1;
           end
         end
         default: begin
@@ -325,7 +312,7 @@ module sequencer #(
     end
   end
 
-  // deadline budget: remaining + remaining / (ANTENNAS - 1) + 64
+  // deadline budget: remaining + 64 + s, and remaining / (ANTENNAS - 1) more at three antennas
   assign budget_enable = start_inverse | ((state == STATE_FEED) & inverse_pop) | ~rst_n;
 
   clock_gate u_budget_gate (
@@ -338,17 +325,31 @@ module sequencer #(
   always_ff @(posedge budget_clk) begin
     if (!rst_n) begin
       budget <= '0;
-      budget_phase <= '0;
     end else if (start_inverse) begin
       budget <= 12'(START_MARGIN);
-      budget_phase <= 2'(1024 % STEP_MODULUS);
-    end else if (budget_phase == 2'd0) begin
-      budget <= budget - 12'd2;
-      budget_phase <= 2'(STEP_MODULUS - 1);
     end else begin
-      budget <= budget - 12'd1;
-      budget_phase <= budget_phase - 2'd1;
+      budget <= budget - 12'd1 - {11'd0, budget_extra};
     end
+  end
+
+  if (BUBBLE_MARGIN > 0) begin : g_bubble_budget
+    logic [1:0] budget_phase;
+
+    always_ff @(posedge budget_clk) begin
+      if (!rst_n) begin
+        budget_phase <= '0;
+      end else if (start_inverse) begin
+        budget_phase <= 2'(1024 % STEP_MODULUS);
+      end else if (budget_phase == 2'd0) begin
+        budget_phase <= 2'(STEP_MODULUS - 1);
+      end else begin
+        budget_phase <= budget_phase - 2'd1;
+      end
+    end
+
+    assign budget_extra = budget_phase == 2'd0;
+  end else begin : g_no_bubble_budget
+    assign budget_extra = 1'b0;
   end
 
   // nr target
@@ -367,7 +368,8 @@ module sequencer #(
 
   sequencer_feed #(
     .ANTENNAS     (ANTENNAS),
-    .MERGE_CYCLES (MERGE_CYCLES)
+    .MERGE_CYCLES (MERGE_CYCLES),
+    .GAP_SAMPLES  (GAP_SAMPLES)
   ) u_feed (
     .clk                     (clk),
     .rst_n                   (rst_n),
@@ -381,7 +383,7 @@ module sequencer #(
     .inverse_pop             (inverse_pop),
     .inverse_done            (inverse_done),
     .read_valid              (read_valid),
-    .read_antenna            (read_antenna),
+    .read_memory             (read_memory),
     .read_address            (read_address),
     .read_tag                (read_tag),
     .read_grant              (read_grant),
@@ -413,6 +415,7 @@ module sequencer #(
   );
 
   sequencer_output #(
+    .ANTENNAS     (ANTENNAS),
     .FLAGS_CYCLES (FLAGS_CYCLES)
   ) u_output (
     .clk                  (clk),
@@ -426,15 +429,13 @@ module sequencer #(
     .flags_offset         (flags_offset),
     .flags_slot           (flags_slot),
     .flags                (flags),
-    .grid_valid           (grid_valid),
-    .grid_antenna         (grid_antenna),
-    .grid_offset          (grid_offset),
-    .grid_word            (grid_word),
-    .reorder_valid        (reorder_valid),
-    .reorder_address      (reorder_address),
-    .reorder_data         (reorder_data),
-    .half_written         (half_written),
-    .half_written_antenna (half_written_antenna)
+    .write_valid          (write_valid),
+    .write_output         (write_output),
+    .write_last           (write_last),
+    .write_antenna        (write_antenna),
+    .write_memory         (write_memory),
+    .write_address        (write_address),
+    .write_word           (write_word)
   );
 
 endmodule

@@ -1,4 +1,5 @@
 module sequencer_output #(
+  parameter int ANTENNAS = 4,
   parameter int FLAGS_CYCLES = 3
 ) (
   input  logic        clk,
@@ -15,17 +16,13 @@ module sequencer_output #(
   output logic        flags_slot,
   input  logic [6:0]  flags,
 
-  output logic        grid_valid,
-  output logic [1:0]  grid_antenna,
-  output logic [9:0]  grid_offset,
-  output logic [38:0] grid_word,
-
-  output logic        reorder_valid,
-  output logic [10:0] reorder_address,
-  output logic [31:0] reorder_data,
-
-  output logic        half_written,
-  output logic [1:0]  half_written_antenna
+  output logic        write_valid,
+  output logic        write_output,
+  output logic        write_last,
+  output logic [2:0]  write_antenna,
+  output logic [2:0]  write_memory,
+  output logic [10:0] write_address,
+  output logic [38:0] write_word
 );
 
   import dssm_pkg::*;
@@ -48,23 +45,23 @@ module sequencer_output #(
   logic [15:0] imaginary_part;
   logic [15:0] real_negated;
   logic [15:0] imaginary_negated;
+  logic [2:0]  antenna;
+  logic [3:0]  place;
   logic [31:0] routed_data;
-  logic [10:0] routed_address;
+  logic [9:0]  routed_offset;
 
   logic [FLAGS_CYCLES-1:0] delay_valid;
   logic        delay_inverse [FLAGS_CYCLES];
   logic        delay_last [FLAGS_CYCLES];
-  logic [1:0]  delay_antenna [FLAGS_CYCLES];
+  logic [2:0]  delay_antenna [FLAGS_CYCLES];
+  logic [2:0]  delay_memory [FLAGS_CYCLES];
   logic [10:0] delay_address [FLAGS_CYCLES];
   logic [31:0] delay_data [FLAGS_CYCLES];
   logic        delay_clk;
   logic        delay_enable;
   logic        final_valid;
-  logic        final_inverse;
   logic        write_clk;
   logic        write_enable;
-  logic [1:0]  write_antenna;
-  logic [10:0] write_address;
   logic [31:0] write_data;
   logic [6:0]  write_flags;
 
@@ -125,7 +122,8 @@ module sequencer_output #(
     end
   end
 
-  assign inverse = stage_desc[DESC_TO_REORDER];
+  assign inverse = stage_desc[DESC_INVERSE];
+  assign antenna = stage_desc[DESC_ANTENNA_LSB +: 3];
 
   // owner flags for grid words
   assign flags_valid = stage_valid & ~inverse;
@@ -138,16 +136,19 @@ module sequencer_output #(
   assign real_negated = (real_part == 16'h8000) ? 16'h7fff : 16'd0 - real_part;
   assign imaginary_negated = (imaginary_part == 16'h8000) ? 16'h7fff : 16'd0 - imaginary_part;
 
+  // outputs go to a grid half already read, grids to their own half
+  assign place = inverse ? output_place(ANTENNAS, antenna) : grid_place(ANTENNAS, antenna);
+
   always_comb begin
     if (inverse) begin
-      routed_address = {stage_desc[DESC_HALF], bin};
+      routed_offset = bin;
       if (stage_position[9]) begin
         routed_data = {real_negated, imaginary_negated};
       end else begin
         routed_data = stage_data;
       end
     end else begin
-      routed_address = {1'b1, bin ^ 10'd512};
+      routed_offset = bin ^ 10'd512;
       routed_data = stage_data;
     end
   end
@@ -176,31 +177,28 @@ module sequencer_output #(
   always_ff @(posedge delay_clk) begin
     delay_inverse[0] <= inverse;
     delay_last[0] <= stage_position == 10'd1023;
-    delay_antenna[0] <= stage_desc[DESC_ANTENNA_LSB +: 2];
-    delay_address[0] <= routed_address;
+    delay_antenna[0] <= antenna;
+    delay_memory[0] <= place[3:1];
+    delay_address[0] <= {place[0], routed_offset};
     delay_data[0] <= routed_data;
     for (int i = 1; i < FLAGS_CYCLES; i++) begin
       delay_inverse[i] <= delay_inverse[i-1];
       delay_last[i] <= delay_last[i-1];
       delay_antenna[i] <= delay_antenna[i-1];
+      delay_memory[i] <= delay_memory[i-1];
       delay_address[i] <= delay_address[i-1];
       delay_data[i] <= delay_data[i-1];
     end
   end
 
   assign final_valid = delay_valid[FLAGS_CYCLES-1];
-  assign final_inverse = delay_inverse[FLAGS_CYCLES-1];
 
-  // write requests
+  // write request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grid_valid <= 1'b0;
-      reorder_valid <= 1'b0;
-      half_written <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      grid_valid <= final_valid & ~final_inverse;
-      reorder_valid <= final_valid & final_inverse;
-      half_written <= final_valid & final_inverse & delay_last[FLAGS_CYCLES-1];
+      write_valid <= final_valid;
     end
   end
 
@@ -214,17 +212,15 @@ module sequencer_output #(
   );
 
   always_ff @(posedge write_clk) begin
+    write_output <= delay_inverse[FLAGS_CYCLES-1];
+    write_last <= delay_last[FLAGS_CYCLES-1];
     write_antenna <= delay_antenna[FLAGS_CYCLES-1];
+    write_memory <= delay_memory[FLAGS_CYCLES-1];
     write_address <= delay_address[FLAGS_CYCLES-1];
     write_data <= delay_data[FLAGS_CYCLES-1];
     write_flags <= flags;
   end
 
-  assign grid_antenna = write_antenna;
-  assign grid_offset = write_address[9:0];
-  assign grid_word = {write_flags, write_data};
-  assign reorder_address = write_address;
-  assign reorder_data = write_data;
-  assign half_written_antenna = write_antenna;
+  assign write_word = {write_flags, write_data};
 
 endmodule
