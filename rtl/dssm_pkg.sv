@@ -108,6 +108,8 @@ package dssm_pkg;
   localparam logic [11:0] ADDR_NR_FORMAT = 12'h064;
   localparam logic [11:0] ADDR_SYMBOLS = 12'h068;
   localparam logic [11:0] ADDR_EGRESS_SYMBOLS = 12'h06C;
+  localparam logic [11:0] ADDR_EGRESS_ABANDONED = 12'h070;
+  localparam logic [11:0] ADDR_COLLISIONS4 = 12'h074;
 
   localparam logic [31:0] ID_VALUE = 32'h4453_534D;
 

@@ -34,7 +34,8 @@ module regs #(
   input  logic                inc_grid_write_lost,
   input  logic                inc_nr_format,
   input  logic                inc_symbol,
-  input  logic                inc_egress_symbol
+  input  logic                inc_egress_symbol,
+  input  logic                inc_egress_abandoned
 );
 
   // core to bus
@@ -85,33 +86,34 @@ module regs #(
   regs_core #(
     .ANTENNAS (ANTENNAS)
   ) u_core (
-    .clk                 (core_clk),
-    .rst_n               (core_reset_n),
-    .test_enable         (test_enable),
-    .config_req          (config_req_core),
-    .config_hold         (config_hold),
-    .config_ack          (config_ack),
-    .cfg_valid           (cfg_valid),
-    .cfg_nr_shift        (cfg_nr_shift),
-    .cfg_cell_id         (cfg_cell_id),
-    .cfg_crs_ports       (cfg_crs_ports),
-    .cfg_control_symbols (cfg_control_symbols),
-    .cfg_mbsfn_subframes (cfg_mbsfn_subframes),
-    .cfg_threshold       (cfg_threshold),
-    .snapshot_req        (snapshot_req_core),
-    .snapshot_index      (snapshot_index),
-    .snapshot_ack        (snapshot_ack),
-    .snapshot            (snapshot),
-    .core_in_reset       (core_in_reset),
-    .inc_collision       (inc_collision),
-    .inc_nr_late         (inc_nr_late),
-    .inc_nr_stale        (inc_nr_stale),
-    .inc_inverse_drop    (inc_inverse_drop),
-    .inc_strobe_error    (inc_strobe_error),
-    .inc_grid_write_lost (inc_grid_write_lost),
-    .inc_nr_format       (inc_nr_format),
-    .inc_symbol          (inc_symbol),
-    .inc_egress_symbol   (inc_egress_symbol)
+    .clk                  (core_clk),
+    .rst_n                (core_reset_n),
+    .test_enable          (test_enable),
+    .config_req           (config_req_core),
+    .config_hold          (config_hold),
+    .config_ack           (config_ack),
+    .cfg_valid            (cfg_valid),
+    .cfg_nr_shift         (cfg_nr_shift),
+    .cfg_cell_id          (cfg_cell_id),
+    .cfg_crs_ports        (cfg_crs_ports),
+    .cfg_control_symbols  (cfg_control_symbols),
+    .cfg_mbsfn_subframes  (cfg_mbsfn_subframes),
+    .cfg_threshold        (cfg_threshold),
+    .snapshot_req         (snapshot_req_core),
+    .snapshot_index       (snapshot_index),
+    .snapshot_ack         (snapshot_ack),
+    .snapshot             (snapshot),
+    .core_in_reset        (core_in_reset),
+    .inc_collision        (inc_collision),
+    .inc_nr_late          (inc_nr_late),
+    .inc_nr_stale         (inc_nr_stale),
+    .inc_inverse_drop     (inc_inverse_drop),
+    .inc_strobe_error     (inc_strobe_error),
+    .inc_grid_write_lost  (inc_grid_write_lost),
+    .inc_nr_format        (inc_nr_format),
+    .inc_symbol           (inc_symbol),
+    .inc_egress_symbol    (inc_egress_symbol),
+    .inc_egress_abandoned (inc_egress_abandoned)
   );
 
   // into the bus domain

@@ -36,8 +36,9 @@ module regs_ahb
 
   localparam logic [42:0] CONFIG_RESET = {16'd0, 10'd0, 2'd1, 2'd0, 9'd0, 4'd0};
   localparam logic [9:0] WORD_FIRST_COUNTER = ADDR_COLLISIONS0[11:2];
-  localparam logic [9:0] WORD_LAST_COUNTER = ADDR_EGRESS_SYMBOLS[11:2];
+  localparam logic [9:0] WORD_LAST_COUNTER = ADDR_COLLISIONS4[11:2];
   localparam logic [9:0] WORD_COLLISIONS3 = WORD_FIRST_COUNTER + 10'd3;
+  localparam logic [9:0] WORD_COLLISIONS4 = ADDR_COLLISIONS4[11:2];
 
   typedef enum logic [1:0] {
     PHASE_IDLE,
@@ -76,6 +77,8 @@ module regs_ahb
   always_comb begin
     word_is_counter = word >= WORD_FIRST_COUNTER && word <= WORD_LAST_COUNTER;
     if (ANTENNAS == 3 && word == WORD_COLLISIONS3)
+      word_is_counter = 1'b0;
+    if (ANTENNAS < 5 && word == WORD_COLLISIONS4)
       word_is_counter = 1'b0;
   end
 

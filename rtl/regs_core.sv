@@ -32,10 +32,13 @@ module regs_core #(
   input  logic                inc_grid_write_lost,
   input  logic                inc_nr_format,
   input  logic                inc_symbol,
-  input  logic                inc_egress_symbol
+  input  logic                inc_egress_symbol,
+  input  logic                inc_egress_abandoned
 );
 
-  localparam int COUNTERS = 12;
+  // counter index is the word offset from COLLISIONS0, so COLLISIONS4 is index 13
+  localparam int COUNTERS = 14;
+  localparam int COLLISIONS4 = 13;
 
   // reset status for the bus side
   always_ff @(posedge clk) begin
@@ -96,7 +99,10 @@ module regs_core #(
 
   always_comb begin
     increments = '0;
-    increments[ANTENNAS-1:0] = inc_collision;
+    for (int a = 0; a < ANTENNAS && a < 4; a++)
+      increments[a] = inc_collision[a];
+    if (ANTENNAS == 5)
+      increments[COLLISIONS4] = inc_collision[ANTENNAS-1];
     increments[4] = inc_nr_late;
     increments[5] = inc_nr_stale;
     increments[6] = inc_inverse_drop;
@@ -105,10 +111,11 @@ module regs_core #(
     increments[9] = inc_nr_format;
     increments[10] = inc_symbol;
     increments[11] = inc_egress_symbol;
+    increments[12] = inc_egress_abandoned;
   end
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    if (index < ANTENNAS || index >= 4) begin : g_used
+    if (index < 4 ? index < ANTENNAS : (index != COLLISIONS4 || ANTENNAS == 5)) begin : g_used
       regs_counter u_counter (
         .clk         (clk),
         .rst_n       (rst_n),
