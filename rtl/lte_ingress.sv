@@ -26,6 +26,7 @@ module lte_ingress #(
 );
 
   localparam logic [10:0] COUNT_MAX = 11'd2047;
+  localparam int INDEX_W = $clog2(ANTENNAS);
 
   logic              valid_q;
   logic              strobe_q;
@@ -93,7 +94,7 @@ module lte_ingress #(
   assign antenna_ok = antenna_q < 3'(ANTENNAS);
   assign antenna = antenna_q;
   assign sample = accept & antenna_ok;
-  assign index = count[antenna];
+  assign index = count[antenna[INDEX_W-1:0]];
   assign prefix = long_prefix ? 11'd80 : 11'd72;
   assign offset = index - prefix;
   assign useful = sample & ~take_strobe & (index >= prefix) & (offset < 11'd1024);
@@ -202,7 +203,7 @@ module lte_ingress #(
       if (take_strobe) begin
         complete <= '0;
       end else if (useful & (offset[9:0] == 10'd1023)) begin
-        complete[antenna] <= 1'b1;
+        complete[antenna[INDEX_W-1:0]] <= 1'b1;
       end
       strobe <= take_strobe;
       symbol_done <= last_of_symbol;
