@@ -100,8 +100,8 @@ module sequencer #(
 
   // Flush samples between I1 and I2 at three and four antennas, where outputs 0 and 2
   // share P. Output 0's last egress read comes 1,025 cycles after its last write, and
-  // output 2's first write 1,025 advances plus at least one idle cycle after it, because
-  // I2's first sample waits for its NR REs behind I1's last. So none are needed.
+  // output 2's first write 1,025 advances and at least five idle cycles after it, because
+  // I2's reads start only once I1's last sample has been merged. So none are needed.
   localparam int GAP_SAMPLES = 0;
 
   typedef enum logic [2:0] {

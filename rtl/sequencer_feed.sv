@@ -260,9 +260,8 @@ module sequencer_feed #(
     end
   end
 
-  // Output 2 shares P with output 0 at three and four antennas. The gap after I1 moves
-  // output 2 by GAP_SAMPLES advances, so its first write comes after output 0's last
-  // egress read.
+  // Output 2 shares P with output 0 at three and four antennas, so GAP_SAMPLES flush
+  // samples can be set to follow I1's last sample, with I2's samples held behind them.
   assign gap_load = pop & head_inverse & head_tag[TAG_LAST] & (head_tag[TAG_ANTENNA +: 3] == 3'd1);
 
   if (GAP_SAMPLES > 0) begin : g_gap
