@@ -35,6 +35,7 @@ module sequencer #(
   output logic                write_output,
   output logic                write_last,
   output logic [2:0]          write_antenna,
+  output logic                write_slot,
   output logic [2:0]          write_memory,
   output logic [10:0]         write_address,
   output logic [38:0]         write_word,
@@ -80,29 +81,52 @@ module sequencer #(
   input  logic [7:0]          fft_out_desc,
   input  logic [31:0]         fft_out_data,
 
+  output logic                symbol_start,
+  output logic                symbol_parity,
+
   output logic                inc_inverse_drop,
   output logic [ANTENNAS-1:0] inc_collision
 );
 
   // the earliest counter holds E minus the current cycle, 1024 * ANTENNAS less the
   // useful samples written since t0. A write reaches it three cycles after its sample
-  // was at the port, and s is 3, so the count needs no other offset. Until the first
-  // write the counter stays above every start margin, which makes the t0 + 5199 form
-  // of the rule need no logic of its own.
+  // was at the port, and s is 3, so the count needs no other offset.
   localparam int EARLIEST_LOAD = 1024 * ANTENNAS;
+
+  // The next symbol's first useful write comes no earlier than 5,200 cycles after t0,
+  // which is 5,199 after symbol_done. The counter counts those cycles down ahead of the
+  // samples, because the deadline reserve of I0 is larger than 1024 * ANTENNAS. An
+  // earlier write ends the lead at once.
+  localparam int EARLIEST_LEAD = 5199;
   localparam int START_DELAY = 3;
 
   // Only at three antennas does an inverse read meet ingress (I2 on u_sample1, which
   // ingress takes one cycle in three), so only there does the margin count read bubbles.
   localparam int BUBBLE_MARGIN = (ANTENNAS == 3) ? 1024 / (ANTENNAS - 1) : 0;
-  localparam int START_MARGIN = 1024 + BUBBLE_MARGIN + 64 + START_DELAY;
   localparam int STEP_MODULUS = ANTENNAS - 1;
 
+  // Frame tail beyond its 1,024 reads: 5 cycles from read issue to pop, 8 at the frame
+  // boundary (the NR restart of 6 and 2 of read credit), 3 of merge and 8 of allowance.
+  localparam int MERGE_MARGIN = 24;
+  localparam int START_MARGIN = 1024 + BUBBLE_MARGIN + MERGE_MARGIN + START_DELAY;
+
   // Flush samples between I1 and I2 at three and four antennas, where outputs 0 and 2
-  // share P. Output 0's last egress read comes 1,025 cycles after its last write, and
-  // output 2's first write 1,025 advances and at least five idle cycles after it, because
-  // I2's reads start only once I1's last sample has been merged. So none are needed.
-  localparam int GAP_SAMPLES = 0;
+  // share P. Output 2's first write on P then comes GAP_SAMPLES cycles after output 0's
+  // last egress read, so a hold of up to GAP_SAMPLES + 2 cycles in output 0 does not
+  // make its tail wait behind output 2's writes.
+  localparam int GAP_SAMPLES = (ANTENNAS == 5) ? 0 : 126;
+
+  // Each frame's NR deadline keeps room for the later frames of the symbol, so that
+  // late REs give zeros on their own antenna and never make the start rule drop a
+  // later one. BOUNDARY_CYCLES is the NR restart of 6 idle cycles at an inverse-to-inverse
+  // boundary and 2 of allowance.
+  localparam int BOUNDARY_CYCLES = 8;
+  localparam int FRAME_RESERVE = 1024 + BUBBLE_MARGIN + BOUNDARY_CYCLES;
+
+  // The reserve counts only once the frame has waited WAIT_CYCLES for REs, longer than
+  // the NR restart at a frame boundary, so that REs on time are never cut by it (an
+  // early next symbol can shrink E below the reserve). The wait is added to the budget.
+  localparam int WAIT_CYCLES = 12;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -135,13 +159,27 @@ module sequencer #(
   state_t      state;
   logic [2:0]  antenna;
   logic        symbol_pending;
-  logic [12:0] earliest_remaining;
+  logic [13:0] earliest_remaining;
+  logic        earliest_lead;
   logic        earliest_clk;
   logic        earliest_enable;
   logic        start_ok;
+  logic        start_gap_ok;
+  logic        start_allowed;
+  logic [2:0]  inverse_antenna;
   logic        zero_mode;
-  logic [11:0] budget;
+  logic [10:0] budget;
+  logic [12:0] budget_reserve;
+  logic [12:0] reserve_start;
+  logic        nr_wait;
+  logic [3:0]  wait_count;
+  logic        waited;
   logic        budget_extra;
+  logic        budget_load;
+  logic [2:0]  budget_antenna;
+  logic        next_started;
+  logic        start_early;
+  logic        start_waiting;
 
   logic        engine_idle;
   logic        inverse_pop;
@@ -197,16 +235,25 @@ module sequencer #(
   // frame schedule
   assign waiting = (state == STATE_WAIT) | ((state == STATE_FORWARD) & engine_idle);
   assign inverse_ready = engine_idle;
-  assign drop_now = ~start_ok;
+  assign drop_now = ~start_allowed;
   assign start_forward = (state == STATE_IDLE) & (symbol_done | symbol_pending) & engine_idle;
-  assign start_inverse = waiting & ~drop_now & inverse_ready;
+  assign start_waiting = waiting & ~drop_now & inverse_ready;
   assign begin_drop = waiting & drop_now;
+
+  // The next inverse starts its reads as soon as this one has issued its last, while
+  // the last words still wait for their REs. NR ingest keeps the present antenna until
+  // its last pop, so the next frame's REs are taken only after that.
+  assign start_early = (state == STATE_FEED) & engine_idle & ~next_started & ~drop_now
+                     & (antenna != 3'(ANTENNAS - 1));
+  assign start_inverse = start_waiting | start_early;
+  assign budget_load = start_waiting | (inverse_done & next_started);
   // a hit on the last position would land on the next frame
   assign deadline_hit = (state == STATE_FEED) & ~zero_mode & ~inverse_done
-                      & ({1'b0, earliest_remaining} <= {2'b0, budget});
+                      & ((earliest_remaining <= 14'(budget))
+                         | (waited & (earliest_remaining <= 14'(budget_reserve))));
 
   assign feed_start = start_forward | start_inverse;
-  assign feed_antenna = start_forward ? 3'd0 : antenna;
+  assign feed_antenna = start_forward ? 3'd0 : inverse_antenna;
   assign feed_slot = start_forward ? ~symbol_slot : symbol_slot;
 
   always_ff @(posedge clk) begin
@@ -216,6 +263,7 @@ module sequencer #(
       symbol_pending <= 1'b0;
       symbol_slot <= 1'b0;
       zero_mode <= 1'b0;
+      next_started <= 1'b0;
       nr_drop <= 1'b0;
       nr_deadline <= 1'b0;
       inc_inverse_drop <= 1'b0;
@@ -246,7 +294,7 @@ module sequencer #(
         STATE_FORWARD, STATE_WAIT: begin
           if (begin_drop) begin
             state <= STATE_DROP;
-          end else if (start_inverse) begin
+          end else if (start_waiting) begin
             state <= STATE_FEED;
             zero_mode <= 1'b0;
           end else if (state == STATE_FORWARD && engine_idle) begin
@@ -254,12 +302,20 @@ module sequencer #(
           end
         end
         STATE_FEED: begin
+          if (start_early) begin
+            next_started <= 1'b1;
+          end
           if (inverse_done) begin
+            next_started <= 1'b0;
             if (antenna == 3'(ANTENNAS - 1)) begin
               state <= STATE_IDLE;
             end else begin
-              state <= STATE_WAIT;
               antenna <= antenna + 3'd1;
+              if (next_started) begin
+                zero_mode <= 1'b0;
+              end else begin
+                state <= STATE_WAIT;
+              end
             end
           end
         end
@@ -285,7 +341,8 @@ module sequencer #(
 
   // earliest next forward start, also reloaded at a strobe because a symbol lost at
   // ingress leaves writes that the next t0 does not need
-  assign earliest_enable = symbol_done | strobe | ingress_write | ~rst_n;
+  assign earliest_lead = earliest_remaining > 14'(EARLIEST_LOAD);
+  assign earliest_enable = symbol_done | strobe | ingress_write | earliest_lead | ~rst_n;
 
   clock_gate u_earliest_gate (
     .clk         (clk),
@@ -296,24 +353,47 @@ module sequencer #(
 
   always_ff @(posedge earliest_clk) begin
     if (!rst_n) begin
-      earliest_remaining <= 13'(EARLIEST_LOAD);
-    end else if (symbol_done | strobe) begin
-      earliest_remaining <= 13'(EARLIEST_LOAD);
+      earliest_remaining <= 14'(EARLIEST_LOAD);
+    end else if (symbol_done) begin
+      earliest_remaining <= 14'(EARLIEST_LOAD + EARLIEST_LEAD);
+    end else if (ingress_write & earliest_lead) begin
+      earliest_remaining <= 14'(EARLIEST_LOAD - 1);
+    end else if (strobe & ~earliest_lead) begin
+      earliest_remaining <= 14'(EARLIEST_LOAD);
     end else begin
-      earliest_remaining <= earliest_remaining - 13'd1;
+      earliest_remaining <= earliest_remaining - 14'd1;
     end
   end
 
+  // I2 at three and four antennas starts its reads ahead of the flush gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_ok <= 1'b1;
+      start_gap_ok <= 1'b1;
     end else begin
-      start_ok <= earliest_remaining >= 13'(START_MARGIN + 2);
+      start_ok <= earliest_remaining >= 14'(START_MARGIN + 2);
+      start_gap_ok <= earliest_remaining >= 14'(START_MARGIN + GAP_SAMPLES + 2);
     end
   end
 
-  // deadline budget: remaining + 64 + s, and remaining / (ANTENNAS - 1) more at three antennas
-  assign budget_enable = start_inverse | ((state == STATE_FEED) & inverse_pop) | ~rst_n;
+  assign inverse_antenna = (state == STATE_FEED) ? antenna + 3'd1 : antenna;
+  assign start_allowed = ((GAP_SAMPLES > 0) & (inverse_antenna == 3'd2)) ? start_gap_ok : start_ok;
+
+  assign budget_antenna = next_started ? antenna + 3'd1 : antenna;
+
+  // deadline budget: remaining + MERGE_MARGIN + s, remaining / (ANTENNAS - 1) more at three
+  // antennas, and beside it the same with the reserve of the later frames
+  always_comb begin
+    reserve_start = 13'(START_MARGIN + WAIT_CYCLES + (ANTENNAS - 1) * FRAME_RESERVE + GAP_SAMPLES);
+    for (int a = 1; a < ANTENNAS; a++) begin
+      if (budget_antenna == 3'(a)) begin
+        reserve_start = 13'(START_MARGIN + WAIT_CYCLES + (ANTENNAS - 1 - a) * FRAME_RESERVE
+                            + ((a < 2) ? GAP_SAMPLES : 0));
+      end
+    end
+  end
+
+  assign budget_enable = budget_load | ((state == STATE_FEED) & inverse_pop) | ~rst_n;
 
   clock_gate u_budget_gate (
     .clk         (clk),
@@ -325,12 +405,28 @@ module sequencer #(
   always_ff @(posedge budget_clk) begin
     if (!rst_n) begin
       budget <= '0;
-    end else if (start_inverse) begin
-      budget <= 12'(START_MARGIN);
+      budget_reserve <= '0;
+    end else if (budget_load) begin
+      budget <= 11'(START_MARGIN);
+      budget_reserve <= reserve_start;
     end else begin
-      budget <= budget - 12'd1 - {11'd0, budget_extra};
+      budget <= budget - 11'd1 - {10'd0, budget_extra};
+      budget_reserve <= budget_reserve - 13'd1 - {12'd0, budget_extra};
     end
   end
+
+  // consecutive cycles the merge input waits for REs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (~nr_wait) begin
+      wait_count <= '0;
+    end else if (~waited) begin
+      wait_count <= wait_count + 4'd1;
+    end
+  end
+
+  assign waited = wait_count == 4'(WAIT_CYCLES);
 
   if (BUBBLE_MARGIN > 0) begin : g_bubble_budget
     logic [1:0] budget_phase;
@@ -338,7 +434,7 @@ module sequencer #(
     always_ff @(posedge budget_clk) begin
       if (!rst_n) begin
         budget_phase <= '0;
-      end else if (start_inverse) begin
+      end else if (budget_load) begin
         budget_phase <= 2'(1024 % STEP_MODULUS);
       end else if (budget_phase == 2'd0) begin
         budget_phase <= 2'(STEP_MODULUS - 1);
@@ -351,6 +447,10 @@ module sequencer #(
   end else begin : g_no_bubble_budget
     assign budget_extra = 1'b0;
   end
+
+  // symbol timing for egress
+  assign symbol_start = start_forward;
+  assign symbol_parity = symbol_slot;
 
   // nr target
   assign target_valid = state != STATE_IDLE;
@@ -382,6 +482,7 @@ module sequencer #(
     .zero_mode               (zero_mode),
     .inverse_pop             (inverse_pop),
     .inverse_done            (inverse_done),
+    .nr_wait                 (nr_wait),
     .read_valid              (read_valid),
     .read_memory             (read_memory),
     .read_address            (read_address),
@@ -433,6 +534,7 @@ module sequencer #(
     .write_output         (write_output),
     .write_last           (write_last),
     .write_antenna        (write_antenna),
+    .write_slot           (write_slot),
     .write_memory         (write_memory),
     .write_address        (write_address),
     .write_word           (write_word)

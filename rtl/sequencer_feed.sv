@@ -15,6 +15,7 @@ module sequencer_feed #(
   input  logic                zero_mode,
   output logic                inverse_pop,
   output logic                inverse_done,
+  output logic                nr_wait,
 
   output logic                read_valid,
   output logic [2:0]          read_memory,
@@ -245,6 +246,7 @@ module sequencer_feed #(
   assign re_ready = pop & head_inverse;
   assign inverse_pop = pop & head_inverse;
   assign inverse_done = pop & head_inverse & head_tag[TAG_LAST];
+  assign nr_wait = ~empty & ~gap_active & head_inverse & ~zero_mode & ~re_valid;
 
   // zeros push out the last frame when nothing else is queued, and fill the gap
   assign flush_idle = engine_idle & ~start & ~read_valid & (credit == 4'd0);

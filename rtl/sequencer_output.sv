@@ -20,6 +20,7 @@ module sequencer_output #(
   output logic        write_output,
   output logic        write_last,
   output logic [2:0]  write_antenna,
+  output logic        write_slot,
   output logic [2:0]  write_memory,
   output logic [10:0] write_address,
   output logic [38:0] write_word
@@ -54,6 +55,7 @@ module sequencer_output #(
   logic        delay_inverse [FLAGS_CYCLES];
   logic        delay_last [FLAGS_CYCLES];
   logic [2:0]  delay_antenna [FLAGS_CYCLES];
+  logic        delay_slot [FLAGS_CYCLES];
   logic [2:0]  delay_memory [FLAGS_CYCLES];
   logic [10:0] delay_address [FLAGS_CYCLES];
   logic [31:0] delay_data [FLAGS_CYCLES];
@@ -178,6 +180,7 @@ module sequencer_output #(
     delay_inverse[0] <= inverse;
     delay_last[0] <= stage_position == 10'd1023;
     delay_antenna[0] <= antenna;
+    delay_slot[0] <= stage_desc[DESC_SLOT];
     delay_memory[0] <= place[3:1];
     delay_address[0] <= {place[0], routed_offset};
     delay_data[0] <= routed_data;
@@ -185,6 +188,7 @@ module sequencer_output #(
       delay_inverse[i] <= delay_inverse[i-1];
       delay_last[i] <= delay_last[i-1];
       delay_antenna[i] <= delay_antenna[i-1];
+      delay_slot[i] <= delay_slot[i-1];
       delay_memory[i] <= delay_memory[i-1];
       delay_address[i] <= delay_address[i-1];
       delay_data[i] <= delay_data[i-1];
@@ -215,6 +219,7 @@ module sequencer_output #(
     write_output <= delay_inverse[FLAGS_CYCLES-1];
     write_last <= delay_last[FLAGS_CYCLES-1];
     write_antenna <= delay_antenna[FLAGS_CYCLES-1];
+    write_slot <= delay_slot[FLAGS_CYCLES-1];
     write_memory <= delay_memory[FLAGS_CYCLES-1];
     write_address <= delay_address[FLAGS_CYCLES-1];
     write_data <= delay_data[FLAGS_CYCLES-1];
