@@ -86,6 +86,9 @@ module dssm #(
   logic        write_output;
   logic        write_last;
   logic [2:0]  write_antenna;
+  logic        write_slot;
+  logic        symbol_start;
+  logic        symbol_parity;
   logic [2:0]  write_memory;
   logic [10:0] write_address;
   logic [38:0] write_word;
@@ -259,6 +262,7 @@ module dssm #(
     .write_output            (write_output),
     .write_last              (write_last),
     .write_antenna           (write_antenna),
+    .write_slot              (write_slot),
     .write_memory            (write_memory),
     .write_address           (write_address),
     .write_word              (write_word),
@@ -299,6 +303,8 @@ module dssm #(
     .fft_out_first           (fft_out_first),
     .fft_out_desc            (fft_out_desc),
     .fft_out_data            (fft_out_data),
+    .symbol_start            (symbol_start),
+    .symbol_parity           (symbol_parity),
     .inc_inverse_drop        (inc_inverse_drop),
     .inc_collision           (inc_collision)
   );
@@ -382,6 +388,9 @@ module dssm #(
     .write_antenna        (write_antenna),
     .write_memory         (write_memory),
     .write_half           (write_address[10]),
+    .write_slot           (write_slot),
+    .symbol_start         (symbol_start),
+    .symbol_parity        (symbol_parity),
     .drop                 (nr_drop),
     .drop_antenna         (target_antenna),
     .read_valid           (egress_read_valid),

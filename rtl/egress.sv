@@ -11,6 +11,10 @@ module egress #(
   input  logic [2:0]  write_antenna,
   input  logic [2:0]  write_memory,
   input  logic        write_half,
+  input  logic        write_slot,
+
+  input  logic        symbol_start,
+  input  logic        symbol_parity,
 
   input  logic        drop,
   input  logic [2:0]  drop_antenna,
@@ -38,6 +42,31 @@ module egress #(
   localparam int RECORDS = 8;
   localparam int POINTER_W = $clog2(RECORDS);
 
+  import dssm_pkg::*;
+
+  // The next symbol first writes a grid memory in the slot after its forward frame has
+  // read the first grid placed there, WRITE_LAG cycles after its forward start.
+  localparam int WRITE_LAG = 40;
+
+  // An output's reads end READ_SPAN cycles after the cycle its start is decided in:
+  // one to take it, 1,024 reads, one for the registered check and a small allowance.
+  localparam int READ_SPAN = 1024 + 2 + 2;
+
+  function automatic int first_write(input int memory);
+    int cycles;
+    cycles = 1024 * (ANTENNAS + 1) + WRITE_LAG;
+    for (int k = ANTENNAS - 1; k >= 0; k--) begin
+      if (grid_place(ANTENNAS, 3'(k)) >> 1 == 4'(memory)) begin
+        cycles = 1024 * (k + 1) + WRITE_LAG;
+      end
+    end
+    return cycles;
+  endfunction
+
+  localparam int NEXT_LIMIT [3] = '{first_write(MEMORY_GRID0) - READ_SPAN,
+                                     first_write(MEMORY_GRID1) - READ_SPAN,
+                                     first_write(MEMORY_GRID2) - READ_SPAN};
+
   logic                 complete;
   logic [RECORDS-1:0]   record_valid;
   logic [RECORDS-1:0]   record_hit;
@@ -45,6 +74,13 @@ module egress #(
   logic [2:0]           record_antenna [RECORDS];
   logic [2:0]           record_memory [RECORDS];
   logic                 record_half [RECORDS];
+  logic                 record_slot [RECORDS];
+  logic [RECORDS-1:0]   record_fit;
+  logic [12:0]          since_start;
+  logic                 since_clk;
+  logic                 since_enable;
+  logic [2:0]           fit_next;
+  logic                 skip;
   logic [POINTER_W:0]   record_write_pointer;
   logic [POINTER_W:0]   record_read_pointer;
   logic [POINTER_W:0]   record_next_pointer;
@@ -111,8 +147,9 @@ module egress #(
 
   assign head_valid = ~records_empty & record_valid[head];
   assign head_gone = ~records_empty & ~record_valid[head];
-  assign take = head_valid & ~record_hit[head] & head_ready & read_free;
-  assign advance = take | head_gone;
+  assign take = head_valid & record_fit[head] & ~record_hit[head] & head_ready & read_free;
+  assign skip = head_valid & ~record_fit[head] & ~(|record_hit) & head_ready & read_free;
+  assign advance = take | skip | head_gone;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,6 +182,54 @@ module egress #(
     record_antenna[record_write_pointer[POINTER_W-1:0]] <= write_antenna;
     record_memory[record_write_pointer[POINTER_W-1:0]] <= write_memory;
     record_half[record_write_pointer[POINTER_W-1:0]] <= write_half;
+    record_slot[record_write_pointer[POINTER_W-1:0]] <= write_slot;
+  end
+
+  // cycles since the present symbol's forward start, held at the top
+  assign since_enable = symbol_start | ~(&since_start) | ~rst_n;
+
+  clock_gate u_since_gate (
+    .clk         (clk),
+    .enable      (since_enable),
+    .test_enable (test_enable),
+    .gated_clk   (since_clk)
+  );
+
+  always_ff @(posedge since_clk) begin
+    if (!rst_n) begin
+      since_start <= '1;
+    end else if (symbol_start) begin
+      since_start <= '0;
+    end else begin
+      since_start <= since_start + 13'd1;
+    end
+  end
+
+  // An output starts only if its reads end before the next symbol first writes its
+  // memory, and is abandoned unsent otherwise. Until the next forward start that write
+  // is more than READ_SPAN cycles away on every memory, so only records of the symbol
+  // before the present one are checked, against the count since the forward start.
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      fit_next[g] = since_start <= 13'(NEXT_LIMIT[g]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      logic       incoming;
+      logic [2:0] memory;
+      logic       current;
+      incoming = complete & (record_write_pointer[POINTER_W-1:0] == POINTER_W'(i));
+      memory = incoming ? write_memory : record_memory[i];
+      current = (incoming ? write_slot : record_slot[i]) == symbol_parity;
+      record_fit[i] <= current;
+      for (int g = 0; g < 3; g++) begin
+        if (!current && memory == MEMORY_GRID0 + 3'(g)) begin
+          record_fit[i] <= fit_next[g];
+        end
+      end
+    end
   end
 
   // At five antennas output a + 1 is written to the other half of output a's memory,
@@ -225,7 +310,7 @@ module egress #(
       inc_egress_abandoned <= 1'b0;
     end else begin
       credit <= credit + {3'd0, read_fire} - {3'd0, pop};
-      inc_egress_abandoned <= (|record_hit) | cut;
+      inc_egress_abandoned <= (|record_hit) | cut | skip;
     end
   end
 
