@@ -148,7 +148,8 @@ module egress #(
   assign head_valid = ~records_empty & record_valid[head];
   assign head_gone = ~records_empty & ~record_valid[head];
   assign take = head_valid & record_fit[head] & ~record_hit[head] & head_ready & read_free;
-  assign skip = head_valid & ~record_fit[head] & ~(|record_hit) & head_ready & read_free;
+  // a skip waits for a cycle without a cut, so that each abandoned output counts once
+  assign skip = head_valid & ~record_fit[head] & ~(|record_hit) & head_ready & (~reading | read_end);
   assign advance = take | skip | head_gone;
 
   always_ff @(posedge clk) begin
