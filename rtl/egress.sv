@@ -63,9 +63,13 @@ module egress #(
     return cycles;
   endfunction
 
-  localparam int NEXT_LIMIT [3] = '{first_write(MEMORY_GRID0) - READ_SPAN,
-                                     first_write(MEMORY_GRID1) - READ_SPAN,
-                                     first_write(MEMORY_GRID2) - READ_SPAN};
+  // The count is 0 in the cycle after the forward start and the check is registered, so
+  // a take comes two cycles after the count it was decided on. The limits are 3 less than
+  // the start window, so that an output is taken fewer than first_write - READ_SPAN cycles
+  // after the forward start.
+  localparam int NEXT_LIMIT [3] = '{first_write(MEMORY_GRID0) - READ_SPAN - 3,
+                                     first_write(MEMORY_GRID1) - READ_SPAN - 3,
+                                     first_write(MEMORY_GRID2) - READ_SPAN - 3};
 
   logic                 complete;
   logic [RECORDS-1:0]   record_valid;
