@@ -21,16 +21,16 @@ Function
 
 The block handles one symbol at a time for all antennas. The parameter
 ``ANTENNAS`` sets the number of antenna-carriers. The block is built with 4,
-and 3 is also accepted (see `Antenna count`_).
+and 3 and 5 are also accepted (see `Antenna count`_).
 
 LTE ingress receives the antennas' samples round-robin on one 32-bit stream
 with an antenna tag. A symbol strobe marks the first sample of each symbol,
 cyclic prefix included. The cyclic prefix is dropped, and the 1,024 useful
-samples of each antenna are written to that antenna's memory.
+samples of each antenna are written to one half of a sample memory.
 
 Once the last antenna's last useful sample has been written, the pipeline runs
 the forward transform of each antenna in turn and writes each result as a grid
-to the upper half of the same antenna memory. Each grid word carries owner flags
+to one half of a grid memory. Each grid word carries owner flags
 that record whether the RE is reserved for LTE (control region or cell-specific
 reference signal) and which physical resource block (PRB) it belongs to.
 
@@ -38,8 +38,10 @@ For the inverse transforms the grid is read in ascending frequency. NR ingest
 supplies the NR REs of the same antenna in the same order, expanded from block
 floating point to 16 bits. For each RE the merge takes the NR value where NR
 owns the RE and the LTE value elsewhere, and counts a collision where the loser
-carries signal. The inverse transform writes the time samples to the reorder
-memory, from which egress sends them in natural order with the antenna tag.
+carries signal. The inverse transform writes the time samples into a grid
+half that has already been read, from which egress sends them in natural order
+with the antenna tag. The memories and their roles are described in
+`Memories`_.
 
 Configuration and counters are accessed over AHB-Lite on the fabric clock.
 Configuration is written to register storage and applied by a commit. At each
@@ -163,7 +165,7 @@ The transform output is in bit-reversed order. Output position ``p`` holds bin
 of the inverse transform.
 
 The forward output for bin ``k`` is stored at grid offset ``j = k XOR 512``,
-which is memory address ``1024 + j``. Bin ``k`` has the frequency ``k`` for
+which is word ``j`` of the grid's half. Bin ``k`` has the frequency ``k`` for
 ``k`` below 512 and ``k - 1024`` above, so the offset ``j`` has the frequency
 ``f = j - 512`` (-512 to 511), and a rising read of the grid is in ascending
 frequency. The inverse reads the grid at ``j`` = 0 to 1023 in order, because NR
@@ -320,8 +322,9 @@ at most 48. The pipeline has no backpressure.
 When no frame is ready and the pipeline still holds a frame whose output is not
 complete, the sequencer feeds flush samples (valid zeros with no memory read)
 until the output is complete or a new frame starts. Otherwise no valid enters
-and the stages' clock gates stay closed. Neither reads nor flush samples are
-issued while the grid-write queue is backed up (see `Memories`_).
+and the stages' clock gates stay closed. At three antennas neither reads nor
+flush samples are issued while the grid-write queue is backed up (see
+`Memories`_).
 
 Frame marker and descriptor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,16 +345,15 @@ with output position 0 and is held for the frame's 1,024 outputs.
      - Field
    * - [0]
      - direction, 1 for inverse
-   * - [2:1]
+   * - [3:1]
      - antenna
-   * - [3]
-     - context slot of the symbol
    * - [4]
-     - destination, 1 for the reorder memory (inverse), 0 for the grid (forward)
-   * - [5]
-     - reorder half
-   * - [7:6]
+     - context slot of the symbol
+   * - [7:5]
      - zero
+
+The memory and half that the frame's outputs are written to follow from the
+direction and the antenna by the placement table (see `Memories`_).
 
 Timing structure
 ~~~~~~~~~~~~~~~~
@@ -381,11 +383,11 @@ The carrier has 50 PRBs of 12 REs, 600 REs in all. RE ``r`` (0 to 599) lies at
 the REs cover -300 to -1 and +1 to +300, and PRB ``r / 12`` never straddles DC.
 The bin at DC and the bins with ``|f|`` above 300 are guard and hold no RE.
 
-Each grid word (addresses 1024 to 2047) holds the sample in bits [31:0] and
-seven owner flags in bits [38:32]. Bit 38 (reserved) is set where the RE is in
-the control region or carries a CRS, and LTE then owns the RE whatever the map
-says. Bits [37:32] hold the PRB index of 0 to 49, or 63 for guard and DC. The
-time-sample words (addresses 0 to 1023) hold zero in bits [38:32]. The
+Each grid word holds the sample in bits [31:0] and seven owner flags in bits
+[38:32]. Bit 38 (reserved) is set where the RE is in the control region or
+carries a CRS, and LTE then owns the RE whatever the map says. Bits [37:32]
+hold the PRB index of 0 to 49, or 63 for guard and DC. Time-sample words,
+written by ingress or as inverse outputs, hold zero in bits [38:32]. The
 architecture plan gives the grid word seven flag bits, and this layout fixes
 them.
 
@@ -470,8 +472,8 @@ After a core reset, and once the configuration has arrived, ingress waits for
 a strobe with ``sym_frame``. The symbol number and subframe advance at each
 strobe and are set to 0 by a strobe with ``sym_frame``. On each antenna the
 first CP samples after a strobe are dropped (CP is 80 for symbols 0 and 7 and
-72 for the others), the next 1,024 are written to addresses 0 to 1023, and
-later ones are ignored.
+72 for the others), the next 1,024 are written to the antenna's half of its
+sample memory (see `Memories`_), and later ones are ignored.
 
 Time t0 is the cycle in which the last antenna's 1,024th useful sample is
 accepted. The symbol is then scheduled, and SYMBOLS counts one. A symbol whose
@@ -494,89 +496,160 @@ strobe after that comes later still.
 Frames
 ~~~~~~
 
+``A`` is ``ANTENNAS``. Feed cycles are counted in slots of 1,024. Slot ``k``
+of a symbol holds the feed cycles t0 + ``s`` + 1024 ``k`` to
+t0 + ``s`` + 1024 ``k`` + 1023 when no frame waits.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 22 43 35
 
    * - Frames
      - Start
      - Source and destination
    * - F0 to F\ :sub:`A-1`
-     - back to back from t0 + ``s``, never waiting
-     - time samples of each antenna to its grid
+     - slots 0 to ``A`` - 1, back to back from t0 + ``s``, never waiting
+     - time samples of antenna ``a`` to grid ``a``
    * - I0
-     - right after the last forward frame
-     - grid of antenna 0, merged with NR, to reorder half 0
-   * - I1 to I\ :sub:`A-1`
-     - when the egress of the previous antenna has started and the frame's own
-       reorder half has been completely sent
-     - grid of the antenna, merged with NR, to reorder half ``a mod 2``
+     - slot ``A``, right after the last forward frame
+     - grid 0 merged with NR to output 0
+   * - I1
+     - slot ``A`` + 1, right after I0
+     - grid 1 merged with NR to output 1
+   * - I2 to I\ :sub:`A-1`
+     - right after the previous inverse frame, except that at three and four
+       antennas exactly ``D`` flush samples are fed between the end of I1 and
+       the start of I2
+     - grid ``a`` merged with NR to output ``a``
    * - flush
      - when no frame is ready and an output is incomplete
      - zeros, no memory read, no destination
 
-``A`` is ``ANTENNAS`` and ``s`` is at most 8. I0 also waits until half 0 has
-been completely sent, which it has when egress keeps up.
+The memory and half of each grid and output are given in `Memories`_. A
+frame's outputs are written while the next frame or the flush samples are fed,
+``R`` cycles late. Inverse frames never wait for egress. They wait only for NR
+REs that have not arrived, up to the NR deadline, and at three antennas for
+the port of ``u_sample1`` when the next symbol's ingress takes it (I2). After
+an inverse frame that no frame follows, flush samples push its outputs out.
 
 Budgets
 ~~~~~~~
 
-``R`` is the number of register stages from a memory read to the memory write
-of the same sample, wrappers, merge and ``PIPE_CYCLES`` included. Output
-position ``p`` of a frame is written ``R`` cycles after the read of its input
-position ``p + 1023``. The budgets below are for four antennas.
+The budgets use four offsets of the RTL.
 
-1. **Grid write-back against the next ingress.** F3 starts at t0 + ``s`` + 3,072
-   and reads its last sample at t0 + ``s`` + 4,095. Its last output leaves
-   1,023 advances later, so the last grid write lands at
-   t0 + ``s`` + 5,118 + ``R``. The next symbol's first useful sample can arrive
-   at t0 + 5,200 and may go to any antenna memory, and ingress has no
-   backpressure. With sections on time and egress not held, the write lands
-   first when ``s + R`` is at most 81. The design sets ``s`` at most 8 and
-   ``R`` at most 64. The latency bound alone would allow about 250.
-   When I0 waits for NR REs, F3's last results leave only as I0's samples
-   push them, so the write-back can run past t0 + 5,200. Grid writes then wait
+* ``s`` is the number of cycles from t0 to the read of F0's position 0. It is
+  3, and the counter of the drop rule relies on it.
+* ``R`` is the number of register stages from a memory read request to the
+  memory write request of the same sample, wrappers, merge and ``PIPE_CYCLES``
+  included. Output position ``p`` of a frame is written ``R`` cycles after the
+  read of its input position ``p + 1023``. On the present path ``R`` is 39
+  (estimate): 3 cycles of memory read, 1 in the feed's return queue, 3 of
+  merge, the 27 of ``PIPE_CYCLES``, 1 for the output position, 3 of owner
+  flags and 1 write register.
+* ``g`` is the number of cycles from the write request of an output's last
+  sample to egress's first read request of that output, when egress is idle.
+* ``e`` is the number of cycles from that last write request to ``eg_valid``
+  with time index 0. It is ``g`` plus the memory read and the egress queue
+  and port registers.
+
+1. **Outputs.** A frame in slot ``k`` writes its output position ``p`` at
+   t0 + ``s`` + ``R`` + 1024 (``k`` + 1) + ``p`` - 1 and its last output at
+   t0 + ``s`` + ``R`` + 1024 ``k`` + 2046. At three and four antennas the
+   outputs of I2 and later come ``D`` cycles later. An output is complete when
+   its last sample has been written.
+
+2. **Latency.** Output 0 is complete at
+   t0 + ``s`` + ``R`` + 1024 ``A`` + 2046 and its first sample leaves ``e``
+   cycles later. No term varies with the traffic: the forward frames never
+   wait, I0 and I1 read grid memories, which ingress never writes, I1's reads
+   push I0's outputs out at one per cycle, and the ``D`` flush samples come
+   after I1. With sections on time and egress not held the latency is therefore
+   constant, at 1024 ``A`` + 2046 + ``s`` + ``R`` + ``e`` cycles. The
+   requirements bound it at 1,024 (``A`` + 2) + 256, which leaves
+   ``s`` + ``R`` + ``e`` at most 258 at every antenna count. At four antennas
+   output 0 is written at the same cycles as in the previous design, whose
+   egress path gave 6,192 cycles in bench run workload (run record
+   signoff-09), that is ``s`` + ``R`` + ``e`` = 50. With an egress path of
+   about the same length the latency is about 5,170, 6,190 and 7,220 cycles at
+   three, four and five antennas (estimate), against 5,376, 6,400 and 7,424.
+   The measured figure is printed by bench run workload and by the bench at
+   three and five antennas.
+
+3. **Throughput.** Egress sends each output as soon as it is complete and the
+   one before it has been sent. The antenna-symbols of a symbol therefore start
+   1,024 cycles apart, with ``D`` cycles more between outputs 1 and 2 at three
+   and four antennas, and 2,048 cycles between outputs 0 and 1 at five
+   antennas, where output 1 waits for output 2 (see the interface
+   specification, section Egress framing). The bound is 3,200 cycles per
+   antenna-symbol.
+
+4. **Flush samples before I2.** At three and four antennas output 0 (the low
+   half of ``u_grid0``) and output 2 (its high half) share a memory. Output 0's
+   last egress read would come at its completion + ``g`` + 1023. With I2 right
+   after I1, output 2's first write comes at output 0's completion + 1025, and
+   a write wins the port, so the two would meet for ``g`` - 1 cycles and
+   output 0's last reads would wait a whole slot for output 2's writes (the
+   review table, DR25). The sequencer therefore feeds ``D`` = ``g`` - 1 flush
+   samples between I1 and I2, which delays output 2's first write past output
+   0's last read. The flush samples push out only I1's last outputs, so
+   neither output 0 nor the latency moves. ``D`` takes no margin beyond
+   ``g`` - 1. The RTL feeds ``D`` = 2 flush samples, for ``g`` = 3 on its
+   egress path (estimate until the bench measures the gap).
+
+5. **Next symbol at normal spacing.** Strobes 13,000 cycles apart with samples
+   at one per cycle give a next t0 at least 13,000 - 8 ``A`` cycles later,
+   because a symbol with CP 80 may be followed by one with CP 72. The last
+   inverse frame is fed by t0 + ``s`` + 2,048 ``A`` + ``D`` plus the read
+   waits at three antennas (at most 512). That leaves 6,320 - ``D``,
+   4,776 - ``D`` and 2,720 cycles before the next forward frames at three, four
+   and five antennas.
+
+6. **Next symbol at full rate after a slow one.** The stream contract alone
+   allows the next t0 only 5,200 + 1024 ``A`` - 1 cycles after t0 (8,271,
+   9,295 and 10,319 at three, four and five antennas), when one symbol is sent
+   slowly and the next at full rate from t0 + 5,200. The schedule meets this
+   case with no drop, no abandoned output and the latency unchanged (the review
+   table, DR22 and DR23). The last inverse frame starts as follows, with this
+   margin under the drop rule below:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 16 28 28 28
+
+      * - ``A``
+        - last inverse starts at
+        - next t0
+        - margin of the drop rule
+      * - 3
+        - t0 + ``s`` + 5,120 + ``D``
+        - t0 + 8,271
+        - 1,551 - ``s`` - ``D``
+      * - 4
+        - t0 + ``s`` + 7,168 + ``D``
+        - t0 + 9,295
+        - 1,039 - ``s`` - ``D``
+      * - 5
+        - t0 + ``s`` + 9,216
+        - t0 + 10,319
+        - 15 - ``s``, which is 12
+
+   At five antennas the margin is 12 cycles, so in this case a wait of I0 to I3
+   for NR REs of more than 12 cycles in all drops I4. The next symbol's first
+   grid writes come after the last egress reads of every output on the same
+   memory, 1,104 - ``D`` - ``g`` cycles after output 2's last read of
+   ``u_grid0`` at three and four antennas, and 80 - ``g`` cycles after the
+   last reads of outputs 2 and 4 at five antennas. These margins bound the
+   egress hold in this case (see the interface specification, section Egress
+   framing).
+
+7. **Write-back against the next ingress.** At four and five antennas the
+   forward outputs go to grid memories, which ingress never writes. At three
+   antennas grid 2 goes to the high half of ``u_sample1``, whose low half takes
+   antenna 2's samples. F2's last grid write is at t0 + ``s`` + ``R`` + 4,094,
+   before the next symbol's first useful sample at t0 + 5,200 at the earliest.
+   When I0 waits for NR REs, F2's last results leave only as I0's samples push
+   them, so the write-back can run past t0 + 5,200. Those grid writes then wait
    in the grid-write queue behind ingress (see `Memories`_), and none is lost.
-   When I0 waits for its reorder half, flush samples push F3 out instead.
-
-2. **Latency.** I0 reads antenna 0 from t0 + ``s`` + 4,096 to
-   t0 + ``s`` + 5,119, which ends before any new ingress can arrive, so I0
-   never waits for the port. Its last reorder write lands at
-   t0 + ``s`` + 6,142 + ``R``, and egress starts after it, a few cycles later
-   for the reorder read. With ``s + R`` near 72 the first output leaves at
-   about t0 + 6,220 (estimate). All terms are fixed when sections are on time
-   and egress is not held, so the latency is constant. The requirements bound
-   it at 1,024 x (``A`` + 2) + 256 = 6,400 cycles, which leaves about 180
-   cycles. The measured figure is printed by bench run workload.
-
-3. **Throughput.** The reorder memory has one port, and each antenna-symbol
-   uses it for 1,024 writes and 1,024 reads. I\ :sub:`a` starts when the egress
-   of antenna ``a - 1`` starts. Its 1,024 inputs take 1,024 cycles, its last
-   output is written 1,023 + ``R`` cycles later, and its egress follows. The
-   egress of consecutive antennas therefore starts about 2,048 + ``R`` cycles
-   apart, about 2,110 at ``R`` = 64 (estimate). When the next symbol's samples
-   arrive during a read, ingress takes the antenna memory's port in one cycle
-   out of four, which adds up to 1,024 / 3 = 341 cycles, still below the bound
-   of 3,200 cycles per antenna-symbol. The measured figure is printed by bench
-   run workload.
-
-4. **End of the last inverse.** I3's last input is read at about
-   t0 + ``s`` + 4,096 + 3 x (2,047 + ``R``) + 1,023 plus the read bubbles,
-   that is t0 + ``s`` + 11,260 + 3\ ``R`` plus the bubbles. With strobes 13,000
-   cycles apart and each symbol's samples sent at one per cycle from its strobe,
-   the next symbol's useful samples arrive during I2 and I3 and cost about 500
-   bubbles, so I3 ends near t0 + 11,960 (estimate). A symbol with CP 80
-   followed by one with CP 72 brings the next t0 4 x 8 = 32 cycles closer, at
-   13,000 - 32 = 12,968 cycles. About 1,000 cycles remain before the next
-   forward frames.
-
-5. **Closer symbols.** The stream contract alone allows the next t0 only
-   5,200 + 4,095 = 9,295 cycles after t0, when one symbol is sent slowly and the
-   next at full rate. The present schedule does not fit that, so the block
-   stays correct and counts a loss instead (drop rule below). At the planned
-   ``s`` and ``R``, I1 still starts and I2 and I3 are dropped (INVERSE_DROPS
-   counts two). Bench run compressed shows this case. The requirements allow
-   no loss here, so the case is open (see `Open cases`_).
 
 Drop rule
 ~~~~~~~~~
@@ -595,27 +668,34 @@ leaves at least 5,200 cycles before the next symbol's first useful sample.
 decreases. The sequencer keeps ``E`` less the present cycle in a counter that
 is loaded with 1024 ``A`` at t0 and at each strobe and falls by one for each
 useful sample written. While ``U`` is 0 that value lies below the bound and
-above every margin below, so the outcome is the same. An inverse frame can start at cycle ``T`` only if
+above every margin below, so the outcome is the same. An inverse frame can
+start at cycle ``T`` only if
 
-``T + 1024 + floor(1024 / (A - 1)) + 64 <= E``
+``T + 1024 + B + 64 + s <= E``
 
-The middle term covers one port cycle in ``A`` taken by ingress on the
-antenna memory, and 64 covers the read and merge registers ahead of the
-pipeline. A frame that may not start is dropped. INVERSE_DROPS counts one, its
+with ``B`` = floor(1024 / (``A`` - 1)) = 512 at three antennas and ``B`` = 0
+at four and five. At three antennas I2 reads ``u_sample1``, whose low half the
+next symbol's ingress writes in one cycle out of three, and ``B`` covers the
+reads that wait for it. At four and five antennas no inverse read meets
+ingress. The term 64 covers the read and merge registers ahead of the
+pipeline. The term ``s`` keeps a strobe at t0' + 1, which writes the context
+slot of the symbol before t0', from changing that slot while the symbol's last
+merge still reads it.
+
+A frame that may not start is dropped. INVERSE_DROPS counts one, its
 antenna-symbol is never sent, and its NR sections are discarded. The later
-antennas of the same symbol are dropped too, each counted. An inverse frame
-that is still waiting for its reorder half when the next symbol's forward
-frames start is dropped at that point at the latest. The rule also ends
-the case of a long egress stall, in which the next inverse cannot start until
-its reorder half has been sent (the review table, DR5 and DR6).
+antennas of the same symbol are dropped too, each counted. Under the stream
+contract the rule binds only when NR REs are late (see budget 6). Egress
+backpressure never drops a frame, because inverse frames do not wait for
+egress.
 
 At the gateway's sample rate (15.36 Msample/s for each antenna, about one
 useful sample in 18 cycles) the bound moves on with every cycle that brings no
 sample, and no frame is dropped. Only a symbol sent at full rate from
-t0 + 5,200 on brings ``E`` down to t0 + 9,295 + ``s``, the case of budget 5.
-An earlier form of the rule fixed ``E`` at the next symbol's first useful
-sample plus 4,095 + ``s``, which dropped I2 and I3 of every symbol at the
-gateway's rate (the review table, DR17).
+t0 + 5,200 on brings ``E`` down to t0 + 5,199 + 1024 ``A`` + ``s``, the case
+of budget 6. An earlier form of the rule fixed ``E`` at the next symbol's
+first useful sample plus 4,095 + ``s``, which dropped I2 and I3 of every symbol
+at the gateway's rate (the review table, DR17).
 
 NR deadline
 ~~~~~~~~~~~
@@ -624,11 +704,12 @@ An inverse frame waits for NR REs that have not arrived, with no advance. While
 a frame is being fed, with ``remaining`` the number of its positions not yet
 fed, the frame stops waiting when
 
-``now + remaining + floor(remaining / (A - 1)) + 64 >= E``
+``now + remaining + B_r + 64 + s >= E``
 
-From then on the remaining NR REs of the frame are taken as 0 and NR_LATE
-counts one for the frame. The frame therefore always ends before the next
-forward frames.
+with ``B_r`` = floor(``remaining`` / (``A`` - 1)) at three antennas and 0 at
+four and five. From then on the remaining NR REs of the frame are taken as 0
+and NR_LATE counts one for the frame. The frame therefore always ends before
+the next forward frames.
 
 Stream contract
 ~~~~~~~~~~~~~~~
@@ -638,134 +719,359 @@ sample of each antenna per turn in ascending antenna order, at most one sample
 per cycle. It must leave at least 5,200 cycles between one symbol's last useful
 sample and the next symbol's first useful sample, and start symbols at least
 13,000 cycles apart. The requirements give the two spacings, and round-robin
-is this specification's addition. It limits the port cycles that ingress takes
-from an inverse read to one in ``A``, which the drop rule and the NR deadline
-count on. A burst of samples for one antenna would stall that antenna's inverse
-for as long as the burst lasts. Under the stream contract the grid-write queue
-never overflows, so no grid write is lost, and every inverse that starts ends
-before the next forward frames.
+is this specification's addition. At three antennas it limits the port cycles
+that ingress takes on ``u_sample1`` to one in three, which the drop rule, the
+NR deadline and the grid-write queue count on. A burst of samples for antenna 2
+would stall I2 for as long as the burst lasts. At four and five antennas no
+inverse read or grid write meets ingress.
 
-Open cases
-~~~~~~~~~~
-
-Two cases of the requirements are not met by the present schedule. Both are
-listed as open items of the project, and neither is covered by a passing test.
-
-**A symbol at full rate after a slow one (budget 5).** The next t0 can come
-9,295 cycles after t0, and the present schedule then drops I2 and I3. Sending
-every antenna without loss and with constant latency would need all four
-inverse frames fed by t0 + 9,295 + ``s``. The frames themselves take 8,192
-advances from t0 + ``s``, and the inverse reads of antennas 1 to 3 lose about
-one cycle in four to the next symbol's ingress, about 680 cycles in all, which
-still fits. Two limits of the present memories stand in the way:
-
-* The reorder memory takes a write and a read for every output sample, so
-  egress of consecutive antennas starts at least 2,048 cycles apart. Inverse
-  outputs must therefore alternate between the reorder memory and grid halves
-  that their inverse frame has already read, with a write queue behind
-  ingress, so that inverse frames can follow each other directly.
-* I0's outputs leave the pipeline only as I1's samples push them. I1 reads an
-  antenna memory that the next symbol's ingress also writes, so with the next
-  symbol at full rate I0's last output is written about 320 cycles later than
-  with a flush, and the first output comes about t0 + 6,510, beyond the
-  latency bound of 6,400 and no longer constant. Flushing after I0 instead
-  costs 1,023 advances, and the frames then need about 9,900 cycles against
-  9,295. The frame after I0 must therefore read a memory that ingress does
-  not write.
-
-A schedule that meets both needs the roles of the five 2048-word memories to
-change from symbol to symbol (for example, one antenna's grid kept in the
-reorder memory), which is a change of the architecture plan and gets its own
-review before any RTL.
-
-**Five antennas.** The requirements accept 3 to 5 antennas, and ``ANTENNAS``
-of 5 is refused at elaboration. A fifth antenna needs a fifth antenna memory
-(ten macros) and the grid-write queue of the present design for F4's
-write-back, which meets the next ingress at full rate. At normal spacing the
-ten frames fit. With the next symbol at full rate from t0 + 5,200, its t0 can
-come 5,200 + 5,119 = 10,319 cycles after t0, while the ten frames need 10,240
-advances and the inverse reads lose about 1,200 further cycles to ingress on
-the one-port antenna memories. So five antennas need the same change of
-memory roles, with the latency budgeted against 1,024 x 7 + 256 = 7,424
-cycles.
-
-Test plan entries for both cases are in `Verification`_.
+Under the stream contract, with sections on time and egress held no longer
+than the interface specification allows (section Egress framing), every
+antenna-symbol is sent, none is dropped or abandoned, the latency is constant,
+and no grid write is lost.
 
 Memories
 --------
 
 Each macro sits behind a wrapper that drives each macro input from a
-flip-flop and registers each output before any logic. The macro clock comes
-from a clock gate enabled by the registered access enable. The fakeram Liberty
-charges 1.345 pJ on every clock edge, about 3 mW a macro if clocked every
-cycle, twice what the requirements assume, so the clock runs only on accesses
-(the review table, DR15).
+flip-flop and registers each output before any logic. A read returns its data
+3 cycles after the request. The macro clock comes from a clock gate enabled by
+the registered access enable. The fakeram Liberty charges 1.345 pJ on every
+clock edge, about 3 mW a macro if clocked every cycle, twice what the
+requirements assume, so the clock runs only on accesses (the review table,
+DR15).
+
+Memory roles
+~~~~~~~~~~~~
+
+The requirements list one 2048-word memory per antenna, holding its samples
+and its grid, and one reorder memory. This design departs from that list of
+roles. It keeps the macro set exactly as listed, ``A`` + 1 fakeram7_2048x39
+(five at four antennas) with the same size, port type and power, and gives
+them other roles: sample memories, which only ingress writes, and grid
+memories, which hold the grids and the inverse outputs. The reason is given in
+the architecture plan, section Revision 2, and in the review table, DR27.
+
+With the listed roles no schedule sends every antenna-symbol with a constant
+latency within the bound when a slow symbol is followed by one at full rate
+(budget 6 of the schedule). The eight frames take 8,192 advances, which fits
+before the next t0 at t0 + 9,295, but two limits of those memories stand in
+the way.
+
+* The reorder memory takes a write and a read for every output sample, so
+  inverse frames start at least 2,048 cycles apart. The previous design
+  therefore dropped I2 and I3 in this case.
+* The frame after I0 reads an antenna memory that the next symbol's ingress
+  writes in one cycle out of four. I0's last output, pushed out by that frame,
+  was then written about 320 cycles later, and the first output came at about
+  t0 + 6,510, past the bound of 6,400 and no longer constant. Flushing after
+  I0 instead costs 1,023 advances, and the frames then need about 9,900 cycles.
+
+Five antennas fail for the same reasons, with the next t0 at t0 + 10,319 and
+ten frames of 10,240 advances. With the new roles the forward reads end at
+t0 + ``s`` + 1024 ``A`` - 1, before the next ingress at t0 + 5,200 for any
+``A`` up to 5. At four and five antennas no inverse read meets ingress, and
+each output is written into a grid half that has already been read, so inverse
+frames follow each other directly.
+
+Instances
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 28 22 20
+   :widths: 16 20 10 54
 
    * - Instance
      - Macro
+     - ``A``
      - Content
-     - Accesses per symbol
-     - Arbitration
-   * - ``u_ant0`` to ``u_ant3``
+   * - ``u_sample0``
      - fakeram7_2048x39, one port
-     - addresses 0 to 1023 the antenna's time samples, 1024 to 2047 its grid
-       with owner flags
-     - 1,024 ingress writes, 1,024 forward reads, 1,024 grid writes, 1,024
-       inverse reads
-     - an ingress write wins, then the oldest queued grid write, then a read,
-       which waits
-   * - ``u_reorder``
+     - 3, 4, 5
+     - low half antenna 0's time samples, high half antenna 1's
+   * - ``u_sample1``
      - fakeram7_2048x39, one port
-     - two halves used in turn, each one antenna's time-domain output
-     - per antenna-symbol 1,024 writes at ``1024 h + bitrev10(p)`` and 1,024
-       reads in natural order
-     - a write wins, an egress read waits
+     - 3, 4, 5
+     - low half antenna 2's time samples, high half antenna 3's at four and
+       five antennas and grid 2 at three
+   * - ``u_sample2``
+     - fakeram7_2048x39, one port
+     - 5
+     - low half antenna 4's time samples, high half unused
+   * - ``u_grid0`` (P)
+     - fakeram7_2048x39, one port
+     - 3, 4, 5
+     - grids and outputs (table below)
+   * - ``u_grid1`` (Q)
+     - fakeram7_2048x39, one port
+     - 3, 4, 5
+     - grids and outputs
+   * - ``u_grid2`` (Z)
+     - fakeram7_2048x39, one port
+     - 4, 5
+     - grids and outputs
    * - ``u_dl512``
      - fakeram7_64x256, one port
-     - stage 1 delay line, eight samples a word
-     - one read and one write every eight advances, 1,024 each for eight frames
-     - fixed by the advance count
+     - all
+     - stage 1 delay line, eight samples a word, one read and one write every
+       eight advances, the order fixed by the advance count
    * - ``u_dl256``
      - fakeregfile_128x64, 1R1W
-     - stage 2 delay line, two samples a word
-     - one read and one write every two advances, 4,096 each
-     - separate ports
+     - all
+     - stage 2 delay line, two samples a word, one read and one write every two
+       advances on separate ports
    * - ``u_dl128``
      - fakeregfile_64x64, 1R1W
-     - stage 3 delay line, two samples a word
-     - one read and one write every two advances, 4,096 each
-     - separate ports
+     - all
+     - stage 3 delay line, two samples a word, as ``u_dl256``
    * - ``u_dl64``
      - fakeregfile_64x64, 1R1W
-     - stage 4 delay line, one sample a word
-     - one read and one write every advance, 8,192 each
-     - separate ports
+     - all
+     - stage 4 delay line, one sample a word, one read and one write every
+       advance
 
-The delay-line counts are for the eight frames of a symbol and grow with the
-flush advances. Under the stream contract the accesses that meet are the
-inverse reads of antennas 1 to 3 and the next symbol's ingress writes, F3's
-grid writes and the next ingress when I0 has waited for NR REs, and the
-reorder writes and egress reads after egress backpressure.
+The bank therefore holds ``A`` + 1 2048-word macros: four, five and six at
+three, four and five antennas.
 
-Grid writes pass through a queue of 24 entries in front of the antenna
-memories. A grid write goes to its memory in a cycle in which no ingress write
-is on that memory, oldest first, and otherwise waits in the queue. Once the
-queue holds 8 entries, no new memory read and no flush sample is issued. At
-most 44 samples are then on their way to the queue: up to 8 outstanding reads,
-3 merge stages, the 27 cycles of ``PIPE_CYCLES`` and 6 output stages. Under
-the stream contract only the last forward frame's write-back can meet ingress,
-so the queued writes are for one memory, which takes at most one ingress write
-in ``A`` cycles. The queue then grows by at most floor((44 + ``A`` - 1) /
-``A``) more entries, 11 with four antennas and 15 with three, to a peak of 19
-or 23, and never overflows. A grid write that finds it full, which only a
-breach of the contract can cause, is lost and counted in GRID_WRITES_LOST.
-Each added cycle of pipeline latency needs one more entry. The outcomes seen at
-the ports are listed in the interface specification, section Concurrent
-requests.
+Addresses
+~~~~~~~~~
+
+Ingress writes useful sample ``n`` of antenna ``a`` at address 1024 (``a`` mod
+2) + ``n`` of sample memory floor(``a`` / 2), that is ``u_sample0`` for
+antennas 0 and 1, ``u_sample1`` for 2 and 3 and ``u_sample2`` for 4. Nothing
+else writes a sample memory, except grid 2 at three antennas. A grid or an
+output occupies one half ``h`` of a memory.
+
+* Grid word ``j`` is written at 1024 ``h`` + ``j``, with ``j`` = ``k`` XOR 512
+  for bin ``k``, and read by the inverse frame at rising ``j`` (see `Output
+  order, grid order and the odd-sample negation`_).
+* Output position ``p`` is written at 1024 ``h`` + bitrev10(``p``), with the
+  odd samples negated, so word ``n`` of the half holds time sample ``n``.
+* Egress reads the half at 1024 ``h`` + ``n`` for ``n`` = 0 to 1023.
+
+Placement
+~~~~~~~~~
+
+Each cell gives the memory and half of grid ``a`` and output ``a``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 9 9 9 9 9 9 9 9 13
+
+   * - ``A``
+     - grid 0
+     - grid 1
+     - grid 2
+     - grid 3
+     - grid 4
+     - out 0
+     - out 1
+     - out 2
+     - out 3
+     - out 4
+   * - 3
+     - P low
+     - Q low
+     - ``u_sample1`` high
+     -
+     -
+     - P low
+     - Q low
+     - P high
+     -
+     -
+   * - 4
+     - P low
+     - Q low
+     - Z low
+     - Z high
+     -
+     - P low
+     - Q low
+     - P high
+     - Z high
+     -
+   * - 5
+     - Q low
+     - Q high
+     - P low
+     - P high
+     - Z low
+     - Z high
+     - Q low
+     - Q high
+     - P low
+     - P high
+
+Every output is written into a half that has already been read or was never
+used. At three and four antennas outputs 0 and 1 replace grids 0 and 1, output
+3 replaces grid 3, and output 2 takes the unused high half of P. At five
+antennas output ``a`` replaces grid ``a`` - 1 for ``a`` of 1 to 4, and output 0
+takes the unused high half of Z. The slots follow from the schedule, with the
+writes of each frame in the slot after its own, ``R`` cycles late, and egress
+as it runs with ``eg_ready`` high. The slot table shows that the feed read, the
+pipeline write and the egress read fall on different memories in every slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 30 30 22
+
+   * - ``A``
+     - Slot
+     - Feed read
+     - Pipeline write
+     - Egress read
+   * - 3
+     - 0 to 2
+     - F0 to F2 (``u_sample0`` low and high, ``u_sample1`` low)
+     - grids 0 and 1 in slots 1 and 2 (P low, Q low)
+     -
+   * - 3
+     - 3
+     - I0, P low
+     - grid 2, ``u_sample1`` high
+     -
+   * - 3
+     - 4
+     - I1, Q low
+     - output 0, P low
+     -
+   * - 3
+     - 5
+     - I2, ``u_sample1`` high
+     - output 1, Q low
+     - output 0, P low
+   * - 3
+     - 6 and 7
+     - flush in slot 6
+     - output 2, P high (slot 6)
+     - outputs 1 and 2, Q low then P high
+   * - 4
+     - 0 to 3
+     - F0 to F3 (``u_sample0``, ``u_sample1``)
+     - grids 0 to 2 in slots 1 to 3 (P low, Q low, Z low)
+     -
+   * - 4
+     - 4
+     - I0, P low
+     - grid 3, Z high
+     -
+   * - 4
+     - 5
+     - I1, Q low
+     - output 0, P low
+     -
+   * - 4
+     - 6
+     - I2, Z low
+     - output 1, Q low
+     - output 0, P low
+   * - 4
+     - 7
+     - I3, Z high
+     - output 2, P high
+     - output 1, Q low
+   * - 4
+     - 8 and 9
+     - flush in slot 8
+     - output 3, Z high (slot 8)
+     - outputs 2 and 3, P high then Z high
+   * - 5
+     - 0 to 4
+     - F0 to F4 (``u_sample0`` to ``u_sample2``)
+     - grids 0 to 3 in slots 1 to 4 (Q low, Q high, P low, P high)
+     -
+   * - 5
+     - 5
+     - I0, Q low
+     - grid 4, Z low
+     -
+   * - 5
+     - 6
+     - I1, Q high
+     - output 0, Z high
+     -
+   * - 5
+     - 7
+     - I2, P low
+     - output 1, Q low
+     - output 0, Z high
+   * - 5
+     - 8
+     - I3, P high
+     - output 2, Q high
+     - none (output 1 waits)
+   * - 5
+     - 9
+     - I4, Z low
+     - output 3, P low
+     - output 1, Q low
+   * - 5
+     - 10 to 12
+     - flush in slot 10
+     - output 4, P high (slot 10)
+     - outputs 2, 3 and 4, Q high, P low, P high
+
+Feed reads are counted from the slot's start, while pipeline writes and
+egress reads run ``R`` cycles later, so each slot's writes and egress reads
+overlap the first ``R`` cycles of the next slot's feed reads. Those memories
+differ as well. At three and four
+antennas output 0's egress and output 2's writes would meet on P, which the
+``D`` flush samples avoid (budget 4 of the schedule). At five antennas output
+1's egress waits in slot 8, because output 2 is being written to the other
+half of Q, and so on for outputs 2 and 3 (the egress start rule in the
+interface specification, section Egress framing). The slots that set the
+latency (I0 and I1 fed, output 0 written) touch no memory that ingress writes.
+
+Port priority
+~~~~~~~~~~~~~
+
+Each memory takes one request per cycle, in this order:
+
+1. an ingress write (sample memories only),
+2. a pipeline write, of a grid word or an output sample,
+3. a feed read, of a forward or an inverse frame, which waits while 1 or 2
+   holds the port (``read_grant`` low),
+4. an egress read, which waits while any of the above holds the port.
+
+At four and five antennas a pipeline write goes straight to its grid memory,
+which nothing else writes, so it is never delayed or lost, and the bank has
+no grid-write queue. At three antennas grid 2's writes to ``u_sample1`` pass
+through the grid-write queue, because they can meet ingress when I0 has waited
+for NR REs (budget 7 of the schedule). Under the stream contract the requests
+that meet are I2's reads of ``u_sample1`` and the next symbol's ingress at
+three antennas, grid 2's write-back and the next ingress at three antennas
+after I0 waited for NR, and egress reads with pipeline writes or feed reads on
+a grid memory after egress was held. The outcomes seen at the ports are listed
+in the interface specification, section Concurrent requests.
+
+Grid-write queue
+~~~~~~~~~~~~~~~~
+
+At three antennas the grid writes to ``u_sample1`` pass through a queue of 24
+entries. A grid write goes to the memory in a cycle in which ingress does not
+write it, oldest first, and otherwise waits in the queue. Once the queue holds
+8 entries, no new memory read and no flush sample is issued. At most 44 samples
+are then on their way to the queue: up to 8 outstanding reads, 3 merge stages,
+the 27 cycles of ``PIPE_CYCLES`` and 6 output stages. ``u_sample1`` takes at
+most one ingress write in three cycles, so the queue grows by at most
+floor((44 + 2) / 3) = 15 more entries, to a peak of 23, and never overflows. A
+grid write that finds it full, which only a breach of the stream contract can
+cause, is lost and counted in GRID_WRITES_LOST. Each added cycle of pipeline
+latency needs one more entry. The other grid writes at three antennas, and all
+of them at four and five, bypass the queue.
+
+Egress reads
+~~~~~~~~~~~~
+
+Egress reads a complete output's half in natural order, at most one read per
+cycle, into an output queue of 8 entries with read credits, so that
+``eg_valid`` and ``eg_data`` follow the valid and ready rule. With ``eg_ready``
+high it reads one sample per cycle. Its reads wait only for a pipeline write
+or a feed read on the same memory. Under the placement above neither meets it
+unless egress has been held. A pipeline write to the half of an output whose
+last sample egress has not yet read abandons that output (the interface
+specification, section Egress framing).
 
 Clocks
 ------
@@ -1014,12 +1320,12 @@ stand upright and flush with the south core edge, 101.7 um of the 205 um width.
 Their pins are on one long edge, on M4.
 
 * The ingress strip (LTE writer and NR ingest) lies under the west-edge ports.
-* The antenna bank forms two mirrored pairs. ``u_ant0`` and ``u_ant1`` face one
-  common pin channel, ``u_ant2`` and ``u_ant3`` another.
+* The sample memories (``u_sample0``, ``u_sample1``) stand beside the ingress
+  strip.
 * The pipeline region starts at the bank's east side and runs north, where the
   four delay-line macros sit beside stages 1 to 4, and returns south to end
-  beside ``u_reorder``.
-* ``u_reorder`` has its pins toward the pipeline.
+  beside the grid memories (``u_grid0`` to ``u_grid2``).
+* The grid memories have their pins toward the pipeline.
 * The egress registers sit at the east edge.
 * The strip above the tall macros holds the sequencer, the register block and
   the crossings, under the north-edge ports.
@@ -1092,22 +1398,51 @@ tree.
 Antenna count
 -------------
 
-The requirements accept 3 to 5 antenna-carriers. This design accepts
-``ANTENNAS`` of 3 and 4 only, and any other value stops elaboration with an
-error. The block is built at 4, with the nine macros of the requirements. Five
-antennas are an open case (see `Open cases`_, and the review table, DR10 and
-DR21).
+The requirements accept 3 to 5 antenna-carriers, and ``ANTENNAS`` of 3, 4 and
+5 elaborate. Any other value stops elaboration with the error "dssm: ANTENNAS
+must be 3, 4 or 5". The block is built at 4. All antenna fields inside the
+block are 3 bits wide.
 
-With three antennas ``u_ant3`` is not built, COLLISIONS3 reads 0, and the
-latency bound is 1,024 x 5 + 256 = 5,376 cycles, against about 5,200 expected
-(estimate).
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 18 18
+
+   * - ``ANTENNAS``
+     - 2048-word macros
+     - All macros
+     - Latency bound (cycles)
+     - Latency (estimate)
+   * - 3
+     - ``u_sample0``, ``u_sample1``, ``u_grid0``, ``u_grid1``
+     - 8
+     - 5,376
+     - 5,170
+   * - 4
+     - as at three, and ``u_grid2``
+     - 9
+     - 6,400
+     - 6,190
+   * - 5
+     - as at four, and ``u_sample2``
+     - 10
+     - 7,424
+     - 7,220
+
+COLLISIONS3 reads 0 at three antennas and COLLISIONS4 below five.
 
 Verification
 ------------
 
 The testbench checks every egress sample against the reference model, and
-every counter and register at the end of each run. Its twelve runs, with what
-each one shows beyond the steady flow:
+every counter and register at the end of each run. Every run that keeps the
+stream contract and holds egress and NR no longer than the interface
+specification allows reports its antenna-symbols not sent in full (dropped,
+abandoned or cut), which must be 0. Every run with sections on time and egress
+never held reports its latency, which must be the same for every symbol of the
+run and in every such run. Runs that break the contract or hold egress or NR
+longer on purpose report their losses separately and check them against this
+specification. Its twelve runs, with what each one shows beyond the steady
+flow:
 
 .. list-table::
    :header-rows: 1
@@ -1127,18 +1462,22 @@ each one shows beyond the steady flow:
      - collision counts at several thresholds
      - DR4
    * - compressed
-     - the next t0 9,295 cycles after t0 (I2 and I3 dropped), and a symbol
-       whose successor starts at t0 + 5,200 and arrives at a slow rate (no
-       drop)
-     - DR5, DR17
+     - the next t0 9,295 cycles after t0, and a symbol whose successor starts
+       at t0 + 5,200 and arrives at the gateway's rate, with every
+       antenna-symbol sent, none dropped or abandoned, and the latency of
+       workload
+     - DR5, DR17, DR22, DR24, DR27
    * - backpressure
-     - egress held across a strobe, and held while F3 ends so that I0 waits
-       for its reorder half with the next ingress at t0 + 5,200
-     - DR2, DR6, DR18
+     - ``eg_ready`` held low for 60 cycles during output 0's egress (every
+       output exact, none abandoned, GRID_WRITES_LOST 0), and egress held
+       across a symbol boundary (only the outputs whose half the next symbol
+       writes are abandoned and counted, a cut antenna-symbol ends without
+       ``eg_last``, the rest exact)
+     - DR2, DR6, DR24, DR25
    * - core_reset
-     - core reset alone in mid-traffic, asserted between clock edges, a
-       counter read as the core enters reset, every port in the first cycle
-       after release
+     - core reset alone in mid-traffic, asserted between clock edges and while
+       an output is being sent, a counter read as the core enters reset, every
+       port in the first cycle after release
      - DR7, DR8, DR20
    * - bus_reset
      - bus reset alone, in a snapshot and in a commit, first access after it
@@ -1150,9 +1489,9 @@ each one shows beyond the steady flow:
      - full-scale and saturating inputs and NR values
      - DR13, DR14
    * - nr_late
-     - late and held sections, format errors, stale messages, antenna 0's NR
-       REs 300 cycles late with the next ingress at t0 + 5,200, and a whole
-       message held past its symbol and then discarded
+     - late and held sections, late NR REs in each inverse slot (outputs exact,
+       NR_LATE only past the deadline), format errors, stale messages, and a
+       whole message held past its symbol and then discarded
      - DR5, DR18, DR19
    * - random
      - random configuration, levels and sections
@@ -1161,19 +1500,17 @@ each one shows beyond the steady flow:
      - two breaches of the stream contract, each followed by a clean gap
      - DR5
 
+The same testbench also runs with the block at three and five antennas
+(``make bench-antennas``, part of CI but not of the sign-off command's twelve
+runs). It runs every case that applies at that count, the compressed case
+included, with no drop at the 13,000-cycle spacing, at the gateway's rate and
+in the compressed case, and a constant latency of at most 5,376 and 7,424
+cycles (the review table, DR21, DR23 and DR26).
+
 The model check (``make model-check``) measures the numerical accuracy, and
 the project's scripts cover scan shift through every chain, the four-state
-reset, idle power and the antenna-count elaboration.
-
-The open cases are shown as they stand: bench run compressed counts two
-dropped frames, and the antenna-count lint (``make lint-antennas``) shows 5
-refused. The testbench holds no run yet that requires them to pass. These are
-planned with the schedule that meets them:
-
-* the compressed symbol pair with every antenna-symbol sent and the latency
-  equal to the workload's, and
-* the workload and compressed runs at ``ANTENNAS`` of 5, with the latency
-  bound of 7,424 cycles.
+reset, idle power and the antenna-count elaboration (``make lint-antennas``:
+3, 4 and 5 elaborate, 6 is refused).
 
 Sign-off
 --------
