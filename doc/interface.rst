@@ -8,9 +8,9 @@ register bus runs on ``fab_clk``, which is asynchronous to ``core_clk``. The
 numerics, the schedule and the reasons for the rules below are given in the
 specification.
 
-The parameter ``ANTENNAS`` is 4 in the built block. The value 3 is also
-accepted, and every other value stops elaboration with an error. Antenna tags
-run from 0 to ``ANTENNAS`` - 1.
+The parameter ``ANTENNAS`` is 4 in the built block. The values 3 and 5 are
+also accepted, and every other value stops elaboration with an error. Antenna
+tags run from 0 to ``ANTENNAS`` - 1.
 
 Ports
 -----
@@ -161,7 +161,7 @@ Egress
      - out
      - 3
      - core
-     - antenna of the antenna-symbol
+     - antenna of the antenna-symbol, bit 2 constant 0 below five antennas
    * - ``eg_first``
      - out
      - 1
@@ -308,10 +308,11 @@ The deframer must
   72 for the others.
 
 Under this contract no grid write is lost, and every inverse frame that starts
-ends before the next symbol's forward frames. Antenna-symbols can still be
-dropped when a slow symbol is followed by one at full rate (the specification,
-sections Symbol schedule and Open cases). Outside the contract the output is not specified, but
-the counters below still report what the block saw.
+ends before the next symbol's forward frames. With sections on time and egress
+held no longer than `Holding egress`_ allows, every antenna-symbol is sent,
+also when a slow symbol is followed by one at full rate (the specification,
+section Symbol schedule). Outside the contract the output is not specified,
+but the counters below still report what the block saw.
 
 Symbol numbering and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +327,7 @@ from subframe 9 to subframe 0. The sample that carries the strobe is the first
 sample of the symbol.
 
 Per antenna, the first CP samples of a symbol are dropped, the next 1,024 are
-the useful samples and are written to the antenna memory, and any later ones
+the useful samples and are written to the sample memory, and any later ones
 are ignored. A sample whose tag is ``ANTENNAS`` or more is ignored and not
 counted, but a strobe it carries is taken.
 
@@ -382,9 +383,9 @@ without sections has ``nr_first`` and ``nr_last`` on its one beat.
      - number of PRBs, 1 to 50
    * - [55:50]
      - start PRB, 0 to 49
-   * - [57:56]
+   * - [58:56]
      - antenna
-   * - [63:58]
+   * - [63:59]
      - zero
 
 .. list-table:: Data beat ``i`` (0 to 3) of a PRB
@@ -480,21 +481,195 @@ not produce them.
 Egress framing
 --------------
 
-Each inverse frame gives one antenna-symbol of 1,024 time samples in natural
-order, time index 0 to 1023. ``eg_antenna`` holds the antenna for all samples
-of the antenna-symbol, ``eg_first`` is high with time index 0 and ``eg_last``
-with time index 1023. Antenna-symbols go out in the order in which their
-frames ran, which is ascending antenna within a symbol and symbol after symbol,
-without the dropped ones. EGRESS_SYMBOLS counts one when a sample with
-``eg_last`` is taken.
+Each inverse frame gives one output of 1,024 time samples, sent as one
+antenna-symbol in natural order, time index 0 to 1023. ``eg_antenna`` holds the
+antenna for all samples of the antenna-symbol, ``eg_first`` is high with time
+index 0 and ``eg_last`` with time index 1023. Bit 2 of ``eg_antenna`` is 0
+below five antennas. Antenna-symbols go out in the order in which their frames
+ran, which is ascending antenna within a symbol and symbol after symbol,
+without the dropped and abandoned ones.
 
-With ``eg_ready`` held high, an antenna-symbol goes out on 1,024 consecutive
-cycles. After backpressure, ``eg_valid`` can also be low for single cycles
-inside an antenna-symbol, while an inverse frame writes the reorder memory.
+An output is complete when its last sample has been written. Egress starts an
+output once it is complete and the output before it has been sent or
+abandoned. At five antennas outputs 1, 2 and 3 of a symbol also wait until the
+next output of the symbol is complete or its frame has been dropped, because
+that output is written to the other half of the same memory. With ``eg_ready``
+held high, an antenna-symbol goes out on 1,024 consecutive cycles, and the
+antenna-symbols of a symbol start 1,024 cycles apart. The gap is ``D`` cycles
+longer between antennas 1 and 2 at three and four antennas (``D`` is given in
+the specification, section Symbol schedule) and 2,048 cycles between antennas
+0 and 1 at five. After ``eg_ready`` has been held low, ``eg_valid`` can also
+be low inside an antenna-symbol while a pipeline write or a feed read takes
+the memory that egress reads.
+
 The latency from t0 to the first ``eg_valid`` of the symbol's antenna 0 is
-constant when sections are on time and egress keeps up, and is at most
-1,024 x (``ANTENNAS`` + 2) + 256 cycles (the specification, section Symbol
-schedule).
+constant when sections are on time and egress is not held, and is at most
+1,024 x (``ANTENNAS`` + 2) + 256 cycles: 5,376, 6,400 and 7,424 at three, four
+and five antennas (the specification, section Symbol schedule).
+
+Abandoned outputs
+~~~~~~~~~~~~~~~~~
+
+Egress never holds up the transform. Each output occupies one memory half
+until egress has read its last sample. When the next symbol writes that half
+first, the output is abandoned: EGRESS_ABANDONED counts one and egress moves on
+to the next output.
+
+* An output whose egress had not started sends nothing.
+* An output whose egress had started is cut. The samples already read from the
+  memory still go out, the antenna-symbol ends without ``eg_last``, and the
+  next antenna-symbol starts with ``eg_first`` as usual.
+
+EGRESS_SYMBOLS counts only antenna-symbols whose ``eg_last`` was taken. Once
+egress has drained, and with no core reset in between, every symbol that
+reached t0 adds ``ANTENNAS`` to the sum of EGRESS_SYMBOLS, INVERSE_DROPS and
+EGRESS_ABANDONED.
+
+Holding egress
+~~~~~~~~~~~~~~
+
+Holding ``eg_ready`` low delays every output still to be sent, in order. No
+output is lost as long as each one has been read before the next symbol first
+writes its memory (either half, because a write to the other half stops its
+reads for a whole slot, and the outputs behind it lose that time). The table
+gives, for each output, the cycle at which it is complete and the next
+symbol's first write to its own half, at the closest spacing of 13,000-cycle
+strobes (next t0 at t0 + 13,000 - 8 x ``ANTENNAS``) and in the compressed case
+(the next symbol at full rate after a slow one, next t0 at
+t0 + 5,199 + 1,024 x ``ANTENNAS``). Times count from t0 + ``s`` + ``R`` (the
+specification, section Symbol schedule) and are for ``D`` = 0. Outputs 2 and
+later at three and four antennas come ``D`` cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 18 18 16
+
+   * - Antennas
+     - Output
+     - Half
+     - Complete
+     - First write to the half, 13,000 spacing
+     - First write to the half, compressed
+     - Egress starts
+   * - 3
+     - 0
+     - P low
+     - 5,118
+     - 13,999
+     - 9,294
+     - when complete
+   * - 3
+     - 1
+     - Q low
+     - 6,142
+     - 15,023
+     - 10,318
+     - when complete
+   * - 3
+     - 2
+     - P high
+     - 7,166
+     - 19,119
+     - 14,414
+     - when complete
+   * - 4
+     - 0
+     - P low
+     - 6,142
+     - 13,991
+     - 10,318
+     - when complete
+   * - 4
+     - 1
+     - Q low
+     - 7,166
+     - 15,015
+     - 11,342
+     - when complete
+   * - 4
+     - 2
+     - P high
+     - 8,190
+     - 20,135
+     - 16,462
+     - when complete
+   * - 4
+     - 3
+     - Z high
+     - 9,214
+     - 17,063
+     - 13,390
+     - when complete
+   * - 5
+     - 0
+     - Z high
+     - 7,166
+     - 19,103
+     - 16,462
+     - when complete
+   * - 5
+     - 1
+     - Q low
+     - 8,190
+     - 13,983
+     - 11,342
+     - 1,024 later
+   * - 5
+     - 2
+     - Q high
+     - 9,214
+     - 15,007
+     - 12,366
+     - 1,024 later
+   * - 5
+     - 3
+     - P low
+     - 10,238
+     - 16,031
+     - 13,390
+     - 1,024 later
+   * - 5
+     - 4
+     - P high
+     - 11,262
+     - 17,055
+     - 14,414
+     - when complete
+
+With ``eg_ready`` high, an output's last read comes 1,023 + ``g`` cycles after
+its egress starts, ``g`` being the cycles from the last write to the first
+read. The binding case is an output whose memory the next symbol writes first
+in its other half. It gives the longest total hold of ``eg_ready`` without loss
+once a symbol's egress has started:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Antennas
+     - Binding output
+     - 13,000 spacing
+     - Compressed
+   * - 3
+     - output 2 (P high) before grid 0 of the next symbol (P low)
+     - 5,809 - ``D`` - ``g``
+     - 1,104 - ``D`` - ``g``
+   * - 4
+     - output 2 (P high) before grid 0 of the next symbol (P low)
+     - 4,777 - ``D`` - ``g``
+     - 1,104 - ``D`` - ``g``
+   * - 5
+     - outputs 2 and 4 (Q high, P high) before grids 0 and 2 of the next
+       symbol (Q low, P low)
+     - 2,721 - ``g``
+     - 80 - ``g``
+
+At five antennas a hold that ends before output 1's egress starts is absorbed
+by the slot that output 1 waits in any case, so up to 1,024 cycles more are
+allowed during output 0. A longer hold can abandon outputs, each counted, and
+every output that is not abandoned is still sent in full. The figures assume
+the output queue empty when the hold starts. The samples it holds (at most 8)
+only add to the margin.
 
 AHB-Lite behaviour
 ------------------
@@ -509,7 +684,7 @@ IDLE and BUSY transfers get OKAY with no wait state.
 * Registers in the fab domain (0x000 to 0x03C) complete with no wait state. A
   write takes effect at the edge that ends its data phase, and a read in the
   next transfer returns the new value.
-* Reads of the core registers (0x040 to 0x06C) insert wait states while a
+* Reads of the core registers (0x040 to 0x074) insert wait states while a
   snapshot is taken from the core, at most 16. Writes to them are ignored and
   complete with OKAY and no wait state.
 * Unmapped addresses read 0 and ignore writes, with OKAY and no wait state.
@@ -604,7 +779,8 @@ back the storage, not the set that the core uses.
      - INVERSE_DROPS
      - RO, core
      - 0
-     - [31:0] inverse frames dropped by the drop rule
+     - [31:0] inverse frames dropped by the drop rule (late NR REs or a
+       breach of the stream contract), each an antenna-symbol never sent
    * - 0x05C
      - STROBE_ERRORS
      - RO, core
@@ -614,7 +790,9 @@ back the storage, not the set that the core uses.
      - GRID_WRITES_LOST
      - RO, core
      - 0
-     - [31:0] grid writes lost because the grid-write queue was full
+     - [31:0] grid writes lost because the grid-write queue was full, which
+       only a breach of the stream contract at three antennas can cause, reads
+       0 at four and five antennas
    * - 0x064
      - NR_FORMAT
      - RO, core
@@ -630,6 +808,17 @@ back the storage, not the set that the core uses.
      - RO, core
      - 0
      - [31:0] antenna-symbols sent (``eg_last`` taken)
+   * - 0x070
+     - EGRESS_ABANDONED
+     - RO, core
+     - 0
+     - [31:0] outputs abandoned because the next symbol wrote their half
+       before egress had read them (see `Abandoned outputs`_)
+   * - 0x074
+     - COLLISIONS4
+     - RO, core
+     - 0
+     - [31:0] collisions on antenna 4, reads 0 below five antennas
 
 STATUS
 ~~~~~~
@@ -664,7 +853,7 @@ the core's state.
 Counters
 ~~~~~~~~
 
-The core registers at 0x040 to 0x06C are 32-bit counters in the core domain.
+The core registers at 0x040 to 0x074 are 32-bit counters in the core domain.
 Each wraps at 2\ :sup:`32`, counts at most one per cycle, and is cleared only by
 a core reset. A read returns the counter as it was at the ``core_clk`` edge
 that takes the snapshot request. Increments in earlier cycles are included, and
@@ -746,19 +935,41 @@ Concurrent requests
 
    * - Requests that meet
      - Outcome
-   * - Ingress write and a forward or inverse read on one antenna memory
+   * - Ingress write and a forward read on one sample memory
+     - Do not meet under the stream contract, because the forward reads end
+       before the next symbol's first useful sample. Outside it the ingress
+       write takes the port, and the read waits one cycle and the pipeline
+       takes a bubble, with no effect on the output.
+   * - Ingress write and I2's read on ``u_sample1`` (three antennas)
      - The ingress write takes the port. The read waits one cycle and the
        pipeline takes a bubble, with no effect on the output. Under the stream
-       contract only inverse reads of antennas 1 to 3 meet ingress.
-   * - Ingress write and a grid write on one antenna memory
+       contract this happens in at most one cycle in three. Outputs 1 and 2
+       can come later, and output 0 and the latency do not move.
+   * - Ingress write and a grid write on ``u_sample1`` (three antennas)
      - The ingress write takes the port and the grid write waits in the
-       grid-write queue, with no effect on the output. While the queue is
-       backed up the pipeline takes no new input. A grid write that finds the
-       queue full is lost and GRID_WRITES_LOST counts one, which cannot happen
-       under the stream contract.
-   * - Reorder write and egress read
+       grid-write queue, with no effect on the output. Under the stream
+       contract this happens only when I0 has waited for NR REs. While the
+       queue holds 8 entries or more the pipeline takes no new input. A grid
+       write that finds the queue full is lost and GRID_WRITES_LOST counts
+       one, which cannot happen under the stream contract.
+   * - Pipeline write and feed read on one grid memory
+     - Do not meet, because the placement puts them on different memories in
+       every slot (the specification, section Memories).
+   * - Pipeline write and egress read on the other half of one grid memory
      - The write takes the port and the egress read waits. ``eg_valid`` can be
-       low for that cycle, and the order of samples is kept.
+       low for that cycle, and the order of samples is kept. This happens only
+       after egress has been held.
+   * - Pipeline write to the half of an output that egress has not finished
+       reading
+     - The output is abandoned and EGRESS_ABANDONED counts one (see `Abandoned
+       outputs`_). This includes a write in the cycle of egress's last read of
+       that half, which the write keeps from taking place.
+   * - Feed read and egress read on one grid memory
+     - The feed read takes the port and the egress read waits, as for a
+       write. This happens only after egress has been held.
+   * - Five antennas, output 1, 2 or 3 complete and the next frame of the
+       symbol dropped
+     - Egress starts the output at once, as if the next output were complete.
    * - Commit and strobe
      - The context takes the core copy of the committed set as it is before
        the ``core_clk`` edge that samples the strobe. A set written into the
