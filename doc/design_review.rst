@@ -4,7 +4,8 @@ Review table
 This table is the result of the review of the architecture plan against the
 requirements, and later changes of the architecture add rows to it. DR17 to
 DR22 come from a second review of the plan, whose cases were then run on the
-design.
+design. DR23 to DR27 come from the review of revision 2 of the plan, which
+changes the roles of the 2048-word memories.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,8 @@ design.
        the next symbol go out under the earlier tag.
      - high
      - No inverse frame, I0 included, starts before its reorder half has been
-       completely sent. The drop rule covers the rest.
+       completely sent. The drop rule covers the rest. Revision 2 replaces
+       this with abandonment of the output alone (DR24).
      - bench run backpressure
    * - DR7
      - An AHB transfer in the first cycle after the bus reset meets a slave
@@ -106,8 +108,9 @@ design.
      - No fix. The block is built at 4 with the nine macros of the
        requirements, and five antennas would need ingress parked in another
        memory, which is a different design. Values other than 3 and 4 are
-       rejected at elaboration, and the specification says so.
-     - lint run antennas_3_5 (``make lint-antennas``)
+       rejected at elaboration, and the specification says so. Revision 2
+       accepts five antennas (DR21).
+     - ``make lint-antennas``
    * - DR11
      - The fakeram views are typical-only with a 50 ps input hold at every
        corner. At FF each of about 730 macro inputs needs three to five
@@ -172,7 +175,8 @@ design.
      - high
      - Grid writes wait in a queue behind ingress, and reads stop while it
        fills. Flush samples already push F3 out when I0 waits for its reorder
-       half.
+       half. Revision 2 writes the grids to memories that ingress never
+       writes, except grid 2 at three antennas, where the queue stays.
      - bench runs nr_late and backpressure
    * - DR19
      - NR data carries only ``nr_first`` and ``nr_last``. After one late or
@@ -197,17 +201,80 @@ design.
        refused. F4's write-back meets the next ingress, and the reorder
        memory's schedule cannot serve a fifth inverse in time.
      - high
-     - Open. The write-back is now served by the grid-write queue, but with
-       the next symbol at full rate the ten frames and the ingress stalls do
-       not fit one symbol period on the present memories (the specification,
-       section Open cases).
-     - lint run antennas_3_5 (``make lint-antennas``), open item
+     - Fixed by the memory roles of revision 2 (DR27). Five antennas build
+       six 2048-word macros (``u_sample2`` added), no forward write-back or
+       inverse read meets ingress, and the latency bound is 7,424 cycles.
+     - ``make lint-antennas`` (3, 4 and 5 elaborate, 6 refused), the bench at
+       five antennas (``make bench-antennas``)
    * - DR22
      - A slow symbol followed by one at full rate keeps every deframer rule,
        but the next t0 comes 9,295 cycles after t0 and I2 and I3 are dropped,
        while the requirements allow no loss.
      - high
-     - Open. Back-to-back inverse frames need a second output memory and a
-       bubble-free read after I0 to keep the latency constant (the
-       specification, section Open cases).
-     - bench run compressed (shows the loss), open item
+     - Fixed by the memory roles of revision 2 (DR27). Outputs are written
+       into grid halves already read, so inverse frames follow each other
+       directly, and I1 reads a grid memory that ingress never writes, so the
+       latency stays constant.
+     - bench run compressed (every antenna-symbol sent, latency equal to
+       workload's)
+   * - DR23
+     - At five antennas with the next t0 at t0 + 10,319, a draft placement put
+       output 1 in the high half of ``u_sample2``. Antenna 4's ingress took
+       that port about 205 times, the grid-write queue stopped reads, and I4
+       started near t0 + 9,424, past the drop bound. The drop margin for read
+       bubbles alone dropped I4 even with no wait.
+     - high
+     - At five antennas all grids and outputs are placed on ``u_grid0`` to
+       ``u_grid2``, and egress of antennas 1 to 3 waits until the next output
+       is complete. The drop rule and the NR deadline lose the read-bubble
+       margin at four and five antennas.
+     - bench at five antennas (``make bench-antennas``, new), compressed case:
+       every antenna-symbol sent, latency constant and at most 7,424
+   * - DR24
+     - Abandoning unsent outputs at the next forward start (t0 + 9,303 with
+       ``s`` = 8) left 1,011 samples of output 3 unsent in every compressed
+       symbol, although its half is not written again until about
+       t0 + 13,460.
+     - high
+     - An output is abandoned only when the next symbol's first write to its
+       own half is issued, and counted in EGRESS_ABANDONED. Pipeline writes
+       win over egress on every grid memory.
+     - bench run compressed (nothing abandoned), bench run backpressure with
+       egress held across a symbol boundary (new case: only the outputs whose
+       half is written are abandoned and counted, the rest exact)
+   * - DR25
+     - Egress of output 0 ends ``g`` - 1 cycles after output 2's first write
+       to ``u_grid0`` is due. With egress first, a 60-cycle hold of
+       ``eg_ready`` pushed 52 writes into a 24-entry queue and lost 28. With
+       writes first, output 0's last reads waited a whole slot.
+     - high
+     - Writes win. At three and four antennas the sequencer feeds ``D`` flush
+       samples between I1 and I2, which moves no sample of output 0. At four
+       and five antennas grid writes need no queue.
+     - bench run backpressure (new case: ``eg_ready`` held for 60 cycles during
+       output 0's egress, every output exact, none abandoned,
+       GRID_WRITES_LOST 0)
+   * - DR26
+     - At three antennas a draft placed grid 0 in ``u_sample1``. Its writes met
+       F2's reads of the same macro for about ``R`` cycles, and output 0's
+       writes there met the next ingress, so the latency depended on the next
+       symbol.
+     - medium
+     - Grid 2 goes to the high half of ``u_sample1``, written after F2's reads
+       end. Grids 0 and 1 and outputs 0 to 2 use ``u_grid0`` and
+       ``u_grid1``.
+     - bench at three antennas (``make bench-antennas``, new), compressed
+       case included: latency constant and at most 5,376
+   * - DR27
+     - The requirements list one 2048-word memory per antenna with its samples
+       and grid, and one reorder memory. With those roles no schedule sends
+       every antenna-symbol with a constant latency of at most 6,400 in the
+       compressed case: the frame after I0 reads a memory that ingress writes,
+       and every output takes a write and a read on one port.
+     - medium
+     - No fix within those roles. The macro set is kept exactly (count, size,
+       port type, power) and the roles change to sample and grid memories.
+       The specification (section Memories) and the README state the
+       departure and its reason.
+     - bench run compressed, which the previous roles failed with two
+       antenna-symbols dropped
