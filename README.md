@@ -7,6 +7,16 @@ inverse transform returns time-domain samples to the CPRI framer. One pipeline d
 transforms for four antennas. The block is hardened flat on ASAP7 at 1,125 MHz with nine SRAM
 macros and about 50,000 placed cells.
 
+The 2048-word memories depart from the requirements' list, which gives each antenna one memory
+for its samples and grid and adds one reorder memory. The macro set is kept exactly (five
+2048x39 single-port macros at four antennas, one more than the antennas in general, with the
+same size, port type and power), but their roles change: sample memories that only ingress
+writes, and grid memories that hold the grids and the inverse outputs. With the listed roles a
+symbol sent at full rate right after a slow one could not be sent in full at a constant latency,
+because every output took a write and a read on the one reorder port and the inverse frame after
+I0 read a memory that the next symbol's ingress was writing. The specification
+(`doc/spec.rst`, section Memories) and the review table (DR27) give the reasoning.
+
 <img src="doc/images/layout.png" alt="routed layout of dssm" width="400">
 
 The picture is the routed layout of run signoff-09 (commit 3bc4ea6, made by
