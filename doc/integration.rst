@@ -215,20 +215,21 @@ LTE sample (t0) to the first egress sample of its antenna 0. It is constant
 when the deframer keeps the stream contract (the interface specification,
 section LTE ingress), the NR sections are on time and egress keeps up. The
 requirements bound it at 1,024 x (4 + 2) + 256 = 6,400 ``core_clk`` cycles,
-5.69 us. The schedule gives about 6,220 cycles (estimate, the specification,
-section Symbol schedule). Bench run workload measures 6,192 cycles (5.50 us),
-the same for every symbol of the run, and 2,431 cycles between the first
-samples of consecutive antenna-symbols, against the bound of 3,200 (run record
-signoff-09).
+5.69 us. The schedule gives about 6,190 cycles (estimate, the specification,
+section Symbol schedule). With the previous memory roles bench run workload
+measured 6,192 cycles (5.50 us), the same for every symbol of the run, and
+2,431 cycles between the first samples of consecutive antenna-symbols, against
+the bound of 3,200 (run record signoff-09).
 
 Sections are on time when each beat is offered no later than the block asks
 for it. The message header and the sections of antenna 0 are needed from the
-start of the first inverse frame, at about t0 + 4,104 cycles (estimate at
-``s`` = 8), and the sections of each later antenna from the start of that
-antenna's inverse frame, about 2,110 cycles apart. A section that comes
-later delays the output until the NR deadline, after which its REs are replaced
-by zeros and counted. Egress backpressure delays the output and can drop later
-antennas of a symbol, each counted.
+start of the first inverse frame, at t0 + 4,099 cycles, and the sections of
+each later antenna from the start of that antenna's inverse frame, 1,024
+cycles apart (the specification, section Symbol schedule). A section that
+comes later delays the output until the NR deadline, after which its REs are
+replaced by zeros and counted. Egress backpressure delays the output, and a
+hold longer than the interface specification allows (section Egress framing)
+abandons outputs, each counted in EGRESS_ABANDONED.
 
 Each NR message names its symbol by its sequence number (14 x subframe +
 symbol), and the block applies it only to that symbol. The packet buffer must
@@ -242,7 +243,6 @@ with LTE alone (NR_LATE counts one), and its later antennas are dropped, each
 counted in INVERSE_DROPS (bench run nr_late).
 
 A symbol sent at full rate right after a slow one (the next t0 9,295 cycles
-after t0) loses I2 and I3 of the earlier symbol, each counted in
-INVERSE_DROPS. The requirements allow no loss there, and this is an open case
-of the design (the specification, section Open cases). At the gateway's
-sample rate no frame is dropped.
+after t0) is sent in full, with the latency unchanged (bench run compressed).
+The previous memory roles lost I2 and I3 of the earlier symbol there. At the
+gateway's sample rate no frame is dropped.
