@@ -490,7 +490,7 @@ for the symbol use its slot: CP length, owner flags, NR shift, collision
 threshold and the sequence number awaited from NR. A symbol's inverse frames run
 past the next strobe, which is why the copy is needed (the review table, DR3).
 Two slots are enough, because the inverse frames of a symbol have all been fed
-before the forward frames of the next symbol start (drop rule below), and the
+before the forward frames of the next symbol start (start rule below), and the
 strobe after that comes later still.
 
 Frames
@@ -514,7 +514,7 @@ t0 + ``s`` + 1024 ``k`` + 1023 when no frame waits.
      - slot ``A``, right after the last forward frame
      - grid 0 merged with NR to output 0
    * - I1
-     - slot ``A`` + 1, right after I0
+     - right after I0
      - grid 1 merged with NR to output 1
    * - I2 to I\ :sub:`A-1`
      - right after the previous inverse frame, except that at three and four
@@ -527,120 +527,216 @@ t0 + ``s`` + 1024 ``k`` + 1023 when no frame waits.
 
 The memory and half of each grid and output are given in `Memories`_. A
 frame's outputs are written while the next frame or the flush samples are fed,
-``R`` cycles late. Inverse frames never wait for egress. They wait only for NR
-REs that have not arrived, up to the NR deadline, and at three antennas for
-the port of ``u_sample1`` when the next symbol's ingress takes it (I2). After
-an inverse frame that no frame follows, flush samples push its outputs out.
+``R`` cycles late. Inverse frames never wait for egress. An inverse frame
+starts its reads as soon as the frame before it has issued its last read, and
+it waits only for NR REs that have not arrived, up to its NR deadline, and at
+three antennas for the port of ``u_sample1`` when the next symbol's ingress
+takes it (I2). After an inverse frame that no frame follows, flush samples
+push its outputs out.
+
+NR ingest turns to the next antenna at the last merge input of the frame
+before, and the first RE of the new antenna is ready 7 cycles after it. The
+merge input therefore idles for 6 cycles at each boundary between two inverse frames
+(the NR restart), except between I1 and I2 at three and four antennas, where
+the ``D`` flush samples cover it. The last forward frame and I0 have no such
+gap, because NR ingest is set to antenna 0 at t0.
+
+Schedule constants
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Name
+     - Value (cycles)
+     - Meaning
+   * - ``s``
+     - 3
+     - t0 to the read request of F0's position 0
+   * - ``R``
+     - 40
+     - memory read request to the write request of the same sample: 3 of
+       memory read, 1 in the feed's return queue, 3 of merge, the 27 of
+       ``PIPE_CYCLES``, 1 for the output position, 4 of owner flags and 1
+       write register
+   * - ``g``
+     - 2
+     - write request of an output's last sample to egress's first read of that
+       output, with egress idle
+   * - ``e``
+     - 7
+     - write request of an output's last sample to its first ``eg_valid``,
+       ``g`` and 5 for the memory read, the egress queue and the port register
+   * - NR restart
+     - 6
+     - merge input idle at a boundary between two inverse frames
+   * - ``K``
+     - 24
+     - tail of a frame beyond its 1,024 reads, in the start rule and the NR
+       deadline
+   * - ``B``
+     - 512 at three antennas, 0 at four and five
+     - reads of I2 that wait for ingress on ``u_sample1``
+   * - ``D``
+     - 126 at three and four antennas, 0 at five
+     - flush samples between I1 and I2
+   * - ``G``
+     - 8
+     - boundary allowance of each later frame in the NR deadline, the NR
+       restart and 2
+   * - wait limit
+     - 12
+     - cycles in a row that a frame waits for REs before its NR deadline
+       keeps room for the later frames
+   * - lead
+     - 5,199
+     - cycles that the ``E`` counter counts down ahead of the next symbol's
+       first useful sample
+
+The derivations of ``K``, ``D`` and the lead follow below. The start limit of
+egress is given in the interface specification, section Egress framing.
 
 Budgets
 ~~~~~~~
 
-The budgets use four offsets of the RTL.
+1. **Outputs.** Output position ``p`` of a frame is written ``R`` cycles after
+   the read of its input position ``p`` + 1023, where flush samples and the
+   next frame's inputs count as the later positions. An output is complete
+   when its position 1023 has been written.
 
-* ``s`` is the number of cycles from t0 to the read of F0's position 0. It is
-  3, and the counter of the drop rule relies on it.
-* ``R`` is the number of register stages from a memory read request to the
-  memory write request of the same sample, wrappers, merge and ``PIPE_CYCLES``
-  included. Output position ``p`` of a frame is written ``R`` cycles after the
-  read of its input position ``p + 1023``. On the present path ``R`` is 39
-  (estimate): 3 cycles of memory read, 1 in the feed's return queue, 3 of
-  merge, the 27 of ``PIPE_CYCLES``, 1 for the output position, 3 of owner
-  flags and 1 write register.
-* ``g`` is the number of cycles from the write request of an output's last
-  sample to egress's first read request of that output, when egress is idle.
-* ``e`` is the number of cycles from that last write request to ``eg_valid``
-  with time index 0. It is ``g`` plus the memory read and the egress queue
-  and port registers.
+2. **Latency.** I0 is read from t0 + ``s`` + 1024 ``A`` and I1 follows it
+   after the NR restart, so output 0 is complete once I1's position 1022 has
+   been read and written, at t0 + ``s`` + 1024 ``A`` + 2046 + ``R`` + 6. Its
+   first sample leaves ``e`` cycles later. The latency is therefore
 
-1. **Outputs.** A frame in slot ``k`` writes its output position ``p`` at
-   t0 + ``s`` + ``R`` + 1024 (``k`` + 1) + ``p`` - 1 and its last output at
-   t0 + ``s`` + ``R`` + 1024 ``k`` + 2046. At three and four antennas the
-   outputs of I2 and later come ``D`` cycles later. An output is complete when
-   its last sample has been written.
+   ``s`` + 1024 ``A`` + 2046 + ``R`` + ``e`` + 6
 
-2. **Latency.** Output 0 is complete at
-   t0 + ``s`` + ``R`` + 1024 ``A`` + 2046 and its first sample leaves ``e``
-   cycles later. No term varies with the traffic: the forward frames never
-   wait, I0 and I1 read grid memories, which ingress never writes, I1's reads
-   push I0's outputs out at one per cycle, and the ``D`` flush samples come
-   after I1. With sections on time and egress not held the latency is therefore
-   constant, at 1024 ``A`` + 2046 + ``s`` + ``R`` + ``e`` cycles. The
-   requirements bound it at 1,024 (``A`` + 2) + 256, which leaves
-   ``s`` + ``R`` + ``e`` at most 258 at every antenna count. At four antennas
-   output 0 is written at the same cycles as in the previous design, whose
-   egress path gave 6,192 cycles in bench run workload (run record
-   signoff-09), that is ``s`` + ``R`` + ``e`` = 50. With an egress path of
-   about the same length the latency is about 5,170, 6,190 and 7,220 cycles at
-   three, four and five antennas (estimate), against 5,376, 6,400 and 7,424.
-   The measured figure is printed by bench run workload and by the bench at
-   three and five antennas.
-
-3. **Throughput.** Egress sends each output as soon as it is complete and the
-   one before it has been sent. The antenna-symbols of a symbol therefore start
-   1,024 cycles apart, with ``D`` cycles more between outputs 1 and 2 at three
-   and four antennas, and 2,048 cycles between outputs 0 and 1 at five
-   antennas, where output 1 waits for output 2 (see the interface
-   specification, section Egress framing). The bound is 3,200 cycles per
-   antenna-symbol.
-
-4. **Flush samples before I2.** At three and four antennas output 0 (the low
-   half of ``u_grid0``) and output 2 (its high half) share a memory. Output 0's
-   last egress read would come at its completion + ``g`` + 1023. With I2 right
-   after I1, output 2's first write comes at output 0's completion + 1025, and
-   a write wins the port, so the two would meet for ``g`` - 1 cycles and
-   output 0's last reads would wait a whole slot for output 2's writes (the
-   review table, DR25). The sequencer therefore feeds ``D`` = ``g`` - 1 flush
-   samples between I1 and I2, which delays output 2's first write past output
-   0's last read. The flush samples push out only I1's last outputs, so
-   neither output 0 nor the latency moves. ``D`` takes no margin beyond
-   ``g`` - 1. The RTL feeds ``D`` = 2 flush samples, for ``g`` = 3 on its
-   egress path (estimate until the bench measures the gap).
-
-5. **Next symbol at normal spacing.** Strobes 13,000 cycles apart with samples
-   at one per cycle give a next t0 at least 13,000 - 8 ``A`` cycles later,
-   because a symbol with CP 80 may be followed by one with CP 72. The last
-   inverse frame is fed by t0 + ``s`` + 2,048 ``A`` + ``D`` plus the read
-   waits at three antennas (at most 512). That leaves 6,320 - ``D``,
-   4,776 - ``D`` and 2,720 cycles before the next forward frames at three, four
-   and five antennas.
-
-6. **Next symbol at full rate after a slow one.** The stream contract alone
-   allows the next t0 only 5,200 + 1024 ``A`` - 1 cycles after t0 (8,271,
-   9,295 and 10,319 at three, four and five antennas), when one symbol is sent
-   slowly and the next at full rate from t0 + 5,200. The schedule meets this
-   case with no drop, no abandoned output and the latency unchanged (the review
-   table, DR22 and DR23). The last inverse frame starts as follows, with this
-   margin under the drop rule below:
+   where 6 is the NR restart. No term varies with the traffic: the forward
+   frames never wait, I0 and I1 read grid memories, which ingress never
+   writes, and the ``D`` flush samples come after I1. With sections on time
+   and egress not held the latency is the same for every symbol (the review
+   table, DR32).
 
    .. list-table::
       :header-rows: 1
       :widths: 16 28 28 28
 
       * - ``A``
-        - last inverse starts at
-        - next t0
-        - margin of the drop rule
+        - Bound (cycles)
+        - Latency (cycles)
+        - Measured by
       * - 3
-        - t0 + ``s`` + 5,120 + ``D``
-        - t0 + 8,271
-        - 1,551 - ``s`` - ``D``
+        - 5,376
+        - 5,174
+        - ``make bench-antennas``
       * - 4
-        - t0 + ``s`` + 7,168 + ``D``
-        - t0 + 9,295
-        - 1,039 - ``s`` - ``D``
+        - 6,400
+        - 6,198
+        - bench run workload
       * - 5
-        - t0 + ``s`` + 9,216
-        - t0 + 10,319
-        - 15 - ``s``, which is 12
+        - 7,424
+        - 7,222
+        - ``make bench-antennas``
 
-   At five antennas the margin is 12 cycles, so in this case a wait of I0 to I3
-   for NR REs of more than 12 cycles in all drops I4. The next symbol's first
-   grid writes come after the last egress reads of every output on the same
-   memory, 1,104 - ``D`` - ``g`` cycles after output 2's last read of
-   ``u_grid0`` at three and four antennas, and 80 - ``g`` cycles after the
-   last reads of outputs 2 and 4 at five antennas. These margins bound the
-   egress hold in this case (see the interface specification, section Egress
-   framing).
+3. **Throughput.** Egress sends each output as soon as it is complete and the
+   one before it has been sent, and at five antennas outputs 1 to 3 also wait
+   for the next output (see the interface specification, section Egress
+   framing). Consecutive outputs are complete 1,024 cycles apart, plus the NR
+   restart where it falls between them and ``D`` once between outputs 1 and
+   2. With ``eg_ready`` high the antenna-symbols then start at these intervals
+   (estimate from the schedule, the bound is 3,200):
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 16 21 21 21 21
+
+      * - ``A``
+        - Antenna 0 to 1
+        - 1 to 2
+        - 2 to 3
+        - 3 to 4
+      * - 3
+        - 1,024
+        - 1,150
+        -
+        -
+      * - 4
+        - 1,024
+        - 1,156
+        - 1,024
+        -
+      * - 5
+        - 2,060
+        - 1,030
+        - 1,024
+        - 1,024
+
+   At three antennas flush samples follow I2 at once, so the NR restart does
+   not add to the interval after output 1. In the compressed case (budget 6)
+   I2 at three antennas waits for ingress in one cycle out of three, which
+   moves outputs 1 and 2 about 450 and 510 cycles later and stretches the
+   interval between antennas 0 and 1 to about 1,470 cycles. The bench prints the
+   longest interval of each run (bench run workload at four antennas,
+   ``make bench-antennas`` at three and five).
+
+4. **Flush samples before I2.** At three and four antennas output 0 (the low
+   half of ``u_grid0``) and output 2 (its high half) share a memory. With the
+   ``D`` flush samples, output 2's first write comes ``D`` cycles after output
+   0's last egress read when egress keeps up. A write wins the port, so if
+   output 0's reads were still running then, its remaining samples would wait
+   behind output 2's 1,024 writes, and ``eg_valid`` would stay low for about
+   a slot inside antenna-symbol 0 (the review table, DR25 and DR30). A hold of
+   ``eg_ready`` of up to ``D`` + 2 cycles in all during output 0 leaves output
+   0's last read ahead of output 2's first write. ``D`` is sized for that hold
+   tolerance, 128 cycles, so ``D`` = 126. The flush samples push out only I1's
+   last outputs, so neither output 0 nor the latency moves. ``D`` delays I2
+   and the later frames once, which the margins of budget 6 include. Without
+   a hold the NR restart alone would keep the two apart.
+
+5. **Next symbol at normal spacing.** Strobes 13,000 cycles apart with samples
+   at one per cycle give a next t0 at least 13,000 - 8 ``A`` cycles later,
+   because a symbol with CP 80 may be followed by one with CP 72. The last
+   inverse frame's last merge input comes at about t0 + 6,280, t0 + 8,340 and
+   t0 + 10,270 at three, four and five antennas (estimate), about 6,690, 4,630
+   and 2,690 cycles before that next t0.
+
+6. **Next symbol at full rate after a slow one.** The stream contract alone
+   allows the next t0 only 5,199 + 1024 ``A`` cycles after t0 (8,271, 9,295 and
+   10,319 at three, four and five antennas), when one symbol is sent slowly
+   and the next at full rate from t0 + 5,200. The schedule meets this case
+   with no drop, no abandoned output and the latency unchanged (the review
+   table, DR22, DR23 and DR29). The last inverse frame starts its reads as
+   follows, with this margin under the start rule below (estimates):
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 16 28 28 28
+
+      * - ``A``
+        - Last inverse starts at
+        - Next t0
+        - Margin of the start rule
+      * - 3
+        - I2, t0 + 5,127
+        - t0 + 8,271
+        - 1,458
+      * - 4
+        - I3, t0 + 7,305
+        - t0 + 9,295
+        - 940
+      * - 5
+        - I4, t0 + 9,234
+        - t0 + 10,319
+        - 36
+
+   The read issue runs up to 8 reads ahead of the merge input, so an NR
+   restart costs I1's reads 4 cycles and each later boundary 6. At five
+   antennas that is 16 cycles before I4, which leaves 36 of the 52 cycles that
+   ``K`` gives in this case. Late NR REs are cut at their NR deadline, which
+   keeps room for the later frames, so they cannot use up this margin. The
+   egress of this case clears the next symbol's writes by the margins given in
+   the interface specification, section Holding egress.
 
 7. **Write-back against the next ingress.** At four and five antennas the
    forward outputs go to grid memories, which ingress never writes. At three
@@ -648,46 +744,66 @@ The budgets use four offsets of the RTL.
    antenna 2's samples. F2's last grid write is at t0 + ``s`` + ``R`` + 4,094,
    before the next symbol's first useful sample at t0 + 5,200 at the earliest.
    When I0 waits for NR REs, F2's last results leave only as I0's samples push
-   them, so the write-back can run past t0 + 5,200. Those grid writes then wait
-   in the grid-write queue behind ingress (see `Memories`_), and none is lost.
+   them. I0's NR deadline, with the reserve of I1 and I2, ends I0 by about
+   t0 + 5,020, so the write-back still ends before t0 + 5,200. Only REs that
+   trickle in without a wait of 12 cycles hold I0 to the plain deadline (see
+   `NR deadline`_) and let the write-back run into the next ingress. Those
+   grid writes then wait in the grid-write queue (see `Memories`_), and none is
+   lost.
 
-Drop rule
-~~~~~~~~~
+Earliest next start
+~~~~~~~~~~~~~~~~~~~
 
 The forward frames of a symbol never wait. ``E`` is the earliest cycle at
 which the next symbol's forward frames can start. From a symbol's t0 on, with
-``U`` the number of useful samples of the next symbol accepted so far, the
-next t0 cannot come before
+``U`` the number of useful samples of the next symbol written so far,
 
-* max(``now``, t0 + 5,199) + 1024 ``A`` while ``U`` is 0, and
-* ``now`` + 1024 ``A`` - ``U`` once ``U`` is above 0,
+``E = max(now, t0 + 5,199) + 1024 A - U + s``
 
 because ingress takes at most one sample per cycle and the stream contract
-leaves at least 5,200 cycles before the next symbol's first useful sample.
-``E`` is that bound plus ``s``. It is evaluated in every cycle and never
-decreases. The sequencer keeps ``E`` less the present cycle in a counter that
-is loaded with 1024 ``A`` at t0 and at each strobe and falls by one for each
-useful sample written. While ``U`` is 0 that value lies below the bound and
-above every margin below, so the outcome is the same. An inverse frame can
-start at cycle ``T`` only if
+leaves at least 5,200 cycles between t0 and the next symbol's first useful
+sample. ``E`` never decreases.
 
-``T + 1024 + B + 64 + s <= E``
+The sequencer keeps ``E`` less the present cycle in a counter. At t0 it is
+loaded with 1024 ``A`` + 5,199 and counts down by one per cycle, the lead,
+until the next symbol's first useful sample is written. That write sets it to
+1024 ``A`` - 1, and each later useful sample takes off one more. If the lead
+runs out first, the counter holds 1024 ``A`` and falls by one for each useful
+sample written, and a strobe reloads 1024 ``A``, because the next t0 needs
+only the useful samples after it. A write reaches the counter 3 cycles after its sample was at
+the port, which ``s`` accounts for. The lead is needed because the NR deadline
+of I0 keeps room for the later frames, up to 5,191 cycles at five antennas,
+which is more than 1024 ``A``.
 
-with ``B`` = floor(1024 / (``A`` - 1)) = 512 at three antennas and ``B`` = 0
-at four and five. At three antennas I2 reads ``u_sample1``, whose low half the
+Start rule
+~~~~~~~~~~
+
+An inverse frame can start at cycle ``T`` only if
+
+``T + 1024 + B + K + s <= E``
+
+and I2 at three and four antennas only if
+
+``T + 1024 + B + K + s + D <= E``
+
+because its samples enter after the ``D`` flush samples, while its reads start
+ahead of them. At three antennas I2 reads ``u_sample1``, whose low half the
 next symbol's ingress writes in one cycle out of three, and ``B`` covers the
 reads that wait for it. At four and five antennas no inverse read meets
-ingress. The term 64 covers the read and merge registers ahead of the
-pipeline. The term ``s`` keeps a strobe at t0' + 1, which writes the context
+ingress. ``K`` covers the frame's tail beyond its 1,024 reads: 5 cycles from
+read issue to the merge input, 8 at the boundary to the next frame (the NR
+restart and 2 cycles of read credit), 3 merge stages and 8 cycles of
+allowance. The term ``s`` keeps a strobe at t0' + 1, which writes the context
 slot of the symbol before t0', from changing that slot while the symbol's last
 merge still reads it.
 
 A frame that may not start is dropped. INVERSE_DROPS counts one, its
 antenna-symbol is never sent, and its NR sections are discarded. The later
-antennas of the same symbol are dropped too, each counted. Under the stream
-contract the rule binds only when NR REs are late (see budget 6). Egress
-backpressure never drops a frame, because inverse frames do not wait for
-egress.
+antennas of the same symbol are dropped too, each counted. The NR deadline
+below ends every frame early enough for the later frames to start, so under
+the stream contract the rule binds only when NR REs trickle in (see `NR
+deadline`_). Egress backpressure never drops a frame, because inverse frames
+do not wait for egress.
 
 At the gateway's sample rate (15.36 Msample/s for each antenna, about one
 useful sample in 18 cycles) the bound moves on with every cycle that brings no
@@ -695,21 +811,44 @@ sample, and no frame is dropped. Only a symbol sent at full rate from
 t0 + 5,200 on brings ``E`` down to t0 + 5,199 + 1024 ``A`` + ``s``, the case
 of budget 6. An earlier form of the rule fixed ``E`` at the next symbol's
 first useful sample plus 4,095 + ``s``, which dropped I2 and I3 of every symbol
-at the gateway's rate (the review table, DR17).
+at the gateway's rate (the review table, DR17). Another used 64 in place of
+``K``, which dropped I4 at five antennas in the case of budget 6 with sections
+on time (the review table, DR29).
 
 NR deadline
 ~~~~~~~~~~~
 
-An inverse frame waits for NR REs that have not arrived, with no advance. While
-a frame is being fed, with ``remaining`` the number of its positions not yet
-fed, the frame stops waiting when
+An inverse frame waits for NR REs that have not arrived, with no advance.
+While frame ``a`` is being fed, with ``remaining`` the number of its positions
+not yet fed and ``B_r`` = floor(``remaining`` / (``A`` - 1)) at three antennas
+and 0 at four and five, the frame stops waiting when
 
-``now + remaining + B_r + 64 + s >= E``
+``now + remaining + B_r + K + s >= E``
 
-with ``B_r`` = floor(``remaining`` / (``A`` - 1)) at three antennas and 0 at
-four and five. From then on the remaining NR REs of the frame are taken as 0
-and NR_LATE counts one for the frame. The frame therefore always ends before
-the next forward frames.
+or, once it has waited 12 cycles in a row for REs, when
+
+``now + remaining + B_r + K + s + 12 + (A - 1 - a) (1024 + B + G) + D_a >= E``
+
+with ``D_a`` = ``D`` for frames 0 and 1 and 0 for the later ones. From then
+on the remaining NR REs of the frame are taken as 0, and NR_LATE counts one for
+the frame. The frame therefore always ends before the next forward frames.
+
+The second form keeps room for every later frame of the symbol (the review
+table, DR28). Late REs therefore cost zeros on their own antenna only, and the
+later antennas start on time and run with their own REs. It applies only after
+a wait longer than the NR restart, so that REs on time are never cut by it when
+an early next symbol brings ``E`` close to the reserve, and the 12 cycles of
+that wait are added to it.
+
+Because ``E`` assumes the next symbol's first useful sample at t0 + 5,200
+until it has been written, the deadline can come long before the next symbol.
+At three antennas with the message header on time and antenna 0's first
+section late, I0 waits at position 212 (RE 0 of the carrier) and gives
+up at about t0 + 3,800 even at the 13,000-cycle spacing.
+
+A frame whose REs keep arriving, but never after a wait of 12 cycles, is held
+only to the first form. It can then end so late that the later frames may not
+start, and they are dropped (INVERSE_DROPS).
 
 Stream contract
 ~~~~~~~~~~~~~~~
@@ -720,7 +859,7 @@ per cycle. It must leave at least 5,200 cycles between one symbol's last useful
 sample and the next symbol's first useful sample, and start symbols at least
 13,000 cycles apart. The requirements give the two spacings, and round-robin
 is this specification's addition. At three antennas it limits the port cycles
-that ingress takes on ``u_sample1`` to one in three, which the drop rule, the
+that ingress takes on ``u_sample1`` to one in three, which the start rule, the
 NR deadline and the grid-write queue count on. A burst of samples for antenna 2
 would stall I2 for as long as the burst lasts. At four and five antennas no
 inverse read or grid write meets ingress.
@@ -728,7 +867,7 @@ inverse read or grid write meets ingress.
 Under the stream contract, with sections on time and egress held no longer
 than the interface specification allows (section Egress framing), every
 antenna-symbol is sent, none is dropped or abandoned, the latency is constant,
-and no grid write is lost.
+and no grid write is lost. Late sections cost zeros on their own antenna.
 
 Memories
 --------
@@ -1015,8 +1154,8 @@ pipeline write and the egress read fall on different memories in every slot.
 Feed reads are counted from the slot's start, while pipeline writes and
 egress reads run ``R`` cycles later, so each slot's writes and egress reads
 overlap the first ``R`` cycles of the next slot's feed reads. Those memories
-differ as well. At three and four
-antennas output 0's egress and output 2's writes would meet on P, which the
+differ as well. At three and four antennas output 0's egress and output 2's
+writes would meet on P, which the
 ``D`` flush samples avoid (budget 4 of the schedule). At five antennas output
 1's egress waits in slot 8, because output 2 is being written to the other
 half of Q, and so on for outputs 2 and 3 (the egress start rule in the
@@ -1037,12 +1176,12 @@ Each memory takes one request per cycle, in this order:
 At four and five antennas a pipeline write goes straight to its grid memory,
 which nothing else writes, so it is never delayed or lost, and the bank has
 no grid-write queue. At three antennas grid 2's writes to ``u_sample1`` pass
-through the grid-write queue, because they can meet ingress when I0 has waited
-for NR REs (budget 7 of the schedule). Under the stream contract the requests
+through the grid-write queue, because they can meet ingress when I0's NR REs
+trickle in (budget 7 of the schedule). Under the stream contract the requests
 that meet are I2's reads of ``u_sample1`` and the next symbol's ingress at
-three antennas, grid 2's write-back and the next ingress at three antennas
-after I0 waited for NR, and egress reads with pipeline writes or feed reads on
-a grid memory after egress was held. The outcomes seen at the ports are listed
+three antennas, grid 2's write-back and the next ingress in that NR case, and
+egress reads with pipeline writes or feed reads on a grid memory after egress
+was held. The outcomes seen at the ports are listed
 in the interface specification, section Concurrent requests.
 
 Grid-write queue
@@ -1051,15 +1190,18 @@ Grid-write queue
 At three antennas the grid writes to ``u_sample1`` pass through a queue of 24
 entries. A grid write goes to the memory in a cycle in which ingress does not
 write it, oldest first, and otherwise waits in the queue. Once the queue holds
-8 entries, no new memory read and no flush sample is issued. At most 44 samples
-are then on their way to the queue: up to 8 outstanding reads, 3 merge stages,
-the 27 cycles of ``PIPE_CYCLES`` and 6 output stages. ``u_sample1`` takes at
-most one ingress write in three cycles, so the queue grows by at most
-floor((44 + 2) / 3) = 15 more entries, to a peak of 23, and never overflows. A
-grid write that finds it full, which only a breach of the stream contract can
-cause, is lost and counted in GRID_WRITES_LOST. Each added cycle of pipeline
-latency needs one more entry. The other grid writes at three antennas, and all
-of them at four and five, bypass the queue.
+8 entries, no new memory read and no flush sample is issued. At most ``R`` + 4
+samples are then on their way to the queue (up to 8 outstanding reads, the
+merge, ``PIPE_CYCLES`` and the output stages), and ``u_sample1`` takes at most
+one ingress write in three cycles. The queue therefore peaks at
+
+8 + floor((``R`` + 6) / 3)
+
+entries, 23 at ``R`` = 40, and holds as long as ``R`` is at most 44 (the
+review table, DR33). A grid write that finds it full, which only a breach of
+the stream contract can cause, is lost and counted in GRID_WRITES_LOST. The
+other grid writes at three antennas, and all of them at four and five, bypass
+the queue.
 
 Egress reads
 ~~~~~~~~~~~~
@@ -1067,10 +1209,13 @@ Egress reads
 Egress reads a complete output's half in natural order, at most one read per
 cycle, into an output queue of 8 entries with read credits, so that
 ``eg_valid`` and ``eg_data`` follow the valid and ready rule. With ``eg_ready``
-high it reads one sample per cycle. Its reads wait only for a pipeline write
-or a feed read on the same memory. Under the placement above neither meets it
-unless egress has been held. A pipeline write to the half of an output whose
-last sample egress has not yet read abandons that output (the interface
+high it reads one sample per cycle. Its reads wait for a pipeline write or a
+feed read on the same memory. Under the placement above neither meets it
+unless egress has been held, and then a write to the other half of the memory
+holds the reads for as long as the writes last, up to a slot. A pipeline write
+to the half of an output that egress has not finished cuts or abandons that
+output, and an output of the previous symbol that cannot end its reads before
+the next symbol writes its memory is abandoned unsent (the interface
 specification, section Egress framing).
 
 Clocks
@@ -1405,29 +1550,22 @@ block are 3 bits wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 12 18 18
+   :widths: 16 60 24
 
    * - ``ANTENNAS``
      - 2048-word macros
      - All macros
-     - Latency bound (cycles)
-     - Latency (estimate)
    * - 3
      - ``u_sample0``, ``u_sample1``, ``u_grid0``, ``u_grid1``
      - 8
-     - 5,376
-     - 5,170
    * - 4
      - as at three, and ``u_grid2``
      - 9
-     - 6,400
-     - 6,190
    * - 5
      - as at four, and ``u_sample2``
      - 10
-     - 7,424
-     - 7,220
 
+The latency and its bound at each count are given in `Budgets`_.
 COLLISIONS3 reads 0 at three antennas and COLLISIONS4 below five.
 
 Verification
@@ -1465,15 +1603,17 @@ flow:
      - the next t0 9,295 cycles after t0, and a symbol whose successor starts
        at t0 + 5,200 and arrives at the gateway's rate, with every
        antenna-symbol sent, none dropped or abandoned, and the latency of
-       workload
-     - DR5, DR17, DR22, DR24, DR27
+       workload, and the next t0 9,295 cycles after t0 with ``eg_ready`` held
+       for 100 cycles during output 0 (nothing abandoned)
+     - DR5, DR17, DR22, DR24, DR27, DR30
    * - backpressure
-     - ``eg_ready`` held low for 60 cycles during output 0's egress (every
-       output exact, none abandoned, GRID_WRITES_LOST 0), and egress held
-       across a symbol boundary (only the outputs whose half the next symbol
-       writes are abandoned and counted, a cut antenna-symbol ends without
-       ``eg_last``, the rest exact)
-     - DR2, DR6, DR24, DR25
+     - ``eg_ready`` held low for 60 and for 128 cycles during output 0's
+       egress (every output exact, none abandoned, GRID_WRITES_LOST 0, no
+       ``eg_valid`` gap inside an antenna-symbol longer than the hold and a
+       few cycles), and egress held across a symbol boundary (outputs blocked,
+       cut and abandoned as the interface specification gives, each counted,
+       a cut antenna-symbol ends without ``eg_last``, the rest exact)
+     - DR2, DR6, DR24, DR25, DR30, DR31
    * - core_reset
      - core reset alone in mid-traffic, asserted between clock edges and while
        an output is being sent, a counter read as the core enters reset, every
@@ -1490,9 +1630,12 @@ flow:
      - DR13, DR14
    * - nr_late
      - late and held sections, late NR REs in each inverse slot (outputs exact,
-       NR_LATE only past the deadline), format errors, stale messages, and a
-       whole message held past its symbol and then discarded
-     - DR5, DR18, DR19
+       NR_LATE only past the deadline), antenna 0's sections held past its
+       deadline (zeros on antenna 0 from the deadline on, NR_LATE 1,
+       INVERSE_DROPS 0, EGRESS_ABANDONED 0, every antenna-symbol sent), format
+       errors, stale messages, and a whole message held past its symbol and
+       then discarded
+     - DR5, DR18, DR19, DR28
    * - random
      - random configuration, levels and sections
      -
@@ -1505,7 +1648,12 @@ The same testbench also runs with the block at three and five antennas
 runs). It runs every case that applies at that count, the compressed case
 included, with no drop at the 13,000-cycle spacing, at the gateway's rate and
 in the compressed case, and a constant latency of at most 5,376 and 7,424
-cycles (the review table, DR21, DR23 and DR26).
+cycles (the review table, DR21, DR23, DR26 and DR29). Beyond the runs above,
+nr_late holds the sections of antenna 0 past its deadline at three antennas
+and those of antennas 1, 2 and 3 in turn at five, with the outcome of run
+nr_late (DR28). At five antennas run compressed holds ``eg_ready`` for 50, 60
+and 100 cycles during output 1, which loses nothing at 50 and abandons output
+2 unsent at 60 and 100, every other sample exact (DR31).
 
 The model check (``make model-check``) measures the numerical accuracy, and
 the project's scripts cover scan shift through every chain, the four-state
