@@ -311,7 +311,8 @@ Under this contract no grid write is lost, and every inverse frame that starts
 ends before the next symbol's forward frames. With sections on time and egress
 held no longer than `Holding egress`_ allows, every antenna-symbol is sent,
 also when a slow symbol is followed by one at full rate (the specification,
-section Symbol schedule). Outside the contract the output is not specified,
+section Symbol schedule). Late sections cost zeros on their own antenna (see
+`Flow control`_). Outside the contract the output is not specified,
 but the counters below still report what the block saw.
 
 Symbol numbering and samples
@@ -442,10 +443,23 @@ header before its first position and for each RE that a section still to come
 may cover. Once the next section header is for another antenna, or the message
 has ended, the frame's remaining NR REs are zero without waiting.
 
-An inverse frame that waits for NR past the deadline (the specification,
+An inverse frame that waits for NR past its deadline (the specification,
 section Symbol schedule) takes its remaining NR REs as zero, and NR_LATE
 counts one for the frame. If no header has been taken by then, the frame uses
-an all-zero map, so that LTE owns every RE.
+an all-zero map, so that LTE owns every RE. The deadline keeps room for the
+later frames of the symbol, so late REs cost zeros on the late antenna only.
+Every later antenna still runs with its own REs, and none is dropped, unless
+the late REs trickle in without ever keeping the frame waiting for 12 cycles
+(see INVERSE_DROPS under `Registers`_). Without a message header every antenna
+of the symbol waits to its own deadline and counts one in NR_LATE.
+
+The deadline follows the earliest next start, which assumes the next symbol's
+first useful sample at t0 + 5,200 until that sample has arrived, so REs can be
+cut long before the next symbol. At three antennas with the message header on
+time and antenna 0's first section late, I0 waits at its first RE (grid
+position 212) and gives up at about t0 + 3,800 (estimate), even at the
+13,000-cycle spacing. The NR source must therefore offer each antenna's
+sections by the start of its inverse frame to be sure they are used.
 
 Errors
 ~~~~~~
@@ -489,18 +503,29 @@ below five antennas. Antenna-symbols go out in the order in which their frames
 ran, which is ascending antenna within a symbol and symbol after symbol,
 without the dropped and abandoned ones.
 
-An output is complete when its last sample has been written. Egress starts an
-output once it is complete and the output before it has been sent or
-abandoned. At five antennas outputs 1, 2 and 3 of a symbol also wait until the
-next output of the symbol is complete or its frame has been dropped, because
-that output is written to the other half of the same memory. With ``eg_ready``
-held high, an antenna-symbol goes out on 1,024 consecutive cycles, and the
-antenna-symbols of a symbol start 1,024 cycles apart. The gap is ``D`` cycles
-longer between antennas 1 and 2 at three and four antennas (``D`` is given in
-the specification, section Symbol schedule) and 2,048 cycles between antennas
-0 and 1 at five. After ``eg_ready`` has been held low, ``eg_valid`` can also
-be low inside an antenna-symbol while a pipeline write or a feed read takes
-the memory that egress reads.
+An output is complete when its last sample has been written. Egress takes the
+complete outputs in the order of completion, and starts an output once the
+output before it has been sent, cut or abandoned. At five antennas outputs 1,
+2 and 3 of a symbol also wait until the next output of the symbol is complete
+or its frame has been dropped, because that output is written to the other
+half of the same memory. An output of the previous symbol starts only within
+its start limit (see `Abandoned outputs`_). With ``eg_ready`` held high, an
+antenna-symbol goes out on 1,024 consecutive cycles. The intervals between
+antenna-symbols are given in the specification, section Symbol schedule.
+
+Egress reads give way to pipeline writes and feed reads on the same memory. A
+grid, an output or an inverse frame takes its memory for a whole slot, so
+``eg_valid`` can then be low for up to about 1,024 cycles inside an
+antenna-symbol. This happens only after ``eg_ready`` has been held, in these
+cases:
+
+* at three and four antennas, a hold of more than 128 cycles in all during
+  output 0, which then waits for output 2's writes to the other half of P,
+* at five antennas, a hold of more than about 1,000 cycles during output 0,
+  which then waits for I4's reads of the other half of Z, and
+* a hold longer than `Holding egress`_ allows.
+
+Shorter holds leave no such gap.
 
 The latency from t0 to the first ``eg_valid`` of the symbol's antenna 0 is
 constant when sections are on time and egress is not held, and is at most
@@ -511,14 +536,53 @@ Abandoned outputs
 ~~~~~~~~~~~~~~~~~
 
 Egress never holds up the transform. Each output occupies one memory half
-until egress has read its last sample. When the next symbol writes that half
-first, the output is abandoned: EGRESS_ABANDONED counts one and egress moves on
-to the next output.
+until egress has read its last sample, and the next symbol's frames write the
+grid memories whether or not egress has finished. An output that is not sent
+in full counts one in EGRESS_ABANDONED, and egress moves on to the next
+output. This happens in three ways.
 
-* An output whose egress had not started sends nothing.
-* An output whose egress had started is cut. The samples already read from the
-  memory still go out, the antenna-symbol ends without ``eg_last``, and the
-  next antenna-symbol starts with ``eg_first`` as usual.
+* **Cut.** A pipeline write to the half of the output being sent ends it. The
+  samples already read from the memory still go out, the antenna-symbol ends
+  without ``eg_last``, and the next antenna-symbol starts with ``eg_first`` as
+  usual.
+* **Abandoned while waiting.** A pipeline write to the half of a complete
+  output that has not started removes it, and it sends nothing.
+* **Abandoned at the start limit.** The present symbol is the one whose
+  forward frames started last, and its forward start is the cycle before its
+  first forward read at t0 + ``s``. An output of the symbol before it starts
+  only if fewer than ``L`` cycles have passed since that forward start, and is
+  otherwise abandoned unsent. Outputs of the present symbol always start.
+
+``L`` depends on the memory that holds the output. The next symbol first
+writes that memory 1024 (``k`` + 1) + 40 cycles after its forward start,
+``k`` being the lowest grid index placed there, and an output needs 1,028
+cycles from the decision to start it to its last read. Hence
+
+``L = 1024 (k + 1) + 40 - 1028``
+
+and an output that starts within its limit ends its reads before that write
+unless ``eg_ready`` is held again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Memory
+     - ``L`` at three antennas
+     - At four
+     - At five
+   * - ``u_grid0`` (P)
+     - 36
+     - 36
+     - 2,084
+   * - ``u_grid1`` (Q)
+     - 1,060
+     - 1,060
+     - 36
+   * - ``u_grid2`` (Z)
+     -
+     - 2,084
+     - 4,132
 
 EGRESS_SYMBOLS counts only antenna-symbols whose ``eg_last`` was taken. Once
 egress has drained, and with no core reset in between, every symbol that
@@ -529,118 +593,15 @@ Holding egress
 ~~~~~~~~~~~~~~
 
 Holding ``eg_ready`` low delays every output still to be sent, in order. No
-output is lost as long as each one has been read before the next symbol first
-writes its memory (either half, because a write to the other half stops its
-reads for a whole slot, and the outputs behind it lose that time). The table
-gives, for each output, the cycle at which it is complete and the next
-symbol's first write to its own half, at the closest spacing of 13,000-cycle
-strobes (next t0 at t0 + 13,000 - 8 x ``ANTENNAS``) and in the compressed case
-(the next symbol at full rate after a slow one, next t0 at
-t0 + 5,199 + 1,024 x ``ANTENNAS``). Times count from t0 + ``s`` + ``R`` (the
-specification, section Symbol schedule) and are for ``D`` = 0. Outputs 2 and
-later at three and four antennas come ``D`` cycles later.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 10 14 14 18 18 16
-
-   * - Antennas
-     - Output
-     - Half
-     - Complete
-     - First write to the half, 13,000 spacing
-     - First write to the half, compressed
-     - Egress starts
-   * - 3
-     - 0
-     - P low
-     - 5,118
-     - 13,999
-     - 9,294
-     - when complete
-   * - 3
-     - 1
-     - Q low
-     - 6,142
-     - 15,023
-     - 10,318
-     - when complete
-   * - 3
-     - 2
-     - P high
-     - 7,166
-     - 19,119
-     - 14,414
-     - when complete
-   * - 4
-     - 0
-     - P low
-     - 6,142
-     - 13,991
-     - 10,318
-     - when complete
-   * - 4
-     - 1
-     - Q low
-     - 7,166
-     - 15,015
-     - 11,342
-     - when complete
-   * - 4
-     - 2
-     - P high
-     - 8,190
-     - 20,135
-     - 16,462
-     - when complete
-   * - 4
-     - 3
-     - Z high
-     - 9,214
-     - 17,063
-     - 13,390
-     - when complete
-   * - 5
-     - 0
-     - Z high
-     - 7,166
-     - 19,103
-     - 16,462
-     - when complete
-   * - 5
-     - 1
-     - Q low
-     - 8,190
-     - 13,983
-     - 11,342
-     - 1,024 later
-   * - 5
-     - 2
-     - Q high
-     - 9,214
-     - 15,007
-     - 12,366
-     - 1,024 later
-   * - 5
-     - 3
-     - P low
-     - 10,238
-     - 16,031
-     - 13,390
-     - 1,024 later
-   * - 5
-     - 4
-     - P high
-     - 11,262
-     - 17,055
-     - 14,414
-     - when complete
-
-With ``eg_ready`` high, an output's last read comes 1,023 + ``g`` cycles after
-its egress starts, ``g`` being the cycles from the last write to the first
-read. The binding case is an output whose memory the next symbol writes first
-in its other half. It gives the longest total hold of ``eg_ready`` without loss
-once a symbol's egress has started:
+output is lost as long as each one ends its reads before the next symbol
+first writes its memory, in either half. A write to the other half holds the
+reads for a whole slot, and the outputs behind lose that time. The table gives
+the longest total hold without loss once a symbol's egress has started, at the
+closest spacing of 13,000-cycle strobes (next t0 at t0 + 13,000 - 8 x
+``ANTENNAS``) and in the compressed case (the next symbol at full rate after a
+slow one, next t0 at t0 + 5,199 + 1,024 x ``ANTENNAS``). The figures are
+estimates from the schedule and assume the output queue empty when the hold
+starts. The samples it holds (at most 8) only add to them.
 
 .. list-table::
    :header-rows: 1
@@ -648,28 +609,46 @@ once a symbol's egress has started:
 
    * - Antennas
      - Binding output
-     - 13,000 spacing
-     - Compressed
+     - 13,000 spacing (cycles)
+     - Compressed (cycles)
    * - 3
      - output 2 (P high) before grid 0 of the next symbol (P low)
-     - 5,809 - ``D`` - ``g``
-     - 1,104 - ``D`` - ``g``
+     - 5,670
+     - 450
    * - 4
      - output 2 (P high) before grid 0 of the next symbol (P low)
-     - 4,777 - ``D`` - ``g``
-     - 1,104 - ``D`` - ``g``
+     - 4,630
+     - 960
    * - 5
      - outputs 2 and 4 (Q high, P high) before grids 0 and 2 of the next
        symbol (Q low, P low)
-     - 2,721 - ``g``
-     - 80 - ``g``
+     - 2,690
+     - 50
 
-At five antennas a hold that ends before output 1's egress starts is absorbed
-by the slot that output 1 waits in any case, so up to 1,024 cycles more are
-allowed during output 0. A longer hold can abandon outputs, each counted, and
-every output that is not abandoned is still sent in full. The figures assume
-the output queue empty when the hold starts. The samples it holds (at most 8)
-only add to the margin.
+At three and four antennas the hold during output 0 must also stay within 128
+cycles, or output 0 waits a slot for output 2's writes and every later output
+comes that slot later, which in the compressed case is past the limit of the
+table. At five antennas a hold that ends before output 1's egress starts is
+absorbed by the wait of output 1 for output 2, up to about 1,000 cycles during
+output 0.
+
+A longer hold loses outputs, each counted in EGRESS_ABANDONED, and every output
+that is not cut or abandoned is still sent exactly. What is lost depends on
+where the hold falls.
+
+* A hold that moves an output's start past its start limit abandons that
+  output unsent. The outputs behind it move up by the 1,024 cycles it would
+  have taken, so they normally fit again and one antenna-symbol is lost. At
+  five antennas in the compressed case a hold of 100 cycles during output 1
+  abandons output 2 unsent, and outputs 3 and 4 are sent in full.
+* A hold inside an output that keeps it running into the next symbol's writes
+  to the other half of its memory makes it wait a slot for them, a gap of
+  about 1,024 cycles, and it is cut if its own half is written next. The
+  outputs behind it lose that slot and can pass their own start limits. At
+  five antennas in the compressed case a hold of 100 cycles during output 2
+  makes it wait while grid 0 of the next symbol is written to Q low, and the
+  write of grid 1 to Q high cuts it. Outputs 3 and 4 are then past their start
+  limit and are abandoned unsent, three antenna-symbols in all.
 
 AHB-Lite behaviour
 ------------------
@@ -779,8 +758,10 @@ back the storage, not the set that the core uses.
      - INVERSE_DROPS
      - RO, core
      - 0
-     - [31:0] inverse frames dropped by the drop rule (late NR REs or a
-       breach of the stream contract), each an antenna-symbol never sent
+     - [31:0] inverse frames dropped by the start rule, each an
+       antenna-symbol never sent, which only a breach of the stream contract
+       or NR REs that trickle in can cause (the specification, section Symbol
+       schedule)
    * - 0x05C
      - STROBE_ERRORS
      - RO, core
@@ -812,8 +793,8 @@ back the storage, not the set that the core uses.
      - EGRESS_ABANDONED
      - RO, core
      - 0
-     - [31:0] outputs abandoned because the next symbol wrote their half
-       before egress had read them (see `Abandoned outputs`_)
+     - [31:0] outputs not sent in full, cut, abandoned while waiting or
+       abandoned at the start limit (see `Abandoned outputs`_)
    * - 0x074
      - COLLISIONS4
      - RO, core
@@ -956,17 +937,24 @@ Concurrent requests
      - Do not meet, because the placement puts them on different memories in
        every slot (the specification, section Memories).
    * - Pipeline write and egress read on the other half of one grid memory
-     - The write takes the port and the egress read waits. ``eg_valid`` can be
-       low for that cycle, and the order of samples is kept. This happens only
+     - The write takes the port and the egress read waits for as long as the
+       writes last, up to a slot. ``eg_valid`` can be low for that time inside
+       an antenna-symbol, and the order of samples is kept. This happens only
        after egress has been held.
    * - Pipeline write to the half of an output that egress has not finished
        reading
-     - The output is abandoned and EGRESS_ABANDONED counts one (see `Abandoned
-       outputs`_). This includes a write in the cycle of egress's last read of
-       that half, which the write keeps from taking place.
+     - The output is cut if it is being sent and abandoned if it waits, and
+       EGRESS_ABANDONED counts one (see `Abandoned outputs`_). This includes a
+       write in the cycle of egress's last read of that half, which the write
+       keeps from taking place.
    * - Feed read and egress read on one grid memory
      - The feed read takes the port and the egress read waits, as for a
-       write. This happens only after egress has been held.
+       write, up to a slot for an inverse frame. This happens only after egress
+       has been held.
+   * - Output of the previous symbol due to start ``L`` cycles or more after
+       the present symbol's forward start
+     - The output is abandoned unsent and EGRESS_ABANDONED counts one, also
+       when a cut is counted in the same cycle.
    * - Five antennas, output 1, 2 or 3 complete and the next frame of the
        symbol dropped
      - Egress starts the output at once, as if the next output were complete.

@@ -841,10 +841,8 @@ an early next symbol brings ``E`` close to the reserve, and the 12 cycles of
 that wait are added to it.
 
 Because ``E`` assumes the next symbol's first useful sample at t0 + 5,200
-until it has been written, the deadline can come long before the next symbol.
-At three antennas with the message header on time and antenna 0's first
-section late, I0 waits at position 212 (RE 0 of the carrier) and gives
-up at about t0 + 3,800 even at the 13,000-cycle spacing.
+until it has been written, the deadline can come long before the next symbol
+(the interface specification, section Flow control, gives an example).
 
 A frame whose REs keep arriving, but never after a wait of 12 cycles, is held
 only to the first form. It can then end so late that the later frames may not
@@ -1653,7 +1651,8 @@ nr_late holds the sections of antenna 0 past its deadline at three antennas
 and those of antennas 1, 2 and 3 in turn at five, with the outcome of run
 nr_late (DR28). At five antennas run compressed holds ``eg_ready`` for 50, 60
 and 100 cycles during output 1, which loses nothing at 50 and abandons output
-2 unsent at 60 and 100, every other sample exact (DR31).
+2 unsent at 100, with the outcome at 60 set by the start limit and every
+other sample exact (DR31).
 
 The model check (``make model-check``) measures the numerical accuracy, and
 the project's scripts cover scan shift through every chain, the four-state
