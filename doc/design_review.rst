@@ -5,7 +5,10 @@ This table is the result of the review of the architecture plan against the
 requirements, and later changes of the architecture add rows to it. DR17 to
 DR22 come from a second review of the plan, whose cases were then run on the
 design. DR23 to DR27 come from the review of revision 2 of the plan, which
-changes the roles of the 2048-word memories.
+changes the roles of the 2048-word memories. DR28 to DR33 come from a review of
+the specification's details, worked through cycle by cycle by a reviewer who
+had no part in them, against the requirements, the plan, the review of
+revision 2 and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +253,8 @@ changes the roles of the 2048-word memories.
      - high
      - Writes win. At three and four antennas the sequencer feeds ``D`` flush
        samples between I1 and I2, which moves no sample of output 0. At four
-       and five antennas grid writes need no queue.
+       and five antennas grid writes need no queue. DR30 sizes ``D`` for a
+       hold of ``eg_ready``.
      - bench run backpressure (new case: ``eg_ready`` held for 60 cycles during
        output 0's egress, every output exact, none abandoned,
        GRID_WRITES_LOST 0)
@@ -278,3 +282,86 @@ changes the roles of the 2048-word memories.
        departure and its reason.
      - bench run compressed, which the previous roles failed with two
        antenna-symbols dropped
+   * - DR28
+     - Late NR made the start rule drop the later frames of a symbol, and the
+       last output that ran was then abandoned by the next symbol's grid
+       writes. At four antennas with strobes 13,000 cycles apart and antenna
+       0's first section held back, I0 waited at position 212 until its
+       deadline near t0 + 12,124, I1 to I3 were dropped, and output 0 was
+       abandoned after about 69 samples when grid 0 of the next symbol was
+       written to P low. The whole symbol was lost although antenna 0 had
+       run. Three antennas failed the same way, and five with antenna 1, 2 or
+       3 late.
+     - high
+     - Each frame's NR deadline keeps room for every later frame of the
+       symbol (1,024 + ``B`` + ``G`` each, and ``D`` before I2) once the frame
+       has waited 12 cycles for REs. Late REs then cost zeros on their own
+       antenna and no later frame is dropped. The earliest-start counter
+       counts a lead of 5,199 cycles so that I0's reserve fits.
+     - bench run nr_late (antenna 0's sections held past its deadline:
+       NR_LATE 1, INVERSE_DROPS 0, EGRESS_ABANDONED 0, every antenna-symbol
+       sent), and nr_late in ``make bench-antennas`` (antenna 0 at three
+       antennas, antennas 1, 2 and 3 at five)
+   * - DR29
+     - At five antennas in the compressed case with sections on time, the
+       start rule's margin of 64 let I4 start at most 12 cycles after its
+       planned start. The NR restart of 6 idle cycles at each boundary between
+       inverse frames cost the read issue 16 cycles before I4, and I4 was
+       dropped.
+     - high
+     - The margin is ``K`` = 24, derived from the RTL (read issue to merge
+       input, the frame boundary, merge and an allowance), and each inverse
+       frame starts its reads as soon as the frame before it has issued its
+       last. The margin of this case is 36 cycles after the boundary losses.
+     - compressed in ``make bench-antennas`` at five antennas (INVERSE_DROPS 0,
+       latency constant)
+   * - DR30
+     - ``D`` = ``g`` - 1 gave output 0 almost no tolerance for a hold of
+       ``eg_ready``. At four antennas with strobes 13,000 cycles apart, a
+       60-cycle hold during output 0 made its last 52 samples wait about 1,024
+       cycles behind output 2's writes to the other half of P, and in the
+       compressed case a hold of about 70 cycles lost output 3.
+     - medium
+     - ``D`` is sized for a stated hold tolerance. With ``D`` = 126 a hold of
+       up to 128 cycles during output 0 leaves no gap, and the interface
+       specification states the gap of about one slot that a longer hold
+       leaves.
+     - bench run backpressure (holds of 60 and 128 cycles during output 0, no
+       ``eg_valid`` gap longer than the hold and a few cycles), bench run
+       compressed (a 100-cycle hold during output 0, nothing abandoned), and
+       backpressure in ``make bench-antennas`` at three antennas
+   * - DR31
+     - At five antennas in the compressed case a hold of about 58 cycles after
+       output 1 had started lost three antenna-symbols. Output 2 waited a slot
+       while grid 0 of the next symbol was written to Q low and was cut by
+       grid 1 on Q high, output 3 was cut by grid 2 on P low, and output 4 was
+       abandoned, with gaps of about 1,024 cycles inside them.
+     - medium
+     - An output of the symbol before the present one starts only within a
+       start limit ``L`` of its memory, counted from the present symbol's
+       forward start, so that its reads end before the next symbol first
+       writes that memory. Otherwise it is abandoned unsent, and one
+       antenna-symbol is lost instead of three.
+     - compressed in ``make bench-antennas`` at five antennas (holds of 50, 60
+       and 100 cycles during output 1: nothing lost at 50, output 2 abandoned
+       unsent at 100), bench run backpressure (egress held across a symbol
+       boundary)
+   * - DR32
+     - The latency budgets, about 5,120, 6,150 and 7,170 cycles plus offsets,
+       followed no one formula and left out the NR restart between I0 and I1,
+       which delays output 0's last samples by 6 cycles.
+     - low
+     - The specification gives the latency once, as
+       ``s`` + 1024 ``A`` + 2046 + ``R`` + ``e`` + 6.
+     - bench run workload (6,198 cycles), ``make bench-antennas`` (5,174 and
+       7,222 cycles)
+   * - DR33
+     - At three antennas the grid-write queue peaks at
+       8 + floor((``R`` + 6) / 3) entries, 23 of 24 at ``R`` = 40, so it holds
+       only while ``R`` is at most 44, and the specification did not state
+       the bound.
+     - low
+     - The specification states the bound, and ``R`` is 40 as built.
+     - ``make bench-antennas`` at three antennas (GRID_WRITES_LOST 0 in every
+       run). No run fills the queue, because grid 2's writes now end before
+       the next ingress unless the NR REs of I0 trickle in.
