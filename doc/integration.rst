@@ -215,20 +215,23 @@ LTE sample (t0) to the first egress sample of its antenna 0. It is constant
 when the deframer keeps the stream contract (the interface specification,
 section LTE ingress), the NR sections are on time and egress keeps up. The
 requirements bound it at 1,024 x (4 + 2) + 256 = 6,400 ``core_clk`` cycles,
-5.69 us. The schedule gives about 6,190 cycles (estimate, the specification,
-section Symbol schedule). With the previous memory roles bench run workload
-measured 6,192 cycles (5.50 us), the same for every symbol of the run, and
-2,431 cycles between the first samples of consecutive antenna-symbols, against
-the bound of 3,200 (run record signoff-09).
+5.69 us. Bench run workload measures 6,198 cycles (5.51 us), the same for
+every symbol of the run, and the first samples of consecutive antenna-symbols
+come well within the bound of 3,200 cycles. The specification, section Symbol
+schedule, derives both.
 
 Sections are on time when each beat is offered no later than the block asks
 for it. The message header and the sections of antenna 0 are needed from the
 start of the first inverse frame, at t0 + 4,099 cycles, and the sections of
-each later antenna from the start of that antenna's inverse frame, 1,024
-cycles apart (the specification, section Symbol schedule). A section that
-comes later delays the output until the NR deadline, after which its REs are
-replaced by zeros and counted. Egress backpressure delays the output, and a
-hold longer than the interface specification allows (section Egress framing)
+each later antenna about 1,030 cycles after those of the antenna before, or
+1,150 cycles between antennas 1 and 2 at three and four antennas (the
+specification, section Symbol schedule). A section that comes later delays the
+output until the NR deadline, after which its REs are replaced by zeros on
+that antenna only and NR_LATE counts one. The deadline keeps room for the later
+antennas, which are still sent with their own REs. It assumes the next symbol
+at the earliest time the stream contract allows, so it can come long before the
+next symbol actually arrives. Egress backpressure delays the output, and a hold
+longer than the interface specification allows (section Egress framing)
 abandons outputs, each counted in EGRESS_ABANDONED.
 
 Each NR message names its symbol by its sequence number (14 x subframe +
@@ -238,9 +241,8 @@ leave out the message of a symbol it has lost. A message that comes after its
 symbol has been sent is taken and discarded (NR_STALE counts one), and the
 following symbols keep their own messages, so a late or missing NR symbol
 never shifts later ones. The symbol whose message is missing still costs
-output: its I0 waits for the header until the NR deadline and is then sent
-with LTE alone (NR_LATE counts one), and its later antennas are dropped, each
-counted in INVERSE_DROPS (bench run nr_late).
+output: each of its inverse frames waits for the header until its NR deadline
+and is then sent with LTE alone, each counted in NR_LATE (bench run nr_late).
 
 A symbol sent at full rate right after a slow one (the next t0 9,295 cycles
 after t0) is sent in full, with the latency unchanged (bench run compressed).
