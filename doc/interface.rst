@@ -625,12 +625,11 @@ starts. The samples it holds (at most 8) only add to them.
      - 2,690
      - 50
 
-At three and four antennas the hold during output 0 must also stay within 128
-cycles, or output 0 waits a slot for output 2's writes and every later output
-comes that slot later, which in the compressed case is past the limit of the
-table. At five antennas a hold that ends before output 1's egress starts is
-absorbed by the wait of output 1 for output 2, up to about 1,000 cycles during
-output 0.
+At three and four antennas a hold during output 0 beyond the limit given in
+`Egress framing`_ also makes every later output come a slot later, which in the
+compressed case is past the limit of the table. At five antennas a hold that
+ends before output 1's egress starts is absorbed by the wait of output 1 for
+output 2, up to about 1,000 cycles during output 0.
 
 A longer hold loses outputs, each counted in EGRESS_ABANDONED, and every output
 that is not cut or abandoned is still sent exactly. What is lost depends on

@@ -490,8 +490,8 @@ for the symbol use its slot: CP length, owner flags, NR shift, collision
 threshold and the sequence number awaited from NR. A symbol's inverse frames run
 past the next strobe, which is why the copy is needed (the review table, DR3).
 Two slots are enough, because the inverse frames of a symbol have all been fed
-before the forward frames of the next symbol start (start rule below), and the
-strobe after that comes later still.
+before the forward frames of the next symbol start (start rule below), and
+the strobe after that comes later still.
 
 Frames
 ~~~~~~
@@ -536,10 +536,10 @@ push its outputs out.
 
 NR ingest turns to the next antenna at the last merge input of the frame
 before, and the first RE of the new antenna is ready 7 cycles after it. The
-merge input therefore idles for 6 cycles at each boundary between two inverse frames
-(the NR restart), except between I1 and I2 at three and four antennas, where
-the ``D`` flush samples cover it. The last forward frame and I0 have no such
-gap, because NR ingest is set to antenna 0 at t0.
+merge input therefore idles for 6 cycles at each boundary between two inverse
+frames (the NR restart), except between I1 and I2 at three and four antennas,
+where the ``D`` flush samples cover it. The last forward frame and I0 have no
+such gap, because NR ingest is set to antenna 0 at t0.
 
 Schedule constants
 ~~~~~~~~~~~~~~~~~~
@@ -616,26 +616,23 @@ Budgets
    frames never wait, I0 and I1 read grid memories, which ingress never
    writes, and the ``D`` flush samples come after I1. With sections on time
    and egress not held the latency is the same for every symbol (the review
-   table, DR32).
+   table, DR32), and it stays within the bound given in the interface
+   specification, section Egress framing.
 
    .. list-table::
       :header-rows: 1
-      :widths: 16 28 28 28
+      :widths: 20 40 40
 
       * - ``A``
-        - Bound (cycles)
         - Latency (cycles)
         - Measured by
       * - 3
-        - 5,376
         - 5,174
         - ``make bench-antennas``
       * - 4
-        - 6,400
         - 6,198
         - bench run workload
       * - 5
-        - 7,424
         - 7,222
         - ``make bench-antennas``
 
@@ -676,8 +673,8 @@ Budgets
    not add to the interval after output 1. In the compressed case (budget 6)
    I2 at three antennas waits for ingress in one cycle out of three, which
    moves outputs 1 and 2 about 450 and 510 cycles later and stretches the
-   interval between antennas 0 and 1 to about 1,470 cycles. The bench prints the
-   longest interval of each run (bench run workload at four antennas,
+   interval between antennas 0 and 1 to about 1,470 cycles. The bench prints
+   the longest interval of each run (bench run workload at four antennas,
    ``make bench-antennas`` at three and five).
 
 4. **Flush samples before I2.** At three and four antennas output 0 (the low
@@ -730,13 +727,13 @@ Budgets
         - t0 + 10,319
         - 36
 
-   The read issue runs up to 8 reads ahead of the merge input, so an NR
-   restart costs I1's reads 4 cycles and each later boundary 6. At five
-   antennas that is 16 cycles before I4, which leaves 36 of the 52 cycles that
-   ``K`` gives in this case. Late NR REs are cut at their NR deadline, which
-   keeps room for the later frames, so they cannot use up this margin. The
-   egress of this case clears the next symbol's writes by the margins given in
-   the interface specification, section Holding egress.
+   The read issue runs up to 8 reads ahead of the merge input, so an NR restart
+   costs I1's reads 4 cycles and each later boundary 6. At five antennas that
+   is 16 cycles before I4, which leaves 36 of the 52 cycles of margin that the
+   start rule would give without them. Late NR REs are cut at their NR
+   deadline, which keeps room for the later frames, so they cannot use up this
+   margin. The egress of this case clears the next symbol's writes by the
+   margins given in the interface specification, section Holding egress.
 
 7. **Write-back against the next ingress.** At four and five antennas the
    forward outputs go to grid memories, which ingress never writes. At three
@@ -769,11 +766,11 @@ loaded with 1024 ``A`` + 5,199 and counts down by one per cycle, the lead,
 until the next symbol's first useful sample is written. That write sets it to
 1024 ``A`` - 1, and each later useful sample takes off one more. If the lead
 runs out first, the counter holds 1024 ``A`` and falls by one for each useful
-sample written, and a strobe reloads 1024 ``A``, because the next t0 needs
-only the useful samples after it. A write reaches the counter 3 cycles after its sample was at
-the port, which ``s`` accounts for. The lead is needed because the NR deadline
-of I0 keeps room for the later frames, up to 5,191 cycles at five antennas,
-which is more than 1024 ``A``.
+sample written, and a strobe reloads 1024 ``A``, because the next t0 needs only
+the useful samples after it. A write reaches the counter 3 cycles after its
+sample was at the port, which ``s`` accounts for. The lead is needed because
+the NR deadline of I0 keeps room for the later frames, up to 5,191 cycles at
+five antennas, which is more than 1024 ``A``.
 
 Start rule
 ~~~~~~~~~~
