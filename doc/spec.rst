@@ -822,7 +822,7 @@ and 0 at four and five, the frame stops waiting when
 
 ``now + remaining + B_r + K + s >= E``
 
-or, once it has waited 12 cycles in a row for REs, when
+or, while it has been waiting for REs for 12 cycles or more in a row, when
 
 ``now + remaining + B_r + K + s + 12 + (A - 1 - a) (1024 + B + G) + D_a >= E``
 
@@ -832,7 +832,7 @@ the frame. The frame therefore always ends before the next forward frames.
 
 The second form keeps room for every later frame of the symbol (the review
 table, DR28). Late REs therefore cost zeros on their own antenna only, and the
-later antennas start on time and run with their own REs. It applies only after
+later antennas still start and run with their own REs. It applies only after
 a wait longer than the NR restart, so that REs on time are never cut by it when
 an early next symbol brings ``E`` close to the reserve, and the 12 cycles of
 that wait are added to it.
