@@ -8,9 +8,9 @@ register bus runs on ``fab_clk``, which is asynchronous to ``core_clk``. The
 numerics, the schedule and the reasons for the rules below are given in the
 specification.
 
-The parameter ``ANTENNAS`` is 4 in the built block. The value 3 is also
-accepted, and every other value stops elaboration with an error. Antenna tags
-run from 0 to ``ANTENNAS`` - 1.
+The parameter ``ANTENNAS`` is 4 in the built block. The values 3 and 5 are
+also accepted, and every other value stops elaboration with an error. Antenna
+tags run from 0 to ``ANTENNAS`` - 1.
 
 Ports
 -----
@@ -161,7 +161,7 @@ Egress
      - out
      - 3
      - core
-     - antenna of the antenna-symbol
+     - antenna of the antenna-symbol, bit 2 constant 0 below five antennas
    * - ``eg_first``
      - out
      - 1
@@ -308,10 +308,12 @@ The deframer must
   72 for the others.
 
 Under this contract no grid write is lost, and every inverse frame that starts
-ends before the next symbol's forward frames. Antenna-symbols can still be
-dropped when a slow symbol is followed by one at full rate (the specification,
-sections Symbol schedule and Open cases). Outside the contract the output is not specified, but
-the counters below still report what the block saw.
+ends before the next symbol's forward frames. With sections on time and egress
+held no longer than `Holding egress`_ allows, every antenna-symbol is sent,
+also when a slow symbol is followed by one at full rate (the specification,
+section Symbol schedule). Late sections cost zeros on their own antenna (see
+`Flow control`_). Outside the contract the output is not specified,
+but the counters below still report what the block saw.
 
 Symbol numbering and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +328,7 @@ from subframe 9 to subframe 0. The sample that carries the strobe is the first
 sample of the symbol.
 
 Per antenna, the first CP samples of a symbol are dropped, the next 1,024 are
-the useful samples and are written to the antenna memory, and any later ones
+the useful samples and are written to the sample memory, and any later ones
 are ignored. A sample whose tag is ``ANTENNAS`` or more is ignored and not
 counted, but a strobe it carries is taken.
 
@@ -382,9 +384,9 @@ without sections has ``nr_first`` and ``nr_last`` on its one beat.
      - number of PRBs, 1 to 50
    * - [55:50]
      - start PRB, 0 to 49
-   * - [57:56]
+   * - [58:56]
      - antenna
-   * - [63:58]
+   * - [63:59]
      - zero
 
 .. list-table:: Data beat ``i`` (0 to 3) of a PRB
@@ -441,10 +443,23 @@ header before its first position and for each RE that a section still to come
 may cover. Once the next section header is for another antenna, or the message
 has ended, the frame's remaining NR REs are zero without waiting.
 
-An inverse frame that waits for NR past the deadline (the specification,
+An inverse frame that waits for NR past its deadline (the specification,
 section Symbol schedule) takes its remaining NR REs as zero, and NR_LATE
 counts one for the frame. If no header has been taken by then, the frame uses
-an all-zero map, so that LTE owns every RE.
+an all-zero map, so that LTE owns every RE. The deadline keeps room for the
+later frames of the symbol, so late REs cost zeros on the late antenna only.
+Every later antenna still runs with its own REs, and none is dropped, unless
+the late REs trickle in without ever keeping the frame waiting for 12 cycles
+(see INVERSE_DROPS under `Registers`_). Without a message header every antenna
+of the symbol waits to its own deadline and counts one in NR_LATE.
+
+The deadline follows the earliest next start, which assumes the next symbol's
+first useful sample at t0 + 5,200 until that sample has arrived, so REs can be
+cut long before the next symbol. At three antennas with the message header on
+time and antenna 0's first section late, I0 waits at its first RE (grid
+position 212) and gives up at about t0 + 3,800 (estimate), even at the
+13,000-cycle spacing. The NR source must therefore offer each antenna's
+sections by the start of its inverse frame to be sure they are used.
 
 Errors
 ~~~~~~
@@ -480,21 +495,159 @@ not produce them.
 Egress framing
 --------------
 
-Each inverse frame gives one antenna-symbol of 1,024 time samples in natural
-order, time index 0 to 1023. ``eg_antenna`` holds the antenna for all samples
-of the antenna-symbol, ``eg_first`` is high with time index 0 and ``eg_last``
-with time index 1023. Antenna-symbols go out in the order in which their
-frames ran, which is ascending antenna within a symbol and symbol after symbol,
-without the dropped ones. EGRESS_SYMBOLS counts one when a sample with
-``eg_last`` is taken.
+Each inverse frame gives one output of 1,024 time samples, sent as one
+antenna-symbol in natural order, time index 0 to 1023. ``eg_antenna`` holds the
+antenna for all samples of the antenna-symbol, ``eg_first`` is high with time
+index 0 and ``eg_last`` with time index 1023. Bit 2 of ``eg_antenna`` is 0
+below five antennas. Antenna-symbols go out in the order in which their frames
+ran, which is ascending antenna within a symbol and symbol after symbol,
+without the dropped and abandoned ones.
 
-With ``eg_ready`` held high, an antenna-symbol goes out on 1,024 consecutive
-cycles. After backpressure, ``eg_valid`` can also be low for single cycles
-inside an antenna-symbol, while an inverse frame writes the reorder memory.
+An output is complete when its last sample has been written. Egress takes the
+complete outputs in the order of completion, and starts an output once the
+output before it has been sent, cut or abandoned. At five antennas outputs 1,
+2 and 3 of a symbol also wait until the next output of the symbol is complete
+or its frame has been dropped, because that output is written to the other
+half of the same memory. An output of the previous symbol starts only within
+its start limit (see `Abandoned outputs`_). With ``eg_ready`` held high, an
+antenna-symbol goes out on 1,024 consecutive cycles. The intervals between
+antenna-symbols are given in the specification, section Symbol schedule.
+
+Egress reads give way to pipeline writes and feed reads on the same memory. A
+grid, an output or an inverse frame takes its memory for a whole slot, so
+``eg_valid`` can then be low for up to about 1,024 cycles inside an
+antenna-symbol. This happens only after ``eg_ready`` has been held, in these
+cases:
+
+* at three and four antennas, a hold of more than 128 cycles in all during
+  output 0, which then waits for output 2's writes to the other half of P,
+* at five antennas, a hold of more than about 1,000 cycles during output 0,
+  which then waits for I4's reads of the other half of Z, and
+* a hold longer than `Holding egress`_ allows.
+
+Shorter holds leave no such gap.
+
 The latency from t0 to the first ``eg_valid`` of the symbol's antenna 0 is
-constant when sections are on time and egress keeps up, and is at most
-1,024 x (``ANTENNAS`` + 2) + 256 cycles (the specification, section Symbol
-schedule).
+constant when sections are on time and egress is not held, and is at most
+1,024 x (``ANTENNAS`` + 2) + 256 cycles: 5,376, 6,400 and 7,424 at three, four
+and five antennas (the specification, section Symbol schedule).
+
+Abandoned outputs
+~~~~~~~~~~~~~~~~~
+
+Egress never holds up the transform. Each output occupies one memory half
+until egress has read its last sample, and the next symbol's frames write the
+grid memories whether or not egress has finished. An output that is not sent
+in full counts one in EGRESS_ABANDONED, and egress moves on to the next
+output. This happens in three ways.
+
+* **Cut.** A pipeline write to the half of the output being sent ends it. The
+  samples already read from the memory still go out, the antenna-symbol ends
+  without ``eg_last``, and the next antenna-symbol starts with ``eg_first`` as
+  usual.
+* **Abandoned while waiting.** A pipeline write to the half of a complete
+  output that has not started removes it, and it sends nothing.
+* **Abandoned at the start limit.** The present symbol is the one whose
+  forward frames started last, and its forward start is the cycle before its
+  first forward read at t0 + ``s``. An output of the symbol before it starts
+  only if fewer than ``L`` cycles have passed since that forward start, and is
+  otherwise abandoned unsent. Outputs of the present symbol always start.
+
+``L`` depends on the memory that holds the output. The next symbol first
+writes that memory 1024 (``k`` + 1) + 40 cycles after its forward start,
+``k`` being the lowest grid index placed there, and an output needs 1,028
+cycles from the decision to start it to its last read. Hence
+
+``L = 1024 (k + 1) + 40 - 1028``
+
+and an output that starts within its limit ends its reads before that write
+unless ``eg_ready`` is held again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Memory
+     - ``L`` at three antennas
+     - At four
+     - At five
+   * - ``u_grid0`` (P)
+     - 36
+     - 36
+     - 2,084
+   * - ``u_grid1`` (Q)
+     - 1,060
+     - 1,060
+     - 36
+   * - ``u_grid2`` (Z)
+     -
+     - 2,084
+     - 4,132
+
+EGRESS_SYMBOLS counts only antenna-symbols whose ``eg_last`` was taken. Once
+egress has drained, and with no core reset in between, every symbol that
+reached t0 adds ``ANTENNAS`` to the sum of EGRESS_SYMBOLS, INVERSE_DROPS and
+EGRESS_ABANDONED.
+
+Holding egress
+~~~~~~~~~~~~~~
+
+Holding ``eg_ready`` low delays every output still to be sent, in order. No
+output is lost as long as each one ends its reads before the next symbol
+first writes its memory, in either half. A write to the other half holds the
+reads for a whole slot, and the outputs behind lose that time. The table gives
+the longest total hold without loss once a symbol's egress has started, at the
+closest spacing of 13,000-cycle strobes (next t0 at t0 + 13,000 - 8 x
+``ANTENNAS``) and in the compressed case (the next symbol at full rate after a
+slow one, next t0 at t0 + 5,199 + 1,024 x ``ANTENNAS``). The figures are
+estimates from the schedule and assume the output queue empty when the hold
+starts. The samples it holds (at most 8) only add to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Antennas
+     - Binding output
+     - 13,000 spacing (cycles)
+     - Compressed (cycles)
+   * - 3
+     - output 2 (P high) before grid 0 of the next symbol (P low)
+     - 5,670
+     - 450
+   * - 4
+     - output 2 (P high) before grid 0 of the next symbol (P low)
+     - 4,630
+     - 960
+   * - 5
+     - outputs 2 and 4 (Q high, P high) before grids 0 and 2 of the next
+       symbol (Q low, P low)
+     - 2,690
+     - 50
+
+At three and four antennas a hold during output 0 beyond the limit given in
+`Egress framing`_ also makes every later output come a slot later, which in the
+compressed case is past the limit of the table. At five antennas a hold that
+ends before output 1's egress starts is absorbed by the wait of output 1 for
+output 2, up to about 1,000 cycles during output 0.
+
+A longer hold loses outputs, each counted in EGRESS_ABANDONED, and every output
+that is not cut or abandoned is still sent exactly. What is lost depends on
+where the hold falls.
+
+* A hold that moves an output's start past its start limit abandons that
+  output unsent. The outputs behind it move up by the 1,024 cycles it would
+  have taken, so they normally fit again and one antenna-symbol is lost. At
+  five antennas in the compressed case a hold of 100 cycles during output 1
+  abandons output 2 unsent, and outputs 3 and 4 are sent in full.
+* A hold inside an output that keeps it running into the next symbol's writes
+  to the other half of its memory makes it wait a slot for them, a gap of
+  about 1,024 cycles, and it is cut if its own half is written next. The
+  outputs behind it lose that slot and can pass their own start limits. At
+  five antennas in the compressed case a hold of 100 cycles during output 2
+  makes it wait while grid 0 of the next symbol is written to Q low, and the
+  write of grid 1 to Q high cuts it. Outputs 3 and 4 are then past their start
+  limit and are abandoned unsent, three antenna-symbols in all.
 
 AHB-Lite behaviour
 ------------------
@@ -509,7 +662,7 @@ IDLE and BUSY transfers get OKAY with no wait state.
 * Registers in the fab domain (0x000 to 0x03C) complete with no wait state. A
   write takes effect at the edge that ends its data phase, and a read in the
   next transfer returns the new value.
-* Reads of the core registers (0x040 to 0x06C) insert wait states while a
+* Reads of the core registers (0x040 to 0x074) insert wait states while a
   snapshot is taken from the core, at most 16. Writes to them are ignored and
   complete with OKAY and no wait state.
 * Unmapped addresses read 0 and ignore writes, with OKAY and no wait state.
@@ -604,7 +757,10 @@ back the storage, not the set that the core uses.
      - INVERSE_DROPS
      - RO, core
      - 0
-     - [31:0] inverse frames dropped by the drop rule
+     - [31:0] inverse frames dropped by the start rule, each an
+       antenna-symbol never sent, which only a breach of the stream contract
+       or NR REs that trickle in can cause (the specification, section Symbol
+       schedule)
    * - 0x05C
      - STROBE_ERRORS
      - RO, core
@@ -614,7 +770,9 @@ back the storage, not the set that the core uses.
      - GRID_WRITES_LOST
      - RO, core
      - 0
-     - [31:0] grid writes lost because the grid-write queue was full
+     - [31:0] grid writes lost because the grid-write queue was full, which
+       only a breach of the stream contract at three antennas can cause, reads
+       0 at four and five antennas
    * - 0x064
      - NR_FORMAT
      - RO, core
@@ -630,6 +788,17 @@ back the storage, not the set that the core uses.
      - RO, core
      - 0
      - [31:0] antenna-symbols sent (``eg_last`` taken)
+   * - 0x070
+     - EGRESS_ABANDONED
+     - RO, core
+     - 0
+     - [31:0] outputs not sent in full, cut, abandoned while waiting or
+       abandoned at the start limit (see `Abandoned outputs`_)
+   * - 0x074
+     - COLLISIONS4
+     - RO, core
+     - 0
+     - [31:0] collisions on antenna 4, reads 0 below five antennas
 
 STATUS
 ~~~~~~
@@ -664,7 +833,7 @@ the core's state.
 Counters
 ~~~~~~~~
 
-The core registers at 0x040 to 0x06C are 32-bit counters in the core domain.
+The core registers at 0x040 to 0x074 are 32-bit counters in the core domain.
 Each wraps at 2\ :sup:`32`, counts at most one per cycle, and is cleared only by
 a core reset. A read returns the counter as it was at the ``core_clk`` edge
 that takes the snapshot request. Increments in earlier cycles are included, and
@@ -746,19 +915,48 @@ Concurrent requests
 
    * - Requests that meet
      - Outcome
-   * - Ingress write and a forward or inverse read on one antenna memory
+   * - Ingress write and a forward read on one sample memory
+     - Do not meet under the stream contract, because the forward reads end
+       before the next symbol's first useful sample. Outside it the ingress
+       write takes the port, and the read waits one cycle and the pipeline
+       takes a bubble, with no effect on the output.
+   * - Ingress write and I2's read on ``u_sample1`` (three antennas)
      - The ingress write takes the port. The read waits one cycle and the
        pipeline takes a bubble, with no effect on the output. Under the stream
-       contract only inverse reads of antennas 1 to 3 meet ingress.
-   * - Ingress write and a grid write on one antenna memory
+       contract this happens in at most one cycle in three. Outputs 1 and 2
+       can come later, and output 0 and the latency do not move.
+   * - Ingress write and a grid write on ``u_sample1`` (three antennas)
      - The ingress write takes the port and the grid write waits in the
-       grid-write queue, with no effect on the output. While the queue is
-       backed up the pipeline takes no new input. A grid write that finds the
-       queue full is lost and GRID_WRITES_LOST counts one, which cannot happen
-       under the stream contract.
-   * - Reorder write and egress read
-     - The write takes the port and the egress read waits. ``eg_valid`` can be
-       low for that cycle, and the order of samples is kept.
+       grid-write queue, with no effect on the output. Under the stream
+       contract this happens only when I0 has waited for NR REs. While the
+       queue holds 8 entries or more the pipeline takes no new input. A grid
+       write that finds the queue full is lost and GRID_WRITES_LOST counts
+       one, which cannot happen under the stream contract.
+   * - Pipeline write and feed read on one grid memory
+     - Do not meet, because the placement puts them on different memories in
+       every slot (the specification, section Memories).
+   * - Pipeline write and egress read on the other half of one grid memory
+     - The write takes the port and the egress read waits for as long as the
+       writes last, up to a slot. ``eg_valid`` can be low for that time inside
+       an antenna-symbol, and the order of samples is kept. This happens only
+       after egress has been held.
+   * - Pipeline write to the half of an output that egress has not finished
+       reading
+     - The output is cut if it is being sent and abandoned if it waits, and
+       EGRESS_ABANDONED counts one (see `Abandoned outputs`_). This includes a
+       write in the cycle of egress's last read of that half, which the write
+       keeps from taking place.
+   * - Feed read and egress read on one grid memory
+     - The feed read takes the port and the egress read waits, as for a
+       write, up to a slot for an inverse frame. This happens only after egress
+       has been held.
+   * - Output of the previous symbol due to start ``L`` cycles or more after
+       the present symbol's forward start
+     - The output is abandoned unsent and EGRESS_ABANDONED counts one, also
+       when a cut is counted in the same cycle.
+   * - Five antennas, output 1, 2 or 3 complete and the next frame of the
+       symbol dropped
+     - Egress starts the output at once, as if the next output were complete.
    * - Commit and strobe
      - The context takes the core copy of the committed set as it is before
        the ``core_clk`` edge that samples the strobe. A set written into the
