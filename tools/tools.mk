@@ -40,5 +40,7 @@ gate_sim = $(SIM) sim -f $(1) -nospecify --top $(2) --seed $(3) --threads $(SIM_
 
 # RTL simulation and elaboration in four states, with our own models of the clock gate and macros
 rtl_sim = $(SIM) sim -f tb/rtl.f -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
+# the same with a macro NAME=VALUE defined for the bench
+rtl_sim_define = $(SIM) sim -f tb/rtl.f -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) -D $(4) $(5)
 rtl_elaborate = $(SIM) elab -f tb/rtl.f tb/cells/*.sv tb/macros/*.sv --top $(TOP) -G ANTENNAS=$(1)
 model_sim = $(SIM) sim model/dssm_model_pkg.sv model/model_check_tb.sv --top model_check_tb --seed 1 --threads $(SIM_THREADS)
