@@ -2,7 +2,11 @@ package dssm_bench_pkg;
 
   import dssm_model_pkg::*;
 
+`ifdef BENCH_ANTENNAS
+  localparam int ANTENNAS = `BENCH_ANTENNAS;
+`else
   localparam int ANTENNAS = 4;
+`endif
   localparam real FULL_SCALE = 32768.0;
 
   // register map
@@ -24,6 +28,9 @@ package dssm_bench_pkg;
   localparam logic [11:0] ADDR_NR_FORMAT = 12'h064;
   localparam logic [11:0] ADDR_SYMBOLS = 12'h068;
   localparam logic [11:0] ADDR_EGRESS_SYMBOLS = 12'h06C;
+  localparam logic [11:0] ADDR_EGRESS_ABANDONED = 12'h070;
+  localparam logic [11:0] ADDR_COLLISIONS4 = 12'h074;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h078;
   localparam logic [31:0] ID_VALUE = 32'h4453_534D;
 
   typedef struct packed {
@@ -110,8 +117,8 @@ package dssm_bench_pkg;
   // NR messages
 
   // queued beat {hold tag, first, last, data}, where a tag other than 0 waits for its release
-  localparam int HOLD_TAGS = 8;
-  typedef logic [68:0] nr_beat_t;
+  localparam int HOLD_TAGS = 16;
+  typedef logic [69:0] nr_beat_t;
 
   class nr_section;
     int antenna;
@@ -260,18 +267,18 @@ package dssm_bench_pkg;
       foreach (sections[k])
         total += 1 + 4 * sections[k].count;
       data = {6'd0, 8'(sequence_number), map};
-      beats.push_back({(hold_header && hold_tag != 0) ? 3'(hold_tag) : 3'd0, 1'b1, total == 1, data});
+      beats.push_back({(hold_header && hold_tag != 0) ? 4'(hold_tag) : 4'd0, 1'b1, total == 1, data});
       index++;
       foreach (sections[k]) begin
         nr_section section = sections[k];
         bit holding = hold_tag != 0 && section.antenna >= held_antenna;
-        logic [2:0] hold = holding ? 3'(hold_tag) : 3'd0;
-        logic [2:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
-                                  ? 3'(hold_tag) : 3'd0;
+        logic [3:0] hold = holding ? 4'(hold_tag) : 4'd0;
+        logic [3:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
+                                  ? 4'(hold_tag) : 4'd0;
         section.held = holding && section.antenna == held_antenna;
         if (holding)
           first_held = 1'b1;
-        data = {6'd0, 2'(section.antenna), 6'(section.start), 6'(section.count), 44'd0};
+        data = {5'd0, 3'(section.antenna), 6'(section.start), 6'(section.count), 44'd0};
         index++;
         beats.push_back({header_hold, 1'b0, index == total, data});
         for (int prb = 0; prb < section.count; prb++)
@@ -301,6 +308,35 @@ package dssm_bench_pkg;
       message.sections.push_back(section);
       prb += count + $urandom_range(8, 1);
     end
+  endfunction
+
+  // home of grid g and output a as memory * 2 + half: P, Q and Z are 0 to 2, and at three
+  // antennas grid 2 sits in the upper half of u_sample1 (3)
+  function automatic int grid_home(input int g);
+    case (ANTENNAS)
+      3: return (g == 2) ? 7 : 2 * g;
+      4: return (g < 2) ? 2 * g : 2 + g;
+      default: return (g < 4) ? (g < 2 ? 2 + g : g - 2) : 4;
+    endcase
+  endfunction
+
+  function automatic int output_home(input int a);
+    case (ANTENNAS)
+      3: return (a == 2) ? 1 : 2 * a;
+      4: return (a == 0) ? 0 : (a == 1) ? 2 : (a == 2) ? 1 : 5;
+      default: return (a == 0) ? 5 : (a < 3) ? a + 1 : a - 3;
+    endcase
+  endfunction
+
+  // first slot of the next symbol that writes the half holding output a
+  function automatic int rewrite_slot(input int a);
+    for (int slot = 1; slot <= 2 * ANTENNAS; slot++) begin
+      if (slot <= ANTENNAS && grid_home(slot - 1) == output_home(a))
+        return slot;
+      if (slot > ANTENNAS && output_home(slot - ANTENNAS - 1) == output_home(a))
+        return slot;
+    end
+    return 2 * ANTENNAS + 1;
   endfunction
 
   function automatic logic [49:0] random_map();

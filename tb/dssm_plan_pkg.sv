@@ -24,9 +24,11 @@ package dssm_plan_pkg;
     int burst_count [$];
     longint burst_start [$];
 
-    // antenna-symbols whose schedule is left open, or that the drop rule removes
+    // antenna-symbols whose schedule is left open, that the drop rule removes, or whose output is
+    // rewritten before egress has sent it
     bit [ANTENNAS-1:0] may_drop = '0;
     bit [ANTENNAS-1:0] must_drop = '0;
+    bit [ANTENNAS-1:0] must_abandon = '0;
 
     // NR content for the symbol that this plan's strobe opens
     nr_message message;
@@ -36,6 +38,7 @@ package dssm_plan_pkg;
     int exponent_low = 0;
     int exponent_high = 15;
     int format_errors = 0;
+    bit foreign_section = 1'b0;
     int held_antenna = -1;
     int hold_tag = 0;
     bit hold_from_data = 1'b0;
@@ -82,6 +85,7 @@ package dssm_plan_pkg;
     int held_sections;
     bit must_drop;
     bit may_drop;
+    bit must_abandon;
     frame_t samples;
   endclass
 

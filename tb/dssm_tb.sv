@@ -7,8 +7,9 @@ module dssm_tb;
   import dssm_plan_pkg::*;
 
   localparam int SYMBOL_SPACING = 13000;
-  localparam int LATENCY_LIMIT = 6400;
+  localparam int LATENCY_LIMIT = 1024 * (ANTENNAS + 2) + 256;
   localparam int ANTENNA_SYMBOL_LIMIT = 3200;
+  localparam int COMPRESSED_SPACING = 5200 + 1024 * ANTENNAS - 1;
 
   // ports
   logic core_clk = 1'b0;
@@ -49,7 +50,11 @@ module dssm_tb;
   // one slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef BENCH_ANTENNAS
+  dssm #(.ANTENNAS(ANTENNAS)) dut (.*);
+`else
   dssm dut (.*);
+`endif
 
   // clocks
   real period_ns = 0.8888;
@@ -95,8 +100,6 @@ module dssm_tb;
   // expected state
   config_t committed = RESET_CONFIG;
   expected_block expected [$];
-  bit drops_allowed = 1'b0;
-  bit exact_drops = 1'b0;
   bit x_checks = 1'b0;
   bit core_in_reset = 1'b1;
   int expected_collisions [ANTENNAS];
@@ -108,7 +111,7 @@ module dssm_tb;
   int expected_symbols = 0;
   int expected_egress = 0;
   int expected_grid_lost = 0;
-  int minimum_drops = 0;
+  int expected_abandoned = 0;
   bit ingress_armed = 1'b0;
   bit ingress_open = 1'b0;
   bit in_block = 1'b0;
@@ -124,6 +127,7 @@ module dssm_tb;
     expected_symbols = 0;
     expected_egress = 0;
     expected_grid_lost = 0;
+    expected_abandoned = 0;
   endtask
 
   // figures
@@ -132,6 +136,15 @@ module dssm_tb;
   longint latency_seen = -1;
   bit latency_constant = 1'b1;
   longint antenna_symbol_max = 0;
+  int latency_symbols = 0;
+
+  // antenna-symbols not sent in full (dropped, abandoned or cut), and the run's own bounds on them
+  // where it breaks a contract or holds NR or egress on purpose
+  int lost_blocks = 0;
+  int cut_blocks = 0;
+  bit losses_intended = 1'b0;
+  int intended_min = 0;
+  int intended_max = 0;
 
   // register bus master
 
@@ -338,7 +351,7 @@ module dssm_tb;
     ops.push_back(ahb_op(1'b0, ADDR_SYMBOLS, '0));
     ops.push_back(ahb_op(1'b0, 12'h02C, '0));
     ops.push_back(ahb_op(1'b0, 12'h00C, '0));
-    ops.push_back(ahb_op(1'b0, 12'h070, '0));
+    ops.push_back(ahb_op(1'b0, ADDR_UNMAPPED, '0));
     ops.push_back(ahb_op(1'b0, 12'hFFC, '0));
     ops.push_back(ahb_op(1'b0, ADDR_COMMIT, '0));
     ahb_sequence(ops);
@@ -374,7 +387,7 @@ module dssm_tb;
 
   // only counter reads wait for a snapshot
   task automatic wait_state_checks();
-    logic [11:0] addresses [5] = '{ADDR_ID, ADDR_CELL_ID, 12'h070, 12'h0FC, 12'hFFC};
+    logic [11:0] addresses [5] = '{ADDR_ID, ADDR_CELL_ID, ADDR_UNMAPPED, 12'h0FC, 12'hFFC};
     foreach (addresses[k]) begin
       ahb_op_t ops [$];
       ops.push_back(ahb_op(1'b0, addresses[k], '0));
@@ -400,8 +413,8 @@ module dssm_tb;
   // counters
 
   task automatic check_counters(input string when);
-    for (int a = 0; a < 4; a++)
-      ahb_check(12'(ADDR_COLLISIONS0 + 4 * a), (a < ANTENNAS) ? expected_collisions[a] : 0,
+    for (int a = 0; a < 5; a++)
+      ahb_check((a < 4) ? 12'(ADDR_COLLISIONS0 + 4 * a) : ADDR_COLLISIONS4, (a < ANTENNAS) ? expected_collisions[a] : 0,
                 $sformatf("%s COLLISIONS%0d", when, a));
     ahb_check(ADDR_NR_LATE, expected_late, {when, " NR_LATE"});
     ahb_check(ADDR_NR_STALE, expected_stale, {when, " NR_STALE"});
@@ -411,6 +424,7 @@ module dssm_tb;
     ahb_check(ADDR_NR_FORMAT, expected_format, {when, " NR_FORMAT"});
     ahb_check(ADDR_SYMBOLS, expected_symbols, {when, " SYMBOLS"});
     ahb_check(ADDR_EGRESS_SYMBOLS, expected_egress, {when, " EGRESS_SYMBOLS"});
+    ahb_check(ADDR_EGRESS_ABANDONED, expected_abandoned, {when, " EGRESS_ABANDONED"});
   endtask
 
   // register bus checks, every fab cycle
@@ -456,7 +470,10 @@ module dssm_tb;
   nr_beat_t nr_queue [$];
   bit nr_released [HOLD_TAGS] = '{default: 1'b0};
 
+  int reset_lost = 0;
+
   task automatic flush_core_state();
+    reset_lost += expected.size();
     expected.delete();
     nr_queue.delete();
     ingress_armed = 1'b0;
@@ -503,7 +520,7 @@ module dssm_tb;
     if (offering)
       nr_queue.push_back(offered);
     repeat (PORT_CLOSE_EDGES + 2)
-      nr_queue.push_back({3'd0, 1'b1, 1'b0, 6'd0, 8'd0, 50'(random_map())});
+      nr_queue.push_back({4'd0, 1'b1, 1'b0, 6'd0, 8'd0, 50'(random_map())});
   endtask
 
   task automatic release_core_reset();
@@ -722,6 +739,13 @@ module dssm_tb;
       section.format_error = 1'b1;
       message.sections.insert(position, section);
     end
+    // a section for an antenna the block does not have, last in the message
+    if (plan.foreign_section) begin
+      nr_section section = new($urandom_range(7, ANTENNAS), 0, 2);
+      section.fill_random(low, plan.exponent_high);
+      section.format_error = 1'b1;
+      message.sections.push_back(section);
+    end
     if (plan.held_antenna > 0 && plan.tail_at_end >= 0)
       message.set_tail(plan.held_antenna - 1, plan.tail_at_end == 1, low, plan.exponent_high);
     return message;
@@ -731,6 +755,18 @@ module dssm_tb;
                                input bit hold_from_data = 1'b0, input bit hold_header = 1'b0);
     message.add_beats(nr_queue, held_antenna, hold_tag, hold_from_data, hold_header);
   endtask
+
+  // the message of the symbol before, full band on every antenna
+  function automatic nr_message stale_message(input int sequence_number);
+    nr_message stale = new((sequence_number + 139) % 140, random_map());
+    for (int a = 0; a < ANTENNAS; a++) begin
+      nr_section section = new(a, 0, PRBS);
+      section.fill_random(0, 3);
+      stale.sections.push_back(section);
+    end
+    stale.check_format();
+    return stale;
+  endfunction
 
   task automatic symbol_reached_t0();
     symbol_plan plan = ingress_plan;
@@ -747,16 +783,7 @@ module dssm_tb;
     expected_format += message.format_errors;
 
     if (plan.stale_before) begin
-      int stale_number = (sequence_number + 139) % 140;
-      logic [49:0] stale_map = random_map();
-      nr_message stale = new(stale_number, stale_map);
-      for (int a = 0; a < ANTENNAS; a++) begin
-        nr_section section = new(a, 0, PRBS);
-        section.fill_random(0, 3);
-        stale.sections.push_back(section);
-      end
-      stale.check_format();
-      queue_message(stale, -1, 0);
+      queue_message(stale_message(sequence_number), -1, 0);
       expected_stale++;
     end
     // a sequence number above 139 that equals the wanted one modulo 140
@@ -794,6 +821,7 @@ module dssm_tb;
       block.sections = plan.message_stale ? 0 : message.valid_sections(a);
       block.late = a == late_antenna;
       block.may_drop = plan.may_drop[a];
+      block.must_abandon = plan.must_abandon[a];
       block.must_drop = plan.must_drop[a] || (late_antenna >= 0 && a > late_antenna && !block.may_drop);
       block.held_sections = plan.message_stale ? 0 : message.held_sections(a);
       message.nr_grid(a, ingress_config.nr_shift, block.late, grid);
@@ -918,7 +946,7 @@ module dssm_tb;
     if (nr_valid && nr_ready === 1'b1 && nr_queue.size() > 0) begin
       void'(nr_queue.pop_front());
     end
-    if (nr_queue.size() > 0 && (nr_queue[0][68:66] == 3'd0 || nr_released[nr_queue[0][68:66]])) begin
+    if (nr_queue.size() > 0 && (nr_queue[0][69:66] == 4'd0 || nr_released[nr_queue[0][69:66]])) begin
       beat = nr_queue[0];
       nr_valid <= 1'b1;
       nr_first <= beat[65];
@@ -963,9 +991,9 @@ module dssm_tb;
     return 1'b0;
   endfunction
 
-  function automatic int first_difference(input frame_t samples, output logic [31:0] expected_value,
+  function automatic int first_difference(input frame_t samples, input int count, output logic [31:0] expected_value,
                                           output logic [31:0] received);
-    for (int n = 0; n < POINTS; n++)
+    for (int n = 0; n < count; n++)
       if (samples[n] !== block_samples[n]) begin
         expected_value = samples[n];
         received = block_samples[n];
@@ -974,39 +1002,73 @@ module dssm_tb;
     return -1;
   endfunction
 
-  // a dropped frame and the later antennas of its symbol never come out
-  task automatic finish_block();
+  function automatic bit may_skip(input expected_block block);
+    return block.must_drop || block.may_drop || block.must_abandon;
+  endfunction
+
+  // an antenna-symbol that never came out: dropped before its frame, or abandoned after it ran
+  task automatic lose_block(input expected_block block, input bit cut);
+    lost_blocks++;
+    if (block.must_drop || block.may_drop) begin
+      if (cut)
+        fail($sformatf("symbol %0d antenna %0d cut, expected dropped before its frame", block.symbol_id, block.antenna));
+      expected_drops++;
+      expected_stale += block.sections;
+      $display("symbol %0d antenna %0d dropped, %0d sections", block.symbol_id, block.antenna, block.sections);
+      return;
+    end
+    expected_abandoned++;
+    expected_collisions[block.antenna] += block.collisions;
+    if (block.late) begin
+      expected_late++;
+      expected_stale += block.held_sections;
+    end
+    if (cut)
+      cut_blocks++;
+    $display("symbol %0d antenna %0d abandoned%s", block.symbol_id, block.antenna,
+             cut ? $sformatf(" after %0d samples", block_index) : "");
+  endtask
+
+  // Blocks ahead of the match may be missing only where the run expects it. A cut block (a new
+  // eg_first before eg_last) matches on the samples it sent.
+  task automatic finish_block(input bit cut);
+    int count = cut ? block_index : POINTS;
     int chosen = -1;
     int reference = -1;
-    int limit = drops_allowed ? expected.size() : ((expected.size() > 0) ? 1 : 0);
-    if (limit > 12)
-      limit = 12;
-    for (int k = 0; k < limit; k++) begin
-      logic [31:0] expected_value;
-      logic [31:0] received;
-      if (k > 0 && expected[k].symbol_id == expected[k - 1].symbol_id)
-        continue;
-      if (k > 0 && expected[k].antenna != 0)
-        continue;
-      if (expected[k].antenna != block_antenna)
-        continue;
-      if (reference < 0)
-        reference = k;
-      if (first_difference(expected[k].samples, expected_value, received) < 0) begin
-        chosen = k;
-        break;
-      end
-    end
+    expected_block block;
+    int key;
     if (expected.size() == 0) begin
       fail($sformatf("antenna-symbol on antenna %0d with nothing expected", block_antenna));
       return;
+    end
+    for (int k = 0; k < expected.size(); k++) begin
+      logic [31:0] expected_value;
+      logic [31:0] received;
+      if (expected[k].antenna == block_antenna) begin
+        if (reference < 0)
+          reference = k;
+        if (first_difference(expected[k].samples, count, expected_value, received) < 0) begin
+          chosen = k;
+          break;
+        end
+      end
+      if (!may_skip(expected[k]))
+        break;
+    end
+    // an unexpected loss: resynchronize on a later block that matches, within a few symbols
+    for (int k = 0; chosen < 0 && k < expected.size() && k < 3 * ANTENNAS; k++) begin
+      logic [31:0] expected_value;
+      logic [31:0] received;
+      if (expected[k].antenna == block_antenna
+          && first_difference(expected[k].samples, count, expected_value, received) < 0)
+        chosen = k;
     end
     if (chosen < 0) begin
       logic [31:0] expected_value;
       logic [31:0] received;
       int index;
       chosen = (reference < 0) ? 0 : reference;
-      index = first_difference(expected[chosen].samples, expected_value, received);
+      index = first_difference(expected[chosen].samples, count, expected_value, received);
       if (expected[chosen].antenna != block_antenna)
         fail($sformatf("antenna-symbol tagged antenna %0d, expected symbol %0d antenna %0d", block_antenna,
                        expected[chosen].symbol_id, expected[chosen].antenna));
@@ -1015,48 +1077,57 @@ module dssm_tb;
                        expected[chosen].symbol_id, block_antenna, index, expected_value, received, block_first_cycle));
     end
     for (int k = 0; k < chosen; k++) begin
-      expected_block dropped = expected.pop_front();
-      if (exact_drops && !dropped.must_drop && !dropped.may_drop)
-        fail($sformatf("symbol %0d antenna %0d dropped, not expected", dropped.symbol_id, dropped.antenna));
-      expected_drops++;
-      expected_stale += dropped.sections;
-      $display("symbol %0d antenna %0d dropped, %0d sections", dropped.symbol_id, dropped.antenna, dropped.sections);
+      expected_block missing = expected.pop_front();
+      if (!may_skip(missing))
+        fail($sformatf("symbol %0d antenna %0d never sent", missing.symbol_id, missing.antenna));
+      lose_block(missing, 1'b0);
     end
-    begin
-      expected_block block = expected.pop_front();
-      int key = block.symbol_id * 8 + block.antenna;
+
+    block = expected.pop_front();
+    key = block.symbol_id * 8 + block.antenna;
+    first_egress[key] = block_first_cycle;
+    if (block.must_drop)
+      fail($sformatf("symbol %0d antenna %0d sent, expected dropped", block.symbol_id, block.antenna));
+    if (cut) begin
+      if (!block.must_abandon)
+        fail($sformatf("symbol %0d antenna %0d cut after %0d samples, no abandonment expected", block.symbol_id,
+                       block.antenna, block_index));
+      lose_block(block, 1'b1);
+    end else begin
+      if (block.must_abandon)
+        fail($sformatf("symbol %0d antenna %0d sent in full, expected abandoned", block.symbol_id, block.antenna));
       expected_collisions[block.antenna] += block.collisions;
       expected_egress++;
-      $display("symbol %0d antenna %0d matched, %0d collisions, %0d sections%s", block.symbol_id, block.antenna,
-               block.collisions, block.sections, block.late ? ", late" : "");
-      if (exact_drops && block.must_drop)
-        fail($sformatf("symbol %0d antenna %0d sent, expected dropped", block.symbol_id, block.antenna));
       if (block.late) begin
         expected_late++;
         expected_stale += block.held_sections;
       end
-      first_egress[key] = block_first_cycle;
-      if (block.antenna == 0) begin
-        longint latency = block_first_cycle - symbol_t0[block.symbol_id];
-        if (latency_seen < 0)
-          latency_seen = latency;
-        else if (latency != latency_seen)
-          latency_constant = 1'b0;
-        $display("symbol %0d latency %0d cycles", block.symbol_id, latency);
-      end else if (first_egress.exists(key - 1)) begin
-        longint interval = block_first_cycle - first_egress[key - 1];
-        if (interval > antenna_symbol_max)
-          antenna_symbol_max = interval;
-      end
+      $display("symbol %0d antenna %0d matched, %0d collisions, %0d sections%s", block.symbol_id, block.antenna,
+               block.collisions, block.sections, block.late ? ", late" : "");
+    end
+    if (block.antenna == 0) begin
+      longint latency = block_first_cycle - symbol_t0[block.symbol_id];
+      latency_symbols++;
+      if (latency_seen < 0)
+        latency_seen = latency;
+      else if (latency != latency_seen)
+        latency_constant = 1'b0;
+      $display("symbol %0d latency %0d cycles", block.symbol_id, latency);
+    end else if (first_egress.exists(key - 1)) begin
+      longint interval = block_first_cycle - first_egress[key - 1];
+      if (interval > antenna_symbol_max)
+        antenna_symbol_max = interval;
     end
   endtask
 
   always @(posedge core_clk) begin
     if (core_rst_n && eg_valid === 1'b1 && eg_ready) begin
-      if (!in_block || eg_first) begin
-        if (in_block)
-          fail($sformatf("eg_first at sample %0d of an antenna-symbol", block_index));
-        else if (!eg_first)
+      if (in_block && eg_first) begin
+        in_block = 1'b0;
+        finish_block(1'b1);
+      end
+      if (!in_block) begin
+        if (!eg_first)
           fail("antenna-symbol starts without eg_first");
         if (expected.size() == 0)
           fail($sformatf("egress on antenna %0d with nothing expected", eg_antenna));
@@ -1073,7 +1144,7 @@ module dssm_tb;
       block_index++;
       if (block_index == POINTS) begin
         in_block = 1'b0;
-        finish_block();
+        finish_block(1'b0);
       end
     end
     eg_ready <= ready_now();
@@ -1081,12 +1152,27 @@ module dssm_tb;
 
   // run helpers
 
+  function automatic int blocks_due();
+    int total = 0;
+    foreach (expected[k])
+      if (!may_skip(expected[k]))
+        total++;
+    return total;
+  endfunction
+
+  // blocks that may be missing and are still queued at the end never came out
   task automatic drain(input int limit);
     longint give_up = cycle + limit;
-    while ((expected.size() > 0 || in_block) && cycle < give_up)
+    while ((blocks_due() > 0 || in_block) && cycle < give_up)
       @(posedge core_clk);
     repeat (200)
       @(posedge core_clk);
+    if (in_block) begin
+      in_block = 1'b0;
+      finish_block(1'b1);
+    end
+    while (expected.size() > 0 && may_skip(expected[0]))
+      lose_block(expected.pop_front(), 1'b0);
     if (expected.size() > 0)
       fail($sformatf("%0d antenna-symbols never came out, first symbol %0d antenna %0d", expected.size(),
                      expected[0].symbol_id, expected[0].antenna));
@@ -1094,19 +1180,28 @@ module dssm_tb;
 
   task automatic final_checks();
     check_counters("end of run");
-    if (expected_drops < minimum_drops)
-      fail($sformatf("%0d inverse frames dropped, at least %0d expected", expected_drops, minimum_drops));
-    if (!drops_allowed && expected_drops > 0)
-      fail("inverse frames dropped");
+    if (losses_intended) begin
+      $display("FIGURE breach_dropped_antenna_symbols %0d", lost_blocks);
+      if (lost_blocks < intended_min || lost_blocks > intended_max)
+        fail($sformatf("%0d antenna-symbols not sent in full, expected %0d to %0d", lost_blocks, intended_min,
+                       intended_max));
+    end else begin
+      $display("FIGURE dropped_antenna_symbols %0d", lost_blocks);
+      if (lost_blocks > 0)
+        fail($sformatf("%0d antenna-symbols not sent in full", lost_blocks));
+    end
   endtask
 
+  // for runs with sections on time and egress never held: one latency for every symbol
   task automatic report_figures();
-    $display("FIGURE latency_cycles %0d", latency_seen);
+    if (latency_symbols == 0 || !latency_constant) begin
+      fail($sformatf("latency not constant over %0d symbols (first %0d cycles)", latency_symbols, latency_seen));
+    end else begin
+      $display("FIGURE latency_cycles %0d", latency_seen);
+      if (latency_seen > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles above %0d", latency_seen, LATENCY_LIMIT));
+    end
     $display("FIGURE antenna_symbol_cycles %0d", antenna_symbol_max);
-    if (!latency_constant)
-      fail("latency differs between symbols");
-    if (latency_seen < 0 || latency_seen > LATENCY_LIMIT)
-      fail($sformatf("latency %0d cycles outside 0..%0d", latency_seen, LATENCY_LIMIT));
     if (antenna_symbol_max > ANTENNA_SYMBOL_LIMIT)
       fail($sformatf("antenna-symbol interval %0d cycles above %0d", antenna_symbol_max, ANTENNA_SYMBOL_LIMIT));
   endtask
@@ -1171,6 +1266,7 @@ module dssm_tb;
       send_symbol(plan);
     end
     drain(20000);
+    report_figures();
     final_checks();
   endtask
 
@@ -1216,13 +1312,14 @@ module dssm_tb;
       send_symbol(plan);
     end
     drain(20000);
+    report_figures();
     final_checks();
   endtask
 
   // the earlier symbol ends as late as the stream allows, 5,200 cycles before the next first useful sample
   function automatic void delay_t0(input symbol_plan plan, input symbol_plan next);
     plan.pause_turn = 600;
-    plan.pause_cycles = SYMBOL_SPACING + 4 * next.cp - 5200 - 4 * (plan.cp + POINTS) + 1;
+    plan.pause_cycles = SYMBOL_SPACING + ANTENNAS * next.cp - 5200 - ANTENNAS * (plan.cp + POINTS) + 1;
     plan.junk = 1'b0;
     next.junk = 1'b0;
   endfunction
@@ -1238,9 +1335,6 @@ module dssm_tb;
     longint base;
     symbol_plan plans [$];
     start_up(make_config(3, 1, 1, 1, 0, 100));
-    drops_allowed = 1'b1;
-    exact_drops = 1'b1;
-    minimum_drops = 1;
     base = cycle + 200;
     for (int k = 0; k < 6; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
@@ -1249,11 +1343,11 @@ module dssm_tb;
       plans.push_back(plan);
     end
 
-    // symbol 2 follows at full rate, so I1 of symbol 1 still starts and I2 and I3 are dropped
+    // symbol 2 follows at full rate, the closest t0 the stream allows, and symbol 3 comes 13,000
+    // cycles after symbol 2's strobe; every antenna-symbol goes out at the same latency
     delay_t0(plans[1], plans[2]);
-    plans[1].must_drop = 4'b1100;
 
-    // symbol 5 follows at one turn in 16 cycles and none of symbol 4 may be dropped
+    // symbol 5 follows at one turn in 16 cycles
     delay_t0(plans[4], plans[5]);
     plans[5].slow_turn = plans[5].cp;
     plans[5].turn_cycles = 16;
@@ -1261,67 +1355,82 @@ module dssm_tb;
     foreach (plans[k])
       send_symbol(plans[k]);
     drain(30000);
+    report_figures();
     final_checks();
-    if (symbol_t0[2] - symbol_t0[1] != 9295)
-      fail($sformatf("t0 spacing %0d cycles, not 9,295", symbol_t0[2] - symbol_t0[1]));
+    if (symbol_t0[2] - symbol_t0[1] != COMPRESSED_SPACING)
+      fail($sformatf("t0 spacing %0d cycles, not %0d", symbol_t0[2] - symbol_t0[1], COMPRESSED_SPACING));
     check_gap(1);
     check_gap(4);
     $display("symbol 5 reached t0 %0d cycles after symbol 4", symbol_t0[5] - symbol_t0[4]);
-    if (expected_drops != 2)
-      fail($sformatf("%0d inverse frames dropped, 2 expected", expected_drops));
   endtask
 
+  // Egress is held from sent_before samples into output 0 of a symbol until resume cycles after
+  // the next t0. An output whose half the next symbol writes before egress reaches it is abandoned.
+  // Each write is placed in the first 200 cycles of its slot, for s, R and the flush between I1 and
+  // I2 are not known here, and the case must stay clear of those windows.
+  function automatic bit [ANTENNAS-1:0] held_outputs_lost(input int resume, input int sent_before);
+    bit [ANTENNAS-1:0] lost = '0;
+    int free = resume;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      int due = 1024 * rewrite_slot(a);
+      int left = (a == 0) ? POINTS - sent_before : POINTS;
+      if (due + 200 < free)
+        lost[a] = 1'b1;
+      else if (due > free + left + 50)
+        free += left;
+      else
+        fail($sformatf("held egress: output %0d rewritten in slot %0d while egress sends it", a, rewrite_slot(a)));
+    end
+    return lost;
+  endfunction
+
+  // Egress stops for 60 cycles near the end of symbol 0's output 0, so that its last reads meet the
+  // first writes of output 2, stalls at random through symbols 1 and 2, and is held from a third
+  // into symbol 3's output 0 until after symbol 4's t0.
   task automatic run_backpressure();
     longint base;
     symbol_plan plans [$];
+    int release_offset = 1024 * (ANTENNAS - 1) + 400;
+    int sent_before = POINTS / 3;
     start_up(make_config(5, 99, 2, 1, 0, 300));
-    drops_allowed = 1'b1;
-    exact_drops = 1'b1;
-    minimum_drops = 1;
-    random_stalls = 1'b1;
+    losses_intended = 1'b1;
     base = cycle + 200;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 5; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
-      plan.may_drop = (k < 5) ? '1 : '0;
       plans.push_back(plan);
     end
-    // a long stall across the strobe of symbol 2 and a shorter one later
-    hold_from.push_back(base + SYMBOL_SPACING + 4400 + 6500);
-    hold_to.push_back(base + SYMBOL_SPACING + 4400 + 6500 + 11000);
-    hold_from.push_back(base + 3 * SYMBOL_SPACING + 4400 + 7000);
-    hold_to.push_back(base + 3 * SYMBOL_SPACING + 4400 + 7000 + 2500);
-
-    // Egress stops a quarter into symbol 5 antenna 2 and resumes at t0 + 5,700 of symbol 6, so I0 of symbol 6
-    // waits for its reorder half while F3 ends and symbol 7 arrives at full rate. The drop rule removes I1 to I3.
-    delay_t0(plans[6], plans[7]);
-    plans[6].must_drop = 4'b1110;
+    plans[3].must_abandon = held_outputs_lost(release_offset, sent_before);
+    intended_min = $countones(plans[3].must_abandon);
+    intended_max = intended_min;
     fork
       begin
-        foreach (plans[k]) begin
+        foreach (plans[k])
           send_symbol(plans[k]);
-          if (k == 5)
-            random_stalls = 1'b0;
-          if (k == 6)
-            hold_to[$] = symbol_t0[6] + 5700;
-        end
       end
       begin
-        wait (symbol_t0.exists(5));
-        wait_until(symbol_t0[5] + 6000);
-        while (!(in_block && block_antenna == 2 && block_index >= POINTS / 4))
+        wait (symbol_t0.exists(0));
+        while (!(in_block && block_index >= POINTS - 48))
+          @(posedge core_clk);
+        hold_from.push_back(cycle);
+        hold_to.push_back(cycle + 60);
+        wait (symbol_t0.exists(1));
+        random_stalls = 1'b1;
+        wait (symbol_t0.exists(3));
+        random_stalls = 1'b0;
+        while (!(in_block && block_antenna == 0 && block_index >= sent_before))
           @(posedge core_clk);
         hold_from.push_back(cycle);
         hold_to.push_back(cycle + 100000);
+        wait (symbol_t0.exists(4));
+        hold_to[$] = symbol_t0[4] + release_offset;
       end
     join
-    drain(40000);
+    drain(30000);
     final_checks();
-    check_gap(6);
-    if (hold_from[$] > symbol_t0[6] + 4000 || first_egress[5 * 8 + 3] < symbol_t0[6] + 5700)
-      fail($sformatf("egress stops at t0 %0d, symbol 5 antenna 3 starts at t0 + %0d, and I0 never waits for its half",
-                     hold_from[$] - symbol_t0[6], first_egress[5 * 8 + 3] - symbol_t0[6]));
+    if (hold_from[$] < symbol_t0[3] || hold_from[$] > symbol_t0[3] + 1024 * (ANTENNAS + 4))
+      fail($sformatf("egress held from t0 + %0d of symbol 3", hold_from[$] - symbol_t0[3]));
   endtask
 
   task automatic run_core_reset();
@@ -1337,9 +1446,10 @@ module dssm_tb;
       plan.frame = k == 0;
       plans.push_back(plan);
     end
-    // at symbol 2's t0 a long stale message is taken beat by beat while symbol 1 antenna 3 goes out,
-    // so a beat and a sample move in every cycle when the reset comes
-    plans[2].stale_before = 1'b1;
+    // Symbol 2 has sections on antenna 0 only, so its message has ended when its output 0 goes out.
+    // A stale message queued then is taken beat by beat, and a beat and a sample move in every cycle
+    // when the reset comes in the middle of the output.
+    plans[2].section_antennas = 1;
     fork
       begin
         foreach (plans[k])
@@ -1349,7 +1459,11 @@ module dssm_tb;
         ahb_op_t ops [$];
         longint waited = 0;
         wait (symbol_t0.exists(2));
-        wait_until(symbol_t0[2] + 400);
+        while (!(in_block && block_antenna == 0 && block_index >= POINTS / 4))
+          @(posedge core_clk);
+        if (nr_queue.size() > 0)
+          fail("symbol 2's message still queued while its output 0 goes out");
+        queue_message(stale_message(2), -1, 0);
         while (!(nr_valid && nr_ready === 1'b1 && eg_valid === 1'b1 && eg_ready) && waited < 400) begin
           @(posedge core_clk);
           waited++;
@@ -1386,7 +1500,12 @@ module dssm_tb;
     if (error || !data[0])
       fail($sformatf("STATUS during core reset reads 0x%08h", data));
     ahb_check(ADDR_CELL_ID, 32'(settings.cell_id), "CELL_ID during core reset");
-    ahb_check(12'h070, 32'h0, "unmapped 0x070 during core reset");
+    ahb_read_response(ADDR_EGRESS_ABANDONED, data, error);
+    if (!error)
+      fail("EGRESS_ABANDONED read during core reset does not get ERROR");
+    ahb_check(ADDR_UNMAPPED, 32'h0, "unmapped address during core reset");
+    if (reset_lost != ANTENNAS)
+      fail($sformatf("%0d antenna-symbols in flight at the core reset, expected symbol 2's %0d", reset_lost, ANTENNAS));
     ahb_check(ADDR_ID, ID_VALUE, "ID during core reset");
 
     // every port is used in the first cycle after the reset ends
@@ -1445,6 +1564,7 @@ module dssm_tb;
         send_symbol(plans[k]);
     end
     drain(20000);
+    report_figures();
     final_checks();
   endtask
 
@@ -1527,6 +1647,7 @@ module dssm_tb;
       end
     join
     drain(20000);
+    report_figures();
     final_checks();
   endtask
 
@@ -1557,6 +1678,7 @@ module dssm_tb;
     foreach (plans[k])
       send_symbol(plans[k]);
     drain(20000);
+    report_figures();
     final_checks();
     if (expected_strobe_errors != 98 || expected_symbols != 4)
       fail($sformatf("stimulus gives %0d strobe errors and %0d symbols, not 98 and 4", expected_strobe_errors,
@@ -1609,15 +1731,23 @@ module dssm_tb;
     foreach (plans[k])
       send_symbol(plans[k]);
     drain(20000);
+    report_figures();
     final_checks();
+  endtask
+
+  // hold tag released a given number of cycles after a symbol's t0
+  task automatic release_after(input int tag, input int symbol, input int offset);
+    wait (symbol_t0.exists(symbol));
+    wait_until(symbol_t0[symbol] + offset);
+    nr_released[tag] = 1'b1;
   endtask
 
   task automatic run_nr_late();
     longint base;
     symbol_plan plans [$];
+    int last = ANTENNAS - 1;
     start_up(make_config(4, 21, 1, 1, 0, 500));
-    drops_allowed = 1'b1;
-    exact_drops = 1'b1;
+    losses_intended = 1'b1;
     base = cycle + 200;
     for (int k = 0; k < 11; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
@@ -1625,11 +1755,12 @@ module dssm_tb;
       plan.min_sections = 1;
       plans.push_back(plan);
     end
-    // format errors and a stale message ahead of symbol 0
+    // format errors, one of them a section for an antenna the block does not have, and a stale message
     plans[0].format_errors = 3;
+    plans[0].foreign_section = 1'b1;
     plans[0].stale_before = 1'b1;
-    // antenna 3's section header held, antenna 2 ends below PRB 49: frame 2 late, frame 3 dropped
-    plans[1].held_antenna = 3;
+    // the last antenna's section header held, the one before ends below PRB 49: that frame late, the last dropped
+    plans[1].held_antenna = last;
     plans[1].hold_tag = 1;
     plans[1].tail_at_end = 0;
     // a repeated old message, one numbered above 139, then sections for antenna 0 only
@@ -1637,32 +1768,51 @@ module dssm_tb;
     plans[2].bad_sequence_before = 1'b1;
     plans[2].section_antennas = 1;
     plans[2].format_errors = 1;
-    // antenna 2's first data beat held: frame 2 late with no NR REs, frame 3 dropped
-    plans[3].held_antenna = 2;
+    // antenna 1's first data beat held: frame 1 late, the later ones dropped
+    plans[3].held_antenna = 1;
     plans[3].hold_tag = 2;
     plans[3].hold_from_data = 1'b1;
-    // antenna 3's section header held, antenna 2 ends at PRB 49: frame 2 complete, frame 3 late
-    plans[4].held_antenna = 3;
+    // the last antenna's section header held, the one before ends at PRB 49: the last frame late
+    plans[4].held_antenna = last;
     plans[4].hold_tag = 3;
     plans[4].tail_at_end = 1;
+    // antenna 1's data 300 cycles late, within the deadline
+    plans[5].held_antenna = 1;
+    plans[5].hold_tag = 6;
+    plans[5].hold_from_data = 1'b1;
+    plans[5].held_in_time = 1'b1;
 
-    // Symbol 6's message comes 300 cycles after I0 first needs it, while symbol 7 arrives at full rate into F3's
-    // write-back. Symbol 7 pauses after 256 turns so that the drop rule keeps I1 to I3 of symbol 6.
+    // Symbol 6's message comes 300 cycles after I0 first needs it, and symbol 7 follows at full rate from
+    // t0 + 5,200. At five antennas that leaves I4 too little time and it is dropped.
     delay_t0(plans[6], plans[7]);
     plans[6].held_antenna = 0;
     plans[6].hold_tag = 4;
     plans[6].hold_header = 1'b1;
     plans[6].held_in_time = 1'b1;
-    // symbol 7 resumes at t0 + 13,500 of symbol 6, once I3 of symbol 6 has been fed
-    plans[7].pause_turn = plans[7].cp + 256;
-    plans[7].pause_cycles = 13500 - 5200 - ANTENNAS * 256;
+    if (ANTENNAS == 5)
+      plans[6].must_drop[4] = 1'b1;
 
-    // Symbol 8's message is held until symbol 9's t0, so I0 of symbol 8 reaches its deadline with no map and
-    // the drop rule removes I1 to I3. The message is then discarded whole.
+    // Symbol 8's message is held until symbol 9's t0, so I0 of symbol 8 reaches its deadline with no map,
+    // the drop rule removes the later frames, and the message is then discarded whole. Output 0 goes out
+    // during the next symbol's slot 1 and is abandoned where grid 0 shares its half.
     plans[8].held_antenna = 0;
     plans[8].hold_tag = 5;
     plans[8].hold_header = 1'b1;
     plans[8].message_stale = 1'b1;
+    plans[8].must_abandon[0] = rewrite_slot(0) == 1;
+
+    // antenna 2's and the last antenna's data late within the deadline
+    plans[9].held_antenna = 2;
+    plans[9].hold_tag = 7;
+    plans[9].hold_from_data = 1'b1;
+    plans[9].held_in_time = 1'b1;
+    plans[10].held_antenna = last;
+    plans[10].hold_tag = 8;
+    plans[10].hold_from_data = 1'b1;
+    plans[10].held_in_time = 1'b1;
+
+    intended_min = 1 + (ANTENNAS - 2) + (ANTENNAS - 1) + $countones(plans[6].must_drop) + plans[8].must_abandon[0];
+    intended_max = intended_min;
     fork
       begin
         foreach (plans[k]) begin
@@ -1675,38 +1825,36 @@ module dssm_tb;
         end
       end
       begin
-        wait_until(base + 2 * SYMBOL_SPACING + 4400 + 1000);
-        nr_released[1] = 1'b1;
-        wait_until(base + 4 * SYMBOL_SPACING + 4400 + 1000);
-        nr_released[2] = 1'b1;
-        wait_until(base + 5 * SYMBOL_SPACING + 4400 + 1000);
-        nr_released[3] = 1'b1;
-        wait (symbol_t0.exists(6));
-        wait_until(symbol_t0[6] + 4400);
-        nr_released[4] = 1'b1;
-        wait (symbol_t0.exists(9));
-        wait_until(symbol_t0[9] + 500);
-        nr_released[5] = 1'b1;
+        release_after(1, 2, 1000);
+        release_after(2, 4, 1000);
+        release_after(3, 5, 1000);
+        release_after(6, 5, 1024 * (ANTENNAS + 1) + 300);
+        release_after(4, 6, 1024 * ANTENNAS + 300);
+        release_after(5, 9, 500);
+        release_after(7, 9, 1024 * (ANTENNAS + 2) + 400);
+        release_after(8, 10, 1024 * (2 * ANTENNAS - 1) + 400);
       end
     join
     drain(20000);
     final_checks();
     check_gap(6);
+    if (symbol_t0[7] - symbol_t0[6] != COMPRESSED_SPACING)
+      fail($sformatf("symbol 7 reaches t0 %0d cycles after symbol 6, not %0d", symbol_t0[7] - symbol_t0[6],
+                     COMPRESSED_SPACING));
     if (expected_late != 4)
       fail($sformatf("%0d late frames seen, expected 4", expected_late));
-    if (expected_drops != 5)
-      fail($sformatf("%0d frames dropped, expected 5 (antenna 3 of symbols 1 and 3, antennas 1 to 3 of symbol 8)",
+    if (expected_drops != 2 * ANTENNAS - 2 + $countones(plans[6].must_drop))
+      fail($sformatf("%0d frames dropped, expected the last antenna of symbol 1, antennas 2 up of symbol 3 and 1 up of symbol 8",
                      expected_drops));
   endtask
 
-  // two breaches of the stream contract, each followed by a clean gap
+  // two breaches of the stream contract, each followed by a clean gap; the timing is set for four antennas
   task automatic run_contract_breach();
     longint base;
     longint t0;
     symbol_plan plans [$];
     start_up(make_config(2, 58, 1, 1, 0, 100));
-    drops_allowed = 1'b1;
-    exact_drops = 1'b1;
+    losses_intended = 1'b1;
     base = cycle + 200;
     for (int k = 0; k < 6; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
@@ -1715,10 +1863,10 @@ module dssm_tb;
       plans.push_back(plan);
     end
 
-    // symbol 2 strobes 50 cycles after symbol 1's t0 and writes antenna 3 into F3's grid write-back.
-    // The drop rule keeps I0, may keep I1 and drops I2 and I3, so a damaged grid is never sent.
-    plans[1].must_drop = 4'b1100;
-    plans[1].may_drop = 4'b0010;
+    // Symbol 2 strobes 50 cycles after symbol 1's t0 and sends antenna 3 in bursts once F3 has read it.
+    // Ingress writes only the sample memories, so no grid is damaged and no grid write is lost. The
+    // drop rule holds I3 to its start at t0 + s + 7,168 + D, 1,328 - s - D cycles ahead of the next
+    // forward start, and every frame runs.
     plans[2].junk = 1'b0;
     send_symbol(plans[0]);
     send_symbol(plans[1]);
@@ -1731,52 +1879,37 @@ module dssm_tb;
     plans[2].add_burst(2, POINTS);
     send_symbol(plans[2]);
 
-    // The burst blocks antenna 3's memory for 850 cycles during F3's write-back, so the queue stops
-    // reads at 8 entries while 36 to 44 samples are still on their way, against 24 entries. Nothing
-    // later may add to the count.
-    begin
-      logic [31:0] lost;
-      bit error;
-      ahb_read_response(ADDR_GRID_WRITES_LOST, lost, error);
-      if (error)
-        fail("GRID_WRITES_LOST read after the first breach gets ERROR");
-      if (lost < 8 + 36 - 24 || lost > 8 + 44 - 24)
-        fail($sformatf("GRID_WRITES_LOST reads %0d after the first breach, not 20 to 28", lost));
-      expected_grid_lost = lost;
-      $display("GRID_WRITES_LOST after the first breach: %0d", lost);
-    end
-
-    // symbol 4 sends antenna 1 last in one burst. I1 of symbol 3 waits on its held NR section until the
-    // deadline and is then stalled by the burst, so it is still being fed at symbol 4's t0.
+    // Symbol 4 sends antenna 1 last in one burst, with its first useful sample 4,096 cycles before
+    // its t0. I1 of symbol 3 waits on its held NR section until the deadline, and I2 and I3 are dropped.
     plans[3].start = plans[2].start + SYMBOL_SPACING + 4000;
     plans[3].held_antenna = 1;
     plans[3].hold_tag = 1;
     plans[3].tail_at_end = 1;
-    plans[3].may_drop = 4'b1100;
+    for (int a = 2; a < ANTENNAS; a++)
+      plans[3].must_drop[a] = 1'b1;
     plans[4].start = plans[3].start + SYMBOL_SPACING;
     plans[4].junk = 1'b0;
-    plans[4].may_drop = '1;
     plans[4].add_burst(0, POINTS);
     plans[4].add_burst(2, POINTS);
     plans[4].add_burst(3, POINTS);
     plans[4].add_burst(1, POINTS);
     plans[5].start = plans[4].start + 2 * SYMBOL_SPACING;
+    intended_min = ANTENNAS - 2;
+    intended_max = intended_min;
     fork
       begin
         for (int k = 3; k < 6; k++)
           send_symbol(plans[k]);
       end
-      begin
-        while (!symbol_t0.exists(4))
-          @(posedge core_clk);
-        wait_until(symbol_t0[4] + 1200);
-        nr_released[1] = 1'b1;
-      end
+      release_after(1, 4, 1200);
     join
     drain(40000);
     final_checks();
     if (expected_late != 1)
       fail($sformatf("%0d late frames seen, expected 1 (symbol 3 antenna 1)", expected_late));
+    if (symbol_t0[2] - symbol_t0[1] > COMPRESSED_SPACING)
+      fail($sformatf("symbol 2 reaches t0 %0d cycles after symbol 1, not closer than the stream allows",
+                     symbol_t0[2] - symbol_t0[1]));
   endtask
 
   // random configuration, levels and sections, from the seed
@@ -1795,6 +1928,7 @@ module dssm_tb;
     foreach (plans[k])
       send_symbol(plans[k]);
     drain(20000);
+    report_figures();
     final_checks();
   endtask
 
