@@ -184,7 +184,7 @@ ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
-ci: bench ci-flow
+ci: bench bench-antennas ci-flow
 
 # each check must fail on a deliberately wrong input or bar
 expect_failure = if $(1) > $(BUILD)/check-faults.log 2>&1; then echo "$(2) passed a bad input"; exit 1; else echo "$(2) failed as expected: $$(grep FAIL: $(BUILD)/check-faults.log | head -1)"; fi
@@ -321,6 +321,25 @@ sim:
 	@mkdir -p $(BUILD)/sim
 	$(call rtl_sim,tb/dssm_tb.f,dssm_tb,$(SEED),+test=$(TEST) +period_ns=0.8888) > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; \
 		grep -E "^FIGURE|BENCH" $(BUILD)/sim/$(TEST).log; exit $$status
+
+# The bench at three and five antennas, outside the sign-off runs. Every run must pass, and the runs
+# of one count must give one latency. Run contract_breach is timed for four antennas and stays out.
+BENCH_ANTENNA_COUNTS := 3 5
+BENCH_ANTENNA_RUNS := workload config_change collisions compressed backpressure core_reset bus_reset strobe_errors \
+	full_scale nr_late random
+.PHONY: bench-antennas
+bench-antennas:
+	@rm -rf $(BUILD)/antennas && mkdir -p $(BUILD)/antennas
+	@status=0; for count in $(BENCH_ANTENNA_COUNTS); do \
+		for run in $(BENCH_ANTENNA_RUNS); do \
+			log=$(BUILD)/antennas/$$count-$$run.log; \
+			$(call rtl_sim_define,tb/dssm_tb.f,dssm_tb,$(SEED),BENCH_ANTENNAS=$$count,+test=$$run +period_ns=0.8888) > $$log 2>&1 \
+				&& grep -q '^BENCH PASS' $$log || { status=1; echo "FAIL: $$run at $$count antennas"; grep -m 3 -i 'error' $$log; }; \
+			echo "$$count antennas, $$run: $$(grep '^FIGURE' $$log | grep -v ' cycles ' | cut -d' ' -f2- | paste -sd' ' -)"; \
+		done; \
+		latencies=$$(grep -h '^FIGURE latency_cycles' $(BUILD)/antennas/$$count-*.log | sort -u | wc -l); \
+		[ $$latencies -eq 1 ] || { status=1; echo "FAIL: $$latencies different latencies at $$count antennas"; }; \
+	done; exit $$status
 
 # antenna count: 3 elaborates, 5 must be refused
 lint-antennas:
