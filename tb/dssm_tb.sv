@@ -1742,6 +1742,14 @@ module dssm_tb;
     nr_released[tag] = 1'b1;
   endtask
 
+  // A frame that reaches its NR deadline with the next symbol at full rate ends its feed 64 + s cycles
+  // before the next forward frames, and its output is complete about 1,023 + R cycles later. Egress
+  // of that output then meets the next symbol's first writes in slot 1, so it is abandoned where grid 0
+  // shares its half.
+  function automatic bit deadline_output_lost(input int antenna);
+    return rewrite_slot(antenna) == 1;
+  endfunction
+
   task automatic run_nr_late();
     longint base;
     symbol_plan plans [$];
@@ -1763,6 +1771,7 @@ module dssm_tb;
     plans[1].held_antenna = last;
     plans[1].hold_tag = 1;
     plans[1].tail_at_end = 0;
+    plans[1].must_abandon[last - 1] = deadline_output_lost(last - 1);
     // a repeated old message, one numbered above 139, then sections for antenna 0 only
     plans[2].stale_before = 1'b1;
     plans[2].bad_sequence_before = 1'b1;
@@ -1772,10 +1781,12 @@ module dssm_tb;
     plans[3].held_antenna = 1;
     plans[3].hold_tag = 2;
     plans[3].hold_from_data = 1'b1;
+    plans[3].must_abandon[1] = deadline_output_lost(1);
     // the last antenna's section header held, the one before ends at PRB 49: the last frame late
     plans[4].held_antenna = last;
     plans[4].hold_tag = 3;
     plans[4].tail_at_end = 1;
+    plans[4].must_abandon[last] = deadline_output_lost(last);
     // antenna 1's data 300 cycles late, within the deadline
     plans[5].held_antenna = 1;
     plans[5].hold_tag = 6;
@@ -1793,13 +1804,12 @@ module dssm_tb;
       plans[6].must_drop[4] = 1'b1;
 
     // Symbol 8's message is held until symbol 9's t0, so I0 of symbol 8 reaches its deadline with no map,
-    // the drop rule removes the later frames, and the message is then discarded whole. Output 0 goes out
-    // during the next symbol's slot 1 and is abandoned where grid 0 shares its half.
+    // the drop rule removes the later frames, and the message is then discarded whole.
     plans[8].held_antenna = 0;
     plans[8].hold_tag = 5;
     plans[8].hold_header = 1'b1;
     plans[8].message_stale = 1'b1;
-    plans[8].must_abandon[0] = rewrite_slot(0) == 1;
+    plans[8].must_abandon[0] = deadline_output_lost(0);
 
     // antenna 2's and the last antenna's data late within the deadline
     plans[9].held_antenna = 2;
@@ -1811,7 +1821,9 @@ module dssm_tb;
     plans[10].hold_from_data = 1'b1;
     plans[10].held_in_time = 1'b1;
 
-    intended_min = 1 + (ANTENNAS - 2) + (ANTENNAS - 1) + $countones(plans[6].must_drop) + plans[8].must_abandon[0];
+    intended_min = 1 + (ANTENNAS - 2) + (ANTENNAS - 1) + $countones(plans[6].must_drop);
+    foreach (plans[k])
+      intended_min += $countones(plans[k].must_abandon);
     intended_max = intended_min;
     fork
       begin
@@ -1887,6 +1899,7 @@ module dssm_tb;
     plans[3].tail_at_end = 1;
     for (int a = 2; a < ANTENNAS; a++)
       plans[3].must_drop[a] = 1'b1;
+    plans[3].must_abandon[1] = deadline_output_lost(1);
     plans[4].start = plans[3].start + SYMBOL_SPACING;
     plans[4].junk = 1'b0;
     plans[4].add_burst(0, POINTS);
@@ -1894,7 +1907,7 @@ module dssm_tb;
     plans[4].add_burst(3, POINTS);
     plans[4].add_burst(1, POINTS);
     plans[5].start = plans[4].start + 2 * SYMBOL_SPACING;
-    intended_min = ANTENNAS - 2;
+    intended_min = ANTENNAS - 2 + plans[3].must_abandon[1];
     intended_max = intended_min;
     fork
       begin
