@@ -133,6 +133,7 @@ module dssm_tb;
   // figures
   longint symbol_t0 [int];
   longint first_egress [int];
+  longint latency_of [int];
   longint latency_seen = -1;
   bit latency_constant = 1'b1;
   longint antenna_symbol_max = 0;
@@ -1102,11 +1103,12 @@ module dssm_tb;
         expected_late++;
         expected_stale += block.held_sections;
       end
-      $display("symbol %0d antenna %0d matched, %0d collisions, %0d sections%s", block.symbol_id, block.antenna,
-               block.collisions, block.sections, block.late ? ", late" : "");
+      $display("symbol %0d antenna %0d matched, from cycle %0d, %0d collisions, %0d sections%s", block.symbol_id,
+               block.antenna, block_first_cycle, block.collisions, block.sections, block.late ? ", late" : "");
     end
     if (block.antenna == 0) begin
       longint latency = block_first_cycle - symbol_t0[block.symbol_id];
+      latency_of[block.symbol_id] = latency;
       latency_symbols++;
       if (latency_seen < 0)
         latency_seen = latency;
@@ -1431,6 +1433,13 @@ module dssm_tb;
     final_checks();
     if (hold_from[$] < symbol_t0[3] || hold_from[$] > symbol_t0[3] + 1024 * (ANTENNAS + 4))
       fail($sformatf("egress held from t0 + %0d of symbol 3", hold_from[$] - symbol_t0[3]));
+    // symbol 0's output 0 starts before its hold, symbol 3's before the long one, and symbol 4 starts once
+    // the hold has ended
+    foreach (latency_of[k])
+      if ((k == 3 || k == 4) && latency_of[k] != latency_of[0])
+        fail($sformatf("symbol %0d latency %0d cycles, symbol 0 had %0d", k, latency_of[k], latency_of[0]));
+    if (cut_blocks != plans[3].must_abandon[0])
+      fail($sformatf("%0d antenna-symbols cut, expected %0d (symbol 3 output 0)", cut_blocks, plans[3].must_abandon[0]));
   endtask
 
   task automatic run_core_reset();
