@@ -1718,6 +1718,8 @@ module dssm_tb;
     for (int n = 0; n < POINTS; n++)
       plans[1].samples[2][n] = n[0] ? 32'h7FFF_8000 : 32'h8000_7FFF;
     tone_frame(32767.0, 100.0, plans[1].samples[3]);
+    for (int a = 4; a < ANTENNAS; a++)
+      tone_frame(32767.0, 411.0, plans[1].samples[a]);
     plans[1].exponent_low = 12;
     plans[1].exponent_high = 15;
     plans[1].max_sections = 4;
