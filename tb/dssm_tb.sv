@@ -1746,6 +1746,19 @@ module dssm_tb;
     final_checks();
   endtask
 
+  // the antenna before the first output whose egress waits for inverse frame h
+  function automatic int held_delay_index(input int h);
+    return (ANTENNAS == 5 && h >= 3) ? h - 3 : h - 2;
+  endfunction
+
+  // from antenna's first egress sample to the next antenna's
+  function automatic longint egress_interval(input int symbol, input int antenna);
+    int key = symbol * 8 + antenna;
+    if (!first_egress.exists(key) || !first_egress.exists(key + 1))
+      return 0;
+    return first_egress[key + 1] - first_egress[key];
+  endfunction
+
   // hold tag released a given number of cycles after a symbol's t0
   task automatic release_after(input int tag, input int symbol, input int offset);
     wait (symbol_t0.exists(symbol));
@@ -1798,7 +1811,7 @@ module dssm_tb;
     plans[4].hold_tag = 3;
     plans[4].tail_at_end = 1;
     plans[4].must_abandon[last] = deadline_output_lost(last);
-    // antenna 1's data 300 cycles late, within the deadline
+    // antenna 1's data late within the deadline, so that I1 stalls for a few hundred cycles
     plans[5].held_antenna = 1;
     plans[5].hold_tag = 6;
     plans[5].hold_from_data = 1'b1;
@@ -1822,7 +1835,7 @@ module dssm_tb;
     plans[8].message_stale = 1'b1;
     plans[8].must_abandon[0] = deadline_output_lost(0);
 
-    // antenna 2's and the last antenna's data late within the deadline
+    // antenna 2's and the last antenna's data late within the deadline, stalling I2 and the last inverse
     plans[9].held_antenna = 2;
     plans[9].hold_tag = 7;
     plans[9].hold_from_data = 1'b1;
@@ -1851,11 +1864,11 @@ module dssm_tb;
         release_after(1, 2, 1000);
         release_after(2, 4, 1000);
         release_after(3, 5, 1000);
-        release_after(6, 5, 1024 * (ANTENNAS + 1) + 300);
+        release_after(6, 5, 1024 * (ANTENNAS + 1) + 700);
         release_after(4, 6, 1024 * ANTENNAS + 300);
         release_after(5, 9, 500);
-        release_after(7, 9, 1024 * (ANTENNAS + 2) + 400);
-        release_after(8, 10, 1024 * (2 * ANTENNAS - 1) + 400);
+        release_after(7, 9, 1024 * (ANTENNAS + 2) + 700);
+        release_after(8, 10, 1024 * (2 * ANTENNAS - 1) + 700);
       end
     join
     drain(20000);
@@ -1866,6 +1879,16 @@ module dssm_tb;
                      COMPRESSED_SPACING));
     if (expected_late != 4)
       fail($sformatf("%0d late frames seen, expected 4", expected_late));
+
+    // A stalled inverse holds back the output of the frame before it, which it pushes out of the
+    // pipeline, and at five antennas also the output before that, which waits for it. Symbol 7 is the
+    // clean reference.
+    if (latency_of[6] < latency_of[7] + 200 || latency_of[5] < latency_of[7] + 100)
+      fail($sformatf("I0 and I1 held within the deadline give latencies %0d and %0d against %0d", latency_of[6],
+                     latency_of[5], latency_of[7]));
+    if (egress_interval(9, held_delay_index(2)) < egress_interval(7, held_delay_index(2)) + 100
+        || egress_interval(10, held_delay_index(last)) < egress_interval(7, held_delay_index(last)) + 100)
+      fail("I2 or the last inverse held within the deadline does not delay the output before it");
     if (expected_drops != 2 * ANTENNAS - 2 + $countones(plans[6].must_drop))
       fail($sformatf("%0d frames dropped, expected the last antenna of symbol 1, antennas 2 up of symbol 3 and 1 up of symbol 8",
                      expected_drops));
