@@ -1387,13 +1387,15 @@ module dssm_tb;
   endfunction
 
   // Egress stops for 60 cycles near the end of symbol 0's output 0, so that its last reads meet the
-  // first writes of output 2, stalls at random through symbols 1 and 2, and is held from a third
-  // into symbol 3's output 0 until after symbol 4's t0.
+  // first writes of output 2, and stalls at random through symbols 1 and 2. It is held from two
+  // thirds into symbol 1's last output until the next symbol has written the other half of that
+  // output's memory, and from a third into symbol 3's output 0 until after symbol 4's t0.
   task automatic run_backpressure();
     longint base;
     symbol_plan plans [$];
     int release_offset = 1024 * (ANTENNAS - 1) + 400;
     int sent_before = POINTS / 3;
+    int last_resume = 3 * 1024 + 300;
     start_up(make_config(5, 99, 2, 1, 0, 300));
     losses_intended = 1'b1;
     base = cycle + 200;
@@ -1403,6 +1405,8 @@ module dssm_tb;
       plan.min_sections = 1;
       plans.push_back(plan);
     end
+    if (1024 * rewrite_slot(ANTENNAS - 1) < last_resume + POINTS / 3 + 100)
+      fail("symbol 1's last output would be rewritten before it is sent");
     plans[3].must_abandon = held_outputs_lost(release_offset, sent_before);
     intended_min = $countones(plans[3].must_abandon);
     intended_max = intended_min;
@@ -1419,6 +1423,13 @@ module dssm_tb;
         hold_to.push_back(cycle + 60);
         wait (symbol_t0.exists(1));
         random_stalls = 1'b1;
+        wait (latency_of.exists(1));
+        while (!(in_block && block_antenna == ANTENNAS - 1 && block_index >= 2 * POINTS / 3))
+          @(posedge core_clk);
+        hold_from.push_back(cycle);
+        hold_to.push_back(cycle + 100000);
+        wait (symbol_t0.exists(2));
+        hold_to[$] = symbol_t0[2] + last_resume;
         wait (symbol_t0.exists(3));
         random_stalls = 1'b0;
         while (!(in_block && block_antenna == 0 && block_index >= sent_before))
