@@ -238,7 +238,7 @@ package dssm_bench_pkg;
       end
     endfunction
 
-    // held sections have not arrived by the deadline
+    // held sections, the held antenna's and every later one's, have not arrived by the deadline
     function void nr_grid(input int antenna, input logic [3:0] shift, input bit arrived_only, output frame_t grid);
       foreach (grid[offset])
         grid[offset] = '0;
@@ -275,7 +275,7 @@ package dssm_bench_pkg;
         logic [3:0] hold = holding ? 4'(hold_tag) : 4'd0;
         logic [3:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
                                   ? 4'(hold_tag) : 4'd0;
-        section.held = holding && section.antenna == held_antenna;
+        section.held = holding;
         if (holding)
           first_held = 1'b1;
         data = {5'd0, 3'(section.antenna), 6'(section.start), 6'(section.count), 44'd0};
@@ -308,35 +308,6 @@ package dssm_bench_pkg;
       message.sections.push_back(section);
       prb += count + $urandom_range(8, 1);
     end
-  endfunction
-
-  // home of grid g and output a as memory * 2 + half: P, Q and Z are 0 to 2, and at three
-  // antennas grid 2 sits in the upper half of u_sample1 (3)
-  function automatic int grid_home(input int g);
-    case (ANTENNAS)
-      3: return (g == 2) ? 7 : 2 * g;
-      4: return (g < 2) ? 2 * g : 2 + g;
-      default: return (g < 4) ? (g < 2 ? 2 + g : g - 2) : 4;
-    endcase
-  endfunction
-
-  function automatic int output_home(input int a);
-    case (ANTENNAS)
-      3: return (a == 2) ? 1 : 2 * a;
-      4: return (a == 0) ? 0 : (a == 1) ? 2 : (a == 2) ? 1 : 5;
-      default: return (a == 0) ? 5 : (a < 3) ? a + 1 : a - 3;
-    endcase
-  endfunction
-
-  // first slot of the next symbol that writes the half holding output a
-  function automatic int rewrite_slot(input int a);
-    for (int slot = 1; slot <= 2 * ANTENNAS; slot++) begin
-      if (slot <= ANTENNAS && grid_home(slot - 1) == output_home(a))
-        return slot;
-      if (slot > ANTENNAS && output_home(slot - ANTENNAS - 1) == output_home(a))
-        return slot;
-    end
-    return 2 * ANTENNAS + 1;
   endfunction
 
   function automatic logic [49:0] random_map();

@@ -30,6 +30,9 @@ package dssm_plan_pkg;
     bit [ANTENNAS-1:0] must_drop = '0;
     bit [ANTENNAS-1:0] must_abandon = '0;
 
+    // longest pause between two samples taken inside an antenna-symbol, unchecked below 0
+    int gap_limit [ANTENNAS] = '{default: -1};
+
     // NR content for the symbol that this plan's strobe opens
     nr_message message;
     int min_sections = 0;
@@ -44,6 +47,7 @@ package dssm_plan_pkg;
     bit hold_from_data = 1'b0;
     bit hold_header = 1'b0;
     bit held_in_time = 1'b0;
+    bit later_in_time = 1'b0;
     bit message_stale = 1'b0;
     int tail_at_end = -1;
     bit stale_before = 1'b0;
@@ -86,6 +90,7 @@ package dssm_plan_pkg;
     bit must_drop;
     bit may_drop;
     bit must_abandon;
+    int gap_limit;
     frame_t samples;
   endclass
 

@@ -144,8 +144,8 @@ module dssm_tb;
   int lost_blocks = 0;
   int cut_blocks = 0;
   bit losses_intended = 1'b0;
-  int intended_min = 0;
-  int intended_max = 0;
+  string loss_figure = "dropped_antenna_symbols";
+  int intended_losses = 0;
 
   // register bus master
 
@@ -803,14 +803,16 @@ module dssm_tb;
     if (plan.message_stale)
       expected_stale++;
 
-    // the frame that waits on the held beat passes its deadline, and the start rule drops the later antennas;
-    // with the section header held, frame h-1 cannot close unless its last section ends at PRB 49
+    // The frame that waits on the held beat passes its deadline and takes zeros for the REs still held.
+    // Its deadline keeps room for the later frames, so none is dropped. Their REs queue behind the held
+    // beat, so they are late as well unless the hold ends while the late frame still runs. With the
+    // section header held, frame h-1 cannot close unless its last section ends at PRB 49.
     if (plan.held_antenna >= 0 && !plan.held_in_time) begin
       late_antenna = plan.held_antenna;
       if (!plan.hold_from_data && plan.held_antenna > 0 && message.last_prb(plan.held_antenna - 1) != PRBS - 1)
         late_antenna = plan.held_antenna - 1;
-      $display("symbol %0d: frame %0d expected late, %0d later frames dropped", id, late_antenna,
-               (plan.may_drop == '0) ? ANTENNAS - 1 - late_antenna : 0);
+      $display("symbol %0d: frame %0d expected late%s", id, late_antenna,
+               plan.later_in_time ? ", the later frames on time" : " with every later frame");
     end
 
     for (int a = 0; a < ANTENNAS; a++) begin
@@ -820,10 +822,11 @@ module dssm_tb;
       block.symbol_id = id;
       block.antenna = a;
       block.sections = plan.message_stale ? 0 : message.valid_sections(a);
-      block.late = a == late_antenna;
+      block.late = late_antenna >= 0 && (a == late_antenna || (a > late_antenna && !plan.later_in_time));
       block.may_drop = plan.may_drop[a];
       block.must_abandon = plan.must_abandon[a];
-      block.must_drop = plan.must_drop[a] || (late_antenna >= 0 && a > late_antenna && !block.may_drop);
+      block.gap_limit = plan.gap_limit[a];
+      block.must_drop = plan.must_drop[a];
       block.held_sections = plan.message_stale ? 0 : message.held_sections(a);
       message.nr_grid(a, ingress_config.nr_shift, block.late, grid);
       // with no header by the deadline LTE owns every RE
@@ -966,6 +969,8 @@ module dssm_tb;
   int block_index = 0;
   int block_antenna = 0;
   longint block_first_cycle = 0;
+  longint last_taken = 0;
+  longint block_pause = 0;
   frame_t block_samples;
   bit random_stalls = 1'b0;
   longint hold_from [$];
@@ -1103,8 +1108,12 @@ module dssm_tb;
         expected_late++;
         expected_stale += block.held_sections;
       end
-      $display("symbol %0d antenna %0d matched, from cycle %0d, %0d collisions, %0d sections%s", block.symbol_id,
-               block.antenna, block_first_cycle, block.collisions, block.sections, block.late ? ", late" : "");
+      $display("symbol %0d antenna %0d matched, from cycle %0d, %0d collisions, %0d sections%s, longest pause %0d",
+               block.symbol_id, block.antenna, block_first_cycle, block.collisions, block.sections,
+               block.late ? ", late" : "", block_pause);
+      if (block.gap_limit >= 0 && block_pause > block.gap_limit)
+        fail($sformatf("symbol %0d antenna %0d pauses %0d cycles between two samples, limit %0d", block.symbol_id,
+                       block.antenna, block_pause, block.gap_limit));
     end
     if (block.antenna == 0) begin
       longint latency = block_first_cycle - symbol_t0[block.symbol_id];
@@ -1137,9 +1146,14 @@ module dssm_tb;
         block_index = 0;
         block_antenna = eg_antenna;
         block_first_cycle = cycle;
-      end else if (eg_antenna != block_antenna) begin
-        fail($sformatf("eg_antenna changes from %0d to %0d at sample %0d", block_antenna, eg_antenna, block_index));
+        block_pause = 0;
+      end else begin
+        if (eg_antenna != block_antenna)
+          fail($sformatf("eg_antenna changes from %0d to %0d at sample %0d", block_antenna, eg_antenna, block_index));
+        if (cycle - last_taken - 1 > block_pause)
+          block_pause = cycle - last_taken - 1;
       end
+      last_taken = cycle;
       if (eg_last !== (block_index == POINTS - 1))
         fail($sformatf("eg_last %b at sample %0d", eg_last, block_index));
       block_samples[block_index] = eg_data;
@@ -1182,16 +1196,11 @@ module dssm_tb;
 
   task automatic final_checks();
     check_counters("end of run");
-    if (losses_intended) begin
-      $display("FIGURE breach_dropped_antenna_symbols %0d", lost_blocks);
-      if (lost_blocks < intended_min || lost_blocks > intended_max)
-        fail($sformatf("%0d antenna-symbols not sent in full, expected %0d to %0d", lost_blocks, intended_min,
-                       intended_max));
-    end else begin
-      $display("FIGURE dropped_antenna_symbols %0d", lost_blocks);
-      if (lost_blocks > 0)
-        fail($sformatf("%0d antenna-symbols not sent in full", lost_blocks));
-    end
+    $display("FIGURE %s %0d", loss_figure, lost_blocks);
+    if (losses_intended && lost_blocks != intended_losses)
+      fail($sformatf("%0d antenna-symbols not sent in full, expected %0d", lost_blocks, intended_losses));
+    if (!losses_intended && lost_blocks > 0)
+      fail($sformatf("%0d antenna-symbols not sent in full", lost_blocks));
   endtask
 
   // for runs with sections on time and egress never held: one latency for every symbol
@@ -1366,91 +1375,107 @@ module dssm_tb;
     $display("symbol 5 reached t0 %0d cycles after symbol 4", symbol_t0[5] - symbol_t0[4]);
   endtask
 
-  // Egress is held from sent_before samples into output 0 of a symbol until resume cycles after
-  // the next t0. An output whose half the next symbol writes before egress reaches it is abandoned.
-  // Each write is placed in the first 200 cycles of its slot, for s, R and the flush between I1 and
-  // I2 are not known here, and the case must stay clear of those windows.
-  function automatic bit [ANTENNAS-1:0] held_outputs_lost(input int resume, input int sent_before);
-    bit [ANTENNAS-1:0] lost = '0;
-    int free = resume;
-    for (int a = 0; a < ANTENNAS; a++) begin
-      int due = 1024 * rewrite_slot(a);
-      int left = (a == 0) ? POINTS - sent_before : POINTS;
-      if (due + 200 < free)
-        lost[a] = 1'b1;
-      else if (due > free + left + 50)
-        free += left;
-      else
-        fail($sformatf("held egress: output %0d rewritten in slot %0d while egress sends it", a, rewrite_slot(a)));
-    end
-    return lost;
-  endfunction
+  // egress held for the given cycles once the symbol's output has sent some samples
+  task automatic hold_output(input int symbol, input int antenna, input int sent, input int cycles);
+    wait (symbol_t0.exists(symbol));
+    while (!(in_block && block_antenna == antenna && expected.size() > 0 && expected[0].symbol_id == symbol
+             && block_index >= sent))
+      @(posedge core_clk);
+    hold_from.push_back(cycle);
+    hold_to.push_back(cycle + cycles);
+  endtask
 
-  // Egress stops for 60 cycles near the end of symbol 0's output 0, so that its last reads meet the
-  // first writes of output 2, and stalls at random through symbols 1 and 2. It is held from two
-  // thirds into symbol 1's last output until the next symbol has written the other half of that
-  // output's memory, and from a third into symbol 3's output 0 until after symbol 4's t0.
+  // Holds of 60 and 128 cycles in output 0, within the D + 2 cycles that the flush before I2 allows.
+  // Symbol 1's last output is then held until the next symbol has written the other half of its
+  // memory. Writes win, so it waits, and at four and five antennas the next grid write to its own
+  // half cuts it. Random stalls follow in symbol 2, then three symbols at full rate with holds
+  // in output 0 (output 1 at five antennas) and a hold from a third into symbol 9's output 0 until
+  // 1,500 cycles after the next t0.
   task automatic run_backpressure();
     longint base;
     symbol_plan plans [$];
-    int release_offset = 1024 * (ANTENNAS - 1) + 400;
-    int sent_before = POINTS / 3;
     int last_resume = 3 * 1024 + 300;
+    int late_resume = 1500;
+    int sent_before = POINTS / 3;
+    int held_output = (ANTENNAS == 5) ? 1 : 0;
+    int full_rate_holds [3] = (ANTENNAS == 5) ? '{50, 60, 100} : '{100, 60, 128};
+    int cuts = 0;
     start_up(make_config(5, 99, 2, 1, 0, 300));
     losses_intended = 1'b1;
+    loss_figure = "held_lost_antenna_symbols";
     base = cycle + 200;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 11; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
       plans.push_back(plan);
     end
-    if (1024 * rewrite_slot(ANTENNAS - 1) < last_resume + POINTS / 3 + 100)
-      fail("symbol 1's last output would be rewritten before it is sent");
-    plans[3].must_abandon = held_outputs_lost(release_offset, sent_before);
-    intended_min = $countones(plans[3].must_abandon);
-    intended_max = intended_min;
+    foreach (plans[0].gap_limit[a]) begin
+      plans[0].gap_limit[a] = 60 + 8;
+      plans[1].gap_limit[a] = 128 + 8;
+    end
+    plans[1].gap_limit[ANTENNAS - 1] = -1;
+    if (ANTENNAS > 3) begin
+      plans[1].must_abandon[ANTENNAS - 1] = 1'b1;
+      cuts++;
+    end
+    for (int k = 0; k < 3; k++) begin
+      delay_t0(plans[3 + 2 * k], plans[4 + 2 * k]);
+      foreach (plans[3 + 2 * k].gap_limit[a])
+        plans[3 + 2 * k].gap_limit[a] = full_rate_holds[k] + 8;
+    end
+
+    // At five antennas output 2 of a symbol followed at full rate comes up 24 cycles before the next
+    // forward start, and a hold in output 1 delays it by the length of the hold. With a hold of 60
+    // it comes up 36 cycles after that start, which is not fewer than L = 36 on Q, so from 60 cycles
+    // on it is abandoned unsent.
+    if (ANTENNAS == 5) begin
+      plans[5].must_abandon[2] = full_rate_holds[1] >= 60;
+      plans[7].must_abandon[2] = full_rate_holds[2] >= 60;
+    end
+
+    // Symbol 9's output 0 is cut by grid 0 of symbol 10 at three and four antennas, and output 1 is
+    // then past L on Q. At five antennas output 0 (Z hi) finishes, and grids 0 and 1 abandon outputs 1
+    // and 2, and outputs 3 and 4 come up past L on P.
+    if (ANTENNAS == 5) begin
+      plans[9].must_abandon = 5'b11110;
+    end else begin
+      plans[9].must_abandon[0] = 1'b1;
+      plans[9].must_abandon[1] = 1'b1;
+      plans[9].must_abandon[2] = 1'b1;
+      cuts++;
+    end
+    foreach (plans[k])
+      intended_losses += $countones(plans[k].must_abandon);
     fork
       begin
         foreach (plans[k])
           send_symbol(plans[k]);
       end
       begin
-        wait (symbol_t0.exists(0));
-        while (!(in_block && block_index >= POINTS - 48))
-          @(posedge core_clk);
-        hold_from.push_back(cycle);
-        hold_to.push_back(cycle + 60);
-        wait (symbol_t0.exists(1));
-        random_stalls = 1'b1;
-        wait (latency_of.exists(1));
-        while (!(in_block && block_antenna == ANTENNAS - 1 && block_index >= 2 * POINTS / 3))
-          @(posedge core_clk);
-        hold_from.push_back(cycle);
-        hold_to.push_back(cycle + 100000);
+        hold_output(0, 0, 100, 60);
+        hold_output(1, 0, 100, 128);
+        hold_output(1, ANTENNAS - 1, 2 * POINTS / 3, 100000);
         wait (symbol_t0.exists(2));
         hold_to[$] = symbol_t0[2] + last_resume;
-        wait (symbol_t0.exists(3));
-        random_stalls = 1'b0;
-        while (!(in_block && block_antenna == 0 && block_index >= sent_before))
+        wait (latency_of.exists(2));
+        random_stalls = 1'b1;
+        while (expected.size() > 0 && expected[0].symbol_id <= 2)
           @(posedge core_clk);
-        hold_from.push_back(cycle);
-        hold_to.push_back(cycle + 100000);
-        wait (symbol_t0.exists(4));
-        hold_to[$] = symbol_t0[4] + release_offset;
+        random_stalls = 1'b0;
+        for (int k = 0; k < 3; k++)
+          hold_output(3 + 2 * k, held_output, 100, full_rate_holds[k]);
+        hold_output(9, 0, sent_before, 100000);
+        wait (symbol_t0.exists(10));
+        hold_to[$] = symbol_t0[10] + late_resume;
       end
     join
     drain(30000);
     final_checks();
-    if (hold_from[$] < symbol_t0[3] || hold_from[$] > symbol_t0[3] + 1024 * (ANTENNAS + 4))
-      fail($sformatf("egress held from t0 + %0d of symbol 3", hold_from[$] - symbol_t0[3]));
-    // symbol 0's output 0 starts before its hold, symbol 3's before the long one, and symbol 4 starts once
-    // the hold has ended
-    foreach (latency_of[k])
-      if ((k == 3 || k == 4) && latency_of[k] != latency_of[0])
-        fail($sformatf("symbol %0d latency %0d cycles, symbol 0 had %0d", k, latency_of[k], latency_of[0]));
-    if (cut_blocks != plans[3].must_abandon[0])
-      fail($sformatf("%0d antenna-symbols cut, expected %0d (symbol 3 output 0)", cut_blocks, plans[3].must_abandon[0]));
+    for (int k = 0; k < 3; k++)
+      check_gap(3 + 2 * k);
+    if (cut_blocks != cuts)
+      fail($sformatf("%0d antenna-symbols cut, expected %0d", cut_blocks, cuts));
   endtask
 
   task automatic run_core_reset();
@@ -1777,22 +1802,30 @@ module dssm_tb;
     nr_released[tag] = 1'b1;
   endtask
 
-  // A frame that reaches its NR deadline with the next symbol at full rate ends its feed 64 + s cycles
-  // before the next forward frames, and its output is complete about 1,023 + R cycles later. Egress
-  // of that output then meets the next symbol's first writes in slot 1, so it is abandoned where grid 0
-  // shares its half.
-  function automatic bit deadline_output_lost(input int antenna);
-    return rewrite_slot(antenna) == 1;
+  // NR deadline of frame h waiting at PRB 0 (position 212) for a held section header, in cycles after
+  // t0, with the next t0 a symbol spacing later. The E counter falls one a cycle from 1024 A + 5,201
+  // until t0 + 5,201 and then waits for the next symbol's samples, so a deadline with a reserve above
+  // 1024 A + 212 falls in that lead.
+  function automatic int deadline_offset(input int h);
+    int bubbles = (ANTENNAS == 3) ? 512 : 0;
+    int reserve = 1024 + bubbles + 24 + 3 + 12 + (ANTENNAS - 1 - h) * (1024 + bubbles + 8)
+                  + ((ANTENNAS < 5 && h < 2) ? 126 : 0) - 212;
+    if (reserve >= 1024 * ANTENNAS)
+      return 1024 * ANTENNAS + 5201 - reserve;
+    return SYMBOL_SPACING + 3 - reserve;
   endfunction
 
   task automatic run_nr_late();
     longint base;
     symbol_plan plans [$];
     int last = ANTENNAS - 1;
+    int single = (ANTENNAS == 5) ? 2 : 0;
+    int late_frames;
     start_up(make_config(4, 21, 1, 1, 0, 500));
     losses_intended = 1'b1;
+    loss_figure = "late_lost_antenna_symbols";
     base = cycle + 200;
-    for (int k = 0; k < 11; k++) begin
+    for (int k = 0; k < 13; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
@@ -1802,26 +1835,24 @@ module dssm_tb;
     plans[0].format_errors = 3;
     plans[0].foreign_section = 1'b1;
     plans[0].stale_before = 1'b1;
-    // the last antenna's section header held, the one before ends below PRB 49: that frame late, the last dropped
+    // the last antenna's section header held past the symbol, the one before ends below PRB 49: both late
     plans[1].held_antenna = last;
     plans[1].hold_tag = 1;
     plans[1].tail_at_end = 0;
-    plans[1].must_abandon[last - 1] = deadline_output_lost(last - 1);
     // a repeated old message, one numbered above 139, then sections for antenna 0 only
     plans[2].stale_before = 1'b1;
     plans[2].bad_sequence_before = 1'b1;
     plans[2].section_antennas = 1;
     plans[2].format_errors = 1;
-    // antenna 1's first data beat held: frame 1 late, the later ones dropped
+    // antenna 1's section header held until frame 1 has passed its deadline, the later REs then on time
     plans[3].held_antenna = 1;
     plans[3].hold_tag = 2;
-    plans[3].hold_from_data = 1'b1;
-    plans[3].must_abandon[1] = deadline_output_lost(1);
+    plans[3].tail_at_end = 1;
+    plans[3].later_in_time = 1'b1;
     // the last antenna's section header held, the one before ends at PRB 49: the last frame late
     plans[4].held_antenna = last;
     plans[4].hold_tag = 3;
     plans[4].tail_at_end = 1;
-    plans[4].must_abandon[last] = deadline_output_lost(last);
     // antenna 1's data late within the deadline, so that I1 stalls for a few hundred cycles
     plans[5].held_antenna = 1;
     plans[5].hold_tag = 6;
@@ -1829,22 +1860,21 @@ module dssm_tb;
     plans[5].held_in_time = 1'b1;
 
     // Symbol 6's message comes 300 cycles after I0 first needs it, and symbol 7 follows at full rate from
-    // t0 + 5,200. At five antennas that leaves I4 too little time and it is dropped.
+    // t0 + 5,200. At five antennas I0's reserve for the four later frames leaves it only a few cycles,
+    // so it takes zeros and no map, and the header then waits for frame 1.
     delay_t0(plans[6], plans[7]);
     plans[6].held_antenna = 0;
     plans[6].hold_tag = 4;
     plans[6].hold_header = 1'b1;
-    plans[6].held_in_time = 1'b1;
-    if (ANTENNAS == 5)
-      plans[6].must_drop[4] = 1'b1;
+    plans[6].held_in_time = ANTENNAS < 5;
+    plans[6].later_in_time = 1'b1;
 
-    // Symbol 8's message is held until symbol 9's t0, so I0 of symbol 8 reaches its deadline with no map,
-    // the drop rule removes the later frames, and the message is then discarded whole.
+    // Symbol 8's message is held until symbol 9's t0, so every frame of symbol 8 reaches its deadline
+    // with no map, and the message is then discarded whole.
     plans[8].held_antenna = 0;
     plans[8].hold_tag = 5;
     plans[8].hold_header = 1'b1;
     plans[8].message_stale = 1'b1;
-    plans[8].must_abandon[0] = deadline_output_lost(0);
 
     // antenna 2's and the last antenna's data late within the deadline, stalling I2 and the last inverse
     plans[9].held_antenna = 2;
@@ -1856,10 +1886,25 @@ module dssm_tb;
     plans[10].hold_from_data = 1'b1;
     plans[10].held_in_time = 1'b1;
 
-    intended_min = 1 + (ANTENNAS - 2) + (ANTENNAS - 1) + $countones(plans[6].must_drop);
+    // one antenna's sections held past its deadline and released while its frame takes zeros; symbol 12
+    // brings the deadline, which falls after t0 + 5,201
+    plans[11].held_antenna = single;
+    plans[11].hold_tag = 9;
+    plans[11].tail_at_end = 1;
+    plans[11].later_in_time = 1'b1;
+
+    // At three antennas a frame from I1 on passes its deadline only once the next symbol's samples have
+    // brought E down, so I2 ends just ahead of E and output 2 completes about 1,000 cycles after the
+    // next forward start. That is past L = 36 on P, and output 2 is abandoned unsent.
+    if (ANTENNAS == 3) begin
+      plans[1].must_abandon[2] = 1'b1;
+      plans[3].must_abandon[2] = 1'b1;
+      plans[4].must_abandon[2] = 1'b1;
+      plans[8].must_abandon[2] = 1'b1;
+    end
     foreach (plans[k])
-      intended_min += $countones(plans[k].must_abandon);
-    intended_max = intended_min;
+      intended_losses += $countones(plans[k].must_abandon);
+    late_frames = 2 + 1 + 1 + (ANTENNAS == 5) + ANTENNAS + 1;
     fork
       begin
         foreach (plans[k]) begin
@@ -1873,13 +1918,14 @@ module dssm_tb;
       end
       begin
         release_after(1, 2, 1000);
-        release_after(2, 4, 1000);
+        release_after(2, 3, deadline_offset(1) + 500);
         release_after(3, 5, 1000);
         release_after(6, 5, 1024 * (ANTENNAS + 1) + 700);
         release_after(4, 6, 1024 * ANTENNAS + 300);
         release_after(5, 9, 500);
         release_after(7, 9, 1024 * (ANTENNAS + 2) + 700);
         release_after(8, 10, 1024 * (2 * ANTENNAS - 1) + 700);
+        release_after(9, 11, deadline_offset(single) + 500);
       end
     join
     drain(20000);
@@ -1888,32 +1934,36 @@ module dssm_tb;
     if (symbol_t0[7] - symbol_t0[6] != COMPRESSED_SPACING)
       fail($sformatf("symbol 7 reaches t0 %0d cycles after symbol 6, not %0d", symbol_t0[7] - symbol_t0[6],
                      COMPRESSED_SPACING));
-    if (expected_late != 4)
-      fail($sformatf("%0d late frames seen, expected 4", expected_late));
+    $display("FIGURE late_frames %0d", expected_late);
+    if (expected_late != late_frames)
+      fail($sformatf("%0d late frames seen, expected %0d", expected_late, late_frames));
 
     // A stalled inverse holds back the output of the frame before it, which it pushes out of the
     // pipeline, and at five antennas also the output before that, which waits for it. Symbol 7 is the
-    // clean reference.
-    if (latency_of[6] < latency_of[7] + 200 || latency_of[5] < latency_of[7] + 100)
-      fail($sformatf("I0 and I1 held within the deadline give latencies %0d and %0d against %0d", latency_of[6],
-                     latency_of[5], latency_of[7]));
+    // clean reference. At five antennas symbol 6's I0 waits only the 12 cycles before its reserve counts.
+    if (ANTENNAS < 5 && latency_of[6] < latency_of[7] + 200)
+      fail($sformatf("I0 held within the deadline gives latency %0d against %0d", latency_of[6], latency_of[7]));
+    if (ANTENNAS == 5 && (latency_of[6] < latency_of[7] || latency_of[6] > latency_of[7] + 20))
+      fail($sformatf("I0 past its deadline gives latency %0d against %0d", latency_of[6], latency_of[7]));
+    if (latency_of[5] < latency_of[7] + 100)
+      fail($sformatf("I1 held within the deadline gives latency %0d against %0d", latency_of[5], latency_of[7]));
     if (egress_interval(9, held_delay_index(2)) < egress_interval(7, held_delay_index(2)) + 100
         || egress_interval(10, held_delay_index(last)) < egress_interval(7, held_delay_index(last)) + 100)
       fail("I2 or the last inverse held within the deadline does not delay the output before it");
-    if (expected_drops != 2 * ANTENNAS - 2 + $countones(plans[6].must_drop))
-      fail($sformatf("%0d frames dropped, expected the last antenna of symbol 1, antennas 2 up of symbol 3 and 1 up of symbol 8",
-                     expected_drops));
   endtask
 
-  // two breaches of the stream contract, each followed by a clean gap; the timing is set for four antennas
+  // three breaches of the stream contract, each followed by a clean gap; the timing of the first two is
+  // set for four antennas
   task automatic run_contract_breach();
     longint base;
     longint t0;
+    int early;
     symbol_plan plans [$];
     start_up(make_config(2, 58, 1, 1, 0, 100));
     losses_intended = 1'b1;
+    loss_figure = "breach_lost_antenna_symbols";
     base = cycle + 200;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 8; k++) begin
       symbol_plan plan = gaussian_plan(k, base + k * SYMBOL_SPACING, k, -12.0);
       plan.frame = k == 0;
       plan.min_sections = 1;
@@ -1937,37 +1987,52 @@ module dssm_tb;
     send_symbol(plans[2]);
 
     // Symbol 4 sends antenna 1 last in one burst, with its first useful sample 4,096 cycles before
-    // its t0. I1 of symbol 3 waits on its held NR section until the deadline, and I2 and I3 are dropped.
+    // its t0. I1 of symbol 3 waits on its held NR section header until its deadline, and I2 and I3,
+    // whose REs queue behind it, run to theirs with zeros. The reserve keeps room for both, so
+    // nothing is dropped.
     plans[3].start = plans[2].start + SYMBOL_SPACING + 4000;
     plans[3].held_antenna = 1;
     plans[3].hold_tag = 1;
     plans[3].tail_at_end = 1;
-    for (int a = 2; a < ANTENNAS; a++)
-      plans[3].must_drop[a] = 1'b1;
-    plans[3].must_abandon[1] = deadline_output_lost(1);
     plans[4].start = plans[3].start + SYMBOL_SPACING;
     plans[4].junk = 1'b0;
     plans[4].add_burst(0, POINTS);
     plans[4].add_burst(2, POINTS);
     plans[4].add_burst(3, POINTS);
     plans[4].add_burst(1, POINTS);
-    plans[5].start = plans[4].start + 2 * SYMBOL_SPACING;
-    intended_min = ANTENNAS - 2 + plans[3].must_abandon[1];
-    intended_max = intended_min;
     fork
       begin
-        for (int k = 3; k < 6; k++)
-          send_symbol(plans[k]);
+        send_symbol(plans[3]);
+        send_symbol(plans[4]);
       end
       release_after(1, 4, 1200);
     join
+
+    // Symbol 6 sends its first useful sample 4,000 cycles after symbol 5's t0, once F3 has read most
+    // of antenna 3, and far inside the 5,200 cycles the stream contract gives. That write ends the
+    // lead of the E counter, which leaves I2 about 700 cycles to spare and I3 about 350 short, so the
+    // start rule drops I3. Output 2 is then complete about 370 cycles after the next forward start,
+    // past L = 36 on P, and is abandoned unsent.
+    plans[5].start = plans[4].start + 2 * SYMBOL_SPACING;
+    plans[5].must_drop[3] = 1'b1;
+    plans[5].must_abandon[2] = 1'b1;
+    send_symbol(plans[5]);
+    early = 4000 - ANTENNAS * plans[6].cp;
+    plans[6].start = symbol_t0[5] + early;
+    plans[6].junk = 1'b0;
+    plans[7].start = plans[6].start + SYMBOL_SPACING;
+    send_symbol(plans[6]);
+    send_symbol(plans[7]);
+    intended_losses = 2;
     drain(40000);
     final_checks();
-    if (expected_late != 1)
-      fail($sformatf("%0d late frames seen, expected 1 (symbol 3 antenna 1)", expected_late));
+    if (expected_late != ANTENNAS - 1)
+      fail($sformatf("%0d late frames seen, expected %0d (symbol 3 antennas 1 up)", expected_late, ANTENNAS - 1));
     if (symbol_t0[2] - symbol_t0[1] > COMPRESSED_SPACING)
       fail($sformatf("symbol 2 reaches t0 %0d cycles after symbol 1, not closer than the stream allows",
                      symbol_t0[2] - symbol_t0[1]));
+    if (symbol_t0[6] - symbol_t0[5] != early + ANTENNAS * (plans[6].cp + POINTS))
+      fail($sformatf("symbol 6 reaches t0 %0d cycles after symbol 5", symbol_t0[6] - symbol_t0[5]));
   endtask
 
   // random configuration, levels and sections, from the seed
