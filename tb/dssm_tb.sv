@@ -8,6 +8,9 @@ module dssm_tb;
 
   localparam int SYMBOL_SPACING = 13000;
   localparam int LATENCY_LIMIT = 1024 * (ANTENNAS + 2) + 256;
+
+  // s + 1024 A + 2,046 + R + 7 of egress + 6 of NR restart at the I0 to I1 boundary
+  localparam int LATENCY_EXPECTED = 3 + 1024 * ANTENNAS + 2046 + 40 + 7 + 6;
   localparam int ANTENNA_SYMBOL_LIMIT = 3200;
   localparam int COMPRESSED_SPACING = 5200 + 1024 * ANTENNAS - 1;
 
@@ -1209,6 +1212,8 @@ module dssm_tb;
       fail($sformatf("latency not constant over %0d symbols (first %0d cycles)", latency_symbols, latency_seen));
     end else begin
       $display("FIGURE latency_cycles %0d", latency_seen);
+      if (latency_seen != LATENCY_EXPECTED)
+        fail($sformatf("latency %0d cycles, expected %0d", latency_seen, LATENCY_EXPECTED));
       if (latency_seen > LATENCY_LIMIT)
         fail($sformatf("latency %0d cycles above %0d", latency_seen, LATENCY_LIMIT));
     end
@@ -1844,10 +1849,12 @@ module dssm_tb;
     plans[2].bad_sequence_before = 1'b1;
     plans[2].section_antennas = 1;
     plans[2].format_errors = 1;
-    // antenna 1's section header held until frame 1 has passed its deadline, the later REs then on time
+    // Antenna 1's first data beat held until frame 1 has passed its deadline, the later REs then on
+    // time. The frame waits at its first section's first RE, up to 72 positions after PRB 0, which
+    // moves the deadline by as much.
     plans[3].held_antenna = 1;
     plans[3].hold_tag = 2;
-    plans[3].tail_at_end = 1;
+    plans[3].hold_from_data = 1'b1;
     plans[3].later_in_time = 1'b1;
     // the last antenna's section header held, the one before ends at PRB 49: the last frame late
     plans[4].held_antenna = last;
