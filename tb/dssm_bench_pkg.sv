@@ -2,7 +2,11 @@ package dssm_bench_pkg;
 
   import dssm_model_pkg::*;
 
+`ifdef BENCH_ANTENNAS
+  localparam int ANTENNAS = `BENCH_ANTENNAS;
+`else
   localparam int ANTENNAS = 4;
+`endif
   localparam real FULL_SCALE = 32768.0;
 
   // register map
@@ -24,6 +28,9 @@ package dssm_bench_pkg;
   localparam logic [11:0] ADDR_NR_FORMAT = 12'h064;
   localparam logic [11:0] ADDR_SYMBOLS = 12'h068;
   localparam logic [11:0] ADDR_EGRESS_SYMBOLS = 12'h06C;
+  localparam logic [11:0] ADDR_EGRESS_ABANDONED = 12'h070;
+  localparam logic [11:0] ADDR_COLLISIONS4 = 12'h074;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h078;
   localparam logic [31:0] ID_VALUE = 32'h4453_534D;
 
   typedef struct packed {
@@ -110,8 +117,8 @@ package dssm_bench_pkg;
   // NR messages
 
   // queued beat {hold tag, first, last, data}, where a tag other than 0 waits for its release
-  localparam int HOLD_TAGS = 8;
-  typedef logic [68:0] nr_beat_t;
+  localparam int HOLD_TAGS = 16;
+  typedef logic [69:0] nr_beat_t;
 
   class nr_section;
     int antenna;
@@ -231,7 +238,7 @@ package dssm_bench_pkg;
       end
     endfunction
 
-    // held sections have not arrived by the deadline
+    // held sections, the held antenna's and every later one's, have not arrived by the deadline
     function void nr_grid(input int antenna, input logic [3:0] shift, input bit arrived_only, output frame_t grid);
       foreach (grid[offset])
         grid[offset] = '0;
@@ -260,18 +267,18 @@ package dssm_bench_pkg;
       foreach (sections[k])
         total += 1 + 4 * sections[k].count;
       data = {6'd0, 8'(sequence_number), map};
-      beats.push_back({(hold_header && hold_tag != 0) ? 3'(hold_tag) : 3'd0, 1'b1, total == 1, data});
+      beats.push_back({(hold_header && hold_tag != 0) ? 4'(hold_tag) : 4'd0, 1'b1, total == 1, data});
       index++;
       foreach (sections[k]) begin
         nr_section section = sections[k];
         bit holding = hold_tag != 0 && section.antenna >= held_antenna;
-        logic [2:0] hold = holding ? 3'(hold_tag) : 3'd0;
-        logic [2:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
-                                  ? 3'(hold_tag) : 3'd0;
-        section.held = holding && section.antenna == held_antenna;
+        logic [3:0] hold = holding ? 4'(hold_tag) : 4'd0;
+        logic [3:0] header_hold = (holding && !(hold_from_data && section.antenna == held_antenna && !first_held))
+                                  ? 4'(hold_tag) : 4'd0;
+        section.held = holding;
         if (holding)
           first_held = 1'b1;
-        data = {6'd0, 2'(section.antenna), 6'(section.start), 6'(section.count), 44'd0};
+        data = {5'd0, 3'(section.antenna), 6'(section.start), 6'(section.count), 44'd0};
         index++;
         beats.push_back({header_hold, 1'b0, index == total, data});
         for (int prb = 0; prb < section.count; prb++)
