@@ -118,16 +118,47 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def scripts/layout_image.tcl
 
 # hand-off views of the final layout, each timing model and SPEF from a session with one corner
 VIEWS_DIR := $(BUILD)/views
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _SS.lib _FF.lib _SS.spef _FF.spef .v _func.sdc _shift.sdc .scandef)
+COMMITTED_VIEWS := $(addprefix $(TOP),.lef _SS.lib _FF.lib _func.sdc _shift.sdc .scandef)
+STA := sta -no_splash -exit -threads $(THREADS)
+drop_stamp = sed -i '1{/generated-by:/d}' $(1)
 
 views: $(VIEW_FILES)
 	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) scripts/views_check.tcl
+	DEF=$(FLOW_DIR)/6_final.def LEF_VIEW=$(VIEWS_DIR)/$(TOP).lef $(OPENROAD) scripts/lef_check.tcl
 	@ls -l $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl
-	$(call layout_stage,views.tcl,$*,6_final)
+# the text views an integrator reads, copied from a fresh make views into views/
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+.SECONDARY: $(VIEWS_DIR)/model/$(TOP)_SS.lib $(VIEWS_DIR)/model/$(TOP)_FF.lib
+$(VIEWS_DIR)/model/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)/model
+	FLOW_STEP=$* FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_OUT=$(VIEWS_DIR)/$(TOP)_$* MODEL_OUT=$(VIEWS_DIR)/model/$(TOP)_$*.lib \
+		$(PNR) flow/views.tcl > $(VIEWS_DIR)/$(TOP)_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/$(TOP)_$*.log; exit 1; }
+	$(call drop_stamp,$(VIEWS_DIR)/model/$(TOP)_$*.lib)
 $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl
 	$(call layout_stage,views.tcl,lef,6_final)
+	$(call drop_stamp,$@)
+
+# Each model's port arcs are set to the flat netlist's port timing under the hand-off SDC, where the
+# two differ by more than 0.5 ps, because the model leaves out the SDC's exceptions and pairs the
+# latest clock with the latest data of different registers. A second round takes up what the
+# first leaves where several arcs meet at one pin.
+port_timing = mkdir -p $(VIEW_CHECK_DIR) && VIEWS_DIR=$(VIEWS_DIR) CORNER=$(1) $(2) PORT_TIMING=$(VIEW_CHECK_DIR)/$(3) $(STA) scripts/port_timing.tcl \
+	> $(VIEW_CHECK_DIR)/$(basename $(3)).log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/$(basename $(3)).log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/model/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc \
+		scripts/port_timing.tcl scripts/model_calibrate.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call port_timing,$*,,ports_flat_$*.txt)
+	$(call port_timing,$*,MODEL=$<,ports_written_$*.txt)
+	tclsh scripts/model_calibrate.tcl $< $(VIEW_CHECK_DIR)/ports_flat_$*.txt $(VIEW_CHECK_DIR)/ports_written_$*.txt $(VIEWS_DIR)/model/$(TOP)_$*_set.lib
+	$(call port_timing,$*,MODEL=$(VIEWS_DIR)/model/$(TOP)_$*_set.lib,ports_set_$*.txt)
+	tclsh scripts/model_calibrate.tcl $(VIEWS_DIR)/model/$(TOP)_$*_set.lib $(VIEW_CHECK_DIR)/ports_flat_$*.txt $(VIEW_CHECK_DIR)/ports_set_$*.txt $@
 
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -135,16 +166,46 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
 $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.def
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_final.v $@
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/6_final.def
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/6_final.def scripts/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/6_final.$*.sdc $@
+	tclsh scripts/handoff_sdc.tcl $(FLOW_DIR)/6_final.$*.sdc $@
 $(VIEWS_DIR)/$(TOP).scandef: $(FLOW_DIR)/6_final.def
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory scandef
 	cp $(SCAN_DIR)/$(TOP).scandef $@
 
-# every stage up to the GDS as far as its inputs changed, the whole sign-off, then the project's own checks
-# on the final layout; these run even when sign-off fails, and the target fails if either does
+.PHONY: views-commit sdc-check arc-check domain-check lef-check
+
+# the hand-off SDC in the static timer with the kit's Liberty alone, against the flow's own report
+FLOW_TIMING ?= $(FLOW_DIR)/reports/5_2_eco.summary.rpt
+sdc-check: $(VIEW_FILES)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+		VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode CORNER=$$corner FLOW_TIMING=$(FLOW_TIMING) $(STA) scripts/sdc_check.tcl \
+			> $(VIEW_CHECK_DIR)/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(VIEW_CHECK_DIR)/sdc_$${mode}_$$corner.log || { tail -5 $(VIEW_CHECK_DIR)/sdc_$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+
+# each port of the final models against the flat netlist, at both corners
+arc-check: $(VIEW_FILES)
+	@status=0; for corner in SS FF; do \
+		$(call port_timing,$$corner,MODEL=$(VIEWS_DIR)/$(TOP)_$$corner.lib,ports_model_$$corner.txt); \
+		echo "corner $$corner"; tclsh scripts/arc_compare.tcl $(VIEW_CHECK_DIR)/ports_flat_$$corner.txt $(VIEW_CHECK_DIR)/ports_model_$$corner.txt || status=1; \
+	done; exit $$status
+
+# the clock domains of the registers behind each port, from the flat netlist
+domain-check: $(VIEW_FILES)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(STA) scripts/port_domains.tcl > $(VIEW_CHECK_DIR)/port_domains.log 2>&1; status=$$?; \
+		sed -n '/^port/,$$p' $(VIEW_CHECK_DIR)/port_domains.log; exit $$status
+
+# the built LEF read back against the final DEF
+lef-check:
+	DEF=$(FLOW_DIR)/6_final.def LEF_VIEW=$(VIEWS_DIR)/$(TOP).lef $(OPENROAD) scripts/lef_check.tcl
+
+# every stage up to the GDS and the hand-off views as far as their inputs changed, the whole sign-off,
+# then the project's own checks on the final layout and views; these run even when sign-off fails,
+# and the target fails if either does
 final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
 	&& $(call check,clock_gate_share,$(FLOW_DIR)/6_final.def,) \
 	&& $(call check,fanout_check,$(FLOW_DIR)/6_final.def,) \
@@ -153,12 +214,12 @@ final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
 	&& $(call check,clock_report,$(FLOW_DIR)/6_final.def,SPEF=$(FLOW_DIR)/5_2_eco.spef CORNER=FF) \
 	&& $(call check,hold_buffers,$(FLOW_DIR)/6_final.def,)
 
-signoff: final
+signoff: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-full; status=$$?; \
 	{ $(call check,utilization,$(FLOW_DIR)/2_1_floorplan.def,) && $(final_checks); } > $(BUILD)/signoff-full-checks.log 2>&1 \
 		|| { grep -E 'FAIL|fault' $(BUILD)/signoff-full-checks.log; status=1; }; \
 	grep -E '^(PASS|FAIL)' $(BUILD)/signoff-full-checks.log; \
-	$(MAKE) --no-print-directory scan-check reset-x-check idle-power || status=1; \
+	$(MAKE) --no-print-directory scan-check reset-x-check idle-power sdc-check arc-check domain-check || status=1; \
 	exit $$status
 
 # the project's own checks, in OpenROAD on the saved DEF

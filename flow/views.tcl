@@ -4,8 +4,10 @@ set out $::env(FLOW_OUT)
 set step $::env(FLOW_STEP)
 
 # abstract
+# Every layer in use is blocked over the whole outline. Grown shapes, the default, left
+# openings on M4 over the delay-line macros, where a wire of the chip would short.
 if {$step eq "lef"} {
-    write_abstract_lef $out.lef
+    write_abstract_lef -bloat_occupied_layers $out.lef
     exit
 }
 
@@ -41,5 +43,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out.spef
 read_spef $out.spef
 
-# timing model
-write_timing_model -library_name ${design}_$step $out.lib
+# timing model, before its port arcs are set against the flat netlist
+write_timing_model -library_name ${design}_$step $::env(MODEL_OUT)
