@@ -283,7 +283,7 @@ CELL_MODEL_FILES := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
 BENCH_FILES := model/dssm_model_pkg.sv tb/dssm_bench_pkg.sv tb/dssm_plan_pkg.sv tb/dssm_tb.sv
 
-.PHONY: scandef scan-check scan-check-fault reset-x-check reset-x-check-fault idle-power idle-power-fault nv-inputs
+.PHONY: scandef scan-check scan-check-fault reset-x-check reset-x-check-fault idle-power idle-power-fault nv-inputs floorplan-check fault-netlist
 
 scandef: nv-inputs
 	$(call check,scan_def,$(NV_DEF),SCAN_DIR=$(SCAN_DIR))
@@ -359,6 +359,19 @@ idle-power: nv-inputs $(NV_DIR)/cell_shim.v
 	$(call check,clock_gate_share,$(NV_DEF),)
 	@start=$$(date +%s); $(call power_check,idle,burst) > $(NV_DIR)/idle_power.log 2>&1; status=$$?; \
 		grep -E '^(parasitics|idle|burst|PASS|FAIL)' $(NV_DIR)/idle_power.log; echo "idle_power: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# floorplan and scan rules on the final layout
+floorplan-check:
+	$(call check,floorplan_check,$(FLOW_DIR)/6_final.def,START_DEF=$(FLOW_DIR)/2_1_floorplan.def)
+
+# For the sign-off's fault runs, which plant it in a copy of the project: a scan or reset fault
+# (FAULT=scan or reset) written over the netlist that the netlist checks read.
+fault-netlist: nv-inputs
+	@$(scan_table)
+	@$(call check,netlist_fault,$(NV_DEF),FAULT=$(FAULT) SCAN_TABLE=$(NV_DIR)/$(TOP).scanchains RESET_PORT=$(RESET_FAULT_PORT) \
+		NETLIST_OUT=$(NV_DIR)/planted.v) > $(NV_DIR)/planted.log 2>&1 || { tail -5 $(NV_DIR)/planted.log; exit 1; }
+	@grep '^fault:' $(NV_DIR)/planted.log
+	cp $(NV_DIR)/planted.v $(NV_NETLIST)
 
 # on the windows of the last idle-power run, swapped
 idle-power-fault: nv-inputs

@@ -17,6 +17,10 @@ if {$master eq ""} {
     fail "[file tail $::env(LEF_VIEW)] holds no macro $design"
 }
 
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
 # outline
 set die [$block getDieArea]
 set x0 [$die xMin]
@@ -24,9 +28,7 @@ set y0 [$die yMin]
 if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
     fault [format "size %.3f by %.3f um, the die is %.3f by %.3f um" [um [$master getWidth]] [um [$master getHeight]] [um [$die dx]] [um [$die dy]]]
 }
-proc um {value} {
-    expr {double($value) / $::dbu}
-}
+
 proc shape {layer box {dx 0} {dy 0}} {
     format "%s %d %d %d %d" $layer [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] [expr {[$box xMax] - $dx}] [expr {[$box yMax] - $dy}]
 }
@@ -116,6 +118,7 @@ proc uncovered {layer xl yl xh yh} {
 }
 
 # every macro on each layer that it uses
+set macros 0
 foreach inst [$block getInsts] {
     set macro [$inst getMaster]
     if {![$macro isBlock]} {
@@ -143,9 +146,9 @@ foreach inst [$block getInsts] {
             fault [format "%s is open on %s over %.2f um2" [$inst getName] $layer [expr {$open / $dbu / $dbu}]]
         }
     }
-    dict incr macro_layers [llength [lsort -unique $layers]]
+    incr macros
 }
-puts "macros: [llength [lsort -unique [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]] checked"
+puts "macros: $macros checked"
 
 # power straps on the supply layers
 foreach layer $supply_layers {

@@ -113,3 +113,57 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode hands core_rst_n straight to the scan flops, so the core reset is controlled from the pin in test"
+
+# hand-off views, as committed by make views-commit, against those of this layout
+[[rebuilt]]
+committed = "views/dssm.lef"
+built = "build/views/dssm.lef"
+
+[[rebuilt]]
+committed = "views/dssm_*.lib"
+built = "build/views/dssm_*.lib"
+
+[[rebuilt]]
+committed = "views/dssm_*.sdc"
+built = "build/views/dssm_*.sdc"
+
+[[rebuilt]]
+committed = "views/dssm.scandef"
+built = "build/views/dssm.scandef"
+
+# faults planted in a copy, for the project's own checks
+[[fault]]
+name = "scan_chain_skip"
+build = "make fault-netlist FAULT=scan THREADS=4"
+command = "make scan-check THREADS=4"
+says = "FAIL: scan shift"
+
+[[fault]]
+name = "reset_port_open"
+build = "make fault-netlist FAULT=reset THREADS=4"
+command = "make reset-x-check THREADS=4"
+says = "unknown values on control outputs after reset"
+
+[[fault]]
+name = "antenna_memory_turned"
+build = "sed -i -E '/^ *- u_grid_bank\\.u_ant0\\.u_macro fakeram7_2048x39 /s/\\) FN ;/) N ;/' build/flow/6_final.def"
+command = "make floorplan-check THREADS=4"
+says = "floorplan or scan faults"
+
+[[fault]]
+name = "handoff_sdc_uncertainty"
+build = "sed -i 's/^set_clock_uncertainty -setup 27.0000 core_clk$/set_clock_uncertainty -setup 17.0000 core_clk/' build/views/dssm_func.sdc"
+command = "make sdc-check THREADS=4"
+says = "FAIL: func SS setup"
+
+[[fault]]
+name = "lef_without_m8"
+build = "sed -i '/^  OBS/,/^  END/{/LAYER M8 ;/{N;d}}' build/views/dssm.lef"
+command = "make lef-check THREADS=4"
+says = "supply shapes on M8 lie outside"
+
+[[fault]]
+name = "model_arcs_unset"
+build = "cp build/views/model/dssm_SS.lib build/views/dssm_SS.lib"
+command = "make arc-check THREADS=4"
+says = "differ by more than 0.5 ps"
