@@ -21,8 +21,8 @@ Deliverables
      - Layout of the block. The kit has no layout for the fakeram macros, so
        their interiors are not in it.
    * - LEF
-     - Abstract view with the outline, the signal pins by edge and the power
-       pins
+     - Abstract view with the outline, the signal pins by edge, the power
+       pins and every layer blocked
    * - Liberty, SS and FF
      - Timing models of the routed block at the slow corner (SS, 0.63 V,
        100 C) and at the fast corner, written from the sign-off SDC without
@@ -46,9 +46,14 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` writes the views into ``build/views/`` from the final layout in
-``build/flow/``, which it builds first if needed. The timing models and the
-SPEF are written in one session for each corner, because with both corners
-loaded the fast model takes the slow clock-to-output.
+``build/flow/``, which it builds first if needed, and reads them back. The
+LEF, both Liberty files, both SDC files and the scan definitions are committed
+in ``views/``. ``make views-commit`` copies them there from a fresh build.
+Every sign-off run compares the committed copies with the ones just built, with
+Liberty figures allowed to differ by 1%, so they must be copied again for each
+new final layout. The GDS, the netlist and the SPEF are not committed. The
+timing models and the SPEF are written in one session for each corner, because
+with both corners loaded the fast model takes the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -62,12 +67,15 @@ loaded the fast model takes the slow clock-to-output.
      - Copy of the final GDS
    * - LEF
      - ``dssm.lef``
-     - ``write_abstract_lef`` on the final database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
+       Every layer from M1 to M9 is blocked over the whole outline, so the
+       chip routes no wire across the block.
    * - Liberty, SS and FF
      - ``dssm_SS.lib``, ``dssm_FF.lib``
      - ``write_timing_model`` on the extracted layout, from the final
        functional SDC with its ``set_driving_cell`` lines removed, so that no
-       driver delay is added to the arcs
+       driver delay is added to the arcs. The port arcs are then set to the
+       flat netlist's port timing (see `Timing models`_).
    * - Netlist
      - ``dssm.v``
      - Copy of the final netlist, without taps and fill
@@ -77,20 +85,194 @@ loaded the fast model takes the slow clock-to-output.
        ``write_spef``
    * - SDC
      - ``dssm_func.sdc``, ``dssm_shift.sdc``
-     - Copies of the constraints as written for the final layout
+     - The constraints as written for the final layout, with two changes
+       (see `Constraints`_)
    * - Scan definitions
      - ``dssm.scandef``
      - Output of ``make scandef`` on the final DEF
 
 The kit's extraction rules hold one process corner, so the two SPEF files
-carry the same resistance and capacitance. The timing models leave out the
-exceptions with ``-to`` between the two clocks, so a port path that crosses
-from one clock to the other is timed more tightly in a model than at the
-block's sign-off. The target ends by reading the views back in OpenROAD. The
-LEF and both Liberty files must hold exactly the 253 ports of the netlist as
-pins, and every driver with a load must be annotated by each SPEF read on the
-netlist. The 65 open outputs (unused adder carries and macro data bits) have no
-wire and are not annotated.
+carry the same resistance and capacitance. The 65 open outputs of the netlist
+(unused adder carries and macro data bits) have no wire and are not annotated.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC reads with the netlist, its SPEF and the kit's Liberty alone,
+and names no other file. The port budgets refer to the register clock pin
+nearest the mean clock arrival (``-reference_pin``), as found on the final
+layout, so the SDC belongs to that layout and its netlist. It differs from the
+SDC that the layout flow writes in two places:
+
+* The driving cells name no library, so that the SDC reads with the Liberty of
+  either corner.
+* In the shift mode, ``scan_en`` is held by a false path instead of a case
+  value of 1. The kit's clock gate passes no rising edge in OpenSTA while its
+  SE input is held at 1, which would leave every gated register untimed in
+  shift. The scan flops' arcs carry no condition on SE, so no other path
+  changes.
+
+``make sdc-check`` reads each mode at each corner in OpenSTA with the kit's
+Liberty, the netlist and that corner's SPEF. It fails on an SDC that reads a
+file or gives a warning, and on worst slack more than 0.5 ps away from the
+layout flow's own report of the same layout (``reports/5_2_eco.summary.rpt``).
+On the layout of run signoff-11 all eight figures agree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup, hand-off SDC
+     - Setup, flow
+     - Hold, hand-off SDC
+     - Hold, flow
+   * - func
+     - SS
+     - 29.66 ps
+     - 29.6 ps
+     - 20.81 ps
+     - 20.8 ps
+   * - func
+     - FF
+     - 252.70 ps
+     - 252.8 ps
+     - 6.88 ps
+     - 6.9 ps
+   * - shift
+     - SS
+     - 668.85 ps
+     - 668.8 ps
+     - 20.81 ps
+     - 20.8 ps
+   * - shift
+     - FF
+     - 772.72 ps
+     - 772.7 ps
+     - 6.88 ps
+     - 6.9 ps
+
+With the case value on ``scan_en``, the shift mode read 770.11 ps of setup
+and 29.44 ps of hold slack at SS in OpenSTA, because the registers behind
+clock gates were untimed.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models hold the functional mode. They leave out the SDC's exceptions, so
+the chip's constraints must restore those that reach a port. No port path
+crosses between the clocks. ``make domain-check`` traces every port bit
+through the flat netlist, over every arc and ignoring case values, to the
+registers and macros behind it, and compares the clocks that reach them with
+the clock of the port's budget. On the layout of run signoff-11 every port bit
+meets registers of its own budget's clock alone. The exceptions between
+``core_clk`` and ``fab_clk`` therefore apply only inside the block, and the
+chip needs none of them at the block's pins. The test controls ``scan_en`` and
+``test_mode`` have budgets on both clocks and are static in functional
+operation. Of the 22 port bits with no clocked register behind them, 21 are
+unread inputs (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:16]``,
+``nr_data[59:58]``), and ``eg_antenna[2]`` is tied low.
+
+One exception must be restored: ``core_rst_n`` is asynchronous and is bounded
+to 888.8 ps without clock latency and without a hold check. The chip must
+constrain the path through the block's ``core_rst_n`` pin in the same way
+(``set_max_delay 888.8 -ignore_clock_latency`` and ``set_false_path -hold``).
+The models' setup arcs of ``core_rst_n`` are set for that bound, so under a
+plain setup check they are pessimistic by the block's ``core_clk`` latency.
+
+``make arc-check`` times each model under a wrapper with the block's ports,
+and the flat netlist with its SPEF, under the hand-off functional SDC with
+every port budget taken at the clock port and no driving cell. It compares the
+setup and hold slack of rising and falling data at every port bit but the
+clocks, 882 checks at each corner, and fails on a difference of more than
+0.5 ps. As the layout tool wrote them, the models differed in 42 checks at SS
+and 14 at FF. The differences over 1 ps on the layout of run signoff-11 were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Port bits
+     - Check
+     - Model less flat, SS
+     - Model less flat, FF
+   * - ``ahb_hrdata[0,1,4,5,7]``
+     - setup, rising
+     - -4.9 to -6.0 ps
+     - -2.6 to -3.3 ps
+   * - ``ahb_hrdata[2,3]``
+     - hold
+     - -6.8 to -13.0 ps
+     - -3.7 to -7.3 ps
+   * - ``core_rst_n``
+     - setup
+     - +235.9 ps
+     - +143.1 ps
+
+The read data bits come from several registers, and the model pairs the latest
+clock of one with the latest data of another, which is pessimistic. At
+``core_rst_n`` the model credits the clock latency that the block's bound
+leaves out, which is optimistic. The other differences were within 1.0 ps.
+``make views`` therefore sets every arc that differs by more than 0.5 ps to the
+flat netlist's timing, in two rounds, by a constant offset over its table.
+Afterwards all 882 checks agree within 0.5 ps at both corners. The offset is
+exact at the budget's conditions (ideal input edge, 5 fF load) and is carried
+unchanged to other slews and loads.
+
+Abstract
+~~~~~~~~
+
+``scripts/lef_check.tcl`` reads the LEF back against the final DEF at the end
+of ``make views`` (and alone in ``make lef-check``). It fails unless the
+outline equals the die, every pin shape equals the DEF's in layer and
+rectangle, each macro is covered on every routing layer that it uses, and
+every supply shape on M8 and M9 lies under an obstruction or a supply pin. On
+the layout of run signoff-11:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - Pins
+     - 255 (253 signal, VDD, VSS), each equal to the DEF
+   * - West edge, M4
+     - 104 pin shapes (``lte_*``, ``nr_*``)
+   * - North edge, M5
+     - 110 pin shapes (``ahb_*``, ``sym_*``, clocks, resets, test ports)
+   * - East edge, M4
+     - 39 pin shapes (``eg_*``)
+   * - Supply pins, M9
+     - 38 straps of VDD and VSS
+   * - Macros
+     - 9, each covered on its layers
+   * - Supply shapes
+     - 45 on M8 and 38 on M9, all covered
+
+The abstract with grown shapes, which ``write_abstract_lef`` writes by
+default, left M4 open over three delay-line macros (``u_dl64`` 3.01 um2,
+``u_dl256`` 1.19 um2, ``u_dl128`` 0.72 um2), where a wire of the chip would
+short. The LEF is therefore written with every layer blocked.
+
+The LEF and both Liberty files hold the 253 ports of the netlist as pins, and
+every driver with a load is annotated by each SPEF read on the netlist
+(``scripts/views_check.tcl``).
+
+Not checked
+~~~~~~~~~~~
+
+* The fakeram Liberty is a typical view only, so the macro arcs in both models,
+  and every figure that rests on them, are estimates timed with a 10% derate.
+* The kit has no layout for the four macro types. DRC and LVS treat the nine
+  macros as black boxes at their LEF pins, and the GDS holds no macro
+  interiors.
+* The models hold no shift-mode arcs. Scan shift at the chip must be timed on
+  the netlist with its SPEF and ``dssm_shift.sdc``.
+* The models' arcs were compared at the budget's conditions only.
+* The scan definitions are checked only by the netlist bench that shifts
+  through every chain, which reads the same chain table.
 
 Pins
 ----
