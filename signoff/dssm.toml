@@ -146,13 +146,13 @@ says = "unknown values on control outputs after reset"
 
 [[fault]]
 name = "antenna_memory_turned"
-build = "sed -i -E '/^ *- u_grid_bank\\.u_ant0\\.u_macro fakeram7_2048x39 /s/\\) FN ;/) N ;/' build/flow/6_final.def"
+build = "sed -i -E '/^ *- [^ ]*u_ant0[^ ]* fakeram7_2048x39 /{s/\\) (N|FN|FS|W|FW|E|FE) ;/) S ;/;t;s/\\) S ;/) N ;/}' build/flow/6_final.def"
 command = "make floorplan-check THREADS=4"
 says = "floorplan or scan faults"
 
 [[fault]]
 name = "handoff_sdc_uncertainty"
-build = "sed -i 's/^set_clock_uncertainty -setup 27.0000 core_clk$/set_clock_uncertainty -setup 17.0000 core_clk/' build/views/dssm_func.sdc"
+build = "sed -i -E 's/^(set_clock_uncertainty -setup )[0-9.]+( core_clk)$/\\10.0000\\2/' build/views/dssm_func.sdc"
 command = "make sdc-check THREADS=4"
 says = "FAIL: func SS setup"
 
