@@ -37,6 +37,20 @@ proc macro_named {pattern} {
     return [lindex $found 0]
 }
 
+# the memories of one role (u_sample0, u_sample1, ...) in index order, found at any depth of the hierarchy
+proc memories {role} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "(^|\\.)u_${role}(\[0-9\]+)(\\.|\$)" [$inst getName] -> - index]} {
+            lappend found [list $index $inst]
+        }
+    }
+    if {[llength $found] == 0} {
+        error "floorplan: no u_${role} memory in the netlist"
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
 proc macro_size {inst} {
     set master [$inst getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -49,13 +63,31 @@ proc place_at {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-set ant [lmap index {0 1 2 3} { macro_named *u_ant${index}* }]
-set reorder [macro_named *u_reorder*]
+# Pins are on the west edge at R0 and on the east edge at MY. Memories pair up to share one pin
+# channel. Sample memories pair from the west, and a lone last one faces the pipeline input. The
+# first grid memory faces the pipeline input, the others pair behind it, and a lone last one faces egress.
+set samples [memories sample]
+set grids [memories grid]
+set sample_orients {}
+foreach inst $samples {
+    lappend sample_orients [expr {[llength $sample_orients] % 2 ? "R0" : "MY"}]
+}
+set grid_orients {}
+foreach inst $grids {
+    lappend grid_orients [expr {[llength $grid_orients] % 2 ? "MY" : "R0"}]
+}
+puts "floorplan: [llength $samples] sample and [llength $grids] grid memories"
+
+# a pin band lies between two memories wherever either has its pins on that side
+proc row_gap {left_orient right_orient} {
+    expr {$left_orient eq "MY" || $right_orient eq "R0" ? $::pin_band : 0.0}
+}
+
 set dl512 [macro_named *u_dl512*]
 set dl256 [macro_named *u_dl256*]
 set dl128 [macro_named *u_dl128*]
 set dl64 [macro_named *u_dl64*]
-lassign [macro_size $reorder] ram_width ram_height
+lassign [macro_size [lindex $samples 0]] ram_width ram_height
 lassign [macro_size $dl512] dl512_width dl512_height
 lassign [macro_size $dl256] dl256_width dl256_height
 lassign [macro_size $dl128] dl128_width dl128_height
@@ -80,22 +112,38 @@ foreach pass {sizing final} {
     set east [expr {$core_margin + $core_width}]
     set north [expr {$core_margin + $core_height}]
 
-    # antenna memories in two mirrored pairs, each pair facing one pin channel between them
+    # sample memories from the ingress strip eastward
     set x [expr {$west + $ingress_width}]
-    place_at [lindex $ant 0] $x $south MY
-    set x [expr {$x + $ram_width + $pin_band}]
-    place_at [lindex $ant 1] $x $south R0
-    set x [expr {$x + $ram_width}]
-    place_at [lindex $ant 2] $x $south MY
-    set x [expr {$x + $ram_width + $pin_band}]
-    place_at [lindex $ant 3] $x $south R0
-    set pipeline_west [expr {$x + $ram_width}]
+    set previous ""
+    foreach inst $samples orientation $sample_orients {
+        if {$previous ne ""} {
+            set x [expr {$x + [row_gap $previous $orientation]}]
+        }
+        place_at $inst $x $south $orientation
+        set x [expr {$x + $ram_width}]
+        set previous $orientation
+    }
+    set samples_east $x
 
-    # reorder memory with its pins toward the pipeline and the egress strip east of it
-    set reorder_x [expr {$east - $egress_width - $ram_width}]
-    place_at $reorder $reorder_x $south R0
-    if {$reorder_x - $pipeline_west < $pin_band / 2} {
-        error "floorplan: pipeline region is only [expr {$reorder_x - $pipeline_west}] um wide"
+    # grid memories from the egress strip westward
+    set x [expr {$east - $egress_width}]
+    if {[lindex $grid_orients end] eq "MY"} {
+        set x [expr {$x - $pin_band}]
+    }
+    set next ""
+    foreach inst [lreverse $grids] orientation [lreverse $grid_orients] {
+        if {$next ne ""} {
+            set x [expr {$x - [row_gap $orientation $next]}]
+        }
+        set x [expr {$x - $ram_width}]
+        place_at $inst $x $south $orientation
+        set next $orientation
+    }
+
+    # the pipeline input sits in the channel between the groups, which holds the pins of both
+    set channel [expr {$x - $samples_east}]
+    if {$channel < $pin_band} {
+        error "floorplan: the channel between sample and grid memories is only $channel um wide"
     }
 
     # delay lines along the north edge, each with its pin band on its west side
@@ -128,10 +176,15 @@ foreach pass {sizing final} {
     }
 }
 puts [format "core %.3f x %.3f um" $core_width $core_height]
+foreach inst [concat $samples $grids] {
+    set box [$inst getBBox]
+    puts [format "%s %s at x %.3f to %.3f um" [$inst getName] [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+puts [format "channel between the groups %.3f um" $channel]
 
 # keep-outs. Tapcell leaves no rows in each macro's halo, and a soft blockage keeps the band
 # along the pin edge empty for the hold buffers of the macro inputs.
-foreach inst [concat $ant [list $reorder $dl512 $dl256 $dl128 $dl64]] {
+foreach inst [concat $samples $grids [list $dl512 $dl256 $dl128 $dl64]] {
     set box [$inst getBBox]
     set band_depth [expr {round(($pin_band - $macro_halo) * $dbu)}]
     set clearance [expr {round(($macro_halo + $row_height) * $dbu)}]

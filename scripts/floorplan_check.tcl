@@ -25,14 +25,31 @@ if {abs($ratio - $aspect_ratio) > 0.02} {
     fault [format "core is %.3f tall to 1 wide, not %s" $ratio $aspect_ratio]
 }
 
-# the 2048x39 memories upright on the south edge, west to east, with their pins facing as planned
-set expected {u_ant0 MY u_ant1 R0 u_ant2 MY u_ant3 R0 u_reorder R0}
+# the 2048x39 memories upright on the south edge, sample memories west of grid memories, each pair
+# facing one pin channel, and the last sample and first grid memory facing the channel between the groups
+set layouts {
+    3 {u_sample0 MY u_sample1 R0 u_grid0 R0 u_grid1 MY}
+    4 {u_sample0 MY u_sample1 R0 u_grid0 R0 u_grid1 MY u_grid2 R0}
+    5 {u_sample0 MY u_sample1 R0 u_sample2 MY u_grid0 R0 u_grid1 MY u_grid2 R0}
+}
+set antennas [limit ANTENNAS 4]
+set expected [dict get $layouts $antennas]
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+        lappend memories $inst
+    }
+}
+if {[llength $memories] != [llength $expected] / 2} {
+    fault "[llength $memories] fakeram7_2048x39 in the layout, [expr {[llength $expected] / 2}] at $antennas antennas"
+}
 set previous_x -1
+set previous_east 0
 set ram_top 0
 foreach {name orientation} $expected {
     set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [string match *${name}* [$inst getName]]} {
+    foreach inst $memories {
+        if {[regexp "(^|\\.)${name}(\\.|\$)" [$inst getName]]} {
             lappend found $inst
         }
     }
@@ -51,14 +68,18 @@ foreach {name orientation} $expected {
     if {[$box xMin] <= $previous_x} {
         fault "$name is out of the west to east order"
     }
+    if {$name eq "u_grid0" && [$box xMin] - $previous_east < ($pin_band - 1) * $dbu} {
+        fault [format "the channel between sample and grid memories is %.3f um wide" [um [expr {[$box xMin] - $previous_east}]]]
+    }
     set previous_x [$box xMin]
+    set previous_east [$box xMax]
     set ram_top [expr {max($ram_top, [$box yMax])}]
 }
 foreach name {u_dl512 u_dl256 u_dl128 u_dl64} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] && [string match *${name}* [$inst getName]]} {
             if {[[$inst getBBox] yMin] < $ram_top} {
-                fault "$name is not north of the antenna memories"
+                fault "$name is not north of the 2048x39 memories"
             }
             if {[$inst getOrient] ni {R0 MY}} {
                 fault "$name is [$inst getOrient]"
