@@ -146,14 +146,25 @@ foreach pass {sizing final} {
         error "floorplan: the channel between sample and grid memories is only $channel um wide"
     }
 
-    # delay lines along the north edge, each with its pin band on its west side
+    # delay lines along the north edge, each with its pin band on its west side. The stage 3 regfile
+    # stands under the stage 2 one where the core leaves room above the memories (not at three antennas).
+    set dl128_y [expr {$north - 3 * $macro_halo - $dl256_height - $dl128_height}]
+    set stacked [expr {$dl128_y >= $south + $ram_height + $macro_halo}]
     set row_width [expr {3 * $pin_band + $dl512_width + $dl256_width + $dl64_width}]
+    if {!$stacked} {
+        set row_width [expr {$row_width + $pin_band + $dl128_width}]
+    }
     set x [expr {$east - $egress_width - $row_width + $pin_band}]
     place_at $dl512 $x [expr {$north - $macro_halo - $dl512_height}] R0
     set x [expr {$x + $dl512_width + $pin_band}]
     place_at $dl256 $x [expr {$north - $macro_halo - $dl256_height}] R0
-    place_at $dl128 $x [expr {$north - 3 * $macro_halo - $dl256_height - $dl128_height}] R0
-    set x [expr {$x + $dl256_width + $pin_band}]
+    if {$stacked} {
+        place_at $dl128 $x $dl128_y R0
+    } else {
+        set x [expr {$x + $dl256_width + $pin_band}]
+        place_at $dl128 $x [expr {$north - $macro_halo - $dl128_height}] R0
+    }
+    set x [expr {$x + ($stacked ? $dl256_width : $dl128_width) + $pin_band}]
     place_at $dl64 $x [expr {$north - $macro_halo - $dl64_height}] R0
 
     tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
