@@ -15,6 +15,7 @@ module sequencer_feed #(
   input  logic                zero_mode,
   output logic                inverse_pop,
   output logic                inverse_done,
+  output logic                nr_wait,
 
   output logic                read_valid,
   output logic [2:0]          read_memory,
@@ -245,6 +246,7 @@ module sequencer_feed #(
   assign re_ready = pop & head_inverse;
   assign inverse_pop = pop & head_inverse;
   assign inverse_done = pop & head_inverse & head_tag[TAG_LAST];
+  assign nr_wait = ~empty & ~gap_active & head_inverse & ~zero_mode & ~re_valid;
 
   // zeros push out the last frame when nothing else is queued, and fill the gap
   assign flush_idle = engine_idle & ~start & ~read_valid & (credit == 4'd0);
@@ -260,9 +262,8 @@ module sequencer_feed #(
     end
   end
 
-  // Output 2 shares P with output 0 at three and four antennas. The gap after I1 moves
-  // output 2 by GAP_SAMPLES advances, so its first write comes after output 0's last
-  // egress read.
+  // Output 2 shares P with output 0 at three and four antennas, so GAP_SAMPLES flush
+  // samples can be set to follow I1's last sample, with I2's samples held behind them.
   assign gap_load = pop & head_inverse & head_tag[TAG_LAST] & (head_tag[TAG_ANTENNA +: 3] == 3'd1);
 
   if (GAP_SAMPLES > 0) begin : g_gap
