@@ -968,6 +968,11 @@ Figures that rest on the fakeram Liberty are estimates and are timed with a
 Outline
 ~~~~~~~
 
+The floorplan script sizes the outline from the synthesized netlist for 53%
+utilization at the start (cells, taps and macros over the core), with the core
+1.2 times as tall as it is wide and a margin of 2.16 um to the die edge. The
+figures below are those of the netlist of run record route-06.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 25 30
@@ -990,42 +995,123 @@ Outline
    * - macros
      - 19,240 um\ :sup:`2`
      -
-   * - standard cells with scan flip-flops and taps
-     - 7,400 um\ :sup:`2` (estimate)
-     - scan flip-flops alone about 2,550 um\ :sup:`2`
+   * - standard cells of the netlist
+     - 5,968 um\ :sup:`2`
+     - before the scan swap
+   * - tap cells
+     - 246 um\ :sup:`2`
+     - counted from a first pass at the size without them
    * - core at 53% utilization
-     - 50,260 um\ :sup:`2`
-     - (19,240 + 7,400) / 0.53
+     - 48,026 um\ :sup:`2`
+     - (19,240 + 5,968 + 246) / 0.53
    * - core, 1.2 tall to 1 wide
-     - 205 x 246 um
-     - width sqrt(50,260 / 1.2)
+     - 200.070 x 240.030 um
+     - width sqrt(48,026 / 1.2) on the 0.054 um site grid, height on the
+       0.27 um row grid
+   * - die
+     - 204.390 x 244.350 um (49,943 um\ :sup:`2`)
+     - core plus 2 x 2.16 um, against the limit of 52,000 um\ :sup:`2`
 
-Utilization counts cells and macros over the core. The 2048x39 macros are
-166.6 um tall and stand upright in the 246 um core, which is why the outline is
-taller than wide. They leave a strip about 79 um deep above them. Outside the
-macros the cells fill about 24% of the area (7,400 over 31,020 um\ :sup:`2`),
-which leaves room for the hold-buffer bands, the clock trees and timing repair.
+The 2048x39 macros are 166.6 um tall and stand upright in the 240 um core,
+which is why the outline is taller than wide. They leave a strip 73.4 um deep
+above them. Scan flip-flops, the clock trees, hold buffers and repair bring the
+standard cells to 7,686 um\ :sup:`2` once routed, about 27% of the core outside
+the macros (28,783 um\ :sup:`2`), which leaves room for the hold-buffer bands.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The floorplan follows the data flow from west to east. The five 2048x39 macros
-stand upright and flush with the south core edge, 101.7 um of the 205 um width.
-Their pins are on one long edge, on M4.
+The floorplan follows the data flow from west to east. LTE ingress writes the
+sample memories from the west-edge ports, and the forward frames read them at
+the pipeline input. The pipeline's output writes the grid memories, the inverse
+frames read them at the pipeline input with the NR merge from the west, and
+egress reads them at the east edge. The sample memories therefore stand beside
+the ingress strip and the grid memories between the pipeline input and egress,
+with the pipeline input in the channel between the two groups. All five 2048x39
+macros stand upright and flush with the south core edge (y from 2.16 to
+168.76 um). Their pins are on one long edge, on M4, the west edge at R0 and
+the east edge at MY, and each pin edge faces a channel.
 
-* The ingress strip (LTE writer and NR ingest) lies under the west-edge ports.
-* The antenna bank forms two mirrored pairs. ``u_ant0`` and ``u_ant1`` face one
-  common pin channel, ``u_ant2`` and ``u_ant3`` another.
-* The pipeline region starts at the bank's east side and runs north, where the
-  four delay-line macros sit beside stages 1 to 4, and returns south to end
-  beside ``u_reorder``.
-* ``u_reorder`` has its pins toward the pipeline.
-* The egress registers sit at the east edge.
-* The strip above the tall macros holds the sequencer, the register block and
-  the crossings, under the north-edge ports.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
 
-The grid write-back crosses back to the bank, about 100 um, in two register
-stages.
+   * - Column, west to east
+     - x (um)
+     - Contents
+   * - ingress strip
+     - 2.16 to 20.16
+     - LTE writer and NR ingest under the west-edge ports
+   * - ``u_sample0``
+     - 20.16 to 40.49
+     - MY, pins east
+   * - shared pin channel
+     - 40.49 to 60.49
+     - wrapper and hold band of both sample memories
+   * - ``u_sample1``
+     - 60.49 to 80.82
+     - R0, pins west
+   * - pipeline input channel
+     - 80.82 to 105.24
+     - feed queue of the pipeline input, hold band of ``u_grid0``
+   * - ``u_grid0``
+     - 105.24 to 125.57
+     - R0, pins west toward the pipeline input
+   * - ``u_grid1``
+     - 125.57 to 145.90
+     - MY, pins east
+   * - shared pin channel
+     - 145.90 to 165.90
+     - wrapper and hold band of ``u_grid1`` and ``u_grid2``
+   * - ``u_grid2``
+     - 165.90 to 186.23
+     - R0, pins west
+   * - egress strip
+     - 186.23 to 202.23
+     - egress registers and output FIFO under the east-edge ports
+
+The ingress strip is 18 um wide, the egress strip 16 um and each shared pin
+channel 20 um. The pipeline input channel takes the rest of the core width,
+200.07 - (18 + 5 x 20.33 + 2 x 20 + 16) = 24.42 um, and holds the pins of one
+memory of each group.
+
+The strip above the tall macros holds most of the transform and the control
+logic, under the north-edge ports. The pipeline starts north of the pipeline
+input channel beside ``u_dl512`` and runs along the delay lines, which stand at
+the north edge with their pins west, each with a 20 um band in front of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Macro (R0)
+     - x (um)
+     - y (um)
+   * - ``u_dl512``
+     - 96.26 to 129.51
+     - 194.40 to 241.20
+   * - ``u_dl256``
+     - 149.51 to 157.87
+     - 207.60 to 241.20
+   * - ``u_dl128``
+     - 149.51 to 157.87
+     - 177.60 to 205.60
+   * - ``u_dl64``
+     - 177.87 to 186.23
+     - 213.22 to 241.22
+
+The row ends at the egress strip, and ``u_dl128`` stands under ``u_dl256``,
+8.8 um above the 2048x39 macros.
+
+The script finds the memories by name and index, so other antenna counts lay
+out from the same rules. Sample memories pair from the west and a lone last one
+faces the pipeline input channel. The first grid memory faces that channel, the
+others pair behind it, and a lone last one faces the egress strip across a band
+of its own. At three antennas (``u_sample0`` MY, ``u_sample1`` R0, ``u_grid0``
+R0, ``u_grid1`` MY) the core is 188.0 by 225.7 um, too short to stack the two
+regfiles, so ``u_dl128`` stands east of ``u_dl256`` in the row. At five
+antennas the six memories leave 16.2 um between the groups, less than one pin
+band, and the script stops. Only four antennas are laid out.
 
 Pins
 ~~~~
@@ -1073,12 +1159,17 @@ chip is given in the integration notes, section IR drop.
 Hold-buffer bands
 ~~~~~~~~~~~~~~~~~
 
-A band along each macro's pin edge is kept for the wrapper registers and the
-hold buffers. ``u_dl512`` has 264 inputs and 256 outputs in 24.5 um of edge.
-Its wrapper registers (about 150 um\ :sup:`2`) and five hold buffers per input
-(about 100 um\ :sup:`2`) fill about 10 um of depth at full density, so its band
-is about 20 um deep to stay near half density (estimate). The 2048x39 macros
-spread about 52 inputs over 166.6 um, and a narrow band serves them.
+A soft placement blockage along each macro's pin edge keeps a band free for
+the hold buffers that repair adds at the macro inputs. It starts 1.27 um from
+the macro (the 1 um halo and one row) and reaches 19 um out. In the two shared
+channels the bands of both memories overlap and cover the channel, so the
+wrapper registers stand at the band's edge or beyond the facing memory, and
+their wires reach the pins over the band. ``u_dl512`` has 264 inputs and 256
+outputs in 24.5 um of edge. Its wrapper registers (about 150 um\ :sup:`2`) and
+five hold buffers per input (about 100 um\ :sup:`2`) fill about 10 um of depth
+at full density, so its band is about 20 um deep to stay near half density
+(estimate). The 2048x39 macros spread 52 inputs over 166.6 um, and the same
+band serves them with room to spare.
 
 Clock trees
 ~~~~~~~~~~~
