@@ -29,3 +29,5 @@ signoff-08,2026-12-20,9a2599c,"make signoff from a fresh clone (PASS)",35.3,0.0,
 signoff-09,2026-12-20,3bc4ea6,"make signoff after the schedule and reset fixes (FAIL: record only)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599
 signoff-10,2026-12-20,fbedcdf,"whole sign-off with --record on the signoff-09 layout (PASS)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599
 signoff-11,2026-12-20,7f95a92,"make signoff from a fresh clone (PASS)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599
+place-08,2026-12-21,dc42d81,detailed placement,42.3,0.0,-10.2 (ideal clocks),1 track on 1 edge,not routed,7090.0,55.0,38831
+route-05,2026-12-21,dc42d81,detailed route and sign-off timing group,37.1,0.0,8.5 (FF),0,0,7753.0,56.3,47225
