@@ -971,7 +971,7 @@ Outline
 The floorplan script sizes the outline from the synthesized netlist for 53%
 utilization at the start (cells, taps and macros over the core), with the core
 1.2 times as tall as it is wide and a margin of 2.16 um to the die edge. The
-figures below are those of the netlist of run record route-06.
+figures below are those of the netlist of run record route-08.
 
 .. list-table::
    :header-rows: 1

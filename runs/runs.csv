@@ -31,3 +31,6 @@ signoff-10,2026-12-20,fbedcdf,"whole sign-off with --record on the signoff-09 la
 signoff-11,2026-12-20,7f95a92,"make signoff from a fresh clone (PASS)",33.9,0.0,5.2 (FF),0,0,7991.6,56.2,49599
 place-08,2026-12-21,dc42d81,detailed placement,42.3,0.0,-10.2 (ideal clocks),1 track on 1 edge,not routed,7090.0,55.0,38831
 route-05,2026-12-21,dc42d81,detailed route and sign-off timing group,37.1,0.0,8.5 (FF),0,0,7753.0,56.3,47225
+route-06,2026-12-21,243334a,detailed route and sign-off timing group,27.8,0.0,6.5 (FF),0,0,7634.0,56.0,45718
+route-07,2026-12-21,18c3473 + uncommitted flow,"detailed route and sign-off timing group, routed hold margin 8 ps",38.5,0.0,6.2 (FF),0,0,7687.0,56.1,46212
+route-08,2026-12-21,18c3473,detailed route and sign-off timing group,37.7,0.0,6.9 (FF),0,0,7686.0,56.1,46199
