@@ -1072,8 +1072,8 @@ the east edge at MY, and each pin edge faces a channel.
 
 The ingress strip is 18 um wide, the egress strip 16 um and each shared pin
 channel 20 um. The pipeline input channel takes the rest of the core width,
-200.07 - (18 + 5 x 20.33 + 2 x 20 + 16) = 24.42 um, and holds the pins of one
-memory of each group.
+200.07 - (18 + 5 x 20.33 + 2 x 20 + 16) = 24.42 um, which leaves about 5 um
+beside the hold band of ``u_grid0`` for the feed queue.
 
 The strip above the tall macros holds most of the transform and the control
 logic, under the north-edge ports. The pipeline starts north of the pipeline

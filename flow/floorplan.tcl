@@ -140,7 +140,7 @@ foreach pass {sizing final} {
         set next $orientation
     }
 
-    # the pipeline input sits in the channel between the groups, which holds the pins of both
+    # the pipeline input sits in the channel between the groups
     set channel [expr {$x - $samples_east}]
     if {$channel < $pin_band} {
         error "floorplan: the channel between sample and grid memories is only $channel um wide"

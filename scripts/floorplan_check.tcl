@@ -26,7 +26,7 @@ if {abs($ratio - $aspect_ratio) > 0.02} {
 }
 
 # the 2048x39 memories upright on the south edge, sample memories west of grid memories, each pair
-# facing one pin channel, and the last sample and first grid memory facing the channel between the groups
+# facing one pin channel, and at least a pin band between the groups for the pipeline input
 set layouts {
     3 {u_sample0 MY u_sample1 R0 u_grid0 R0 u_grid1 MY}
     4 {u_sample0 MY u_sample1 R0 u_grid0 R0 u_grid1 MY u_grid2 R0}
