@@ -3,8 +3,8 @@ place-08: first placement with sample and grid memories
 
 The first placement of the floorplan for the new memory roles, on the RTL of commit 318f74a
 (merged as dc42d81). Synthesis gave 37,257 cells, 10,476 of them registers, which is 3,100
-fewer than signoff-09 because the grid-write queue is gone at four antennas. The floorplan script
-now finds the 2048x39 memories by role and index and places them as follows:
+fewer than signoff-09, mostly because the grid-write queue is gone at four antennas. The
+floorplan script now finds the 2048x39 memories by role and index and places them as follows:
 
 =============== =========== ================ ======================================
 Macro           Orientation x (um)           Pin edge faces

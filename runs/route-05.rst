@@ -37,12 +37,14 @@ buffers before the clock gates   243           425
 hold cells                       6,251         7,126
 ============================== ============= ============
 
-Most of the extra buffers are ``BUFx2`` that pad the ungated branches to the depth of the gated
-subtrees, and the subtrees of ``u_dl32`` and ``u_dl16`` (1,536 flops in a column 100 um tall in
-the east strip) are three buffers deep. The ungated buffers toggle in every cycle, so the idle
-power of the standard cells rose from 3.05 to 3.82 mW. The floorplan is not the cause: the next
-placement on a changed RTL (route-06) got a tree 8 to 9 buffers deep with 259 ungated buffers, in
-the same floorplan. So no setting was changed for it, and the tree depth is read at each run.
+The ungated sinks end 11 to 13 buffers deep against 8 to 10 before, so the part of the tree
+above the clock gates holds 425 buffers against 243. The subtrees of ``u_dl32`` and ``u_dl16``
+(1,536 flops in a column 100 um tall in the east strip) are three buffers deep, and the builder
+pads the other branches to match. The ungated buffers toggle in every cycle, so the idle
+power of the standard cells rose from 3.05 to 3.82 mW. The floorplan alone does not cause it:
+the next placement, on a slightly changed RTL in the same floorplan (route-06), got a tree 8 to 9
+buffers deep with 259 ungated buffers. So no setting was changed for it, and the tree depth is
+read at each run.
 
 Idle power
 ----------
