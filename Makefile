@@ -338,10 +338,10 @@ reset-x-check-fault: nv-inputs $(NV_DIR)/cell_shim.v
 
 # Activity comes from two windows of the workload run on the netlist, each dumped by a run of
 # its own. Idle is the capture of symbol 0, before the pipeline first starts (cycle 4997 in RTL).
-# Burst is the capture of symbol 2 while the pipeline runs the frames of symbol 1.
+# Burst is taken while the pipeline runs the inverse frames of symbol 1 and egress sends them.
 POWER_WINDOW_CYCLES ?= 2000
 idle_START ?= 2000
-burst_START ?= 27000
+burst_START ?= 22500
 
 define power_window
 	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(BENCH_FILES) $(MACRO_MODELS) $(NV_NETLIST) tb/power_tb.sv,$(NV_DIR)/power_$(1).f)

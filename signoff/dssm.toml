@@ -146,7 +146,7 @@ says = "unknown values on control outputs after reset"
 
 [[fault]]
 name = "antenna_memory_turned"
-build = "sed -i -E '/^ *- [^ ]*u_ant0[^ ]* fakeram7_2048x39 /{s/\\) (N|FN|FS|W|FW|E|FE) ;/) S ;/;t;s/\\) S ;/) N ;/}' build/flow/6_final.def"
+build = "sed -i -E '/^ *- [^ ]*u_sample0[^ ]* fakeram7_2048x39 /{s/\\) (N|FN|FS|W|FW|E|FE) ;/) S ;/;t;s/\\) S ;/) N ;/}' build/flow/6_final.def"
 command = "make floorplan-check THREADS=4"
 says = "floorplan or scan faults"
 
