@@ -178,7 +178,7 @@ $(VIEWS_DIR)/$(TOP).scandef: $(FLOW_DIR)/6_final.def
 
 # the hand-off SDC in the static timer with the kit's Liberty alone, against the flow's own report
 FLOW_TIMING ?= $(FLOW_DIR)/reports/5_2_eco.summary.rpt
-sdc-check: $(VIEW_FILES)
+sdc-check: | $(VIEW_FILES)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 		VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode CORNER=$$corner FLOW_TIMING=$(FLOW_TIMING) $(STA) scripts/sdc_check.tcl \
@@ -187,14 +187,14 @@ sdc-check: $(VIEW_FILES)
 	done; done; exit $$status
 
 # each port of the final models against the flat netlist, at both corners
-arc-check: $(VIEW_FILES)
+arc-check: | $(VIEW_FILES)
 	@status=0; for corner in SS FF; do \
 		$(call port_timing,$$corner,MODEL=$(VIEWS_DIR)/$(TOP)_$$corner.lib,ports_model_$$corner.txt); \
 		echo "corner $$corner"; tclsh scripts/arc_compare.tcl $(VIEW_CHECK_DIR)/ports_flat_$$corner.txt $(VIEW_CHECK_DIR)/ports_model_$$corner.txt || status=1; \
 	done; exit $$status
 
 # the clock domains of the registers behind each port, from the flat netlist
-domain-check: $(VIEW_FILES)
+domain-check: | $(VIEW_FILES)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) $(STA) scripts/port_domains.tcl > $(VIEW_CHECK_DIR)/port_domains.log 2>&1; status=$$?; \
 		sed -n '/^port/,$$p' $(VIEW_CHECK_DIR)/port_domains.log; exit $$status

@@ -1,17 +1,23 @@
 name,figure,value
-dssm,bench_antenna_symbol_cycles,2431
-dssm,bench_cycles,83992
-dssm,bench_latency_cycles,6192
-dssm,cell_area_um2,7991.6
-dssm,core_area_um2,48860.4
-dssm,die_area_um2,50796.8
-dssm,excepted_endpoints,376
+dssm,bench_antenna_symbol_cycles,1156
+dssm,bench_breach_lost_antenna_symbols,2
+dssm,bench_cycles,80957
+dssm,bench_dropped_antenna_symbols,0
+dssm,bench_held_lost_antenna_symbols,4
+dssm,bench_late_frames,9
+dssm,bench_late_lost_antenna_symbols,0
+dssm,bench_latency_cycles,6198
+dssm,cell_area_um2,7440.77
+dssm,core_area_um2,48022.8
+dssm,die_area_um2,49942.7
+dssm,excepted_endpoints,380
 dssm,exceptions,10
-dssm,hold_slack_ns,0.005222
+dssm,hold_slack_ns,0.006946
+dssm,latency_spread_cycles,0
 dssm,max_delays_ns,0.8888
 dssm,period_ns,0.8888
-dssm,power_mw,53.2307
-dssm,setup_slack_ns,0.033899
-dssm,synth_cells,40380
-dssm,timed_endpoints,48377
-dssm,wire_length_um,316745
+dssm,power_mw,48.656
+dssm,setup_slack_ns,0.03773
+dssm,synth_cells,37766
+dssm,timed_endpoints,44177
+dssm,wire_length_um,312563

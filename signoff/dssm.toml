@@ -131,39 +131,46 @@ built = "build/views/dssm_*.sdc"
 committed = "views/dssm.scandef"
 built = "build/views/dssm.scandef"
 
-# faults planted in a copy, for the project's own checks
+# faults planted in a copy, for the project's own checks. The copy leaves out built files of over
+# 1 MB once the project passes 3 GB, so each fault names the built files that its check reads.
 [[fault]]
 name = "scan_chain_skip"
 build = "make fault-netlist FAULT=scan THREADS=4"
 command = "make scan-check THREADS=4"
 says = "FAIL: scan shift"
+needs = ["build/flow/6_final.v", "build/flow/6_final.def"]
 
 [[fault]]
 name = "reset_port_open"
 build = "make fault-netlist FAULT=reset THREADS=4"
 command = "make reset-x-check THREADS=4"
 says = "unknown values on control outputs after reset"
+needs = ["build/flow/6_final.v", "build/flow/6_final.def"]
 
 [[fault]]
 name = "antenna_memory_turned"
 build = "sed -i -E '/^ *- [^ ]*u_sample0[^ ]* fakeram7_2048x39 /{s/\\) (N|FN|FS|W|FW|E|FE) ;/) S ;/;t;s/\\) S ;/) N ;/}' build/flow/6_final.def"
 command = "make floorplan-check THREADS=4"
 says = "floorplan or scan faults"
+needs = ["build/flow/6_final.def", "build/flow/2_1_floorplan.def"]
 
 [[fault]]
 name = "handoff_sdc_uncertainty"
 build = "sed -i -E 's/^(set_clock_uncertainty -setup )[0-9.]+( core_clk)$/\\10.0000\\2/' build/views/dssm_func.sdc"
 command = "make sdc-check THREADS=4"
 says = "FAIL: func SS setup"
+needs = ["build/views/dssm.gds", "build/views/dssm.lef", "build/views/dssm_SS.lib", "build/views/dssm_FF.lib", "build/views/dssm_SS.spef", "build/views/dssm_FF.spef", "build/views/dssm.v", "build/views/dssm_func.sdc", "build/views/dssm_shift.sdc", "build/views/dssm.scandef"]
 
 [[fault]]
 name = "lef_without_m8"
 build = "sed -i '/^  OBS/,/^  END/{/LAYER M8 ;/{N;d}}' build/views/dssm.lef"
 command = "make lef-check THREADS=4"
 says = "supply shapes on M8 lie outside"
+needs = ["build/flow/6_final.def", "build/views/dssm.lef"]
 
 [[fault]]
 name = "model_arcs_unset"
 build = "cp build/views/model/dssm_SS.lib build/views/dssm_SS.lib"
 command = "make arc-check THREADS=4"
 says = "differ by more than 0.5 ps"
+needs = ["build/views/dssm.gds", "build/views/dssm.lef", "build/views/dssm_SS.lib", "build/views/dssm_FF.lib", "build/views/dssm_SS.spef", "build/views/dssm_FF.spef", "build/views/dssm.v", "build/views/dssm_func.sdc", "build/views/dssm_shift.sdc", "build/views/dssm.scandef", "build/views/model/dssm_SS.lib", "build/views/model/dssm_FF.lib"]
