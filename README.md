@@ -4,8 +4,8 @@ Linnet-DSSM merges one radio unit's downlink LTE and NR traffic on a shared 10 M
 LTE samples from the CPRI deframer go through a 1024-point radix-2² single-path delay feedback
 transform to a grid, NR resource elements replace LTE ones wherever NR owns them, and the
 inverse transform returns time-domain samples to the CPRI framer. One pipeline does both
-transforms for four antennas. The block is hardened flat on ASAP7 at 1,125 MHz with nine SRAM
-macros and about 50,000 placed cells.
+transforms for three to five antennas (four in the built block). The block is hardened flat on
+ASAP7 at 1,125 MHz with nine SRAM macros and about 46,000 placed cells.
 
 The 2048-word memories depart from the requirements' list, which gives each antenna one memory
 for its samples and grid and adds one reorder memory. The macro set is kept exactly (five
@@ -19,62 +19,52 @@ I0 read a memory that the next symbol's ingress was writing. The specification
 
 <img src="doc/images/layout.png" alt="routed layout of dssm" width="400">
 
-The picture is the routed layout of run signoff-09 (commit 3bc4ea6, made by
-`make readme-image`): the five tall antenna and reorder memories stand on the south edge, the
-delay-line memories and the transform pipeline lie in the strip above them, the ingress logic is
-on the west edge and egress on the east.
+The picture is the routed layout of run signoff-12 (made by `make readme-image`). The five tall
+memories stand on the south edge: the sample memories `u_sample0` and `u_sample1` in the west
+beside the ingress logic, the grid memories `u_grid0` to `u_grid2` in the east toward egress, and
+the pipeline input between the two groups. The delay-line memories and the transform lie in the
+strip above them.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** in run signoff-11: `make signoff` from a fresh clone of commit
-7f95a92 (empty HOME, lock beside it) rebuilt every stage, gave SIGNOFF PASS with all 29 checks
-(the record included) and passed every one of the project's own checks, in about 31 minutes. Its
-netlist and layout equal those of run signoff-09 byte for byte, and run signoff-10 renewed the
-record. Two requirements are still open (below), so the block is signed off by the command but
-not done. The previous RTL (commit 155565b) was signed off in run signoff-07.
+**Version 1.0** (tag `v1.0`). The RTL is frozen at commit 6922878, and the outline at 53%
+starting utilization is die 204.39 by 244.35 um (49,942.7 um²), core 200.07 by 240.03 um
+(48,022.8 um², 53.00% measured by `scripts/utilization.tcl`).
 
-The RTL changed after that freeze to answer three cases of a second review of the plan (the
-review table, DR17, DR18 and DR20): the drop rule now follows the next symbol's useful samples
-cycle by cycle, grid writes wait in a queue behind ingress instead of being lost, and the core
-reset closes `nr_ready` and `eg_valid` through registers one cycle before the logic behind them is
-reset. The RTL is frozen again at commit 68571f3. The floorplan script sizes the outline for 53%
-starting utilization (52.99% measured by `scripts/utilization.tcl`): die 206.064 by 246.510 um
-(50,796.8 um²), core 201.744 by 242.190 um (48,860.4 um²).
+Run signoff-12, the whole sign-off of this design's layout, passed 29 checks, among them every
+timing, layout, power, IR, DRC, LVS, bench, coverage, mutant and equivalence check, and failed only
+the faults of the project's own checks, whose copies lacked built files. With each fault naming
+the files it reads, `signoff run --only faults` passed 6 of 6. Every project check passed on that
+layout. The release runs, `make signoff` from a fresh clone of the release commit and
+`signoff run signoff/dssm.toml --release` on it, are recorded in `runs/` as signoff-13 and
+release-1.0; until they are, this commit is not claimed as signed off from a clean checkout.
 
-`signoff/pending` holds no open item of the sign-off command. It keeps four rows of the
-project's own:
-
-- **Open requirement: no loss after a slow symbol.** A symbol sent at full rate right after a
-  slow one keeps the deframer's rules but brings the next t0 9,295 cycles after t0, and the
-  schedule then drops I2 and I3 of the earlier symbol, each counted (bench run compressed).
-  The requirements allow no loss there. Meeting it needs the roles of the five 2048-word
-  memories to change from symbol to symbol (`doc/spec.rst`, section Open cases; DR22).
-- **Open requirement: five antennas.** `ANTENNAS` = 5 is refused at elaboration, while the
-  requirements accept 3 to 5. It needs a fifth antenna memory and the same change (DR21).
-- Two locked limits that may misstate the requirements: the planned size (`cells = 100000`,
-  twice the requirements' estimate) and the IR limit (3% for the chip, where the requirements
-  share it between levels; the block takes 1.5% and measures 0.83%).
-
-Closed: every target in the table below but the two open requirements, every check of the
-sign-off command, the project's own checks (utilization, SLVT share, clock-gate share, fanout after
-placement, floorplan and scan rules, scan shift through every chain, four-state reset, idle
-power), and the review table's runs (`doc/design_review.rst`) except DR21 and DR22.
+`signoff/pending` is empty. The earlier open requirements are met: bench run compressed sends
+every antenna-symbol at a constant latency, and `ANTENNAS` of 3, 4 and 5 build and pass the bench
+(`make bench-antennas`).
 
 Open, or not measured by anything here:
 
-- The two open requirements above.
 - Every figure that rests on the fakeram Liberty (macro timing, macro power, IR drop) is an
   estimate, because the view is typical-only; the sign-off command times it with a 10% derate.
-- Two behaviours are reached only by a stream that breaks the deframer's contract (a grid write
-  lost to a full queue, and a symbol's t0 while the previous symbol's inverse still runs). Bench
-  run contract_breach exercises both and checks what the specification still defines there, but
-  the specification leaves the schedule in the second case open.
-- At full load the pipeline is busy for most of each symbol (forward frames, inverse frames and
-  the flush advances that push each inverse out), so the idle-power figure rests on the one
-  window with capture running and the pipeline idle, the first symbol's capture.
-- Outside the stream contract the output is not specified; only the counters are promised.
 - The kit has no layout for the four macro types, so DRC and LVS treat the nine macros as black
   boxes at their LEF pins, and ASAP7 has no antenna rules.
+- Only four antennas are laid out. Three and five antennas are synthesized and simulated; the
+  floorplan script refuses five, whose channel between the memory groups would be 16.2 um.
+- Hold at FF has 6.9 ps against the 5.2 ps kept from the previous layout, at the grid memories'
+  data inputs.
+- Egress holds have limits (`doc/interface.rst`, section Egress framing): a hold of more than
+  128 cycles during output 0 leaves a gap of about one slot inside the antenna-symbol, and at five
+  antennas in the compressed case about 50 cycles of hold lose an antenna-symbol.
+- NR REs that trickle in with every wait under 12 cycles never start the deadline's reserve for
+  the later frames, so such a frame can still run to the plain deadline and the later antennas of
+  its symbol be dropped. At three antennas a late last antenna loses output 2 (run nr_late at
+  three antennas, `late_lost_antenna_symbols` 4).
+- Four mutants survive above the bars; run bench-01 gives the answer to each.
+- The RTL-against-netlist check rests 120 of its 32,549 compare points on 20,000 random cycles
+  rather than a proof (the transform's folded twiddle registers).
+- The chip's SDC must restore the `core_rst_n` exception that the timing models leave out
+  (`doc/integration.rst`), and the LEF blocks every layer over the outline.
 
 ## Targets and results
 
@@ -82,54 +72,59 @@ Figures name the run that produced them; runs are recorded in `runs/runs.csv` an
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C; 27 ps setup uncertainty | setup slack +33.9 ps (func, SS) | signoff-09 |
-| Hold | 8 ps uncertainty, met at FF too | hold slack +5.2 ps (func and shift, FF) | signoff-09 |
-| Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met (included in the slack above) | signoff-09 |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +672 ps | signoff-09 |
-| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met; port-register skew 9.1 ps (core) and 2.4 ps (fab) at SS | signoff-09 |
-| Outline | 1.2:1 tall, 53% starting utilization | die 206.1 x 246.5 um, 52.99% at the start, 56.2% routed | signoff-09 |
-| Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | signoff-09 |
-| Static IR | at most 3% per rail (block share 1.5%) | VDD 0.83%, VSS 0.81% (estimate) | signoff-09 |
-| SLVT share | at most 32% of cells | 3.4% | signoff-09, `slvt_share` |
-| Idle power | standard cells at most 15% of burst | 13.2% (3.25 of 24.61 mW) | signoff-09, `idle-power` |
-| Clock gating | at least 90% of flops behind clock gates | 96.3% (11,155 of 11,582) | signoff-09, `clock_gate_share` |
-| Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,587 over 32 | signoff-09, `fanout_check` |
-| Throughput | at most 3,200 cycles per antenna-symbol | 2,431 cycles | signoff-09, bench run workload |
-| Latency | constant, at most 6,400 cycles | 6,192 cycles, equal for every symbol | signoff-09, bench run workload |
-| No lost antenna-symbol within the deframer's rules | none lost | two lost after a slow symbol (open) | bench run compressed |
-| Antenna count | 3 to 5 accepted | 3 and 4 (5 open) | `make lint-antennas` |
-| Size | about 50,000 placed cells (estimate), nine SRAM macros | 40,380 cells from synthesis, 49,599 placed, nine macros | signoff-09 |
-| DRC, LVS, routing | no class of error beyond a stock block's | pass; 0 router violations, opens or shorts | signoff-09 |
+| Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C; 27 ps setup uncertainty | setup slack +37.7 ps (func, SS) | signoff-12 |
+| Hold | 8 ps uncertainty, met at FF too | hold slack +6.9 ps (func and shift, FF) | signoff-12 |
+| Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met (included in the slack above) | signoff-12 |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift setup +675.8 ps | signoff-12 |
+| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met; port-register skew 13.0 ps | signoff-12 |
+| Outline | 1.2:1 tall, 53% starting utilization, die at most 52,000 um² | die 204.4 x 244.4 um (49,943 um²), 53.00% at the start, 56.07% routed | signoff-12 |
+| Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | signoff-12 |
+| Static IR | at most 3% per rail | VDD 1.01%, VSS 0.56% (estimate) | signoff-12 |
+| SLVT share | at most 32% of cells | 4.0% | signoff-12, `slvt_share` |
+| Idle power | standard cells at most 15% of burst | 9.7% (3.27 of 33.76 mW) | signoff-12, `idle-power` |
+| Clock gating | at least 90% of flops behind clock gates | 95.7% (10,085 of 10,536) | signoff-12, `clock_gate_share` |
+| Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,574 over 32 | signoff-12, `fanout_check` |
+| Throughput | at most 3,200 cycles per antenna-symbol | 1,156 cycles (1,150 at three antennas, 2,060 at five) | signoff-12, `make bench-antennas` |
+| Latency | constant, at most 1,024 x (antennas + 2) + 256 cycles | 6,198 at four antennas, equal in every run; 5,174 at three, 7,222 at five | signoff-12, `make bench-antennas` |
+| No lost antenna-symbol within the deframer's rules | none lost | none in any run that keeps the stream contracts, run compressed included | signoff-12, `make bench-antennas` |
+| Antenna count | 3 to 5 accepted | 3, 4 and 5 build and pass the bench | `make lint-antennas`, `make bench-antennas` |
+| Size | about 50,000 placed cells (estimate), nine SRAM macros | 37,766 cells from synthesis, 46,417 placed, nine macros | signoff-12 |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass; 0 router violations, opens or shorts | signoff-12 |
 
 | Verification | Result | Run |
 | --- | --- | --- |
-| Bench, 12 runs against the model, on RTL and both netlists | pass, 21.7 s together | signoff-09 |
-| Coverage | 99.57% of lines, 99.07% of branches | signoff-09 |
-| Mutants | 30 of 30, and 20 of 20 in control | signoff-10 |
-| Equivalence, netlist against RTL | proved (and the final netlist against the synthesized one) | signoff-09, CI |
-| Clock-domain crossings | 10 of 10 listed and of their scheme | signoff-09 |
-| Scan shift through all 8 chains (11,567 flops) | pass | signoff-09 |
-| Four-state reset: no control output unknown | pass | signoff-09 |
+| Bench, 12 runs against the model, on RTL and both netlists | pass, 21.9 s together | signoff-12 |
+| Bench at three and five antennas, 11 runs each | pass | `make bench-antennas`, bench-01 |
+| Coverage | 99.22% of lines, 98.64% of branches | signoff-12 |
+| Mutants | 29 of 30, and 17 of 20 in control | signoff-12, bench-01 |
+| Equivalence, netlist against RTL | proved (and the final netlist against the synthesized one) | signoff-12, CI |
+| Clock-domain crossings | 10 of 10 listed and of their scheme | signoff-12 |
+| Scan shift through all 8 chains (10,521 flops) | pass | signoff-12 |
+| Four-state reset: no control output unknown | pass | signoff-12 |
+| Hand-off views: SDC alone, models against the flat netlist, LEF against the DEF | pass (the SDC within 1 ps, after the fix recorded in signoff-12) | signoff-12, `make views` |
 | Model SQNR, forward at -20 dBFS | 63.8 dB | `make model-check` |
 
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off command's
-lock, design and bench checks (and mutants and coverage), then the flow through global placement
-with its checks, the equivalence of that netlist with the RTL, and the early sign-off of the
-placed design.
+lock, design and bench checks (and mutants and coverage), the bench at three and five antennas,
+then the flow through global placement with its checks, the equivalence of that netlist with the
+RTL, and the early sign-off of the placed design.
 
 | Target | What it does |
 | --- | --- |
 | `make ci` | the CI checks above |
 | `make sim TEST=workload` | one bench run on the RTL in the simulator |
+| `make bench-antennas` | every bench run that applies at three and five antennas |
 | `make model-check` | the reference model against a double-precision transform (SQNR) |
-| `make lint-antennas` | `ANTENNAS` 3 elaborates and 5 is refused |
+| `make lint-antennas` | `ANTENNAS` 3, 4 and 5 elaborate and 6 is refused |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, each restarting from its saved database when its inputs' content changes |
 | `make checks` | utilization, SLVT share, clock-gate share, fanout and floorplan rules on the placed design |
 | `make scan-check`, `reset-x-check`, `idle-power`, `scandef` | the netlist checks: shift through every chain, four-state reset, idle over burst power, scan definitions |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the project's own checks |
-| `make views` | the hand-off views from the final layout: GDS, LEF, SS and FF Liberty, netlist, SS and FF SPEF, SDC of both modes, scan definitions |
+| `make views` | the hand-off views from the final layout (GDS, LEF, SS and FF Liberty, netlist, SS and FF SPEF, SDC of both modes, scan definitions), read back |
+| `make views-commit` | copies the text views into `views/`, which every sign-off compares with those just built |
+| `make sdc-check`, `arc-check`, `domain-check`, `lef-check` | the hand-off SDC alone against the flow's timing, the models against the flat netlist, the ports' clock domains, the LEF against the final DEF |
+| `make signoff` | every stage from a clean checkout to GDS and the views, the whole sign-off and the project's own checks |
 
 `THREADS` (default 8) pins the thread count of every tool, so that runs repeat exactly. Build
 products go to `build/`.
@@ -150,13 +145,14 @@ copied here.
 | `model/` | bit-accurate reference model and its floating-point check |
 | `tb/` | top-level testbench, netlist benches, models of the macros and of three cells for our own simulations |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and final stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and view stages |
 | `scripts/` | the project's own checks, the twiddle table generator, the GDS streamer |
 | `tools/` | everything specific to the four tools |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
+| `views/` | the text views handed to chip integration, as `make views-commit` wrote them |
 | `doc/` | specification, interface specification, review table, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
 The specification (`doc/spec.rst`) starts with the design, then numerics, schedule and budgets,
 memories, clocks, resets, scan and floorplan. Everything seen at the ports and registers is in
-`doc/interface.rst`.
+`doc/interface.rst`, and what a chip team needs is in `doc/integration.rst`.
