@@ -169,7 +169,9 @@ revision 2 and the specification.
      - high
      - The earliest next t0 is recomputed in every cycle from the cycle and
        the useful samples still to come.
-     - bench run compressed
+     - bench run compressed (symbol 5: its first useful sample 5,200 cycles
+       after symbol 4's t0, then one turn of the antennas every 16 cycles,
+       every antenna-symbol sent at the latency of workload)
    * - DR18
      - F3's last results leave only as I0's samples push them. With I0
        waiting 300 cycles for antenna 0's NR REs, F3's grid writes run past
@@ -180,7 +182,11 @@ revision 2 and the specification.
        fills. Flush samples already push F3 out when I0 waits for its reorder
        half. Revision 2 writes the grids to memories that ingress never
        writes, except grid 2 at three antennas, where the queue stays.
-     - bench runs nr_late and backpressure
+     - bench run nr_late (symbol 6: I0's message header 300 cycles late and
+       symbol 7 at full rate from t0 + 5,200, every sample exact,
+       GRID_WRITES_LOST 0), and nr_late at three antennas in ``make
+       bench-antennas``, where grid 2 shares ``u_sample1`` with ingress.
+       Every run requires GRID_WRITES_LOST 0.
    * - DR19
      - NR data carries only ``nr_first`` and ``nr_last``. After one late or
        missing NR symbol, every later symbol could be merged with its
@@ -189,7 +195,10 @@ revision 2 and the specification.
      - Already handled by the design. Each message header carries its
        symbol's sequence number (14 x subframe + symbol). An older message is
        discarded and counted, and a newer one waits.
-     - bench run nr_late
+     - bench run nr_late (symbol 0: a stale message before it, symbol 2: a
+       repeated old message and one numbered above 139, symbol 8: its
+       message held until symbol 9's t0 and then discarded, NR_STALE and
+       NR_FORMAT checked, every later symbol exact)
    * - DR20
      - ``core_rst_n`` reaches ``nr_ready`` and ``eg_valid`` through
        combinational gating, so an assertion 200 ps before a clock edge
@@ -198,7 +207,9 @@ revision 2 and the specification.
      - high
      - The core reset is synchronized on assertion too, and the two ports are
        closed by a register one cycle before the logic behind them is reset.
-     - bench run core_reset, port budgets in the sign-off timing
+     - bench run core_reset (a beat and a sample moving in the cycle of the
+       reset, a counter read waiting as the core enters reset, every port used
+       in the first cycle after release), port budgets in the sign-off timing
    * - DR21
      - The requirements accept five antennas, but ``ANTENNAS`` of 5 is
        refused. F4's write-back meets the next ingress, and the reorder
@@ -207,8 +218,8 @@ revision 2 and the specification.
      - Fixed by the memory roles of revision 2 (DR27). Five antennas build
        six 2048-word macros (``u_sample2`` added), no forward write-back or
        inverse read meets ingress, and the latency bound is 7,424 cycles.
-     - ``make lint-antennas`` (3, 4 and 5 elaborate, 6 refused), the bench at
-       five antennas (``make bench-antennas``)
+     - ``make lint-antennas`` (3, 4 and 5 elaborate, 6 refused), and every run
+       but contract_breach at five antennas in ``make bench-antennas``
    * - DR22
      - A slow symbol followed by one at full rate keeps every deframer rule,
        but the next t0 comes 9,295 cycles after t0 and I2 and I3 are dropped,
@@ -218,8 +229,9 @@ revision 2 and the specification.
        into grid halves already read, so inverse frames follow each other
        directly, and I1 reads a grid memory that ingress never writes, so the
        latency stays constant.
-     - bench run compressed (every antenna-symbol sent, latency equal to
-       workload's)
+     - bench run compressed (symbol 2 at the closest t0 the stream allows,
+       9,295 cycles after symbol 1's: every antenna-symbol sent, latency
+       6,198 as in workload)
    * - DR23
      - At five antennas with the next t0 at t0 + 10,319, a draft placement put
        output 1 in the high half of ``u_sample2``. Antenna 4's ingress took
@@ -231,8 +243,8 @@ revision 2 and the specification.
        ``u_grid2``, and egress of antennas 1 to 3 waits until the next output
        is complete. The drop rule and the NR deadline lose the read-bubble
        margin at four and five antennas.
-     - bench at five antennas (``make bench-antennas``, new), compressed case:
-       every antenna-symbol sent, latency constant and at most 7,424
+     - compressed at five antennas in ``make bench-antennas`` (every
+       antenna-symbol sent, latency 7,222 in every symbol)
    * - DR24
      - Abandoning unsent outputs at the next forward start (t0 + 9,303 with
        ``s`` = 8) left 1,011 samples of output 3 unsent in every compressed
@@ -242,9 +254,10 @@ revision 2 and the specification.
      - An output is abandoned only when the next symbol's first write to its
        own half is issued, and counted in EGRESS_ABANDONED. Pipeline writes
        win over egress on every grid memory.
-     - bench run compressed (nothing abandoned), bench run backpressure with
-       egress held across a symbol boundary (new case: only the outputs whose
-       half is written are abandoned and counted, the rest exact)
+     - bench run compressed (nothing abandoned), bench run backpressure
+       (symbol 1's output 3 held into symbol 2 and cut by a grid write,
+       symbol 9's output 0 held into symbol 10 and cut, outputs 1 and 2
+       abandoned unsent and output 3 sent exact, EGRESS_ABANDONED 4)
    * - DR25
      - Egress of output 0 ends ``g`` - 1 cycles after output 2's first write
        to ``u_grid0`` is due. With egress first, a 60-cycle hold of
@@ -255,9 +268,9 @@ revision 2 and the specification.
        samples between I1 and I2, which moves no sample of output 0. At four
        and five antennas grid writes need no queue. DR30 sizes ``D`` for a
        hold of ``eg_ready``.
-     - bench run backpressure (new case: ``eg_ready`` held for 60 cycles during
-       output 0's egress, every output exact, none abandoned,
-       GRID_WRITES_LOST 0)
+     - bench run backpressure (symbol 0: ``eg_ready`` held for 60 cycles
+       during output 0, every output exact, none abandoned, GRID_WRITES_LOST
+       0)
    * - DR26
      - At three antennas a draft placed grid 0 in ``u_sample1``. Its writes met
        F2's reads of the same macro for about ``R`` cycles, and output 0's
@@ -267,8 +280,8 @@ revision 2 and the specification.
      - Grid 2 goes to the high half of ``u_sample1``, written after F2's reads
        end. Grids 0 and 1 and outputs 0 to 2 use ``u_grid0`` and
        ``u_grid1``.
-     - bench at three antennas (``make bench-antennas``, new), compressed
-       case included: latency constant and at most 5,376
+     - every run but contract_breach at three antennas in ``make
+       bench-antennas``, compressed included (latency 5,174 in every run)
    * - DR27
      - The requirements list one 2048-word memory per antenna with its samples
        and grid, and one reorder memory. With those roles no schedule sends
@@ -281,7 +294,7 @@ revision 2 and the specification.
        The specification (section Memories) and the README state the
        departure and its reason.
      - bench run compressed, which the previous roles failed with two
-       antenna-symbols dropped
+       antenna-symbols dropped (run record bench-01)
    * - DR28
      - Late NR made the start rule drop the later frames of a symbol, and the
        last output that ran was then abandoned by the next symbol's grid
@@ -298,10 +311,15 @@ revision 2 and the specification.
        has waited 12 cycles for REs. Late REs then cost zeros on their own
        antenna and no later frame is dropped. The earliest-start counter
        counts a lead of 5,199 cycles so that I0's reserve fits.
-     - bench run nr_late (antenna 0's sections held past its deadline:
-       NR_LATE 1, INVERSE_DROPS 0, EGRESS_ABANDONED 0, every antenna-symbol
-       sent), and nr_late in ``make bench-antennas`` (antenna 0 at three
-       antennas, antennas 1, 2 and 3 at five)
+     - bench run nr_late, symbol 3 (antenna 1's data held past frame 1's
+       deadline) and symbol 11 (antenna 0's sections held past its
+       deadline): zeros on the late antenna, INVERSE_DROPS 0, EGRESS_ABANDONED
+       0, every antenna-symbol sent. nr_late in ``make bench-antennas`` holds
+       antenna 1 in symbol 3 at both counts, and antenna 0 at three and
+       antenna 2 at five in symbol 11. At five nothing is lost. At three
+       output 2 of symbols 1, 3, 4 and 8 completes past its start limit on P
+       and is abandoned unsent (late_lost_antenna_symbols 4), and no frame is
+       dropped.
    * - DR29
      - At five antennas in the compressed case with sections on time, the
        start rule's margin of 64 let I4 start at most 12 cycles after its
@@ -313,8 +331,9 @@ revision 2 and the specification.
        input, the frame boundary, merge and an allowance), and each inverse
        frame starts its reads as soon as the frame before it has issued its
        last. The margin of this case is 36 cycles after the boundary losses.
-     - compressed in ``make bench-antennas`` at five antennas (INVERSE_DROPS 0,
-       latency constant)
+     - compressed at five antennas in ``make bench-antennas``
+       (INVERSE_DROPS 0, latency 7,222 in every symbol). No run counts the
+       idle merge cycles at the boundaries.
    * - DR30
      - ``D`` = ``g`` - 1 gave output 0 almost no tolerance for a hold of
        ``eg_ready``. At four antennas with strobes 13,000 cycles apart, a
@@ -326,10 +345,12 @@ revision 2 and the specification.
        up to 128 cycles during output 0 leaves no gap, and the interface
        specification states the gap of about one slot that a longer hold
        leaves.
-     - bench run backpressure (holds of 60 and 128 cycles during output 0, no
-       ``eg_valid`` gap longer than the hold and a few cycles), bench run
-       compressed (a 100-cycle hold during output 0, nothing abandoned), and
-       backpressure in ``make bench-antennas`` at three antennas
+     - bench run backpressure: holds of 60 and 128 cycles during output 0 of
+       symbols 0 and 1 at 13,000 spacing, and of 100, 60 and 128 cycles during
+       output 0 of symbols 3, 5 and 7, each followed at full rate by the next
+       symbol, nothing abandoned in them and no pause inside an
+       antenna-symbol longer than the hold and 8 cycles. The same holds run
+       in backpressure at three antennas in ``make bench-antennas``.
    * - DR31
      - At five antennas in the compressed case a hold of about 58 cycles after
        output 1 had started lost three antenna-symbols. Output 2 waited a slot
@@ -342,10 +363,13 @@ revision 2 and the specification.
        forward start, so that its reads end before the next symbol first
        writes that memory. Otherwise it is abandoned unsent, and one
        antenna-symbol is lost instead of three.
-     - compressed in ``make bench-antennas`` at five antennas (holds of 50, 60
-       and 100 cycles during output 1: nothing lost at 50, output 2 abandoned
-       unsent at 100), bench run backpressure (egress held across a symbol
-       boundary)
+     - backpressure at five antennas in ``make bench-antennas``: holds of 50,
+       60 and 100 cycles during output 1 of symbols 3, 5 and 7, each followed
+       at full rate, lose nothing at 50 and abandon output 2 unsent at 60 and
+       100, every other sample exact (held_lost_antenna_symbols 7 with the
+       holds across symbol boundaries). At four antennas bench run
+       backpressure abandons symbol 9's outputs 1 and 2 unsent after a hold
+       across the symbol boundary.
    * - DR32
      - The latency budgets, about 5,120, 6,150 and 7,170 cycles plus offsets,
        followed no one formula and left out the NR restart between I0 and I1,
@@ -353,8 +377,9 @@ revision 2 and the specification.
      - low
      - The specification gives the latency once, as
        ``s`` + 1024 ``A`` + 2046 + ``R`` + ``e`` + 6.
-     - bench run workload (6,198 cycles), ``make bench-antennas`` (5,174 and
-       7,222 cycles)
+     - the nine runs with sections on time and egress never held require the
+       formula's value in every symbol: 6,198 cycles, and 5,174 and 7,222 in
+       ``make bench-antennas``
    * - DR33
      - At three antennas the grid-write queue peaks at
        8 + floor((``R`` + 6) / 3) entries, 23 of 24 at ``R`` = 40, so it holds
@@ -364,4 +389,5 @@ revision 2 and the specification.
      - The specification states the bound, and ``R`` is 40 as built.
      - ``make bench-antennas`` at three antennas (GRID_WRITES_LOST 0 in every
        run). No run fills the queue, because grid 2's writes now end before
-       the next ingress unless the NR REs of I0 trickle in.
+       the next ingress unless the NR REs of I0 trickle in, and no run checks
+       the queue's peak.
