@@ -1665,8 +1665,8 @@ abandoned or cut), which must be 0. Every run with sections on time and egress
 never held reports its latency, which must be the same for every symbol of the
 run and in every such run. Runs that break the contract or hold egress or NR
 longer on purpose report their losses separately and check them against this
-specification. Its twelve runs, with what each one shows beyond the steady
-flow:
+specification. The sign-off command runs the testbench at four antennas in
+twelve runs, each with these cases beyond the steady flow:
 
 .. list-table::
    :header-rows: 1
@@ -1676,9 +1676,9 @@ flow:
      - Cases
      - Review items
    * - workload
-     - six symbols 13,000 cycles apart at full rate, throughput, latency and
-       the activity for power
-     - DR1, DR2, DR5
+     - six symbols 13,000 cycles apart at full rate, the latency, the
+       antenna-symbol interval and the activity for power
+     - DR1, DR2, DR5, DR32
    * - config_change
      - commits just before a strobe, every symbol of a subframe
      - DR3
@@ -1686,19 +1686,21 @@ flow:
      - collision counts at several thresholds
      - DR4
    * - compressed
-     - the next t0 9,295 cycles after t0, and a symbol whose successor starts
-       at t0 + 5,200 and arrives at the gateway's rate, with every
-       antenna-symbol sent, none dropped or abandoned, and the latency of
-       workload, and the next t0 9,295 cycles after t0 with ``eg_ready`` held
-       for 100 cycles during output 0 (nothing abandoned)
-     - DR5, DR17, DR22, DR24, DR27, DR30
+     - symbol 2 at full rate 9,295 cycles after symbol 1's t0, the closest
+       the stream contract allows, symbol 3 13,000 cycles after symbol 2's
+       strobe, and symbol 5 with its first useful sample 5,200 cycles after
+       symbol 4's t0 and then one turn of the antennas every 16 cycles, every
+       antenna-symbol sent at the latency of workload
+     - DR5, DR17, DR22, DR24, DR27
    * - backpressure
-     - ``eg_ready`` held low for 60 and for 128 cycles during output 0's
-       egress (every output exact, none abandoned, GRID_WRITES_LOST 0, no
-       ``eg_valid`` gap inside an antenna-symbol longer than the hold and a
-       few cycles), and egress held across a symbol boundary (outputs blocked,
-       cut and abandoned as the interface specification gives, each counted,
-       a cut antenna-symbol ends without ``eg_last``, the rest exact)
+     - ``eg_ready`` held for 60 and 128 cycles during output 0 of symbols 0
+       and 1, and for 100, 60 and 128 cycles during output 0 of symbols 3, 5
+       and 7, each followed at full rate by the next symbol (nothing lost, no
+       pause inside an antenna-symbol longer than the hold and 8 cycles),
+       random stalls in symbol 2, and egress held across a symbol boundary
+       twice: symbol 1's output 3 is cut by a grid write of symbol 2, and of
+       symbol 9 output 0 is cut, outputs 1 and 2 are abandoned unsent and
+       output 3 is sent exactly
      - DR2, DR6, DR24, DR25, DR30, DR31
    * - core_reset
      - core reset alone in mid-traffic, asserted between clock edges and while
@@ -1715,32 +1717,101 @@ flow:
      - full-scale and saturating inputs and NR values
      - DR13, DR14
    * - nr_late
-     - late and held sections, late NR REs in each inverse slot (outputs exact,
-       NR_LATE only past the deadline), antenna 0's sections held past its
-       deadline (zeros on antenna 0 from the deadline on, NR_LATE 1,
-       INVERSE_DROPS 0, EGRESS_ABANDONED 0, every antenna-symbol sent), format
-       errors, stale messages, and a whole message held past its symbol and
-       then discarded
+     - format errors, a section for an antenna the block lacks, stale and
+       misnumbered messages (symbols 0 and 2), the last antenna's header held
+       past the symbol (symbols 1 and 4), antenna 1's data held past frame 1's
+       deadline (symbol 3), late REs within the deadline on antennas 1, 2 and
+       3 (symbols 5, 9 and 10), I0's header 300 cycles late with the next
+       symbol at full rate (symbol 6), a whole message held until the next
+       t0 and then discarded (symbol 8), and antenna 0's sections held past
+       its deadline (symbol 11), with zeros on the late antenna from its
+       deadline on and no frame dropped
      - DR5, DR18, DR19, DR28
    * - random
      - random configuration, levels and sections
      -
    * - contract_breach
-     - two breaches of the stream contract, each followed by a clean gap
-     - DR5
+     - three breaches of the stream contract, each followed by a clean gap: a
+       strobe 50 cycles after the previous t0 with antenna 3 in bursts (every
+       frame runs), antenna 1 sent last in one burst while the symbol before
+       waits for NR to its deadlines (nothing dropped), and a first useful
+       sample 4,000 cycles after the previous t0, which drops I3 and abandons
+       output 2 unsent
+     - DR5, DR28
 
-The same testbench also runs with the block at three and five antennas
-(``make bench-antennas``, part of CI but not of the sign-off command's twelve
-runs). It runs every case that applies at that count, the compressed case
-included, with no drop at the 13,000-cycle spacing, at the gateway's rate and
-in the compressed case, and a constant latency of at most 5,376 and 7,424
-cycles (the review table, DR21, DR23, DR26 and DR29). Beyond the runs above,
-nr_late holds the sections of antenna 0 past its deadline at three antennas
-and those of antennas 1, 2 and 3 in turn at five, with the outcome of run
-nr_late (DR28). At five antennas run compressed holds ``eg_ready`` for 50, 60
-and 100 cycles during output 1, which loses nothing at 50 and abandons output
-2 unsent at 100, with the outcome at 60 set by the start limit and every
-other sample exact (DR31).
+The same testbench runs at three and five antennas in ``make
+bench-antennas``, which is part of CI but not of the sign-off command. It runs
+every run above but contract_breach, whose timing is set for four antennas,
+and fails unless every run passes and the runs of one count give one latency.
+The cases differ in three places:
+
+* At five antennas backpressure holds output 1 of symbols 3, 5 and 7 for 50,
+  60 and 100 cycles. The hold of 50 loses nothing, and those of 60 and 100
+  move output 2 past its start limit on Q, so it is abandoned unsent (DR31).
+* Held across the symbol boundary in backpressure, symbol 1's last output is
+  cut at five antennas and sent at three, and symbol 9 loses outputs 0 to 2 at
+  three antennas and outputs 1 to 4 at five.
+* nr_late holds antenna 2 in symbol 11 at five antennas. At three antennas a
+  late frame from I1 on ends only once the next symbol's samples have brought
+  E down, so output 2 of symbols 1, 3, 4 and 8 completes past its start limit
+  on P and is abandoned unsent, and no frame is dropped (DR28).
+
+The figures of the twelve runs come from the sign-off command's bench check,
+and those at three and five antennas from ``make bench-antennas``, both on
+RTL 6922878 with the testbench of commit 936e785 (run record bench-01). The
+latency and interval rows cover the nine runs with sections on time and
+egress never held, and the interval is the longest from one antenna-symbol's
+first sample to the next antenna's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - Figure
+     - Runs
+     - Three antennas
+     - Four
+     - Five
+   * - latency (cycles)
+     - nine runs
+     - 5,174
+     - 6,198
+     - 7,222
+   * - antenna-symbol interval (cycles)
+     - nine runs
+     - 1,150, 1,467 in compressed
+     - 1,156
+     - 2,060
+   * - antenna-symbols dropped
+     - nine runs
+     - 0
+     - 0
+     - 0
+   * - antenna-symbols lost to holds
+     - backpressure
+     - 3
+     - 4
+     - 7
+   * - antenna-symbols lost to late NR
+     - nr_late
+     - 4
+     - 0
+     - 0
+   * - late frames (NR_LATE)
+     - nr_late
+     - 8
+     - 9
+     - 11
+   * - antenna-symbols lost to breaches
+     - contract_breach
+     - not run
+     - 2
+     - not run
+
+The mutation check of the sign-off command kills 29 of 30 mutants, 17 of 20 in
+control logic, and the twelve runs cover 99.2% of the RTL lines and 98.6% of
+its branches. Run record bench-01 gives the survivors and how each is
+answered.
 
 The model check (``make model-check``) measures the numerical accuracy, and
 the project's scripts cover scan shift through every chain, the four-state
