@@ -8,8 +8,402 @@ own clock, reset, data and register ports, and the chip decodes ``ahb_hsel``
 for each instance's 4 KB register window. The ports and registers are given in
 the interface specification, and the design in the specification.
 
-Deliverables
-------------
+The block is laid out in the floorplan of the sample and grid memories (run
+record route-08). Figures that name run signoff-09 or signoff-11 were read on
+the layout before it (die 206.064 x 246.510 um) and have not yet been read on
+this one.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Size
+     - Source
+   * - die
+     - 204.390 x 244.350 um (49,943 um\ :sup:`2`)
+     - run record route-08
+   * - core
+     - 200.070 x 240.030 um, 2.16 um inside the die edge
+     - run record route-08
+   * - macros
+     - nine, inside the core
+     - the specification, section Macro placement
+
+Every routing layer from M1 to M9 is blocked over the whole outline, so the
+chip routes no wire across the block. The signal pins follow the data flow from
+west to east, and the south edge, along which the 2048x39 memories stand, has
+none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 10 20
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Neighbour
+   * - west
+     - M4
+     - ``lte_*`` (36), ``nr_*`` (68)
+     - 104
+     - CPRI deframer (abutting), packet buffer 0.4 mm away
+   * - north
+     - M5
+     - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``ahb_hresetn``, ``sym_*``
+       (2), ``ahb_*`` (86), ``scan_en``, ``test_mode``, ``scan_in`` (8),
+       ``scan_out`` (8)
+     - 110
+     - register bus and symbol strobe, as the requirements place them
+   * - east
+     - M4
+     - ``eg_*``
+     - 39
+     - CPRI framer (abutting)
+   * - south
+     -
+     - none
+     - 0
+     -
+
+``sym_strobe`` and ``sym_frame`` enter on the north edge but qualify the LTE
+sample of the same ``core_clk`` cycle, so the chip must route them with the
+LTE stream's timing.
+
+Power
+-----
+
+The supply pins are VDD and VSS straps on M9 over the whole height of the
+block. The block's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of
+10.8 um for each rail, which carries no signal, and reaches the standard-cell
+rails through straps on M7, M6 and M5. Each macro joins it at its own M4
+supply pins. The chip's grid connects to the M9 pins from above.
+
+Static IR drop is limited to 3% per rail. The drops of the chip's grid and the
+block's grid add, so the limit is divided between the two levels, as the
+requirements ask. The block takes 1.5% per rail, measured from its M8 and M9
+mesh with the chip's supply taken as ideal there, and the chip's grid down to
+the block's mesh keeps the other 1.5%. The block is signed off against the 3%
+limit and designed to its 1.5% share, with 1.5 mW assumed for each
+fakeram7_2048x39 and 0.6 mW for each other macro (9.9 mW per instance, 59.4 mW
+for the six).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - static IR drop, VDD
+     - 0.83% (estimate)
+     - signoff-09, equal layout in signoff-11
+   * - static IR drop, VSS
+     - 0.81% (estimate)
+     - signoff-09, equal layout in signoff-11
+   * - power, bench run workload at TT
+     - 53.2 mW (estimate)
+     - signoff-09, equal layout in signoff-11
+
+The IR and power figures rest on the fakeram Liberty and on the assumed macro
+power, so they are estimates.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Requirement
+   * - ``core_clk``
+     - 1,125 MHz (888.8 ps), with 27 ps setup and 8 ps hold uncertainty
+   * - ``fab_clk``
+     - 400 MHz (2.5 ns), asynchronous to ``core_clk`` with no phase relation
+       assumed, with 75 ps setup and 8 ps hold uncertainty
+   * - ``scan_en``, ``test_mode``
+     - held at 0 in functional operation. In scan shift both are 1 and both
+       clocks run at 100 MHz.
+
+Each clock has its own tree inside the block, from its north-edge port, and
+the block divides no clock. The two clocks meet only in the block's
+synchronizers and handshakes, so the SDC declares them asynchronous.
+
+The requirements give the delay outside the block at each port. The block keeps
+the rest of the period, less the setup uncertainty, for the path from the port
+to its first register or from its last register to the port. Inputs are
+registered near their ports and outputs come from registers. Only
+``nr_ready`` and ``eg_valid`` pass one AND gate with the core reset after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 26 14 24
+
+   * - Ports
+     - Edge
+     - Outside the block
+     - Period
+     - Inside the block
+   * - ``lte_*`` in
+     - west
+     - 355 ps, abutting
+     - 888.8 ps
+     - 506.8 ps
+   * - ``nr_*`` in and out
+     - west
+     - 445 ps, 0.4 mm away
+     - 888.8 ps
+     - 416.8 ps
+   * - ``eg_*`` in and out
+     - east
+     - 355 ps, abutting
+     - 888.8 ps
+     - 506.8 ps
+   * - ``sym_*`` in
+     - north
+     - 45% of the period, 400.0 ps
+     - 888.8 ps
+     - 461.8 ps
+   * - ``ahb_*`` in and out
+     - north
+     - 45% of the period, 1,125 ps
+     - 2,500 ps
+     - 1,300 ps
+
+The budgets are measured from a reference point inside the block, not from the
+clock port: each clock's port delays refer to the register clock pin nearest
+the mean clock arrival of that clock (``-reference_pin`` in the SDC), as found
+on the final layout. The chip therefore times the block's ports against the
+block's own clock arrival, and the hand-off SDC belongs to the layout that it
+was written for. On the layout of run signoff-11 the reference pins were a
+register of ``u_fft_pipe.u_dl256`` for ``core_clk`` and
+``u_regs.u_ahb.ahb_hreadyout`` for ``fab_clk``.
+
+The test ports are held static in the functional mode and are constrained at
+40% of the period there. In the shift mode every port has 4 ns outside the
+block (40% of 10 ns) and 5.925 ns inside. All ports are constrained with a
+BUFx2_ASAP7_75t_L driver and a 5 fF load. The block's sign-off checks these
+budgets and the skew at the port registers.
+
+Resets
+------
+
+Each domain has its own reset, and either can be applied alone. Neither needs
+the other to be in reset, in a given state or running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Requirement
+   * - ``core_rst_n``
+     - may be asserted and released at any time, with no relation to
+       ``core_clk``, and must stay low for at least three ``core_clk``
+       cycles. ``core_clk`` must run for the reset to take effect.
+   * - ``ahb_hresetn``
+     - must be generated synchronously to ``fab_clk`` and held low for at least
+       one ``fab_clk`` rising edge. The block has no synchronizer for it, so it
+       is timed as an AHB input.
+
+The core reset passes a two-flop synchronizer on assertion and on release.
+Counting from edge 1, the first ``core_clk`` edge that samples the new level
+(the first or second edge after the change):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Edge
+     - ``core_rst_n`` falls
+     - ``core_rst_n`` rises
+   * - 2
+     - the last edge at which an NR beat or an egress sample moves, then
+       ``nr_ready`` and ``eg_valid`` fall
+     -
+   * - 3
+     - the core enters reset
+     - the core leaves reset and both ports open
+   * - 4
+     - the core flip-flops take their reset values
+     - the core runs, and requests the committed configuration
+
+After the release the core ignores LTE samples and holds ``nr_ready`` low until
+the configuration has arrived, and then waits for a strobe with ``sym_frame``.
+The symbols in flight at the reset are lost uncounted, and egress resumes with
+``eg_first`` on the first antenna-symbol of a symbol that reached t0 after the
+reset. The register bus works normally throughout, and an access to a core
+register during the core reset gets ERROR.
+
+While ``ahb_hresetn`` is low the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` OKAY and takes no transfer. The register storage and the
+committed set return to their reset values and STATUS.BUS_RESET is set. The
+core keeps running on its last committed set with its counters, and a commit
+cut by the bus reset leaves it the whole old or the whole new set. The slave
+takes a transfer in the first cycle after the release. The interface
+specification, section Behaviour around resets, gives the full behaviour.
+
+Stream contracts
+----------------
+
+LTE ingress
+~~~~~~~~~~~
+
+The LTE stream has no backpressure. The deframer must send the antennas
+round-robin in ascending order, one sample of each antenna per turn and
+antenna 0 first in each symbol, at most one sample per cycle, with the normal
+cyclic prefix. Between one symbol's last useful sample and the next symbol's
+first useful sample at least 5,200 cycles must pass, and strobes must be at
+least 13,000 cycles apart. Under this contract no grid write is lost, and with
+NR on time and egress keeping up every antenna-symbol is sent at the constant
+latency, also when a slow symbol is followed by one at full rate. Outside it
+the output is not specified, and the counters report what the block saw (the
+interface specification, section LTE ingress).
+
+NR sections
+~~~~~~~~~~~
+
+The packet buffer must send one message per symbol, in symbol order, each
+header carrying the symbol's sequence number (14 x subframe + symbol), with
+sections in ascending antenna and PRB order. It may leave out the message of a
+symbol it has lost. A message that comes after its symbol has been sent is
+taken and discarded (NR_STALE counts one), and the following symbols keep their
+own messages, so a late or missing message never shifts later ones.
+
+Sections are on time when each beat is offered no later than the block asks
+for it. The message header and the sections of antenna 0 are needed from the
+start of the first inverse frame, at t0 + 4,099 cycles at four antennas, and the sections of
+each later antenna about 1,030 cycles after those of the antenna before, or
+1,150 cycles between antennas 1 and 2 (the specification, section Symbol
+schedule). The NR source must offer each antenna's sections by the start of
+its inverse frame to be sure they are used.
+
+A section that comes later delays the output until the frame's NR deadline.
+From then on its REs are replaced by zeros on that antenna only, and NR_LATE
+counts one. A frame without a header uses an all-zero map, so LTE owns every RE.
+The deadline keeps room for the later frames of the symbol, so the later
+antennas are still sent with their own REs and no frame is dropped. The
+deadline assumes the next symbol at the earliest time the stream contract
+allows, so it can come long before the next symbol actually arrives. At three
+antennas a frame from I1 on that reaches its deadline ends so late that output
+2 passes its start limit and is abandoned unsent, which bench run nr_late at
+three antennas shows in four symbols (run record bench-01). In the same run at
+four and five antennas late NR cost only the zeros.
+
+Egress
+~~~~~~
+
+Egress follows the valid and ready rule, and with ``eg_ready`` high an
+antenna-symbol goes out on 1,024 consecutive cycles. Holding ``eg_ready`` low
+delays every output still to be sent, in order. The transform never waits for
+egress, so a hold that lasts too long costs output, each antenna-symbol not
+sent in full counted in EGRESS_ABANDONED and every other one sent exactly. The
+interface specification, sections Egress framing and Holding egress, gives the
+rules, and these limits (estimates from the schedule):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 29 29
+
+   * - Antennas
+     - Hold in output 0 without a gap inside it
+     - Total hold without loss, 13,000-cycle strobes
+     - Total hold without loss, next symbol at full rate after a slow one
+   * - 3
+     - 128 cycles
+     - 5,670 cycles
+     - 450 cycles
+   * - 4
+     - 128 cycles
+     - 4,630 cycles
+     - 960 cycles
+   * - 5
+     - about 1,000 cycles
+     - 2,690 cycles
+     - 50 cycles
+
+A longer hold in output 0 leaves a gap of about 1,024 cycles inside it. A hold
+beyond the total loses outputs: one that moves an output's start past its
+start limit abandons that output unsent, usually one antenna-symbol, and one
+that keeps an output running into the next symbol's writes can cut it and
+the outputs behind it. The bench measured these outcomes in run backpressure
+(run record bench-01): holds within the limits lost nothing at three to five
+antennas, and at five antennas holds of 60 and 100 cycles in output 1 of a
+symbol followed at full rate each lost output 2 alone.
+
+Latency
+-------
+
+The gateway's LTE timing advance relies on the latency from a symbol's last
+LTE sample (t0) to the first egress sample of its antenna 0. It is constant
+when the deframer keeps the stream contract, the NR sections are on time and
+egress keeps up, and it is given by the specification, section Symbol
+schedule. The bench measures it in every symbol of every run with sections on
+time and egress never held, and requires one value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - ``ANTENNAS``
+     - Measured
+     - Bound
+     - Run
+   * - 3
+     - 5,174 cycles (4.60 us)
+     - 5,376 cycles (4.78 us)
+     - ``make bench-antennas`` (run record bench-01)
+   * - 4
+     - 6,198 cycles (5.51 us)
+     - 6,400 cycles (5.69 us)
+     - sign-off bench check (run record bench-01)
+   * - 5
+     - 7,222 cycles (6.42 us)
+     - 7,424 cycles (6.60 us)
+     - ``make bench-antennas`` (run record bench-01)
+
+The longest interval between the first samples of consecutive antenna-symbols
+was 1,150 cycles at three antennas (1,467 with the next symbol at full rate),
+1,156 at four and 2,060 at five, against the bound of 3,200. Only four antennas
+are laid out.
+
+Scan and test mode
+------------------
+
+All flip-flops but those of the reset and clock-domain synchronizers are on
+eight scan chains, stitched by location after placement. Chain 7 holds the
+``fab_clk`` flip-flops and chains 0 to 6 the ``core_clk`` flip-flops, balanced
+in length (1,482 flip-flops on chain 0 and 151 on chain 7 on the layout of run
+route-08). The macros are not on the chains, and their pins are held by wrapper
+registers that are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Use
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain input and output, chain 7 on ``fab_clk``. Each ``scan_out`` is
+       ANDed with ``scan_en``, so it reads 0 in functional mode.
+   * - ``scan_en``
+     - shift enable, and the test enable of every clock gate, so the gated
+       clocks run during shift
+   * - ``test_mode``
+     - selects ``core_rst_n`` itself in place of its synchronizer output, so
+       the core reset is controlled from the pin
+
+Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
+100 MHz. In functional operation both must be 0. The scan definitions give the
+order, clock and length of each chain.
+
+Hand-off views
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -35,15 +429,15 @@ Deliverables
      - Eight chains with their order, clock and length, and the settings of
        ``scan_en`` and ``test_mode``
    * - Measured latency
-     - The latency in ``core_clk`` cycles from bench run workload (see
-       `Latency`_)
+     - The latency in ``core_clk`` cycles at three, four and five antennas
+       (see `Latency`_)
 
 The fakeram Liberty has a typical view only, so the figures that rest on it,
 and the macro arcs of the block's own models, are estimates timed with a 10%
 derate.
 
-Hand-off views
-~~~~~~~~~~~~~~
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes the views into ``build/views/`` from the final layout in
 ``build/flow/``, which it builds first if needed, and reads them back. The
@@ -273,160 +667,3 @@ Not checked
 * The models' arcs were compared at the budget's conditions only.
 * The scan definitions are checked only by the netlist bench that shifts
   through every chain, which reads the same chain table.
-
-Pins
-----
-
-The pins follow the data flow from west to east, and the macros stand flush
-with the south edge, which has no pins.
-
-* West: LTE ingress (``lte_*``) and NR sections (``nr_*``), because the CPRI
-  deframer abuts the west edge and the packet buffer lies 0.4 mm to the west.
-* East: egress (``eg_*``), because the CPRI framer abuts the east edge.
-* North: the register bus (``ahb_*``), the symbol strobe (``sym_*``), the
-  clocks, the resets and the test ports, as the requirements place the bus
-  and the strobe there.
-
-The pin counts per edge are given in the specification, section Floorplan
-and clocking. ``sym_strobe`` and ``sym_frame`` enter on the north edge but
-qualify the LTE sample of the same ``core_clk`` cycle, so the chip must route
-them with the LTE stream's timing.
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Port
-     - Requirement
-   * - ``core_clk``
-     - 1,125 MHz (888.8 ps), with 27 ps setup and 8 ps hold uncertainty
-   * - ``fab_clk``
-     - 400 MHz (2.5 ns), asynchronous to ``core_clk`` with no phase relation
-       assumed, with 75 ps setup and 8 ps hold uncertainty
-   * - ``core_rst_n``
-     - may be asserted and released at any time and must stay low for at
-       least three ``core_clk`` cycles. ``core_clk`` must run for the reset to
-       take effect. ``nr_ready`` and ``eg_valid`` close two edges after the
-       assertion, and the core stays in reset for three edges after the
-       release (the interface specification, section Core reset).
-   * - ``ahb_hresetn``
-     - must be generated synchronously to ``fab_clk`` and held low for at least
-       one ``fab_clk`` rising edge. The block has no synchronizer for it, so it
-       is timed as an AHB input.
-   * - ``scan_en``, ``test_mode``
-     - held at 0 in functional operation. In scan shift both are 1 and both
-       clocks run at 100 MHz.
-
-Each clock has its own tree inside the block, from its port. Each port sits on
-``core_clk`` or ``fab_clk``, each supplied at the boundary by its own port, and
-the block divides no clock. The two clocks meet only in the block's
-synchronizers and handshakes, so the SDC declares them asynchronous.
-
-Port timing
------------
-
-The requirements give the delay outside the block at each port. The block keeps
-the rest of the period, less the setup uncertainty, for the path from the port
-to its first register or from its last register to the port. Inputs are
-registered near their ports and outputs come from registers. Only
-``nr_ready`` and ``eg_valid`` pass one AND gate with the core reset after it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 26 14 24
-
-   * - Ports
-     - Edge
-     - Outside the block
-     - Period
-     - Inside the block
-   * - ``lte_*`` in
-     - west
-     - 355 ps, abutting
-     - 888.8 ps
-     - 506.8 ps
-   * - ``nr_*`` in and out
-     - west
-     - 445 ps, 0.4 mm away
-     - 888.8 ps
-     - 416.8 ps
-   * - ``eg_*`` in and out
-     - east
-     - 355 ps, abutting
-     - 888.8 ps
-     - 506.8 ps
-   * - ``sym_*`` in
-     - north
-     - 45% of the period, 400.0 ps
-     - 888.8 ps
-     - 461.8 ps
-   * - ``ahb_*`` in and out
-     - north
-     - 45% of the period, 1,125 ps
-     - 2,500 ps
-     - 1,300 ps
-
-The test ports are held static in the functional mode and are constrained at
-40% of the period there. In the shift mode every port has 4 ns outside the
-block (40% of 10 ns) and 5.925 ns inside.
-All ports are constrained with a BUFx2_ASAP7_75t_L driver and a 5 fF load.
-The block's sign-off checks these budgets and the skew at the port registers.
-
-IR drop
--------
-
-Static IR drop is limited to 3% per rail. The drops of the chip's grid and the
-block's grid add, so the limit is divided between the two levels, as the
-requirements ask. The block takes 1.5% per rail, measured from its M8 and M9
-mesh with the chip's supply taken as ideal there, and the chip's grid down to
-the block's mesh keeps the other 1.5%. The block is signed off against the 3%
-limit and designed to its 1.5% share, with 1.5 mW assumed for each
-fakeram7_2048x39 and 0.6 mW for each other macro (9.9 mW per instance, 59.4 mW
-for the six). The block's grid is fed over its M9 pins, which stand at a
-10.8 um pitch for each rail. Its measured drop is 0.83% on VDD and 0.81% on VSS
-(run record signoff-09), inside its share.
-
-Latency
--------
-
-The gateway's LTE timing advance relies on the latency from a symbol's last
-LTE sample (t0) to the first egress sample of its antenna 0. It is constant
-when the deframer keeps the stream contract (the interface specification,
-section LTE ingress), the NR sections are on time and egress keeps up. The
-requirements bound it at 1,024 x (4 + 2) + 256 = 6,400 ``core_clk`` cycles,
-5.69 us. Bench run workload measures 6,198 cycles (5.51 us), the same for
-every symbol of the run, and the first samples of consecutive antenna-symbols
-come well within the bound of 3,200 cycles. The specification, section Symbol
-schedule, derives both.
-
-Sections are on time when each beat is offered no later than the block asks
-for it. The message header and the sections of antenna 0 are needed from the
-start of the first inverse frame, at t0 + 4,099 cycles, and the sections of
-each later antenna about 1,030 cycles after those of the antenna before, or
-1,150 cycles between antennas 1 and 2 at three and four antennas (the
-specification, section Symbol schedule). A section that comes later delays the
-output until the NR deadline, after which its REs are replaced by zeros on
-that antenna only and NR_LATE counts one. The deadline keeps room for the later
-antennas, which are still sent with their own REs. It assumes the next symbol
-at the earliest time the stream contract allows, so it can come long before the
-next symbol actually arrives. Egress backpressure delays the output, and a hold
-longer than the interface specification allows (section Egress framing)
-abandons outputs, each counted in EGRESS_ABANDONED.
-
-Each NR message names its symbol by its sequence number (14 x subframe +
-symbol), and the block applies it only to that symbol. The packet buffer must
-send a symbol's message with the symbol's own number, in symbol order, and may
-leave out the message of a symbol it has lost. A message that comes after its
-symbol has been sent is taken and discarded (NR_STALE counts one), and the
-following symbols keep their own messages, so a late or missing NR symbol
-never shifts later ones. The symbol whose message is missing still costs
-output: each of its inverse frames waits for the header until its NR deadline
-and is then sent with LTE alone, each counted in NR_LATE (bench run nr_late).
-
-A symbol sent at full rate right after a slow one (the next t0 9,295 cycles
-after t0) is sent in full, with the latency unchanged (bench run compressed).
-The previous memory roles lost I2 and I3 of the earlier symbol there. At the
-gateway's sample rate no frame is dropped.
