@@ -34,3 +34,6 @@ route-05,2026-12-21,dc42d81,detailed route and sign-off timing group,37.1,0.0,8.
 route-06,2026-12-21,243334a,detailed route and sign-off timing group,27.8,0.0,6.5 (FF),0,0,7634.0,56.0,45718
 route-07,2026-12-21,18c3473 + uncommitted flow,"detailed route and sign-off timing group, routed hold margin 8 ps",38.5,0.0,6.2 (FF),0,0,7687.0,56.1,46212
 route-08,2026-12-21,18c3473,detailed route and sign-off timing group,37.7,0.0,6.9 (FF),0,0,7686.0,56.1,46199
+synth-02-a3,2026-12-21,8dc4a09,synthesis (ANTENNAS=3),-24 (estimate),,,,,6461.0,,41015
+synth-02,2026-12-21,8dc4a09,synthesis (ANTENNAS=4),-25 (estimate),,,,,5968.0,,37775
+synth-02-a5,2026-12-21,8dc4a09,synthesis (ANTENNAS=5),-27 (estimate),,,,,6048.3,,38178
