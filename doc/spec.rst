@@ -1398,12 +1398,42 @@ The first synthesis came out well under this plan (run record synth-01):
 about 22,000 cells rather than 35,000. The block is built at 4, the value
 nearer 50,000 placed cells. The planned size is therefore corrected to about
 37,000 cells from synthesis and about 45,000 placed cells once the clock trees,
-hold buffers and repair are in. The grid-write queue (24 entries of 51 bits)
-later added about 3,800 cells. At the present RTL synthesis gives 40,380
-cells and the routed block holds 49,599 (run record signoff-09). The outline is
-sized from the synthesized netlist, so the core is smaller than the estimate
-in the outline table below: 201.744 by 242.190 um (48,860.4 um\ :sup:`2`), in
-a die of 206.064 by 246.510 um (run record signoff-09).
+hold buffers and repair are in.
+
+On RTL 6922878 synthesis gives these counts (runs synth-02, synth-02-a3 and
+synth-02-a5 in the runs table). Cells include the macros, and the slack is the
+synthesis estimate of the layout, before any repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 28 24
+
+   * - ``ANTENNAS``
+     - Cells
+     - Registers
+     - Standard-cell area (um\ :sup:`2`)
+     - Estimated slack (ps)
+   * - 3
+     - 41,015
+     - 11,605
+     - 6,461.0
+     - -24
+   * - 4
+     - 37,775
+     - 10,536
+     - 5,968.0
+     - -25
+   * - 5
+     - 38,178
+     - 10,703
+     - 6,048.3
+     - -27
+
+The three-antenna build is the largest, mostly because only it keeps the
+grid-write queue (24 entries of 51 bits). The four-antenna netlist is the one
+laid out. Once routed it holds 46,199 cells without macros, taps, fill and tie
+cells, and 7,686 um\ :sup:`2` of standard cells (run record route-08). The
+outline is sized from the synthesized netlist, as derived under `Outline`_.
 
 The macro inputs need hold buffers because the fakeram views are typical-only
 with a 50 ps input hold at every corner. At FF each of about 730 macro inputs
