@@ -175,9 +175,9 @@ registered near their ports and outputs come from registers. Only
      - 2,500 ps
      - 1,300 ps
 
-The budgets are measured from a reference point inside the block, not from the
-clock port: each clock's port delays refer to the register clock pin nearest
-the mean clock arrival of that clock (``-reference_pin`` in the SDC), as found
+The budgets are measured from a reference point inside the block rather than
+from the clock port. Each clock's port delays refer to the register clock pin
+nearest the mean clock arrival of that clock (``-reference_pin`` in the SDC), as found
 on the final layout. The chip therefore times the block's ports against the
 block's own clock arrival, and the hand-off SDC belongs to the layout that it
 was written for. On the layout of run signoff-11 the reference pins were a
@@ -193,8 +193,10 @@ budgets and the skew at the port registers.
 Resets
 ------
 
-Each domain has its own reset, and either can be applied alone. Neither needs
-the other to be in reset, in a given state or running.
+Each domain has its own reset, and either can be applied alone, in any state
+of the other. After a core reset the core takes no traffic until the fab side
+has answered its request for the committed set, so ``fab_clk`` must run by
+then.
 
 .. list-table::
    :header-rows: 1
