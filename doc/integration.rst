@@ -25,7 +25,7 @@ Outline and pins
      - Source
    * - die
      - 204.390 x 244.350 um (49,943 um\ :sup:`2`)
-     - run record route-08
+     - the LEF of the final layout
    * - core
      - 200.070 x 240.030 um, 2.16 um inside the die edge
      - run record route-08
@@ -69,17 +69,24 @@ none.
      - none
      - 0
      -
+   * - whole height
+     - M9
+     - VDD (18 straps), VSS (19 straps)
+     - 2
+     - the chip's grid, from above
 
-``sym_strobe`` and ``sym_frame`` enter on the north edge but qualify the LTE
-sample of the same ``core_clk`` cycle, so the chip must route them with the
-LTE stream's timing.
+The signal pins and the supply straps are those of the LEF of the final
+layout, which equals the layout of run route-08. ``sym_strobe`` and
+``sym_frame`` enter on the north edge but qualify the LTE sample of the same
+``core_clk`` cycle, so the chip must route them with the LTE stream's timing.
 
 Power
 -----
 
-The supply pins are VDD and VSS straps on M9 over the whole height of the
-block. The block's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of
-10.8 um for each rail, which carries no signal, and reaches the standard-cell
+The supply pins are 37 straps on M9, 1.6 um wide, alternating between VDD and
+VSS and running over the core height (y 2.151 to 242.199 um), at a pitch of
+10.8 um for each rail. They are the top of the block's grid, a mesh of such
+straps on M8 and M9 that carries no signal, and reaches the standard-cell
 rails through straps on M7, M6 and M5. Each macro joins it at its own M4
 supply pins. The chip's grid connects to the M9 pins from above.
 
@@ -180,9 +187,9 @@ from the clock port. Each clock's port delays refer to the register clock pin
 nearest the mean clock arrival of that clock (``-reference_pin`` in the SDC), as found
 on the final layout. The chip therefore times the block's ports against the
 block's own clock arrival, and the hand-off SDC belongs to the layout that it
-was written for. On the layout of run signoff-11 the reference pins were a
-register of ``u_fft_pipe.u_dl256`` for ``core_clk`` and
-``u_regs.u_ahb.ahb_hreadyout`` for ``fab_clk``.
+was written for. In the SDC of the final layout the reference pins are the
+clock pins of ``u_sequencer.u_output.write_data[11]`` for ``core_clk`` and of
+``u_regs.u_ahb.snapshot_value[0]`` for ``fab_clk``.
 
 The test ports are held static in the functional mode and are constrained at
 40% of the period there. In the shift mode every port has 4 ns outside the
