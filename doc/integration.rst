@@ -9,9 +9,10 @@ for each instance's 4 KB register window. The ports and registers are given in
 the interface specification, and the design in the specification.
 
 The block is laid out in the floorplan of the sample and grid memories (run
-record route-08). Figures that name run signoff-09 or signoff-11 were read on
-the layout before it (die 206.064 x 246.510 um) and have not yet been read on
-this one.
+record route-08). Run signoff-12 checked that layout and its hand-off views,
+and every check passed but the planted faults of the project's own checks,
+which passed when run again on their own. The figures below are from run
+signoff-12 unless another run is named.
 
 Outline and pins
 ----------------
@@ -107,14 +108,15 @@ for the six).
      - Value
      - Run
    * - static IR drop, VDD
-     - 0.83% (estimate)
-     - signoff-09, equal layout in signoff-11
+     - 1.006%, 7.04 mV (estimate)
+     - signoff-12
    * - static IR drop, VSS
-     - 0.81% (estimate)
-     - signoff-09, equal layout in signoff-11
-   * - power, bench run workload at TT
-     - 53.2 mW (estimate)
-     - signoff-09, equal layout in signoff-11
+     - 0.562%, 3.93 mV (estimate)
+     - signoff-12
+   * - power, bench run workload
+     - 48.66 mW, of which the macros 25.65 mW and the clock 4.75 mW
+       (estimate)
+     - signoff-12
 
 The IR and power figures rest on the fakeram Liberty and on the assumed macro
 power, so they are estimates.
@@ -195,7 +197,27 @@ The test ports are held static in the functional mode and are constrained at
 40% of the period there. In the shift mode every port has 4 ns outside the
 block (40% of 10 ns) and 5.925 ns inside. All ports are constrained with a
 BUFx2_ASAP7_75t_L driver and a 5 fF load. The block's sign-off checks these
-budgets and the skew at the port registers.
+budgets and the skew at the port registers. In run signoff-12 every budget was
+met at every corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - worst setup slack, functional mode, SS
+     - +37.7 ps
+   * - worst setup slack, shift mode, SS
+     - +675.8 ps
+   * - worst hold slack, both modes, FF
+     - +6.9 ps
+   * - worst setup and hold slack, TT
+     - +185.2 ps, +10.5 ps
+   * - skew at the port registers
+     - 13.0 ps
+   * - ``core_clk`` latency at SS
+     - 270 ps
 
 Resets
 ------
@@ -387,8 +409,8 @@ Scan and test mode
 All flip-flops but those of the reset and clock-domain synchronizers are on
 eight scan chains, stitched by location after placement. Chain 7 holds the
 ``fab_clk`` flip-flops and chains 0 to 6 the ``core_clk`` flip-flops, balanced
-in length (1,482 flip-flops on chain 0 and 151 on chain 7 on the layout of run
-route-08). The macros are not on the chains, and their pins are held by wrapper
+in length. On the final layout chains 0 to 6 hold 1,478 to 1,482 flip-flops
+each and chain 7 holds 151, 10,521 in all. The macros are not on the chains, and their pins are held by wrapper
 registers that are.
 
 .. list-table::
@@ -495,7 +517,7 @@ with both corners loaded the fast model takes the slow clock-to-output.
      - Output of ``make scandef`` on the final DEF
 
 The kit's extraction rules hold one process corner, so the two SPEF files
-carry the same resistance and capacitance. The 65 open outputs of the netlist
+carry the same resistance and capacitance. The 56 open outputs of the netlist
 (unused adder carries and macro data bits) have no wire and are not annotated.
 
 Constraints
@@ -517,9 +539,12 @@ SDC that the layout flow writes in two places:
 
 ``make sdc-check`` reads each mode at each corner in OpenSTA with the kit's
 Liberty, the netlist and that corner's SPEF. It fails on an SDC that reads a
-file or gives a warning, and on worst slack more than 0.5 ps away from the
+file or gives a warning, and on worst slack more than 1 ps away from the
 layout flow's own report of the same layout (``reports/5_2_eco.summary.rpt``).
-On the layout of run signoff-11 all eight figures agree:
+The flow times its four scenes in one session, which moves its worst setup
+slack at SS in the functional mode by 0.7 ps. Its own constraints timed one
+scene a session, as here, give the hand-off SDC's figure exactly (run record
+signoff-12). On the final layout:
 
 .. list-table::
    :header-rows: 1
@@ -533,32 +558,32 @@ On the layout of run signoff-11 all eight figures agree:
      - Hold, flow
    * - func
      - SS
-     - 29.66 ps
-     - 29.6 ps
-     - 20.81 ps
-     - 20.8 ps
+     - 32.21 ps
+     - 31.5 ps
+     - 13.93 ps
+     - 13.9 ps
    * - func
      - FF
-     - 252.70 ps
-     - 252.8 ps
-     - 6.88 ps
-     - 6.9 ps
+     - 263.17 ps
+     - 263.1 ps
+     - 9.24 ps
+     - 9.2 ps
    * - shift
      - SS
-     - 668.85 ps
-     - 668.8 ps
-     - 20.81 ps
-     - 20.8 ps
+     - 671.26 ps
+     - 671.3 ps
+     - 13.93 ps
+     - 13.9 ps
    * - shift
      - FF
-     - 772.72 ps
-     - 772.7 ps
-     - 6.88 ps
-     - 6.9 ps
+     - 773.43 ps
+     - 773.2 ps
+     - 9.24 ps
+     - 9.2 ps
 
 With the case value on ``scan_en``, the shift mode read 770.11 ps of setup
-and 29.44 ps of hold slack at SS in OpenSTA, because the registers behind
-clock gates were untimed.
+and 29.44 ps of hold slack at SS in OpenSTA on the layout of run signoff-11,
+because the registers behind clock gates were untimed.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -568,14 +593,14 @@ the chip's constraints must restore those that reach a port. No port path
 crosses between the clocks. ``make domain-check`` traces every port bit
 through the flat netlist, over every arc and ignoring case values, to the
 registers and macros behind it, and compares the clocks that reach them with
-the clock of the port's budget. On the layout of run signoff-11 every port bit
-meets registers of its own budget's clock alone. The exceptions between
+the clock of the port's budget. On the final layout every port bit meets
+registers of its own budget's clock alone. The exceptions between
 ``core_clk`` and ``fab_clk`` therefore apply only inside the block, and the
 chip needs none of them at the block's pins. The test controls ``scan_en`` and
 ``test_mode`` have budgets on both clocks and are static in functional
-operation. Of the 22 port bits with no clocked register behind them, 21 are
+operation. Of the 21 port bits with no clocked register behind them, 20 are
 unread inputs (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:16]``,
-``nr_data[59:58]``), and ``eg_antenna[2]`` is tied low.
+``nr_data[59]``), and ``eg_antenna[2]`` is tied low.
 
 One exception must be restored: ``core_rst_n`` is asynchronous and is bounded
 to 888.8 ps without clock latency and without a hold check. The chip must
@@ -588,9 +613,9 @@ plain setup check they are pessimistic by the block's ``core_clk`` latency.
 and the flat netlist with its SPEF, under the hand-off functional SDC with
 every port budget taken at the clock port and no driving cell. It compares the
 setup and hold slack of rising and falling data at every port bit but the
-clocks, 882 checks at each corner, and fails on a difference of more than
-0.5 ps. As the layout tool wrote them, the models differed in 42 checks at SS
-and 14 at FF. The differences over 1 ps on the layout of run signoff-11 were:
+clocks, 886 checks at each corner, and fails on a difference of more than
+0.5 ps. As the layout tool wrote them for the final layout, the models differed
+in 66 checks at SS and 56 at FF. The differences over 1 ps were:
 
 .. list-table::
    :header-rows: 1
@@ -600,26 +625,35 @@ and 14 at FF. The differences over 1 ps on the layout of run signoff-11 were:
      - Check
      - Model less flat, SS
      - Model less flat, FF
-   * - ``ahb_hrdata[0,1,4,5,7]``
-     - setup, rising
-     - -4.9 to -6.0 ps
-     - -2.6 to -3.3 ps
-   * - ``ahb_hrdata[2,3]``
+   * - ``ahb_hrdata[9:0]``
+     - setup
+     - -1.1 to -9.0 ps
+     - -4.0 to -4.9 ps (seven bits)
+   * - ``ahb_hrdata[2,3,6,8,9]``
      - hold
-     - -6.8 to -13.0 ps
-     - -3.7 to -7.3 ps
+     - -1.4 to -10.2 ps
+     - -1.8 to -4.3 ps (bits 2, 3 and 9)
+   * - ``ahb_haddr[4,6]``
+     - setup
+     - -1.1 to -9.8 ps
+     - -3.2 to -5.2 ps
+   * - ``ahb_hready``, ``ahb_hsel``, ``ahb_htrans[1]``
+     - setup
+     - -3.2 to -4.2 ps
+     - -1.9 to -2.3 ps
    * - ``core_rst_n``
      - setup
-     - +235.9 ps
-     - +143.1 ps
+     - +236.9 ps
+     - +141.9 ps
 
-The read data bits come from several registers, and the model pairs the latest
-clock of one with the latest data of another, which is pessimistic. At
+Each of these bus bits comes from or goes to several registers, and the model
+pairs the latest clock of one with the latest data of another, which is
+pessimistic. At
 ``core_rst_n`` the model credits the clock latency that the block's bound
 leaves out, which is optimistic. The other differences were within 1.0 ps.
 ``make views`` therefore sets every arc that differs by more than 0.5 ps to the
 flat netlist's timing, in two rounds, by a constant offset over its table.
-Afterwards all 882 checks agree within 0.5 ps at both corners. The offset is
+Afterwards all 886 checks agree within 0.5 ps at both corners. The offset is
 exact at the budget's conditions (ideal input edge, 5 fF load) and is carried
 unchanged to other slews and loads.
 
@@ -631,7 +665,7 @@ of ``make views`` (and alone in ``make lef-check``). It fails unless the
 outline equals the die, every pin shape equals the DEF's in layer and
 rectangle, each macro is covered on every routing layer that it uses, and
 every supply shape on M8 and M9 lies under an obstruction or a supply pin. On
-the layout of run signoff-11:
+the final layout it passed with:
 
 .. list-table::
    :header-rows: 1
@@ -648,14 +682,14 @@ the layout of run signoff-11:
    * - East edge, M4
      - 39 pin shapes (``eg_*``)
    * - Supply pins, M9
-     - 38 straps of VDD and VSS
+     - 37 straps, 18 of VDD and 19 of VSS
    * - Macros
      - 9, each covered on its layers
    * - Supply shapes
-     - 45 on M8 and 38 on M9, all covered
+     - 44 on M8 and 37 on M9, all covered
 
-The abstract with grown shapes, which ``write_abstract_lef`` writes by
-default, left M4 open over three delay-line macros (``u_dl64`` 3.01 um2,
+On the layout of run signoff-11 the abstract with grown shapes, which
+``write_abstract_lef`` writes by default, left M4 open over three delay-line macros (``u_dl64`` 3.01 um2,
 ``u_dl256`` 1.19 um2, ``u_dl128`` 0.72 um2), where a wire of the chip would
 short. The LEF is therefore written with every layer blocked.
 
