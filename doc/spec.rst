@@ -1431,8 +1431,8 @@ synthesis estimate of the layout, before any repair.
 
 The three-antenna build is the largest, mostly because only it keeps the
 grid-write queue (24 entries of 51 bits). The four-antenna netlist is the one
-laid out. Once routed it holds 46,199 cells without macros, taps, fill and tie
-cells, and 7,686 um\ :sup:`2` of standard cells (run record route-08). The
+laid out. The final layout holds 46,417 placed cells with 7,440.8 um\ :sup:`2`
+of cell area, as the sign-off command counts them (run record signoff-12). The
 outline is sized from the synthesized netlist, as derived under `Outline`_.
 
 The macro inputs need hold buffers because the fakeram views are typical-only
