@@ -35,3 +35,6 @@ route-06,2026-12-21,243334a,detailed route and sign-off timing group,27.8,0.0,6.
 route-07,2026-12-21,18c3473 + uncommitted flow,"detailed route and sign-off timing group, routed hold margin 8 ps",38.5,0.0,6.2 (FF),0,0,7687.0,56.1,46212
 route-08,2026-12-21,18c3473,detailed route and sign-off timing group,37.7,0.0,6.9 (FF),0,0,7686.0,56.1,46199
 signoff-12,2026-12-21,4efbcf5,whole sign-off with --record (FAIL: faults only; fixed at 5cebc2a),37.7,0.0,6.9 (FF),0,0,7440.8,56.07,46417
+synth-02-a3,2026-12-21,8dc4a09,synthesis (ANTENNAS=3),-24 (estimate),,,,,6461.0,,41015
+synth-02,2026-12-21,8dc4a09,synthesis (ANTENNAS=4),-25 (estimate),,,,,5968.0,,37775
+synth-02-a5,2026-12-21,8dc4a09,synthesis (ANTENNAS=5),-27 (estimate),,,,,6048.3,,38178
