@@ -461,6 +461,14 @@ position 212) and gives up at about t0 + 3,800 (estimate), even at the
 13,000-cycle spacing. The NR source must therefore offer each antenna's
 sections by the start of its inverse frame to be sure they are used.
 
+At three antennas a late frame can also cost output 2. When I1 or I2 reaches
+its deadline only after the next symbol's samples have brought the earliest
+next start down, output 2 completes about 1,000 cycles after the next forward
+start, past its start limit on P (36 cycles), and is abandoned unsent
+(EGRESS_ABANDONED counts one). Bench run nr_late at three antennas loses output
+2 so in four symbols. At four and five antennas the last outputs stand on
+memories that the next symbol writes later, and no output is lost this way.
+
 Errors
 ~~~~~~
 
