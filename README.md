@@ -58,8 +58,9 @@ Open, or not measured by anything here:
   antennas in the compressed case about 50 cycles of hold lose an antenna-symbol.
 - NR REs that trickle in with every wait under 12 cycles never start the deadline's reserve for
   the later frames, so such a frame can still run to the plain deadline and the later antennas of
-  its symbol be dropped. At three antennas a late last antenna loses output 2 (run nr_late at
-  three antennas, `late_lost_antenna_symbols` 4).
+  its symbol be dropped. At three antennas an I1 or I2 that reaches its NR deadline after the next
+  symbol's samples have started loses output 2 (run nr_late at three antennas,
+  `late_lost_antenna_symbols` 4; `doc/interface.rst`, section NR messages).
 - Four mutants survive above the bars; run bench-01 gives the answer to each.
 - The RTL-against-netlist check rests 120 of its 32,549 compare points on 20,000 random cycles
   rather than a proof (the transform's folded twiddle registers).
