@@ -53,7 +53,7 @@ Open, or not measured by anything here:
   floorplan script refuses five, whose channel between the memory groups would be 16.2 um.
 - Hold at FF has 6.9 ps against the 5.2 ps kept from the previous layout, at the grid memories'
   data inputs.
-- Egress holds have limits (`doc/interface.rst`, section Egress framing): a hold of more than
+- Egress holds have limits (`doc/interface.rst`, section Holding egress): a hold of more than
   128 cycles during output 0 leaves a gap of about one slot inside the antenna-symbol, and at five
   antennas in the compressed case about 50 cycles of hold lose an antenna-symbol.
 - NR REs that trickle in with every wait under 12 cycles never start the deadline's reserve for
