@@ -1364,8 +1364,9 @@ Planned size
    * - ``re_owner``
      - owner flags, merge, collision detection
      - 2,500
-   * - ``grid_bank``
-     - antenna memory wrappers and port arbitration
+   * - ``memory_bank``
+     - sample and grid memory wrappers, port arbitration, the grid-write queue
+       at three antennas
      - 2,500
    * - ``sequencer``
      - schedule, context, descriptors, flush, drop rule
@@ -1373,8 +1374,8 @@ Planned size
    * - ``fft_pipe``
      - ten stages, four twiddle multipliers, twiddle tables, delay lines
      - 35,000
-   * - ``reorder``
-     - reorder memory wrapper and egress
+   * - ``egress``
+     - completion records, egress reads and the output queue
      - 1,500
    * - ``regs``
      - AHB-Lite slave, storage, crossings, core counters
