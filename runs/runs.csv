@@ -39,3 +39,4 @@ synth-02-a3,2026-12-21,8dc4a09,synthesis (ANTENNAS=3),-24 (estimate),,,,,6461.0,
 synth-02,2026-12-21,8dc4a09,synthesis (ANTENNAS=4),-25 (estimate),,,,,5968.0,,37775
 synth-02-a5,2026-12-21,8dc4a09,synthesis (ANTENNAS=5),-27 (estimate),,,,,6048.3,,38178
 signoff-13,2026-12-21,ab236f9,make signoff from a fresh clone: SIGNOFF PASS and every own check,37.7,0.0,6.9 (FF),0,0,7440.8,56.07,46417
+release-1.0,2026-12-21,ab236f9,signoff run --release on the build of signoff-13: SIGNOFF PASS,37.7,0.0,6.9 (FF),0,0,7440.8,56.07,46417

@@ -31,13 +31,13 @@ strip above them.
 starting utilization is die 204.39 by 244.35 um (49,942.7 um²), core 200.07 by 240.03 um
 (48,022.8 um², 53.00% measured by `scripts/utilization.tcl`).
 
-Run signoff-12, the whole sign-off of this design's layout, passed 29 checks, among them every
-timing, layout, power, IR, DRC, LVS, bench, coverage, mutant and equivalence check, and failed only
-the faults of the project's own checks, whose copies lacked built files. With each fault naming
-the files it reads, `signoff run --only faults` passed 6 of 6. Every project check passed on that
-layout. The release runs, `make signoff` from a fresh clone of the release commit and
-`signoff run signoff/dssm.toml --release` on it, are recorded in `runs/` as signoff-13 and
-release-1.0; until they are, this commit is not claimed as signed off from a clean checkout.
+**Signed off: SIGNOFF PASS.** `make signoff` from a fresh clone of the release commit ab236f9
+(tag `v1.0`), with an empty HOME and the lock beside it, rebuilt every stage, gave SIGNOFF PASS
+with all 31 checks (the record, the committed views and the planted faults included) and passed
+every one of the project's own checks, in 35 minutes (run signoff-13). Its netlist and layout
+equal those of run signoff-12 byte for byte. `signoff run signoff/dssm.toml --release` on that
+build passed every release bar (run release-1.0). Later commits change only documents and run
+records.
 
 `signoff/pending` is empty. The earlier open requirements are met: bench run compressed sends
 every antenna-symbol at a constant latency, and `ANTENNAS` of 3, 4 and 5 build and pass the bench
@@ -70,6 +70,7 @@ Open, or not measured by anything here:
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/runs.csv` and `runs/*.rst`.
+Runs signoff-13 and release-1.0, on the release commit, gave every signoff-12 figure again.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
