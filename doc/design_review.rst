@@ -324,7 +324,7 @@ revision 2 and the specification.
      - At five antennas in the compressed case with sections on time, the
        start rule's margin of 64 let I4 start at most 12 cycles after its
        planned start. The NR restart of 6 idle cycles at each boundary between
-       inverse frames cost the read issue 16 cycles before I4, and I4 was
+       inverse frames delayed the read requests by 16 cycles before I4, and I4 was
        dropped.
      - high
      - The margin is ``K`` = 24, derived from the RTL (read issue to merge

@@ -594,7 +594,7 @@ Schedule constants
      - cycles that the ``E`` counter counts down ahead of the next symbol's
        first useful sample
 
-The derivations of ``K``, ``D`` and the lead follow below. The start limit of
+The derivations of ``K``, ``D`` and the counter's lead follow below. The start limit of
 egress is given in the interface specification, section Egress framing.
 
 Budgets
@@ -762,13 +762,13 @@ leaves at least 5,200 cycles between t0 and the next symbol's first useful
 sample. ``E`` never decreases.
 
 The sequencer keeps ``E`` less the present cycle in a counter. At t0 it is
-loaded with 1024 ``A`` + 5,199 and counts down by one per cycle, the lead,
+loaded with 1024 ``A`` + 5,199 and counts down by one per cycle, its lead,
 until the next symbol's first useful sample is written. That write sets it to
-1024 ``A`` - 1, and each later useful sample takes off one more. If the lead
+1024 ``A`` - 1, and each later useful sample takes off one more. If that lead
 runs out first, the counter holds 1024 ``A`` and falls by one for each useful
 sample written, and a strobe reloads 1024 ``A``, because the next t0 needs only
 the useful samples after it. A write reaches the counter 3 cycles after its
-sample was at the port, which ``s`` accounts for. The lead is needed because
+sample was at the port, which ``s`` accounts for. This lead is needed because
 the NR deadline of I0 keeps room for the later frames, up to 5,191 cycles at
 five antennas, which is more than 1024 ``A``.
 
