@@ -8,7 +8,10 @@ design. DR23 to DR27 come from the review of revision 2 of the plan, which
 changes the roles of the 2048-word memories. DR28 to DR33 come from a review of
 the specification's details, worked through cycle by cycle by a reviewer who
 had no part in them, against the requirements, the plan, the review of
-revision 2 and the specification.
+revision 2 and the specification. DR34 is the fault of release 1.0 that release
+1.1 mends by an ECO, and the later rows come from a review of that change,
+worked through cycle by cycle by a reviewer who had no part in it, against the
+requirements, the specification and the change.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +391,23 @@ revision 2 and the specification.
      - low
      - The specification states the bound, and ``R`` is 40 as built.
      - ``make bench-antennas`` at three antennas (GRID_WRITES_LOST 0 in every
-       run). No run fills the queue, because grid 2's writes now end before
-       the next ingress unless the NR REs of I0 trickle in, and no run checks
-       the queue's peak.
+       run). No run fills the queue, because grid 2's writes end before the
+       next ingress (in release 1.0 unless the NR REs of I0 trickled in), and
+       no run checks the queue's peak.
+   * - DR34
+     - NR REs of one frame arrive with every wait for them shorter than 12
+       cycles, slowly enough to pass the reserve of the later frames, and the
+       next symbol is sent at full rate from t0 + 5,200 (budget 6). Release
+       1.0 applied the second form of the NR deadline only after 12 waiting
+       cycles in a row, so the frame was held to the first form alone, and the
+       later frames of its symbol could not start and were dropped
+       (INVERSE_DROPS) although the stream kept every contract.
+     - high
+     - The wait count takes every cycle that the frame waits for REs since it
+       started, and the second form applies in each waiting cycle once the
+       count reaches 8, which is ``G``. A frame below the count waits no
+       longer than the allowance that the earlier frames reserved for it, and
+       REs on time, which wait only for the NR restart, are never cut
+       (release 1.1, an ECO on the layout of release 1.0).
+     - bench run nr_trickle at three, four and five antennas, which fails on
+       the RTL of release 1.0

@@ -448,9 +448,10 @@ section Symbol schedule) takes its remaining NR REs as zero, and NR_LATE
 counts one for the frame. If no header has been taken by then, the frame uses
 an all-zero map, so that LTE owns every RE. The deadline keeps room for the
 later frames of the symbol, so late REs cost zeros on the late antenna only.
-Every later antenna still runs with its own REs, and none is dropped, unless
-the late REs trickle in without ever keeping the frame waiting for 12 cycles
-(see INVERSE_DROPS under `Registers`_). Without a message header every antenna
+Every later antenna still runs with its own REs, and none is dropped, however
+the late REs are spread in time. REs on time are never cut by it. Release 1.0
+dropped later antennas when the late REs trickled in without ever keeping the
+frame waiting for 12 cycles in a row. Without a message header every antenna
 of the symbol waits to its own deadline and counts one in NR_LATE.
 
 The deadline follows the earliest next start, which assumes the next symbol's
@@ -767,8 +768,7 @@ back the storage, not the set that the core uses.
      - 0
      - [31:0] inverse frames dropped by the start rule, each an
        antenna-symbol never sent, which only a breach of the stream contract
-       or NR REs that trickle in can cause (the specification, section Symbol
-       schedule)
+       can cause (the specification, section Symbol schedule)
    * - 0x05C
      - STROBE_ERRORS
      - RO, core

@@ -585,10 +585,10 @@ Schedule constants
      - 8
      - boundary allowance of each later frame in the NR deadline, the NR
        restart and 2
-   * - wait limit
-     - 12
-     - cycles in a row that a frame waits for REs before its NR deadline
-       keeps room for the later frames
+   * - wait count
+     - 8
+     - cycles in all that a frame waits for REs before its NR deadline keeps
+       room for the later frames, equal to ``G``
    * - lead
      - 5,199
      - cycles that the ``E`` counter counts down ahead of the next symbol's
@@ -742,11 +742,10 @@ Budgets
    before the next symbol's first useful sample at t0 + 5,200 at the earliest.
    When I0 waits for NR REs, F2's last results leave only as I0's samples push
    them. I0's NR deadline, with the reserve of I1 and I2, ends I0 by about
-   t0 + 5,020, so the write-back still ends before t0 + 5,200. Only REs that
-   trickle in without a wait of 12 cycles hold I0 to the plain deadline (see
-   `NR deadline`_) and let the write-back run into the next ingress. Those
-   grid writes then wait in the grid-write queue (see `Memories`_), and none is
-   lost.
+   t0 + 5,020 (estimate) however its waits are spread, so the write-back still
+   ends before t0 + 5,200. Grid writes that meet the next ingress all the same
+   (only outside the stream contract) wait in the grid-write queue (see
+   `Memories`_).
 
 Earliest next start
 ~~~~~~~~~~~~~~~~~~~
@@ -769,7 +768,7 @@ runs out first, the counter holds 1024 ``A`` and falls by one for each useful
 sample written, and a strobe reloads 1024 ``A``, because the next t0 needs only
 the useful samples after it. A write reaches the counter 3 cycles after its
 sample was at the port, which ``s`` accounts for. This lead is needed because
-the NR deadline of I0 keeps room for the later frames, up to 5,191 cycles at
+the NR deadline of I0 keeps room for the later frames, up to 5,187 cycles at
 five antennas, which is more than 1024 ``A``.
 
 Start rule
@@ -822,28 +821,40 @@ and 0 at four and five, the frame stops waiting when
 
 ``now + remaining + B_r + K + s >= E``
 
-or, while it has been waiting for REs for 12 cycles or more in a row, when
+or, in a cycle in which it waits for REs once it has waited 8 cycles in all
+since it started, when
 
-``now + remaining + B_r + K + s + 12 + (A - 1 - a) (1024 + B + G) + D_a >= E``
+``now + remaining + B_r + K + s + 8 + (A - 1 - a) (1024 + B + G) + D_a >= E``
 
 with ``D_a`` = ``D`` for frames 0 and 1 and 0 for the later ones. From then
 on the remaining NR REs of the frame are taken as 0, and NR_LATE counts one for
 the frame. The frame therefore always ends before the next forward frames.
 
 The second form keeps room for every later frame of the symbol (the review
-table, DR28). Late REs therefore cost zeros on their own antenna only, and the
-later antennas still start and run with their own REs. It applies only after
-a wait longer than the NR restart, so that REs on time are never cut by it when
-an early next symbol brings ``E`` close to the reserve, and the 12 cycles of
-that wait are added to it.
+table, DR28 and DR34). Late REs therefore cost zeros on their own antenna only,
+and the later antennas still start and run with their own REs, however the late
+REs are spread in time. The second form rests on two counts.
+
+* A frame whose REs are on time waits only for the NR restart, 6 cycles, or not
+  at all (I0). It never reaches the wait count, so the second form never cuts
+  it, even when an early next symbol brings ``E`` close to the reserve.
+* A frame that waits fewer than 8 cycles in all uses no more than the
+  allowance ``G`` that the earlier frames reserved for it. A frame that reaches
+  the count is cut by the second form once its room for the later frames is
+  down to 8 cycles, the cycles that it may have waited before the count was
+  reached. Either way each later frame finds at least its reserve.
+
+Under the stream contract the room that the second form measures is at least
+20 cycles at the start of I0 (five antennas in the case of budget 6), and it
+shrinks only in cycles in which a frame waits for REs. Release 1.0 counted
+only waits in a row and applied the second form after 12 of them, so REs that
+trickled in with every wait shorter than that held a frame only to the first
+form, and the later frames of its symbol could be dropped (the review table,
+DR34).
 
 Because ``E`` assumes the next symbol's first useful sample at t0 + 5,200
 until it has been written, the deadline can come long before the next symbol
 (the interface specification, section Flow control, gives an example).
-
-A frame whose REs keep arriving, but never after a wait of 12 cycles, is held
-only to the first form. It can then end so late that the later frames may not
-start, and they are dropped (INVERSE_DROPS).
 
 Stream contract
 ~~~~~~~~~~~~~~~
