@@ -281,6 +281,7 @@ SCAN_DIR ?= $(FLOW_DIR)
 CELL_MODEL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
+BENCH_LIST ?= tb/dssm_tb.f
 BENCH_FILES := model/dssm_model_pkg.sv tb/dssm_bench_pkg.sv tb/dssm_plan_pkg.sv tb/dssm_tb.sv
 
 .PHONY: scandef scan-check scan-check-fault reset-x-check reset-x-check-fault idle-power idle-power-fault nv-inputs floorplan-check fault-netlist
@@ -393,13 +394,13 @@ TEST ?= workload
 SEED ?= 1
 sim:
 	@mkdir -p $(BUILD)/sim
-	$(call rtl_sim,tb/dssm_tb.f,dssm_tb,$(SEED),+test=$(TEST) +period_ns=0.8888) > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; \
+	$(call rtl_sim,$(BENCH_LIST),dssm_tb,$(SEED),+test=$(TEST) +period_ns=0.8888) > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; \
 		grep -E "^FIGURE|BENCH" $(BUILD)/sim/$(TEST).log; exit $$status
 
 # The bench at three and five antennas, outside the sign-off runs. Every run must pass, and the runs
 # of one count must give one latency. Run contract_breach is timed for four antennas and stays out.
 BENCH_ANTENNA_COUNTS := 3 5
-BENCH_ANTENNA_RUNS := workload config_change collisions compressed backpressure core_reset bus_reset strobe_errors \
+BENCH_ANTENNA_RUNS ?= workload config_change collisions compressed backpressure core_reset bus_reset strobe_errors \
 	full_scale nr_late random
 .PHONY: bench-antennas
 bench-antennas:
@@ -407,7 +408,7 @@ bench-antennas:
 	@status=0; for count in $(BENCH_ANTENNA_COUNTS); do \
 		for run in $(BENCH_ANTENNA_RUNS); do \
 			log=$(BUILD)/antennas/$$count-$$run.log; \
-			$(call rtl_sim_define,tb/dssm_tb.f,dssm_tb,$(SEED),BENCH_ANTENNAS=$$count,+test=$$run +period_ns=0.8888) > $$log 2>&1 \
+			$(call rtl_sim_define,$(BENCH_LIST),dssm_tb,$(SEED),BENCH_ANTENNAS=$$count,+test=$$run +period_ns=0.8888) > $$log 2>&1 \
 				&& grep -q '^BENCH PASS' $$log || { status=1; echo "FAIL: $$run at $$count antennas"; grep -m 3 -i 'error' $$log; }; \
 			echo "$$count antennas, $$run: $$(grep '^FIGURE' $$log | grep -v ' cycles ' | cut -d' ' -f2- | paste -sd' ' -)"; \
 		done; \
@@ -424,3 +425,5 @@ lint-antennas:
 	@if $(call rtl_elaborate,6) > $(BUILD)/lint/antennas_6.log 2>&1; then echo "ANTENNAS=6 elaborated"; exit 1; fi
 	@grep -h "ANTENNAS must be" $(BUILD)/lint/antennas_6.log
 	@echo "ANTENNAS=3, 4 and 5 accepted, ANTENNAS=6 refused"
+
+include eco/eco.mk

@@ -1,0 +1,39 @@
+# Release 1.1: the NR deadline change as an ECO on the routed layout of release 1.0.
+# The patches in eco/ are applied to a copy of the sources, which is synthesized and
+# simulated in a build folder of its own. Release 1.0 still builds from rtl/ and tb/.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" BENCH_LIST=$(ECO_SRC)/dssm_tb.f
+
+.PHONY: eco-src eco-synth eco-sim eco-bench-antennas eco-trickle-v1.0
+
+# a fresh copy on every call; the stages that read it compare content, not dates
+eco-src:
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl tb model $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	@sed 's|^|$(ECO_SRC)/|' $(ECO_SRC).new/tb/dssm_tb.f > $(ECO_SRC).new/dssm_tb.f
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	@echo "$(ECO_SRC): $(ECO_PATCHES) applied"
+
+eco-synth: eco-src
+	+$(ECO_MAKE) synth
+
+# one bench run on the patched RTL: make eco-sim TEST=nr_trickle
+eco-sim: eco-src
+	+$(ECO_MAKE) sim
+
+# the patched bench at three and five antennas, with run nr_trickle added
+eco-bench-antennas: eco-src
+	+$(ECO_MAKE) bench-antennas BENCH_ANTENNA_RUNS="$(BENCH_ANTENNA_RUNS) nr_trickle"
+
+# Run nr_trickle on the RTL of release 1.0 with the patched bench. It must fail there,
+# since release 1.0 drops the later frames of a symbol whose NR REs trickle in.
+eco-trickle-v1.0:
+	+$(MAKE) --no-print-directory eco-src ECO_DIR=$(BUILD)/eco-v1.0 ECO_PATCHES=eco/bench.patch
+	@if $(MAKE) --no-print-directory BUILD=$(BUILD)/eco-v1.0 RTL="$(patsubst rtl/%,$(BUILD)/eco-v1.0/src/rtl/%,$(RTL))" \
+		BENCH_LIST=$(BUILD)/eco-v1.0/src/dssm_tb.f sim TEST=nr_trickle; then \
+		echo "FAIL: nr_trickle passed on the RTL of release 1.0"; exit 1; \
+	else echo "nr_trickle failed on the RTL of release 1.0, as it must"; fi
