@@ -844,13 +844,16 @@ REs are spread in time. The second form rests on two counts.
   down to 8 cycles, the cycles that it may have waited before the count was
   reached. Either way each later frame finds at least its reserve.
 
-Under the stream contract the room that the second form measures is at least
-20 cycles at the start of I0 (five antennas in the case of budget 6), and it
-shrinks only in cycles in which a frame waits for REs. Release 1.0 counted
-only waits in a row and applied the second form after 12 of them, so REs that
-trickled in with every wait shorter than that held a frame only to the first
-form, and the later frames of its symbol could be dropped (the review table,
-DR34).
+Under the stream contract the room that the second form measures, beyond its
+8 cycles, is at least 8 cycles when I0's budget is loaded (five antennas in the
+case of budget 6, measured in bench run compressed with a display of each
+budget load added to a copy of the RTL), grows by 2 at each frame boundary
+with REs on time, and shrinks only in cycles in which a frame waits for REs.
+
+Release 1.0 counted only waits in a row and applied the second form after 12
+of them, so REs that trickled in with every wait shorter than that held a frame
+only to the first form, and the later frames of its symbol could be dropped
+(the review table, DR34).
 
 Because ``E`` assumes the next symbol's first useful sample at t0 + 5,200
 until it has been written, the deadline can come long before the next symbol
