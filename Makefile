@@ -245,7 +245,7 @@ ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
-ci: bench bench-antennas ci-flow
+ci: bench bench-antennas ci-flow eco-ci
 
 # each check must fail on a deliberately wrong input or bar
 expect_failure = if $(1) > $(BUILD)/check-faults.log 2>&1; then echo "$(2) passed a bad input"; exit 1; else echo "$(2) failed as expected: $$(grep FAIL: $(BUILD)/check-faults.log | head -1)"; fi
@@ -395,7 +395,7 @@ SEED ?= 1
 sim:
 	@mkdir -p $(BUILD)/sim
 	$(call rtl_sim,$(BENCH_LIST),dssm_tb,$(SEED),+test=$(TEST) +period_ns=0.8888) > $(BUILD)/sim/$(TEST).log 2>&1; status=$$?; \
-		grep -E "^FIGURE|BENCH" $(BUILD)/sim/$(TEST).log; exit $$status
+		grep -E "^FIGURE|BENCH" $(BUILD)/sim/$(TEST).log; [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BUILD)/sim/$(TEST).log
 
 # The bench at three and five antennas, outside the sign-off runs. Every run must pass, and the runs
 # of one count must give one latency. Run contract_breach is timed for four antennas and stays out.

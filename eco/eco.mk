@@ -7,7 +7,7 @@ ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" BENCH_LIST=$(ECO_SRC)/dssm_tb.f
 
-.PHONY: eco-src eco-synth eco-sim eco-bench-antennas eco-trickle-v1.0
+.PHONY: eco-src eco-synth eco-sim eco-sim-run eco-bench-antennas eco-trickle-v1.0
 
 # a fresh copy on every call; the stages that read it compare content, not dates
 eco-src:
@@ -21,8 +21,13 @@ eco-src:
 eco-synth: eco-src
 	+$(ECO_MAKE) synth
 
-# one bench run on the patched RTL: make eco-sim TEST=nr_trickle
+# one bench run on the patched RTL: make eco-sim TEST=nr_trickle. eco-sim-run takes the copy
+# as it stands, which a planted fault can change.
 eco-sim: eco-src
+	+$(ECO_MAKE) sim
+
+eco-sim-run:
+	@test -f $(ECO_SRC)/dssm_tb.f || { echo "FAIL: no copy of the sources in $(ECO_SRC)"; exit 1; }
 	+$(ECO_MAKE) sim
 
 # the patched bench at three and five antennas, with run nr_trickle added
@@ -37,3 +42,11 @@ eco-trickle-v1.0:
 		BENCH_LIST=$(BUILD)/eco-v1.0/src/dssm_tb.f sim TEST=nr_trickle; then \
 		echo "FAIL: nr_trickle passed on the RTL of release 1.0"; exit 1; \
 	else echo "nr_trickle failed on the RTL of release 1.0, as it must"; fi
+
+# CI on the patched copy: the sign-off command's function checks under the configuration of
+# release 1.1, the bench at three and five antennas, and nr_trickle failing on release 1.0
+.PHONY: eco-ci eco-bench
+eco-bench: eco-src
+	$(SIGNOFF) run signoff/$(TOP)_nr_trickle.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff-bench
+
+eco-ci: eco-bench eco-bench-antennas eco-trickle-v1.0

@@ -128,5 +128,5 @@ plusargs = ["+test=nr_trickle"]
 [[fault]]
 name = "release_1_0_rtl"
 build = "make eco-src ECO_PATCHES=eco/bench.patch"
-command = "make eco-sim TEST=nr_trickle THREADS=4"
+command = "make eco-sim-run TEST=nr_trickle THREADS=4"
 says = "BENCH FAIL"
