@@ -404,10 +404,70 @@ requirements, the specification and the change.
        (INVERSE_DROPS) although the stream kept every contract.
      - high
      - The wait count takes every cycle that the frame waits for REs since it
-       started, and the second form applies in each waiting cycle once the
-       count reaches 8, which is ``G``. A frame below the count waits no
-       longer than the allowance that the earlier frames reserved for it, and
-       REs on time, which wait only for the NR restart, are never cut
+       started, and the second form applies in each waiting cycle after 7 of
+       them (DR37). A frame below the count goes no longer without a merge
+       input than the allowance ``G`` that the earlier frames reserved for it,
+       and REs on time, which wait only for the NR restart, are never cut
        (release 1.1, an ECO on the layout of release 1.0).
      - bench run nr_trickle at three, four and five antennas, which fails on
        the RTL of release 1.0
+   * - DR35
+     - Three antennas, next symbol at full rate from t0 + 5,200, every
+       section on time but antenna 0's first data beat, held until
+       t0 + 3,800. I0 waits 480 cycles and reaches no deadline, I2 ends at
+       t0 + 7,266, and output 2 completes past its start limit on P and is
+       abandoned unsent. A trickle in I0 with one wait every 2 positions does
+       the same with 511 waits. The change's documents said that late REs
+       cost zeros on their own antenna only, however spread, and the
+       interface gave the loss of output 2 only for a late I1 or I2.
+       Release 1.0 loses output 2 in the same cases.
+     - medium
+     - No change of the design. A reserve term for output 2 would cut I0
+       after 8 waits at any spacing, because I0 runs inside the earliest-start
+       counter's lead. The specification (NR deadline) and the interface
+       specification (Flow control) state the loss and its condition: I2
+       ending later than about ``E`` - 1,030, from NR waits of I0 and I1 of
+       about 470 cycles in all with the next symbol at full rate.
+     - nr_late at three antennas (late I1 and I2, four outputs abandoned)
+   * - DR36
+     - The run that DR34 names did not exist (the bench patch was empty), and
+       the target that must see it fail on release 1.0 passed on any failure,
+       an unknown run or a compile error included.
+     - medium
+     - The bench patch holds run nr_trickle, and ``make eco-trickle-v1.0``
+       passes only when the run fails with antenna-symbols dropped.
+     - ``make eco-trickle-v1.0`` in CI, and the planted fault that puts back
+       the RTL of release 1.0 under the configuration of release 1.1
+   * - DR37
+     - A first form of the change armed the second form of the NR deadline
+       after 8 waits, and the cut came in a ninth waiting cycle, so a frame
+       cut by it went 9 cycles without a merge input against its allowance
+       ``G`` = 8. At five antennas in the case of budget 6, with I0 to I3 each
+       trickling to a cut, the room at each later load fell by one (12, 7, 6,
+       5, 4), and I4 kept only 6 of ``K``'s 8 cycles of allowance.
+     - low
+     - The second form is armed after 7 waits and keeps its 8 cycles, so a
+       cut frame goes exactly ``G`` cycles without a merge input. A frame on
+       time waits 6 cycles at most and is still never armed.
+     - bench run nr_trickle
+   * - DR38
+     - The specification gave the reserve's room at I0 as at least 20 cycles,
+       shrinking only in waiting cycles, but I0's first read result takes 4
+       of them, and the ``D`` flush samples and I2's ingress bubbles at three
+       antennas take more.
+     - low
+     - The specification gives 20 at the load and 16 at the first read
+       result, and names the terms ``D_a`` and ``B_r`` that give back the
+       other cycles.
+     - no run; figures from a display of the budget in a copy of the RTL
+   * - DR39
+     - "REs on time" was not defined. With one section per PRB and
+       ``nr_valid`` offered in a random 70% of cycles, frames waited 8 cycles
+       in all though no section was late, and at 50% every frame was cut.
+     - low
+     - The interface specification (Flow control) defines sections on time:
+       the frame's beats back to back from the start of its inverse frame,
+       and the next antenna's first section header or the message's end
+       before the frame ends its last section.
+     - no bench run; in the review's case with 50 one-PRB sections per
+       antenna and ``nr_valid`` high, every frame waited 6 cycles or none

@@ -447,9 +447,10 @@ An inverse frame that waits for NR past its deadline (the specification,
 section Symbol schedule) takes its remaining NR REs as zero, and NR_LATE
 counts one for the frame. If no header has been taken by then, the frame uses
 an all-zero map, so that LTE owns every RE. The deadline keeps room for the
-later frames of the symbol, so late REs cost zeros on the late antenna only.
+later frames of the symbol, so late REs cost zeros on the late antenna.
 Every later antenna still runs with its own REs, and none is dropped, however
-the late REs are spread in time. REs on time are never cut by it. Release 1.0
+the late REs are spread in time. REs on time are never cut by it. At three
+antennas late REs can also cost output 2 (see below). Release 1.0
 dropped later antennas when the late REs trickled in without ever keeping the
 frame waiting for 12 cycles in a row. Without a message header every antenna
 of the symbol waits to its own deadline and counts one in NR_LATE.
@@ -462,12 +463,22 @@ position 212) and gives up at about t0 + 3,800 (estimate), even at the
 13,000-cycle spacing. The NR source must therefore offer each antenna's
 sections by the start of its inverse frame to be sure they are used.
 
-At three antennas a late frame can also cost output 2. When I1 or I2 reaches
-its deadline only after the next symbol's samples have brought the earliest
-next start down, output 2 completes about 1,000 cycles after the next forward
-start, past its start limit on P (36 cycles), and is abandoned unsent
-(EGRESS_ABANDONED counts one). Bench run nr_late at three antennas loses output
-2 so in four symbols. At four and five antennas the last outputs stand on
+Sections are on time when the source offers the frame's beats back to back
+from the start of its inverse frame, with ``nr_valid`` high, and offers the next
+antenna's first section header, or the message's end, before the frame reaches
+the end of its last section. A frame then waits only for the 6 cycles of the NR
+restart at its start, or not at all, and its REs are never cut. A source that
+offers beats in only some cycles can keep a frame waiting longer, and if the
+waits pass the frame's reserve its REs are cut.
+
+At three antennas a late frame can also cost output 2. When the next symbol
+comes at full rate from t0 + 5,200 and NR waits of I0 and I1, about 470 cycles
+in all, or a late I2, make I2 end later than about 1,030 cycles before the
+earliest next start, output 2 completes past its start limit on P (36 cycles
+after the next forward start) and is abandoned unsent (EGRESS_ABANDONED counts
+one). This holds whether or not a deadline is reached, and at the 13,000-cycle
+spacing the same waits lose nothing. Bench run nr_late at three antennas loses
+output 2 so in four symbols. At four and five antennas the last outputs stand on
 memories that the next symbol writes later, and no output is lost this way.
 
 Errors

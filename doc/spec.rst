@@ -586,9 +586,9 @@ Schedule constants
      - boundary allowance of each later frame in the NR deadline, the NR
        restart and 2
    * - wait count
-     - 8
+     - 7
      - cycles in all that a frame waits for REs before its NR deadline keeps
-       room for the later frames, equal to ``G``
+       room for the later frames, ``G`` - 1
    * - lead
      - 5,199
      - cycles that the ``E`` counter counts down ahead of the next symbol's
@@ -821,7 +821,7 @@ and 0 at four and five, the frame stops waiting when
 
 ``now + remaining + B_r + K + s >= E``
 
-or, in a cycle in which it waits for REs once it has waited 8 cycles in all
+or, in a cycle in which it waits for REs after it has waited 7 cycles in all
 since it started, when
 
 ``now + remaining + B_r + K + s + 8 + (A - 1 - a) (1024 + B + G) + D_a >= E``
@@ -831,29 +831,46 @@ on the remaining NR REs of the frame are taken as 0, and NR_LATE counts one for
 the frame. The frame therefore always ends before the next forward frames.
 
 The second form keeps room for every later frame of the symbol (the review
-table, DR28 and DR34). Late REs therefore cost zeros on their own antenna only,
-and the later antennas still start and run with their own REs, however the late
-REs are spread in time. The second form rests on two counts.
+table, DR28 and DR34). Late REs therefore cost zeros on their own antenna, and
+the later antennas still start and run with their own REs, however the late REs
+are spread in time. At three antennas output 2 can still be lost (see below).
+The second form rests on two counts.
 
-* A frame whose REs are on time waits only for the NR restart, 6 cycles, or not
-  at all (I0). It never reaches the wait count, so the second form never cuts
-  it, even when an early next symbol brings ``E`` close to the reserve.
-* A frame that waits fewer than 8 cycles in all uses no more than the
-  allowance ``G`` that the earlier frames reserved for it. A frame that reaches
-  the count is cut by the second form once its room for the later frames is
-  down to 8 cycles, the cycles that it may have waited before the count was
-  reached. Either way each later frame finds at least its reserve.
+* A frame whose REs are on time (the interface specification, section Flow
+  control) waits only for the NR restart, 6 cycles, or not at all (I0, and I2
+  behind the ``D`` flush samples). It never reaches 7 waits, so the second form
+  never cuts it, even when an early next symbol brings ``E`` close to the
+  reserve.
+* A frame that waits at most 7 cycles in all, or is cut by the second form in
+  its eighth waiting cycle or later, goes no more than ``G`` = 8 cycles without
+  a merge input beyond its 1,024, which is the allowance that the earlier
+  frames reserved for it. The 8 cycles in the second form cover those before
+  the cut. Each later frame therefore finds at least its reserve.
 
-Under the stream contract the room that the second form measures, beyond its
-8 cycles, is at least 8 cycles when I0's budget is loaded (five antennas in the
-case of budget 6, measured in bench run compressed with a display of each
-budget load added to a copy of the RTL), grows by 2 at each frame boundary
-with REs on time, and shrinks only in cycles in which a frame waits for REs.
+At five antennas in the case of budget 6 the room that the second form measures
+is 20 cycles when I0's budget is loaded and 16 when I0's first read result
+arrives. From then on it shrinks in cycles in which a frame waits for REs, and
+in the ``D`` flush samples and I2's ingress bubbles at three antennas, which the
+terms ``D_a`` and ``B_r`` give back. With REs on time it grows by 2 at each
+boundary between inverse frames. These figures come from a display of the budget
+added to a copy of the patched RTL, in the case of bench run compressed.
 
 Release 1.0 counted only waits in a row and applied the second form after 12
 of them, so REs that trickled in with every wait shorter than that held a frame
 only to the first form, and the later frames of its symbol could be dropped
-(the review table, DR34).
+(the review table, DR34). A first form of the change armed the second form
+after 8 waits, so that a frame cut by it went 9 cycles without a merge input,
+one more than its allowance (DR37).
+
+At three antennas the reserve keeps the later frames from being dropped, but not
+output 2 from its start limit on ``P``. With the next symbol at full rate from
+t0 + 5,200, output 2 completes past its start limit, and is abandoned unsent,
+once I2 ends later than about ``E`` - 1,030. NR waits of I0 and I1 of about 470
+cycles in all cause this, whether or not a deadline is reached (the review
+table, DR35). At the 13,000-cycle spacing the same waits lose nothing. A reserve
+with a term for output 2 would cut I0 after 8 waits at any spacing, because I0
+always runs inside the counter's lead, so the loss is left and stated in the
+interface specification, section Flow control.
 
 Because ``E`` assumes the next symbol's first useful sample at t0 + 5,200
 until it has been written, the deadline can come long before the next symbol
