@@ -1,6 +1,6 @@
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -123,10 +123,12 @@
+@@ -123,10 +123,13 @@
    localparam int BOUNDARY_CYCLES = 8;
    localparam int FRAME_RESERVE = 1024 + BUBBLE_MARGIN + BOUNDARY_CYCLES;
  
@@ -8,16 +8,17 @@
 -  // the NR restart at a frame boundary, so that REs on time are never cut by it (an
 -  // early next symbol can shrink E below the reserve). The wait is added to the budget.
 -  localparam int WAIT_CYCLES = 12;
-+  // The reserve counts once the frame has waited WAIT_CYCLES for REs in all since its
++  // The reserve counts from the frame's eighth cycle of waiting for REs in all since its
 +  // budget was loaded. REs on time keep a frame waiting only for the NR restart (6), so
-+  // they are never cut by it. A frame that stays below the count waits no longer than
-+  // the boundary allowance that the earlier frames reserved for it, however the waits
-+  // are spread. The count is added to the reserve.
++  // they are never cut by it. A frame cut by it goes WAIT_CYCLES without a merge input,
++  // the seven counted and the cycle of the cut, which the reserve adds to its budget and
++  // the earlier frames' reserves allow for in BOUNDARY_CYCLES, however the waits are spread.
 +  localparam int WAIT_CYCLES = BOUNDARY_CYCLES;
++  localparam int ARM_CYCLES = WAIT_CYCLES - 1;
  
    typedef enum logic [2:0] {
      STATE_IDLE,
-@@ -250,7 +252,7 @@
+@@ -250,7 +253,7 @@
    // a hit on the last position would land on the next frame
    assign deadline_hit = (state == STATE_FEED) & ~zero_mode & ~inverse_done
                        & ((earliest_remaining <= 14'(budget))
@@ -26,7 +27,7 @@
  
    assign feed_start = start_forward | start_inverse;
    assign feed_antenna = start_forward ? 3'd0 : inverse_antenna;
-@@ -415,13 +417,13 @@
+@@ -415,18 +418,18 @@
      end
    end
  
@@ -43,3 +44,9 @@
        wait_count <= wait_count + 4'd1;
      end
    end
+ 
+-  assign waited = wait_count == 4'(WAIT_CYCLES);
++  assign waited = wait_count == 4'(ARM_CYCLES);
+ 
+   if (BUBBLE_MARGIN > 0) begin : g_bubble_budget
+     logic [1:0] budget_phase;
