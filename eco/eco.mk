@@ -34,14 +34,25 @@ eco-sim-run:
 eco-bench-antennas: eco-src
 	+$(ECO_MAKE) bench-antennas BENCH_ANTENNA_RUNS="$(BENCH_ANTENNA_RUNS) nr_trickle"
 
-# Run nr_trickle on the RTL of release 1.0 with the patched bench. It must fail there,
-# since release 1.0 drops the later frames of a symbol whose NR REs trickle in.
+# Run nr_trickle on the RTL of release 1.0 with the patched bench, at three, four and five
+# antennas. It must fail there with antenna-symbols dropped, since release 1.0 drops the later
+# frames of a symbol whose NR REs trickle in; any other failure (an unknown run, a compile
+# error) fails this target.
+V10_DIR := $(BUILD)/eco-v1.0
+V10_RTL := $(patsubst rtl/%,$(V10_DIR)/src/rtl/%,$(RTL))
 eco-trickle-v1.0:
-	+$(MAKE) --no-print-directory eco-src ECO_DIR=$(BUILD)/eco-v1.0 ECO_PATCHES=eco/bench.patch
-	@if $(MAKE) --no-print-directory BUILD=$(BUILD)/eco-v1.0 RTL="$(patsubst rtl/%,$(BUILD)/eco-v1.0/src/rtl/%,$(RTL))" \
-		BENCH_LIST=$(BUILD)/eco-v1.0/src/dssm_tb.f sim TEST=nr_trickle; then \
-		echo "FAIL: nr_trickle passed on the RTL of release 1.0"; exit 1; \
-	else echo "nr_trickle failed on the RTL of release 1.0, as it must"; fi
+	+$(MAKE) --no-print-directory eco-src ECO_DIR=$(V10_DIR) ECO_PATCHES=eco/bench.patch
+	@mkdir -p $(V10_DIR)/sim
+	@status=0; for count in 3 4 5; do \
+		log=$(V10_DIR)/sim/nr_trickle_$$count.log; \
+		$(call rtl_sim_define,$(V10_DIR)/src/dssm_tb.f,dssm_tb,$(SEED),BENCH_ANTENNAS=$$count,+test=nr_trickle +period_ns=0.8888) \
+			> $$log 2>&1; \
+		if grep -q '^BENCH PASS' $$log; then echo "FAIL: nr_trickle passed on release 1.0 at $$count antennas"; status=1; \
+		elif grep -q '^FIGURE dropped_antenna_symbols [1-9]' $$log; then \
+			echo "nr_trickle failed on release 1.0 at $$count antennas, as it must: $$(grep '^FIGURE dropped_antenna_symbols' $$log)"; \
+		else echo "FAIL: nr_trickle failed on release 1.0 at $$count antennas without a dropped antenna-symbol"; \
+			grep -m 3 -E 'ERROR|rror' $$log; status=1; fi; \
+	done; exit $$status
 
 # CI on the patched copy: the sign-off command's function checks under the configuration of
 # release 1.1, the bench at three and five antennas, and nr_trickle failing on release 1.0
