@@ -2,7 +2,7 @@ release-1.0: the release bars on the build of signoff-13
 ========================================================
 
 ``signoff run signoff/dssm.toml -j 8 --release`` ran on the build that ``make signoff`` had just
-made in the fresh clone of commit ab236f9 (tag ``v1.0``, run signoff-13), in 24 min 50 s. With
+made in the fresh clone of commit ab236f9 (release 1.0, run signoff-13), in 24 min 50 s. With
 ``--release`` nothing may stand open and the extra benches do not count. ``signoff/pending`` is
 empty and the configuration has no extra bench, and the run passed every bar::
 

@@ -1,7 +1,7 @@
 signoff-13: make signoff from a fresh clone of release 1.0
 ==========================================================
 
-``make signoff THREADS=8`` ran in a fresh clone of commit ab236f9 (tag ``v1.0``), with the lock
+``make signoff THREADS=8`` ran in a fresh clone of commit ab236f9 (release 1.0), with the lock
 folder beside it and an empty HOME, in 34 min 38 s. It rebuilt every stage from synthesis to the
 GDS and the hand-off views, ran the whole sign-off and then the project's own checks, and exited
 with 0. The synthesized netlist and the final DEF equal those of signoff-12 byte for byte (equal
