@@ -27,6 +27,20 @@ define equivalence
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 endef
 
+# The registers whose next state differs between two synthesized netlists (old, new, folder, list):
+# an equivalence run with the registers paired by name, whose failing compare points they are.
+define changed_registers
+	@rm -rf $(3) && mkdir -p $(3)/in
+	cp $(1) $(3)/in/old.v
+	cp $(2) $(3)/in/new.v
+	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' \
+		-e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|' tools/register_changes.yaml > $(3)/job.yaml
+	cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+		python3 $(CURDIR)/tools/register_changes.py report.json $$? > $(CURDIR)/$(4).new
+	mv $(4).new $(4)
+	@echo "$$(wc -l < $(4)) registers changed: $$(paste -sd' ' $(4))"
+endef
+
 .PHONY: tool-check
 tool-check:
 	@for tool in gatesyn laypnr eqcheck $(SIM); do command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
