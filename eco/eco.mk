@@ -37,3 +37,89 @@ eco-trickle-v1.0:
 		BENCH_LIST=$(BUILD)/eco-v1.0/src/dssm_tb.f sim TEST=nr_trickle; then \
 		echo "FAIL: nr_trickle passed on the RTL of release 1.0"; exit 1; \
 	else echo "nr_trickle failed on the RTL of release 1.0, as it must"; fi
+
+# The layout of release 1.1, patched into the routed layout of release 1.0: the logic of the
+# registers whose next state changed is copied from the new netlist, placed with every other
+# cell locked, routed, repaired and filled. Each stage keeps a digest of its inputs.
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_LEFS := $(addprefix /opt/orfs/flow/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram7_2048x39.lef fakeram7_64x256.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+ECO_SCRIPTS := $(FLOW_SCRIPTS) flow/report.tcl constraints/shift.sdc
+
+define eco_stage
+	@mkdir -p $(@D)
+	FLOW_STEP=$(2) FLOW_IN=$(3) FLOW_OUT=$(basename $@) ECO_PATCH=$(ECO_FLOW)/eco.patch \
+		$(PNR) flow/$(1) > $(basename $@).log 2>&1 || { tail -30 $(basename $@).log; exit 1; }
+endef
+
+.PHONY: eco-final eco-layout eco-views eco-checks final-checks
+
+# from the patched sources to the signed-off files, in one call
+eco-final: eco-synth
+	+$(MAKE) --no-print-directory eco-layout
+
+eco-layout: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/2_1_floorplan.def $(ECO_FLOW)/5_2_eco.spef
+
+# registers of the new netlist whose next state differs from release 1.0
+$(ECO_FLOW)/changes.sum: $(SYNTH_DIR)/$(TOP).v $(ECO_NETLIST) tools/tools.mk tools/register_changes.yaml tools/register_changes.py FORCE
+	$(call digest,changes $(TOOL_VERSIONS))
+$(ECO_FLOW)/registers.txt: $(ECO_FLOW)/changes.sum
+	$(call changed_registers,$(SYNTH_DIR)/$(TOP).v,$(ECO_NETLIST),$(ECO_FLOW)/changes,$@)
+
+# their cones, the cells to sweep and the figures of the plan
+$(ECO_FLOW)/eco.sum: $(ECO_FLOW)/registers.txt $(ECO_NETLIST) $(FLOW_DIR)/6_final.sum scripts/eco_cones.py FORCE
+	$(call digest,plan)
+$(ECO_FLOW)/eco.patch: $(ECO_FLOW)/eco.sum | $(FLOW_DIR)/6_final.def
+	python3 scripts/eco_cones.py $(ECO_NETLIST) $(FLOW_DIR)/6_final.v $(ECO_FLOW)/registers.txt $(ECO_LEFS) > $@.new
+	mv $@.new $@
+	@grep '^figure' $@
+
+$(ECO_FLOW)/7_1_patch.sum: $(ECO_FLOW)/eco.patch $(ECO_SCRIPTS) flow/eco_patch.tcl flow/eco_fill.tcl FORCE
+	$(call digest,patch $(TOOL_VERSIONS))
+$(ECO_FLOW)/7_1_patch.odb: $(ECO_FLOW)/7_1_patch.sum | $(FLOW_DIR)/6_final.def
+	$(call eco_stage,eco_patch.tcl,eco,$(FLOW_DIR)/6_final.odb)
+	@grep -h '^patch:\|^fill:' $(ECO_FLOW)/7_1_patch.log
+
+$(ECO_FLOW)/7_2_route.sum: $(ECO_FLOW)/7_1_patch.sum $(ECO_SCRIPTS) flow/eco_route.tcl FORCE
+	$(call digest,route)
+$(ECO_FLOW)/7_2_route.odb: $(ECO_FLOW)/7_2_route.sum | $(ECO_FLOW)/7_1_patch.odb
+	$(call eco_stage,eco_route.tcl,eco,$(ECO_FLOW)/7_1_patch.odb)
+
+$(ECO_FLOW)/7_3_repair.sum: $(ECO_FLOW)/7_2_route.sum $(ECO_SCRIPTS) flow/eco_repair.tcl flow/eco_fill.tcl FORCE
+	$(call digest,repair)
+$(ECO_FLOW)/7_3_repair.odb: $(ECO_FLOW)/7_3_repair.sum | $(ECO_FLOW)/7_2_route.odb
+	$(call eco_stage,eco_repair.tcl,eco,$(ECO_FLOW)/7_2_route.odb)
+	@grep -h '^repair:' $(ECO_FLOW)/7_3_repair.log
+	@cat $(ECO_FLOW)/reports/7_3_repair.summary.rpt
+
+# the final files under the names of release 1.0, so that sign-off and the checks read them alike
+$(ECO_FLOW)/6_final.sum: $(ECO_FLOW)/7_3_repair.sum $(FLOW_SCRIPTS) flow/eco_final.tcl scripts/stream_gds.py FORCE
+	$(call digest,final)
+$(ECO_FLOW)/6_final.def: $(ECO_FLOW)/6_final.sum | $(ECO_FLOW)/7_3_repair.odb
+	$(call eco_stage,eco_final.tcl,final,$(ECO_FLOW)/7_3_repair.odb)
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.def
+	$(PYTHON_EXE) scripts/stream_gds.py $< $@ > $(ECO_FLOW)/6_final.gds.log 2>&1 || { tail -20 $(ECO_FLOW)/6_final.gds.log; exit 1; }
+	@tail -3 $(ECO_FLOW)/6_final.gds.log
+
+# the floorplan is that of release 1.0, and the parasitics those extracted after the repair
+$(ECO_FLOW)/2_1_floorplan.def: $(FLOW_DIR)/2_1_floorplan.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/2_1_floorplan.def $@
+$(ECO_FLOW)/5_2_eco.spef: $(ECO_FLOW)/7_3_repair.odb
+	cp $(ECO_FLOW)/7_3_repair.spef $@
+
+# The project's checks and hand-off views of release 1.0, run on the ECO's folder. The -o options
+# keep make from building the final files there with the stages of release 1.0.
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) FLOW_TIMING=$(ECO_FLOW)/reports/7_3_repair.summary.rpt \
+	-o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds
+
+eco-views: eco-layout
+	+$(ECO_CHECK_MAKE) views
+
+eco-checks: eco-views
+	+$(ECO_CHECK_MAKE) final-checks scan-check reset-x-check idle-power sdc-check arc-check domain-check
+
+# the checks that make signoff runs on the final layout after the sign-off itself
+final-checks:
+	$(call check,utilization,$(FLOW_DIR)/2_1_floorplan.def,) && $(final_checks)

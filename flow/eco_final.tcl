@@ -1,0 +1,16 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+set block [ord::get_db_block]
+
+# fill in any gap that repair left, and the supply pins of every cell
+filler_placement -prefix FILLER_FINAL_ $filler_masters
+global_connect
+check_placement -verbose
+
+# views for sign-off and hand-off, with taps and fill left out of the netlist
+set out $::env(FLOW_OUT)
+write_db $out.odb
+write_def $out.def
+write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $out.v
+write_sdc -mode func $out.func.sdc
+write_sdc -mode shift $out.shift.sdc
