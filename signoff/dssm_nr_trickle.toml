@@ -130,3 +130,37 @@ name = "release_1_0_rtl"
 build = "make eco-src ECO_PATCHES=eco/bench.patch"
 command = "make eco-sim TEST=nr_trickle THREADS=4"
 says = "BENCH FAIL"
+
+# the ECO against the routed layout of release 1.0
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # wait counter: its increment and enable, and the full-count decode that the deadline shared
+    "_66299_", "_66300_", "_66301_", "_66302_", "_66304_", "_66305_", "_66306_", "_66307_",
+    "_66308_", "_66309_", "_66310_", "_66311_", "_66312_", "rebuffer2850",
+    # bit 2 of the reserve count, whose load constants drop by the four cycles of the wait
+    "_67071_", "_67072_",
+    # the deadline condition into nr_deadline and zero_mode, which now also asks for nr_wait
+    "_46608_", "_67350_", "_67351_", "_67352_", "_67353_", "_67354_", "_67355_", "_67356_",
+    "_67357_", "_67358_", "_67359_", "_67360_", "_67361_", "_67362_", "_67363_", "_67364_",
+    "_67365_", "_67366_", "_67367_", "_67368_", "_67369_", "_67370_", "_67371_", "_67372_",
+    "_67373_", "_67374_", "_67375_", "_67376_", "_67377_", "_67378_", "_67379_", "_67380_",
+    "_67381_",
+]
+reason = "the old next-state logic of the seven changed registers, removed once nothing reads it; the rest of the layout is that of release 1.0"
+
+# The plan copies 208 cells and changes the pins of 364 nets. Repair may add up to two cells
+# for each of the seven changed registers, and the router may move half as many nets again
+# beside those it routes.
+[[goal]]
+figure = "cells_added"
+max = 222
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 546
