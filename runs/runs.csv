@@ -40,3 +40,6 @@ synth-02,2026-12-21,8dc4a09,synthesis (ANTENNAS=4),-25 (estimate),,,,,5968.0,,37
 synth-02-a5,2026-12-21,8dc4a09,synthesis (ANTENNAS=5),-27 (estimate),,,,,6048.3,,38178
 signoff-13,2026-12-21,ab236f9,make signoff from a fresh clone: SIGNOFF PASS and every own check,37.7,0.0,6.9 (FF),0,0,7440.8,56.07,46417
 release-1.0,2026-12-21,ab236f9,signoff run --release on the build of signoff-13: SIGNOFF PASS,37.7,0.0,6.9 (FF),0,0,7440.8,56.07,46417
+eco-01-1,2026-12-21,uncommitted,ECO of release 1.1 with gates of the layout reused by name: equiv failed on all 7 changed registers,,,,0,0 (router),,,
+eco-01-2,2026-12-21,uncommitted,ECO of release 1.1 with whole cones: electrical failed on the port buffer of core_rst_n,37.7,0.0,6.9 (FF),0,0 (router),7455.2,56.10,46576
+eco-01,2026-12-21,9c6931e,ECO of release 1.1 to the final stage: signoff so-eco-3 passed every check it ran,37.7,0.0,6.9 (FF),0,0 (router; deck not run),7455.2,56.10,46576
