@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 
-.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final views signoff FORCE
+.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final views signoff signoff-1.0 FORCE
 .DELETE_ON_ERROR:
 
 # Each stage keeps a digest of its inputs beside its output. The digest file is rewritten only
@@ -214,7 +214,12 @@ final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
 	&& $(call check,clock_report,$(FLOW_DIR)/6_final.def,SPEF=$(FLOW_DIR)/5_2_eco.spef CORNER=FF) \
 	&& $(call check,hold_buffers,$(FLOW_DIR)/6_final.def,)
 
-signoff: final views
+# both releases: 1.0 from the sources, then the ECO of 1.1 on its routed layout
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
+		$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+
+signoff-1.0: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-full; status=$$?; \
 	{ $(call check,utilization,$(FLOW_DIR)/2_1_floorplan.def,) && $(final_checks); } > $(BUILD)/signoff-full-checks.log 2>&1 \
 		|| { grep -E 'FAIL|fault' $(BUILD)/signoff-full-checks.log; status=1; }; \

@@ -147,3 +147,15 @@ eco-checks: eco-views
 # the checks that make signoff runs on the final layout after the sign-off itself
 final-checks:
 	$(call check,utilization,$(FLOW_DIR)/2_1_floorplan.def,) && $(final_checks)
+
+# the whole sign-off of release 1.1 and the project's own checks on its layout and views
+.PHONY: eco-signoff eco-views-commit
+eco-signoff: eco-views
+	$(SIGNOFF) run signoff/$(TOP)_nr_trickle.toml -j $(THREADS) --out $(ECO_DIR)/signoff-full; status=$$?; \
+	$(ECO_CHECK_MAKE) final-checks scan-check reset-x-check idle-power sdc-check arc-check domain-check || status=1; \
+	exit $$status
+
+# the text views of release 1.1, beside those of release 1.0 in views/
+eco-views-commit: eco-views
+	@mkdir -p views/1.1
+	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/1.1/

@@ -150,12 +150,12 @@ except = [
 ]
 reason = "the old next-state logic of the seven changed registers, removed once nothing reads it; the rest of the layout is that of release 1.0"
 
-# The plan copies 208 cells and changes the pins of 364 nets. Repair may add up to two cells
+# The plan copies 204 cells and changes the pins of 359 nets. Repair may add up to two cells
 # for each of the seven changed registers, and the router may move half as many nets again
 # beside those it routes.
 [[goal]]
 figure = "cells_added"
-max = 222
+max = 218
 
 [[goal]]
 figure = "cells_moved"
@@ -163,4 +163,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 546
+max = 538
