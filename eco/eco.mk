@@ -35,9 +35,10 @@ eco-bench-antennas: eco-src
 	+$(ECO_MAKE) bench-antennas BENCH_ANTENNA_RUNS="$(BENCH_ANTENNA_RUNS) nr_trickle"
 
 # Run nr_trickle on the RTL of release 1.0 with the patched bench, at three, four and five
-# antennas. It must fail there with antenna-symbols dropped, since release 1.0 drops the later
-# frames of a symbol whose NR REs trickle in; any other failure (an unknown run, a compile
-# error) fails this target.
+# antennas. It must fail there in the way release 1.0 fails: at four and five antennas the
+# later frames of the symbols whose NR REs trickle in are dropped, and at three, where the start
+# rule leaves more room, the trickling frames are never cut (NR_LATE reads 0). Any other
+# failure (an unknown run, a compile error) fails this target.
 V10_DIR := $(BUILD)/eco-v1.0
 V10_RTL := $(patsubst rtl/%,$(V10_DIR)/src/rtl/%,$(RTL))
 eco-trickle-v1.0:
@@ -47,10 +48,11 @@ eco-trickle-v1.0:
 		log=$(V10_DIR)/sim/nr_trickle_$$count.log; \
 		$(call rtl_sim_define,$(V10_DIR)/src/dssm_tb.f,dssm_tb,$(SEED),BENCH_ANTENNAS=$$count,+test=nr_trickle +period_ns=0.8888) \
 			> $$log 2>&1; \
+		case $$count in 3) expected='end of run NR_LATE: 0x050 reads 0x00000000';; *) expected='^FIGURE dropped_antenna_symbols [1-9]';; esac; \
 		if grep -q '^BENCH PASS' $$log; then echo "FAIL: nr_trickle passed on release 1.0 at $$count antennas"; status=1; \
-		elif grep -q '^FIGURE dropped_antenna_symbols [1-9]' $$log; then \
-			echo "nr_trickle failed on release 1.0 at $$count antennas, as it must: $$(grep '^FIGURE dropped_antenna_symbols' $$log)"; \
-		else echo "FAIL: nr_trickle failed on release 1.0 at $$count antennas without a dropped antenna-symbol"; \
+		elif grep -q "$$expected" $$log; then \
+			echo "nr_trickle failed on release 1.0 at $$count antennas, as it must: $$(grep -m 1 "$$expected" $$log)"; \
+		else echo "FAIL: nr_trickle failed on release 1.0 at $$count antennas, but not as release 1.0 fails"; \
 			grep -m 3 -E 'ERROR|rror' $$log; status=1; fi; \
 	done; exit $$status
 
