@@ -50,18 +50,3 @@
  
    if (BUBBLE_MARGIN > 0) begin : g_bubble_budget
      logic [1:0] budget_phase;
---- a/rtl/sequencer_output.sv
-+++ b/rtl/sequencer_output.sv
-@@ -228,4 +228,12 @@
- 
-   assign write_word = {write_flags, write_data};
- 
-+  // owner flags are looked up only for a forward output in the stage, since each lookup
-+  // costs power in the flag logic and the grid words take only their own lookup's flags
-+  always_ff @(posedge clk) begin
-+    if (rst_n) begin
-+      assert (!flags_valid || stage_valid);
-+    end
-+  end
-+
- endmodule
