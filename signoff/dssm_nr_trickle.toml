@@ -118,6 +118,23 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode hands core_rst_n straight to the scan flops, so the core reset is controlled from the pin in test"
 
+# hand-off views of release 1.1, as committed by make eco-views-commit, against those of this layout
+[[rebuilt]]
+committed = "views/1.1/dssm.lef"
+built = "build/eco/views/dssm.lef"
+
+[[rebuilt]]
+committed = "views/1.1/dssm_*.lib"
+built = "build/eco/views/dssm_*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/dssm_*.sdc"
+built = "build/eco/views/dssm_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/dssm.scandef"
+built = "build/eco/views/dssm.scandef"
+
 # run nr_trickle, which the bench of design.json leaves out (it holds twelve runs)
 [[extra_bench]]
 top = "dssm_tb"
