@@ -386,8 +386,11 @@ The bin at DC and the bins with ``|f|`` above 300 are guard and hold no RE.
 Each grid word holds the sample in bits [31:0] and seven owner flags in bits
 [38:32]. Bit 38 (reserved) is set where the RE is in the control region or
 carries a CRS, and LTE then owns the RE whatever the map says. Bits [37:32]
-hold the PRB index of 0 to 49, or 63 for guard and DC. Time-sample words,
-written by ingress or as inverse outputs, hold zero in bits [38:32]. The
+hold the PRB index of 0 to 49, or 63 for guard and DC. Time-sample words
+written by ingress hold zero in bits [38:32]. Inverse outputs carry in them
+the flags of the last forward lookup, which nothing reads, because egress takes
+bits [31:0] and every grid is written again before an inverse frame reads it.
+The
 architecture plan gives the grid word seven flag bits, and this layout fixes
 them.
 
@@ -792,6 +795,13 @@ restart and 2 cycles of read credit), 3 merge stages and 8 cycles of
 allowance. The term ``s`` keeps a strobe at t0' + 1, which writes the context
 slot of the symbol before t0', from changing that slot while the symbol's last
 merge still reads it.
+
+The allowance in ``K`` covers the frame's tail, not its start. A frame that
+starts with less than about 11 cycles of margin under the rule reaches the
+first form of its NR deadline before its first RE, because read issue to merge
+and the NR restart take more than ``K`` leaves, and its REs are all taken as
+0. Only a breach of the stream contract gives so small a margin (bench run
+contract_breach, symbol 7, I3).
 
 A frame that may not start is dropped. INVERSE_DROPS counts one, its
 antenna-symbol is never sent, and its NR sections are discarded. The later
@@ -1728,7 +1738,9 @@ never held reports its latency, which must be the same for every symbol of the
 run and in every such run. Runs that break the contract or hold egress or NR
 longer on purpose report their losses separately and check them against this
 specification. The sign-off command runs the testbench at four antennas in
-twelve runs, each with these cases beyond the steady flow:
+twelve runs, each with these cases beyond the steady flow, and in release 1.1
+adds run nr_trickle as a bench of its own, because a design's bench holds at
+most twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -1762,7 +1774,9 @@ twelve runs, each with these cases beyond the steady flow:
        random stalls in symbol 2, and egress held across a symbol boundary
        twice: symbol 1's output 3 is cut by a grid write of symbol 2, and of
        symbol 9 output 0 is cut, outputs 1 and 2 are abandoned unsent and
-       output 3 is sent exactly
+       output 3 is sent exactly. Release 1.1 adds symbol 10's output 2 held
+       into slot 7 of symbol 11, which leaves symbol 11's output 0 waiting in
+       a later completion record
      - DR2, DR6, DR24, DR25, DR30, DR31
    * - core_reset
      - core reset alone in mid-traffic, asserted between clock edges and while
@@ -1789,6 +1803,14 @@ twelve runs, each with these cases beyond the steady flow:
        its deadline (symbol 11), with zeros on the late antenna from its
        deadline on and no frame dropped
      - DR5, DR18, DR19, DR28
+   * - nr_trickle (release 1.1)
+     - five symbols, symbols 1 and 3 slow and each followed at full rate from
+       t0 + 5,200, with one antenna's single section sent one data beat every
+       13 cycles (waits of 10 cycles, never 12 in a row): I0 of symbol 1 and a
+       middle frame of symbol 3 (I1 at three antennas, I2 at four and five)
+       are cut at the beat that the second form of the NR deadline predicts,
+       within two beats, with zeros from the cut on, and no frame is dropped
+     - DR34, DR35, DR37
    * - random
      - random configuration, levels and sections
      -
@@ -1798,13 +1820,21 @@ twelve runs, each with these cases beyond the steady flow:
        frame runs), antenna 1 sent last in one burst while the symbol before
        waits for NR to its deadlines (nothing dropped), and a first useful
        sample 4,000 cycles after the previous t0, which drops I3 and abandons
-       output 2 unsent
+       output 2 unsent. Release 1.1 adds a fourth: a first useful sample
+       4,256 cycles after symbol 7's t0, where I3 may start only at I2's last
+       read, and a hold in symbol 7's output 2 whose cut leaves symbol 8's
+       output 0 waiting in the last completion record
      - DR5, DR28
 
 The same testbench runs at three and five antennas in ``make
 bench-antennas``, which is part of CI but not of the sign-off command. It runs
 every run above but contract_breach, whose timing is set for four antennas,
 and fails unless every run passes and the runs of one count give one latency.
+``make eco-bench-antennas`` does the same with the testbench of release 1.1,
+nr_trickle included, and ``make eco-trickle-v1.0`` runs nr_trickle on the RTL
+of release 1.0 at three, four and five antennas, where it must fail: at four
+and five the later frames are dropped (4 and 6 antenna-symbols), and at three
+the trickling frames are never cut.
 The cases differ in three places:
 
 * At five antennas backpressure holds output 1 of symbols 3, 5 and 7 for 50,
@@ -1817,10 +1847,16 @@ The cases differ in three places:
   late frame from I1 on ends only once the next symbol's samples have brought
   E down, so output 2 of symbols 1, 3, 4 and 8 completes past its start limit
   on P and is abandoned unsent, and no frame is dropped (DR28).
+* nr_trickle at three antennas cuts I0 of symbol 1 and I1 of symbol 3, and
+  output 2 of both symbols is then abandoned at its start limit on P (DR35).
 
 The figures of the twelve runs come from the sign-off command's bench check,
 and those at three and five antennas from ``make bench-antennas``, both on
-RTL 6922878 with the testbench of commit 936e785 (run record bench-01). The
+RTL 6922878 with the testbench of commit 936e785 (run record bench-01, release
+1.0). Release 1.1 changes three rows at four antennas (run record bench-02):
+backpressure and contract_breach lose 6 and 4 antenna-symbols with their new
+cases, and nr_trickle cuts 2 frames and drops none at every count (2
+antenna-symbols lost at three antennas, to start limits). The
 latency and interval rows cover the nine runs with sections on time and
 egress never held, and the interval is the longest from one antenna-symbol's
 first sample to the next antenna's.
@@ -1871,9 +1907,10 @@ first sample to the next antenna's.
      - not run
 
 The mutation check of the sign-off command kills 29 of 30 mutants, 17 of 20 in
-control logic, and the twelve runs cover 99.2% of the RTL lines and 98.6% of
-its branches. Run record bench-01 gives the survivors and how each is
-answered.
+control logic, with the testbench of release 1.0, and 30 of 30 and 18 of 20
+with that of release 1.1. The twelve runs cover 99.2% of the RTL lines and
+98.6% of its branches in both. Run records bench-01 and bench-02 give the
+survivors and how each is answered.
 
 The model check (``make model-check``) measures the numerical accuracy, and
 the project's scripts cover scan shift through every chain, the four-state
