@@ -428,7 +428,11 @@ moves on as frames complete or are dropped. ``nr_ready`` is low in core reset
 and until the configuration has arrived. After that it is low while the next
 beat is needed by a frame that is not yet being fed, or by a position that the
 frame has not yet reached, and while a message header waits with no target.
-Beats that are to be discarded are taken without waiting. With the sequence
+Beats that are to be discarded are taken without waiting, with one exception:
+once a frame has passed its NR deadline, the rest of the section in progress
+is taken only after the frame's last position, at full rate. A source that
+goes on sending that section slowly is therefore stalled for the rest of the
+frame, and the next antenna's beats follow only after it. With the sequence
 number ``tag`` of a message header and ``want`` of the target:
 
 * ``(tag - want) mod 140`` = 0: the header is taken and its map applies to
