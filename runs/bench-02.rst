@@ -2,14 +2,19 @@ bench-02: run nr_trickle and the survivors of bench-01
 ======================================================
 
 Release 1.1 counts every cycle that a frame waits for NR REs toward the reserve
-of its NR deadline, and applies the reserve once the frame has waited 8 cycles
-in all (the specification, section NR deadline). The testbench of release 1.1
-adds run nr_trickle, which sends the NR REs of one frame too slowly for that
-reserve while no wait reaches 12 cycles in a row, and brings its own model of
-the deadline from 12 to 8 waiting cycles. Backpressure and contract_breach
-each gain a case that kills one survivor of run record bench-01. The testbench
-of release 1.0 is unchanged, and the changes are the bench patch of release
-1.1 in commit 92f0d06, applied by ``make eco-src``.
+of its NR deadline, and applies the reserve from the frame's eighth waiting
+cycle in all (the specification, section NR deadline). The testbench of
+release 1.1 adds run nr_trickle, which sends the NR REs of one frame too slowly
+for that reserve while no wait reaches 12 cycles in a row, and brings its own
+model of the deadline from a reserve of 12 cycles to 8. Backpressure and
+contract_breach each gain a case that kills one survivor of run record
+bench-01. The testbench of release 1.0 is unchanged, and the changes are the
+bench patch of release 1.1 in commit 92f0d06, applied by ``make eco-src``.
+
+The runs below were first made with a form of the RTL patch that armed the
+reserve after 8 waits. The patch that arms it after 7 (commit e26fd5f, review
+item DR37) gave the same cut beats at every count and the same figures in
+``make eco-ci`` at commit 18e3958.
 
 Run nr_trickle
 --------------
@@ -62,7 +67,9 @@ On release 1.0
 --------------
 
 ``make eco-trickle-v1.0`` runs nr_trickle on the RTL of release 1.0 with the
-bench patch, and the run fails as it must. At four antennas the trickling
+bench patch at three, four and five antennas, and the run fails as it must,
+each count in its own way (the target checks for that way and fails on any
+other, an unknown run or a compile error included). At four antennas the trickling
 frame is never cut, the start rule drops I3 of symbols 1 and 3, and output 2
 of each then completes past its start limit::
 
@@ -158,7 +165,10 @@ mutants on the patched RTL, with survivor 90 two lines lower in the sequencer
        flags of its own lookup. Planted by hand, the mutant passed all
        thirteen runs, and the 171,008 pipeline writes of config_change,
        strobe_errors and contract_breach were identical to those of the RTL,
-       flag bits included.
+       flag bits included. An assertion in the RTL that flags are looked up
+       only for a forward output in the stage was tried (commit 8d4893b) and
+       did not catch it, because the mutation check simulates the RTL as
+       synthesis reads it, without assertions; it was taken out again.
    * - 107
      - a feed read granted during a pipeline write to the same memory
      - Unreachable at four antennas. A frame's outputs are written while the
