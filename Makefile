@@ -203,6 +203,23 @@ domain-check: | $(VIEW_FILES)
 lef-check:
 	DEF=$(FLOW_DIR)/6_final.def LEF_VIEW=$(VIEWS_DIR)/$(TOP).lef $(OPENROAD) scripts/lef_check.tcl
 
+# Two figures of the integration notes: the shift mode with scan_en held by a case value, and the
+# openings of the abstract as written by default, with grown shapes. Neither builds the views or
+# the final layout, and each fails without them.
+FIGURES_DIR := $(BUILD)/figures
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p $(FIGURES_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) FIGURES_DIR=$(FIGURES_DIR) $(STA) scripts/shift_case.tcl > $(FIGURES_DIR)/shift_case.log 2>&1 \
+		|| { tail -5 $(FIGURES_DIR)/shift_case.log; exit 1; }
+	@grep '^shift' $(FIGURES_DIR)/shift_case.log
+	rm -f $(FIGURES_DIR)/$(TOP)_grown.lef
+	FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_OUT=$(FIGURES_DIR)/$(TOP)_grown $(PNR) flow/grown_abstract.tcl > $(FIGURES_DIR)/$(TOP)_grown.log 2>&1 \
+		|| { tail -5 $(FIGURES_DIR)/$(TOP)_grown.log; exit 1; }
+	DEF=$(FLOW_DIR)/6_final.def LEF_VIEW=$(FIGURES_DIR)/$(TOP)_grown.lef $(OPENROAD) scripts/abstract_openings.tcl > $(FIGURES_DIR)/openings.log 2>&1 \
+		|| { tail -5 $(FIGURES_DIR)/openings.log; exit 1; }
+	@grep -E '^(open|$(TOP)_grown)' $(FIGURES_DIR)/openings.log
+
 # every stage up to the GDS and the hand-off views as far as their inputs changed, the whole sign-off,
 # then the project's own checks on the final layout and views; these run even when sign-off fails,
 # and the target fails if either does

@@ -150,6 +150,11 @@ eco-checks: eco-views
 final-checks:
 	$(call check,utilization,$(FLOW_DIR)/2_1_floorplan.def,) && $(final_checks)
 
+# the figures of the integration notes, on the layout and views of release 1.1 as they stand
+.PHONY: eco-integration-figures
+eco-integration-figures:
+	+$(ECO_CHECK_MAKE) integration-figures
+
 # the whole sign-off of release 1.1 and the project's own checks on its layout and views
 .PHONY: eco-signoff eco-views-commit
 eco-signoff: eco-views

@@ -126,6 +126,7 @@ RTL, and the early sign-off of the placed design.
 | `make views` | the hand-off views from the final layout (GDS, LEF, SS and FF Liberty, netlist, SS and FF SPEF, SDC of both modes, scan definitions), read back |
 | `make views-commit` | copies the text views into `views/`, which every sign-off compares with those just built |
 | `make sdc-check`, `arc-check`, `domain-check`, `lef-check` | the hand-off SDC alone against the flow's timing, the models against the flat netlist, the ports' clock domains, the LEF against the final DEF |
+| `make integration-figures`, `eco-integration-figures` | two figures of the integration notes, on the final layout of release 1.0 or 1.1: shift-mode slack with a case value on `scan_en`, and the openings of the default abstract over the macros |
 | `make signoff` | every stage from a clean checkout to GDS and the views, the whole sign-off and the project's own checks |
 
 `THREADS` (default 8) pins the thread count of every tool, so that runs repeat exactly. Build
