@@ -480,6 +480,14 @@ new final layout. The GDS, the netlist and the SPEF are not committed. The
 timing models and the SPEF are written in one session for each corner, because
 with both corners loaded the fast model takes the slow clock-to-output.
 
+Release 1.0's views are committed in ``views/`` and release 1.1's in
+``views/1.1/`` (``make eco-views-commit``), and each set belongs to its own
+layout. The LEF, both SDC files and the scan definitions of the two releases
+are equal. The Liberty files differ most at ``core_rst_n`` (setup arcs, up to
+50.1 ps at SS) and at ``nr_ready`` and ``eg_valid`` (clock to output, up to
+23.8 ps at SS), because the patch adds loads to the core reset nets on their
+paths. Every other arc differs by at most 1.6 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 22 56
@@ -581,9 +589,12 @@ signoff-12). On the final layout:
      - 9.24 ps
      - 9.2 ps
 
-With the case value on ``scan_en``, the shift mode read 770.11 ps of setup
-and 29.44 ps of hold slack at SS in OpenSTA on the layout of run signoff-11,
-because the registers behind clock gates were untimed.
+With a case value of 1 on ``scan_en`` in place of the false path, the shift
+mode reads 775.73 ps of setup and 27.65 ps of hold slack at SS in OpenSTA on
+the layout of release 1.1, against 671.23 ps and 13.93 ps with the hand-off
+SDC, because the data inputs of 10,272 of the 10,536 flip-flops are then
+untimed. ``make eco-integration-figures`` measures both with the netlist, the
+SS SPEF and the kit's SS Liberty of that layout.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -688,10 +699,13 @@ the final layout it passed with:
    * - Supply shapes
      - 44 on M8 and 37 on M9, all covered
 
-On the layout of run signoff-11 the abstract with grown shapes, which
-``write_abstract_lef`` writes by default, left M4 open over three delay-line macros (``u_dl64`` 3.01 um2,
-``u_dl256`` 1.19 um2, ``u_dl128`` 0.72 um2), where a wire of the chip would
-short. The LEF is therefore written with every layer blocked.
+On the layout of release 1.1 the abstract with grown shapes, which
+``write_abstract_lef`` writes by default, leaves M4 open over three of the
+four delay-line macros (``u_dl64`` 2.65 um2, ``u_dl256`` 0.98 um2, ``u_dl128``
+0.31 um2), where a wire of the chip would short. The LEF is therefore written
+with every layer blocked. ``make eco-integration-figures`` writes the default
+abstract from the final database into ``build/eco/figures/`` and measures the
+openings over every macro.
 
 The LEF and both Liberty files hold the 253 ports of the netlist as pins, and
 every driver with a load is annotated by each SPEF read on the netlist
