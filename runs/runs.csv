@@ -43,3 +43,5 @@ release-1.0,2026-12-21,ab236f9,signoff run --release on the build of signoff-13:
 eco-01-1,2026-12-21,uncommitted,ECO of release 1.1 with gates of the layout reused by name: equiv failed on all 7 changed registers,,,,0,0 (router),,,
 eco-01-2,2026-12-21,uncommitted,ECO of release 1.1 with whole cones: electrical failed on the port buffer of core_rst_n,37.7,0.0,6.9 (FF),0,0 (router),7455.2,56.10,46576
 eco-01,2026-12-21,9c6931e,ECO of release 1.1 to the final stage: signoff so-eco-3 passed every check it ran,37.7,0.0,6.9 (FF),0,0 (router; deck not run),7455.2,56.10,46576
+eco-02,2026-12-21,4d92ec0,ECO of release 1.1 with the final patch (reserve armed after 7 waits): 204 cells added and 49 swept; judged by signoff-14,37.7,0.0,6.9 (FF),0,0 (router),7454.5,56.10,46572
+signoff-14,2026-12-21,02d3dab,signoff run --record on the ECO layout of release 1.1: SIGNOFF PASS and every own check,37.7,0.0,6.9 (FF),0,0,7454.5,56.10,46572

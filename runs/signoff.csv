@@ -21,3 +21,25 @@ dssm,setup_slack_ns,0.03773
 dssm,synth_cells,37766
 dssm,timed_endpoints,44177
 dssm,wire_length_um,312563
+dssm_nr_trickle,bench_antenna_symbol_cycles,1156
+dssm_nr_trickle,bench_breach_lost_antenna_symbols,4
+dssm_nr_trickle,bench_cycles,80957
+dssm_nr_trickle,bench_dropped_antenna_symbols,0
+dssm_nr_trickle,bench_held_lost_antenna_symbols,6
+dssm_nr_trickle,bench_late_frames,9
+dssm_nr_trickle,bench_late_lost_antenna_symbols,0
+dssm_nr_trickle,bench_latency_cycles,6198
+dssm_nr_trickle,cell_area_um2,7454.55
+dssm_nr_trickle,core_area_um2,48022.8
+dssm_nr_trickle,die_area_um2,49942.7
+dssm_nr_trickle,excepted_endpoints,382
+dssm_nr_trickle,exceptions,10
+dssm_nr_trickle,hold_slack_ns,0.006946
+dssm_nr_trickle,latency_spread_cycles,0
+dssm_nr_trickle,max_delays_ns,0.8888
+dssm_nr_trickle,period_ns,0.8888
+dssm_nr_trickle,power_mw,48.6642
+dssm_nr_trickle,setup_slack_ns,0.03773
+dssm_nr_trickle,synth_cells,37717
+dssm_nr_trickle,timed_endpoints,44178
+dssm_nr_trickle,wire_length_um,314564
