@@ -428,7 +428,9 @@ requirements, the specification and the change.
        specification (Flow control) state the loss and its condition: I2
        ending later than about ``E`` - 1,030, from NR waits of I0 and I1 of
        about 470 cycles in all with the next symbol at full rate.
-     - nr_late at three antennas (late I1 and I2, four outputs abandoned)
+     - nr_late at three antennas (late I1 and I2, four outputs abandoned) and
+       nr_trickle at three antennas (I0 of symbol 1 and I1 of symbol 3 cut,
+       output 2 of both abandoned, no frame dropped)
    * - DR36
      - The run that DR34 names did not exist (the bench patch was empty), and
        the target that must see it fail on release 1.0 passed on any failure,
@@ -449,7 +451,10 @@ requirements, the specification and the change.
      - The second form is armed after 7 waits and keeps its 8 cycles, so a
        cut frame goes exactly ``G`` cycles without a merge input. A frame on
        time waits 6 cycles at most and is still never armed.
-     - bench run nr_trickle
+     - bench run nr_trickle, one cut frame in each of two symbols at three,
+       four and five antennas, none dropped. The chain of four cut frames at
+       five antennas ran only in the review's own copy of the bench, on the
+       first form of the patch.
    * - DR38
      - The specification gave the reserve's room at I0 as at least 20 cycles,
        shrinking only in waiting cycles, but I0's first read result takes 4
