@@ -140,7 +140,7 @@ $(ECO_FLOW)/5_2_eco.spef: $(ECO_FLOW)/7_3_repair.odb
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) FLOW_TIMING=$(ECO_FLOW)/reports/7_3_repair.summary.rpt \
 	-o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.gds
 
-eco-views: eco-layout
+eco-views: eco-final
 	+$(ECO_CHECK_MAKE) views
 
 eco-checks: eco-views
