@@ -46,3 +46,4 @@ eco-01,2026-12-21,9c6931e,ECO of release 1.1 to the final stage: signoff so-eco-
 eco-02,2026-12-21,4d92ec0,ECO of release 1.1 with the final patch (reserve armed after 7 waits): 204 cells added and 49 swept; judged by signoff-14,37.7,0.0,6.9 (FF),0,0 (router),7454.5,56.10,46572
 signoff-14,2026-12-21,02d3dab,signoff run --record on the ECO layout of release 1.1: SIGNOFF PASS and every own check,37.7,0.0,6.9 (FF),0,0,7454.5,56.10,46572
 release-1.1,2026-12-21,b3d17f6,signoff run --release with the ECO configuration on the build of signoff-14: SIGNOFF PASS,37.7,0.0,6.9 (FF),0,0,7454.5,56.10,46572
+signoff-16,2026-12-21,35808b8,make signoff from a fresh clone: SIGNOFF PASS for dssm and dssm_nr_trickle and every own check,37.7,0.0,6.9 (FF),0,0,7454.5,56.10,46572

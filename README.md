@@ -56,7 +56,14 @@ swept 49 that no longer drove anything, resized none, moved no cell of release 1
 on the ECO layout at commit 02d3dab gave SIGNOFF PASS with all 31 applicable checks (the `[frozen]`
 comparison with release 1.0's layout, equivalence with the resynthesized patched RTL, the ECO's
 goals and the planted fault that puts back release 1.0's RTL included), and every one of the
-project's own checks passed on that layout (run signoff-14).
+project's own checks passed on that layout (run signoff-14). `make signoff` from a fresh clone of
+commit 35808b8, with an empty HOME and the lock beside it, rebuilt both releases and gave SIGNOFF
+PASS for `dssm` (31 checks) and `dssm_nr_trickle` (32, the record included), with every own check
+passing on both layouts, in 67 minutes (run signoff-16); both layouts equal those of the working
+copy byte for byte. `signoff run signoff/dssm_nr_trickle.toml --release` passed every release bar
+(run release-1.1). CI (`.ci/run`) passed on a clean clone of commit b3d17f6 with an empty HOME
+in 15 minutes. Release 1.0 keeps its own sign-off (runs signoff-13 and release-1.0, commit
+ab236f9). Later commits change only documents and run records.
 
 `signoff/pending` is empty. Run nr_trickle passes on release 1.1 at three, four and five antennas
 with no antenna-symbol dropped, and fails on release 1.0's RTL at each count (`make
@@ -79,8 +86,9 @@ Open, or not measured by anything here:
   t0 + 5,200, NR waits of I0 and I1 of about 470 cycles in all, or a late I2, make output 2
   complete past its start limit, and it is abandoned unsent (runs nr_late and nr_trickle at three
   antennas; `doc/interface.rst`, section Flow control; DR35). No frame is dropped.
-- The ECO copied whole fan-in cones, so 136 of its 204 cells repeat logic that release 1.0 already
-  has (the budget-load and NR-wait conditions and a copy of the core reset select).
+- The ECO copied whole fan-in cones, so 135 of its 204 cells repeat logic that release 1.0 already
+  has (the budget-load and NR-wait conditions and a copy of the core reset select, run record
+  eco-02).
 - Two mutants survive above the bars in release 1.1 (survivors 92 and 107 of run record bench-02,
   which gives why no test at four antennas catches them); survivors 0 and 90 are caught.
 - The RTL-against-netlist check rests 120 of its 32,549 compare points on 20,000 random cycles
@@ -97,7 +105,8 @@ Each set belongs to its own layout (`doc/integration.rst`).
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/runs.csv` and `runs/*.rst`.
-Release 1.1's figures below are those of run signoff-14 and its own checks; release 1.0 (runs
+Release 1.1's figures below are those of run signoff-14 and its own checks, which run signoff-16
+gave again from a fresh clone; release 1.0 (runs
 signoff-12 and signoff-13, commit ab236f9) gave the same ones except where a row says otherwise.
 
 | Target | Requirement | Measured (release 1.1) | Run |
