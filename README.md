@@ -61,8 +61,8 @@ commit 35808b8, with an empty HOME and the lock beside it, rebuilt both releases
 PASS for `dssm` (31 checks) and `dssm_nr_trickle` (32, the record included), with every own check
 passing on both layouts, in 67 minutes (run signoff-16); both layouts equal those of the working
 copy byte for byte. `signoff run signoff/dssm_nr_trickle.toml --release` passed every release bar
-(run release-1.1). CI (`.ci/run`) passed on a clean clone of commit b3d17f6 with an empty HOME
-in 15 minutes. Release 1.0 keeps its own sign-off (runs signoff-13 and release-1.0, commit
+(run release-1.1). CI (`.ci/run`) passed on clean clones of commits b3d17f6 and 4c2a6dc with an empty HOME
+in 15 and 11 minutes. Release 1.0 keeps its own sign-off (runs signoff-13 and release-1.0, commit
 ab236f9). Later commits change only documents and run records.
 
 `signoff/pending` is empty. Run nr_trickle passes on release 1.1 at three, four and five antennas
