@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 
-.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final views signoff signoff-1.0 FORCE
+.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final views signoff signoff-1.0 signoff-level FORCE
 .DELETE_ON_ERROR:
 
 # Each stage keeps a digest of its inputs beside its output. The digest file is rewritten only
@@ -231,12 +231,17 @@ final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
 	&& $(call check,clock_report,$(FLOW_DIR)/6_final.def,SPEF=$(FLOW_DIR)/5_2_eco.spef CORNER=FF) \
 	&& $(call check,hold_buffers,$(FLOW_DIR)/6_final.def,)
 
-# both releases: 1.0 from the sources, then the ECO of 1.1 on its routed layout
+# every level: release 1.0 from the sources, the ECO of release 1.1 on its routed layout, and the
+# five-antenna derivative
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
-		$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+		$(MAKE) --no-print-directory eco-signoff || status=1; \
+		$(MAKE) --no-print-directory a5-signoff || status=1; exit $$status
 
-signoff-1.0: final views
+signoff-1.0: signoff-level
+
+# one level's sign-off and the project's own checks on its layout and views
+signoff-level: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff-full; status=$$?; \
 	{ $(call check,utilization,$(FLOW_DIR)/2_1_floorplan.def,) && $(final_checks); } > $(BUILD)/signoff-full-checks.log 2>&1 \
 		|| { grep -E 'FAIL|fault' $(BUILD)/signoff-full-checks.log; status=1; }; \
@@ -302,9 +307,11 @@ NV_SPEF = $(if $(filter 6_final,$(NV_STAGE)),$(firstword $(wildcard $(FLOW_DIR)/
 SCAN_DIR ?= $(FLOW_DIR)
 CELL_MODEL_DIR := /opt/orfs/flow/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
-MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
+TB_DIR ?= tb
+MODEL_DIR ?= model
+MACRO_MODELS := $(sort $(wildcard $(TB_DIR)/macros/*.sv))
 BENCH_LIST ?= tb/dssm_tb.f
-BENCH_FILES := model/dssm_model_pkg.sv tb/dssm_bench_pkg.sv tb/dssm_plan_pkg.sv tb/dssm_tb.sv
+BENCH_FILES := $(MODEL_DIR)/dssm_model_pkg.sv $(TB_DIR)/dssm_bench_pkg.sv $(TB_DIR)/dssm_plan_pkg.sv $(TB_DIR)/dssm_tb.sv
 
 .PHONY: scandef scan-check scan-check-fault reset-x-check reset-x-check-fault idle-power idle-power-fault nv-inputs floorplan-check fault-netlist
 
@@ -327,12 +334,12 @@ gate_run = start=$$(date +%s); $(call gate_sim,$(NV_DIR)/$(1).f,$(3),1,$(4)) > $
 	grep -E '^(chain |window |read |t=|PASS|FAIL)' $(NV_DIR)/$(1).log | tail -24; echo "$(1) on $(2): $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && grep -q '^PASS' $(NV_DIR)/$(1).log
 define gate_check
-	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(MACRO_MODELS) $(2) tb/$(3).sv,$(NV_DIR)/$(1).f)
+	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(MACRO_MODELS) $(2) $(TB_DIR)/$(3).sv,$(NV_DIR)/$(1).f)
 	@$(call gate_run,$(1),$(2),$(3),$(4))
 endef
 # the same on a bad input, which must fail
 define gate_check_fails
-	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(MACRO_MODELS) $(2) tb/$(3).sv,$(NV_DIR)/$(1).f)
+	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(MACRO_MODELS) $(2) $(TB_DIR)/$(3).sv,$(NV_DIR)/$(1).f)
 	@if ( $(call gate_run,$(1),$(2),$(3),$(4)) ); then echo "FAIL: $(3) passed $(2)"; exit 1; \
 		else echo "$(3) failed on $(2), as it must"; fi
 endef
@@ -367,7 +374,7 @@ idle_START ?= 2000
 burst_START ?= 22500
 
 define power_window
-	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(BENCH_FILES) $(MACRO_MODELS) $(NV_NETLIST) tb/power_tb.sv,$(NV_DIR)/power_$(1).f)
+	@$(call gate_file_list,$(NV_DIR)/cell_shim.v $(BENCH_FILES) $(MACRO_MODELS) $(NV_NETLIST) $(TB_DIR)/power_tb.sv,$(NV_DIR)/power_$(1).f)
 	@start=$$(date +%s); $(call gate_sim,$(NV_DIR)/power_$(1).f,power_tb,1,+test=workload +window=$(1) +window_start=$($(1)_START) \
 		+window_cycles=$(POWER_WINDOW_CYCLES) +vcd=$(NV_DIR)/power_$(1).vcd) > $(NV_DIR)/power_$(1).log 2>&1 \
 		|| { rm -f $(NV_DIR)/power_$(1).vcd; tail -5 $(NV_DIR)/power_$(1).log; exit 1; }; \
@@ -449,3 +456,4 @@ lint-antennas:
 	@echo "ANTENNAS=3, 4 and 5 accepted, ANTENNAS=6 refused"
 
 include eco/eco.mk
+include a5/a5.mk

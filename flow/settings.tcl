@@ -76,3 +76,8 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 # flops of synchronizer and reset_synchronizer stay plain and off the chains
 set unscanned_flops {*.stage1$* *.stage2$* *.stage3$*}
+
+# a derivative's own settings, read over these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
