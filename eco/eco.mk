@@ -166,3 +166,13 @@ eco-signoff: eco-views
 eco-views-commit: eco-views
 	@mkdir -p views/1.1
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/1.1/
+
+# worst setup at SS and hold at FF through the cells that the patch added, on the views of
+# release 1.1, each corner in a session of its own
+.PHONY: eco-path-slack
+eco-path-slack:
+	@mkdir -p $(ECO_DIR)/views/check
+	@status=0; for corner in SS FF; do \
+		VIEWS_DIR=$(ECO_DIR)/views CORNER=$$corner $(STA) scripts/eco_path_slack.tcl > $(ECO_DIR)/views/check/eco_paths_$$corner.log 2>&1 || status=1; \
+		grep -E '^(patch|FAIL)' $(ECO_DIR)/views/check/eco_paths_$$corner.log || { tail -3 $(ECO_DIR)/views/check/eco_paths_$$corner.log; status=1; }; \
+	done; exit $$status

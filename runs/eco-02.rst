@@ -46,9 +46,17 @@ The sign-off's worst paths are those of release 1.0::
     setup/func/SS  0.03773 ns  u_fft_pipe.u_twiddle2.rows_im3_q[0][2]$_DFF_P_/QN to u_fft_pipe.u_stage5.sample_q[14]$_DFF_P_/D
     hold/func/FF   0.006946 ns u_memory_bank.g_grid2.u_grid2.write_data_q[16]$_DFF_P_/QN to u_memory_bank.g_grid2.u_grid2.u_macro/wd_in[16]
 
-The slack of the new paths alone was not reported for this patch. For the first form (eco-01),
-whose cones differ only in the wait counter's compare, they kept at least 147 ps of setup at SS
-and 35 ps of hold at FF.
+The slack of the new paths was reported later by make eco-path-slack on the views of release 1.1
+(scripts/eco_path_slack.tcl, each corner in a session of its own, with the hand-off SDC and its
+derates and the extracted parasitics of the views). The worst path through any of the 204 added
+cells has 198.9 ps of setup at SS and 40.3 ps of hold at FF, well clear of the block's worst::
+
+    patch: 204 cells, SS setup slack 198.87 from u_nr_ingest.done_antenna[0]$_SDFFE_PP0P_ to u_sequencer.zero_mode$_SDFFE_PP0P_
+    patch: 204 cells, FF hold slack 40.25 from u_sequencer.wait_count[2]$_SDFFE_PP0P_ to u_sequencer.wait_count[2]$_SDFFE_PP0P_
+
+The same target on release 1.0's views fails ("no cell of the patch"), as it must. For the first
+form (eco-01), whose cones differ only in the wait counter's compare, the new paths kept at least
+147 ps of setup at SS and 35 ps of hold at FF.
 
 Before and after
 ----------------
@@ -67,7 +75,9 @@ Power (workload)                     48.7 mW            48.7 mW
 IR drop VDD / VSS                    1.01% / 0.56%      1.01% / 0.56%
 Cells moved, added, removed          -                  0, 204, 49
 Nets rerouted                        -                  414
+Setup through the added cells, SS    -                  +198.9 ps
+Hold through the added cells, FF     -                  +40.3 ps
 =================================== ================== ==================
 
-Not checked here: the slack of the new paths for this patch (see above), and the DRC of the
-kit's deck beyond what the sign-off's drc check runs (macros are black boxes).
+Not checked here: the DRC of the kit's deck beyond what the sign-off's drc check runs (macros are
+black boxes).
