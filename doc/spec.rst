@@ -1726,6 +1726,165 @@ block are 3 bits wide.
 The latency and its bound at each count are given in `Budgets`_.
 COLLISIONS3 reads 0 at three antennas and COLLISIONS4 below five.
 
+Five-antenna derivative
+-----------------------
+
+The level ``dssm_a5`` is the block at ``ANTENNAS`` = 5 with the function of
+release 1.1 (the NR deadline change), hardened flat in an outline of its own.
+Its netlist and hand-off views name the cell ``dssm_a5``, so that one chip
+library holds both blocks. The sources are a copy of the RTL with the NR
+deadline patch applied, the top renamed ``dssm_a5`` and 5 made the default of
+``ANTENNAS``, and the testbench is the patched one at five antennas. Ports,
+clocks, modes, periods, uncertainties and port budgets are those of ``dssm``,
+and ``eg_antenna`` uses all three bits. The levels ``dssm`` (releases 1.0 and
+1.1) build from their own sources and settings, which the derivative leaves
+as they are.
+
+Size and macros
+~~~~~~~~~~~~~~~
+
+The derivative has ten macros: ``u_sample0`` to ``u_sample2`` and ``u_grid0``
+to ``u_grid2`` (``fakeram7_2048x39``, roles as in `Memory roles`_),
+``u_dl512``, ``u_dl256``, ``u_dl128`` and ``u_dl64``. The macros take 11.4 mW
+(6 x 1.5 + 4 x 0.6), against 9.9 mW at four antennas, and 22,627 um\
+:sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (synthesis of release 1.1's RTL)
+     - ``ANTENNAS`` = 4
+     - ``ANTENNAS`` = 5
+   * - cells
+     - 37,726
+     - 38,006
+   * - registers
+     - 10,536
+     - 10,703
+   * - planned placed cells
+     - 50,000
+     - 51,000
+
+The fifth antenna adds its ingress counters, a sample memory wrapper, owner
+flags and collision counters, so synthesis grows by about 300 cells. The
+planned 51,000 placed cells are the requirements' estimate at four antennas
+with that step. The counts of synthesis and of the final layout are reported
+against it (the review table, DR43).
+
+Outline
+~~~~~~~
+
+The floorplan script sizes the outline exactly as at four antennas (see
+`Outline`_), from the five-antenna netlist at 53% starting utilization and a
+core 1.2 times as tall as wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Value
+     - Derivation
+   * - standard cells
+     - 6,034 um\ :sup:`2`
+     - synthesized netlist at five antennas
+   * - macros
+     - 22,627 um\ :sup:`2`
+     - six 20.33 x 166.6 um, 33.25 x 46.8, 8.36 x 33.6, two 8.36 x 28.0
+   * - tap cells
+     - about 280 um\ :sup:`2`
+     - first pass at the size without them
+   * - core at 53% utilization
+     - about 54,600 um\ :sup:`2`
+     - (22,627 + 6,034 + 280) / 0.53
+   * - core, 1.2 tall to 1 wide
+     - about 213.2 x 255.9 um
+     - on the site and row grids
+   * - die
+     - about 217.6 x 260.2 um (56,600 um\ :sup:`2`)
+     - core plus 2 x 2.16 um, against the limit of 59,000 um\ :sup:`2`
+
+The die limit alone would allow about 50.8% starting utilization. The
+project's floorplan check holds the outline to 53%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The data flow is that of four antennas, and so is the order of the columns.
+The sample memories stand beside the ingress strip and the grid memories
+between the pipeline input and egress, all six upright and flush with the
+south core edge. Sample memories pair from the west (``u_sample0`` MY with
+``u_sample1`` R0), and the lone ``u_sample2`` (MY) faces the pipeline input.
+``u_grid0`` (R0) faces the pipeline input from the east, and ``u_grid1`` (MY)
+and ``u_grid2`` (R0) pair behind it. So there are three gaps across the core,
+two shared pin channels and the pipeline input channel, which holds the bands
+of ``u_sample2`` and ``u_grid0``.
+
+Across a core of about 213.2 um the strips take 34 um (18 + 16) and the six
+memories 122.0 um, which leaves about 57.2 um for the three gaps. Abutting
+memories (``u_sample1`` with ``u_sample2``, ``u_grid0`` with ``u_grid1``) and
+the memories beside the strips need no gap of their own, because the strips
+and the memories on the other side hold no rows inside the 1 um halo. The
+four-antenna arrangement, with a 20 um band at every memory, needs 60 um, so
+the bands are sized per macro.
+
+Each macro's band is sized from its own inputs. A 2048x39 memory has 53 inputs
+and 39 outputs spread over its 166.6 um pin edge. Its wrapper registers (92
+scan flip-flops, about 30 um\ :sup:`2`) and up to five hold buffers on each
+input (about 40 um\ :sup:`2`) fill about 0.4 um of depth at full density,
+against 10 um for ``u_dl512``, whose 264 inputs and 256 outputs crowd 46.8 um
+of edge. A 2048x39 band is therefore set by pin access and the reach of its
+wires, not by area, and 10 um per shared channel keeps it near the density of
+the four-antenna channels. ``u_dl512`` and the regfiles keep their 20 um
+bands. The pipeline input channel then measures about 37.2 um, the two 9 um
+bands of its facing memories and about 19 um between them for the feed queue
+of the pipeline input, against 5 um at four antennas. The floorplan stage
+prints the channel's width, and the floorplan check fails if it is less than
+the two facing bands together.
+
+The hold at FF on the memories' data inputs was the four-antenna block's
+worst hold slack (6.9 ps). The derivative's bands are judged against it at
+placement and after routing, before any band is narrowed further.
+
+The delay lines stand along the north edge with their pins west, as at four
+antennas. The core is about 255.9 um tall, so the 2048x39 memories leave a
+strip of about 89 um above them, and ``u_dl128`` stands under ``u_dl256``.
+
+Pins, power and clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Pins keep their edges: the west edge carries the 104 ingress and NR pins, the
+east edge the 39 egress pins and the north edge the 110 bus, strobe, clock,
+reset and test pins. The power grid is that of four antennas (M1 rails, M5 and
+M6 straps, an M8 and M9 mesh, a grid of its own down to each macro's M4 power
+pins), found by query over the six tall memories. Static IR drop is at most 3%
+per rail with the 11.4 mW of macros. There is one clock tree per clock, as at
+four antennas.
+
+Scan
+~~~~
+
+The derivative keeps eight chains, so its port list is that of ``dssm`` (the
+review table, DR41). Chain 7 holds the ``fab_clk`` flip-flops, which the fifth
+antenna does not change, and chains 0 to 6 the ``core_clk`` flip-flops,
+balanced in length to within a few flip-flops. About 10,550 ``core_clk``
+flip-flops give chains of about 1,507, against 1,478 to 1,482 at four
+antennas. The shift mode runs at 100 MHz, so the longer chains cost only
+shift time.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The latency is ``s`` + 1024 ``A`` + 2046 + ``R`` + ``e`` + 6 (see
+`Budgets`_), 7,222 cycles at five antennas in the bench, against the bound of
+1,024 x 7 + 256 = 7,424. The register terms ``s`` + ``R`` + ``e`` come to 50
+cycles at four and five antennas, against the 252 that the bound leaves at
+five. The inverse read from the grid memories to the pipeline input crosses
+the wider channel, which costs wire delay and no register stage, because the
+RTL's stages are the same at every antenna count. An antenna-symbol takes
+1,024 cycles, and 2,060 once between antennas 0 and 1, against 3,200.
+
 Verification
 ------------
 
