@@ -272,7 +272,8 @@ ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
-ci: bench bench-antennas ci-flow eco-ci
+ci: BENCH_ANTENNA_COUNTS = 3
+ci: bench bench-antennas ci-flow eco-ci a5-ci
 
 # each check must fail on a deliberately wrong input or bar
 expect_failure = if $(1) > $(BUILD)/check-faults.log 2>&1; then echo "$(2) passed a bad input"; exit 1; else echo "$(2) failed as expected: $$(grep FAIL: $(BUILD)/check-faults.log | head -1)"; fi
@@ -427,8 +428,9 @@ sim:
 		grep -E "^FIGURE|BENCH" $(BUILD)/sim/$(TEST).log; [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BUILD)/sim/$(TEST).log
 
 # The bench at three and five antennas, outside the sign-off runs. Every run must pass, and the runs
-# of one count must give one latency. Run contract_breach is timed for four antennas and stays out.
-BENCH_ANTENNA_COUNTS := 3 5
+# of one count must give one latency. Run contract_breach is timed for four and five antennas and
+# stays out. CI runs three only, because the derivative's bench check runs every run at five.
+BENCH_ANTENNA_COUNTS ?= 3 5
 BENCH_ANTENNA_RUNS ?= workload config_change collisions compressed backpressure core_reset bus_reset strobe_errors \
 	full_scale nr_late random
 .PHONY: bench-antennas

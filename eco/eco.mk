@@ -32,7 +32,7 @@ eco-sim-run:
 
 # the patched bench at three and five antennas, with run nr_trickle added
 eco-bench-antennas: eco-src
-	+$(ECO_MAKE) bench-antennas BENCH_ANTENNA_RUNS="$(BENCH_ANTENNA_RUNS) nr_trickle"
+	+$(ECO_MAKE) bench-antennas BENCH_ANTENNA_COUNTS="$(BENCH_ANTENNA_COUNTS)" BENCH_ANTENNA_RUNS="$(BENCH_ANTENNA_RUNS) nr_trickle"
 
 # Run nr_trickle on the RTL of release 1.0 with the patched bench, at three, four and five
 # antennas. It must fail there in the way release 1.0 fails: at four and five antennas the
@@ -57,7 +57,7 @@ eco-trickle-v1.0:
 	done; exit $$status
 
 # CI on the patched copy: the sign-off command's function checks under the configuration of
-# release 1.1, the bench at three and five antennas, and nr_trickle failing on release 1.0
+# release 1.1, the bench at the other antenna counts, and nr_trickle failing on release 1.0
 .PHONY: eco-ci eco-bench
 eco-bench: eco-src
 	$(SIGNOFF) run signoff/$(TOP)_nr_trickle.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff-bench
