@@ -905,6 +905,243 @@ than the interface specification allows (section Egress framing), every
 antenna-symbol is sent, none is dropped or abandoned, the latency is constant,
 and no grid write is lost. Late sections cost zeros on their own antenna.
 
+Five-antenna schedule
+---------------------
+
+At five antennas the ten frames of a symbol fill slots 0 to 9, output 4 is
+written in slot 10, and egress sends outputs 2, 3 and 4 in slots 10 to 12
+(see `Placement`_). The last antenna-symbol of a symbol leaves about 13,390
+cycles after its t0, and in the case of budget 6 of the schedule the next
+symbol's forward frames start while outputs 2 to 4 still wait or are being
+sent. Cycle figures below are counted from t0 of the symbol whose frames they
+describe.
+
+Egress past the next strobes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the strobe of symbol n + 1 at t0 + 1 and that of n + 2 13,000 cycles
+later, at t0 + 13,001, the strobe of n + 2 writes the context slot of symbol
+n while output 4 of n is still being sent. Egress reads nothing from the
+context. When an output's last sample is written, egress stores a completion
+record with the output's antenna, memory, half and context slot number. The
+read of an output copies the memory, half and antenna from the record, and the
+antenna travels with each sample to the port. The slot number is compared only
+with the slot of the symbol whose forward frames started last, which changes
+at a forward start and never at a strobe. This tells an output of the present
+symbol from one of the symbol before it (the start limit in the interface
+specification, section Abandoned outputs). The abandon count and the start
+after a drop (below) use only the state of egress itself. Two context slots
+are therefore enough at five antennas. The units that read the slot contents
+(ingress, the owner flags, the merge and NR ingest) are done with a symbol
+before the next symbol's forward frames start.
+
+With ``eg_ready`` held high the last sample of symbol n leaves at these
+cycles, with the strobe of n + 1 at t0 + 1 and n + 1 sent at full rate from
+t0 + 5,200:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - ``A``
+     - Last sample of symbol n (``eg_last``)
+     - Against the strobe of n + 2 at t0 + 13,001
+   * - 3
+     - output 2, t0 + 8,877
+     - 4,124 cycles before
+   * - 4
+     - output 3, t0 + 10,430
+     - 2,571 cycles before
+   * - 5
+     - output 4, t0 + 13,388
+     - 387 cycles after, with 380 reads still to go when the block takes the
+       strobe
+
+At three and four antennas a hold within the limits of the interface
+specification, section Holding egress, can also carry the last output past the
+strobe of n + 2 when n + 1 comes late, and the same rule covers it.
+
+Later start after a drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outputs 1, 2 and 3 start once the next output of the symbol is complete, or
+at once when the next frame has been dropped (the interface specification,
+section Egress framing). Frame a + 1 is dropped at the last merge input of
+frame a, about 30 cycles before output a - 1 is complete and about 1,060
+cycles before output a. Egress therefore keeps the antenna of the first frame
+dropped in the symbol and marks the completion record of output a alone. The
+mark is cleared when output a is complete. The later frames of the symbol are
+dropped with the first, so one mark covers them. A drop then costs only the
+dropped antenna-symbols, and output a is sent if it starts within its start
+limit. When I4 is dropped, output 3 (P low, start limit 2,084) is sent in full.
+Outputs 1 and 2 stand on Q, whose start limit is 36. A drop of I2 or I3 brings
+the next forward start within about 1,050 cycles of the drop, and outputs 1
+and 2 are then sent only if they still start within that limit.
+
+NR waits in the compressed case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the case of budget 6 the next t0 comes at t0 + 5,199 + 1024 ``A`` =
+t0 + 10,319, and ``E`` = t0 + 10,322. With REs on time frame I\ :sub:`a`
+reaches its first merge input at
+
+``M_a = t0 + s + 1024 (A + a) + 4 + 6 a``
+
+because I0's first RE reaches the merge input 4 cycles after its read request
+and each boundary between inverse frames adds the NR restart. ``M_0`` is
+t0 + 5,127 and ``M_4`` is t0 + 9,247. I4's first read request comes at
+``T_4`` = t0 + ``s`` + 1024 (2 ``A`` - 1) + 16 = t0 + 9,235, since the
+restarts cost I1's reads 4 cycles and those of I2 and I3 6 each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Margin
+     - Cycles
+     - Derivation
+   * - I4 under the start rule
+     - 36
+     - ``E - T_4 - (1024 + K + s)`` = 10,322 - 9,235 - 1,051
+   * - I4 under the first form of its NR deadline, at ``M_4``
+     - 23
+     - ``E - M_4 - (1024 + K + s)`` = 24, cut when it reaches 0
+   * - Room of frame ``a`` under the second form, at ``M_a``
+     - 8 + 2 ``a``
+     - ``E - M_a - (1024 + K + s + 8) - (A - 1 - a)(1024 + G)``
+
+A delay of I4 by ``X`` cycles leaves I4 its own REs up to ``X`` = 23. From 24
+its first form cuts it at its first RE and all its NR REs are zero, and from
+37 the start rule drops it. Waits for REs beyond the NR restarts never delay
+I4 that far, because the second form cuts the waiting frame first. Frame
+``a`` is cut in the first cycle in which the waits of I0 to I\ :sub:`a` beyond
+their NR restarts exceed 8 + 2 ``a`` cycles in all, once it has waited 8 cycles
+in all. The room grows by ``G`` - 6 = 2 at each boundary with REs on time. I0
+to I3 can therefore wait 14 cycles in all beyond their NR restarts, of which
+at most 8 + 2 ``a`` up to the end of frame ``a``. After 14 cycles of waits I4
+starts 22 cycles inside the start rule with a first-form slack of 10. One
+cycle more cuts the waiting frame, whose later REs are zero, and leaves I4 21
+and 9. With I4's REs on
+time, NR waits under the stream contract never cut or drop I4, and late REs
+cost zeros on the late antenna alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Waits beyond the NR restart
+     - Nothing cut
+     - Frame cut by its second form
+   * - I0 alone
+     - 8
+     - 9
+   * - I1, I2, I3 alone
+     - 10, 12, 14
+     - 11, 13, 15
+   * - I0 and I3
+     - 4 and 10
+     - 4 and 11
+   * - I4 alone
+     - 16
+     - 17
+
+Egress hold in the compressed case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the case of budget 6 the outputs of the last three frames reach egress as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Event
+     - Cycle
+     - From
+   * - I4's last merge input
+     - t0 + 10,270
+     - ``M_4`` + 1,023
+   * - output 2 starts
+     - t0 + 10,306
+     - output 1's last read at t0 + 10,300, then output 3 complete at
+       t0 + 10,305
+   * - next forward start F
+     - t0 + 10,321
+     - ``E`` - 1
+   * - output 4 complete
+     - t0 + 11,334
+     - 1,023 advances after I4's last merge input, 5 idle cycles before F0's
+       first merge input, 36 cycles from merge input to write
+   * - output 3 starts
+     - t0 + 11,335
+     - output 2's last read at t0 + 11,330, then output 4 complete
+   * - output 4 starts
+     - t0 + 12,359
+     - output 3's start + 1,024
+   * - start limit of output 4
+     - t0 + 12,404
+     - F + ``L`` - 1, ``L`` = 2,084 on P
+   * - output 4's last read
+     - t0 + 13,383
+     - output 4's start + 1,024
+   * - grid 2 of the next symbol on P low
+     - t0 + 13,433
+     - F + 3 x 1024 + 40
+
+A hold delays the egress reads by 3 cycles less than its length, which the
+output queue takes up. The longest hold without loss depends on the output it
+falls in. From output 1 on it is 48 cycles in the compressed case and 2,694 at
+the 13,000-cycle spacing (next t0 at t0 + 12,960).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Held output
+     - Compressed
+     - 13,000 spacing
+     - Loss one cycle past the limit
+   * - 0
+     - 1,003
+     - 3,736
+     - output 0 meets I4's reads of Z low and waits for them, and output 2
+       passes its start limit on Q
+   * - 1
+     - 59
+     - 2,700
+     - output 2 passes its start limit on Q (F + 35)
+   * - 2
+     - 53
+     - 2,694
+     - output 4 passes its start limit on P
+   * - 3
+     - 48
+     - 2,694
+     - output 4 passes its start limit on P
+   * - 4
+     - 52
+     - 2,698
+     - output 4 waits for grid 2 of the next symbol on P low and is cut by
+       grid 3 on P high
+
+These margins rest on the flush rule of `Advance`_. Output 4 is complete 1,023
+advances after I4's last merge input, and flush samples supply them in every
+cycle from that input to the next forward start (50 cycles here) before F0
+supplies the rest. Without flush samples in that gap output 4 is complete at
+t0 + 11,384, output 3 starts there, and output 4 passes its start limit with
+no hold at all.
+
+Each cycle that a frame of the symbol waits for REs beyond its NR restart
+moves output 4's completion, and with it outputs 3 and 4, one cycle later, and
+takes up to one cycle off each hold margin. The second form keeps those waits
+to 17 cycles in all (the 16 of I4's room and the cycle of the cut), so a hold
+of 31 cycles from output 1 on loses nothing even with late sections.
+
+The figures of this section were measured on the derivative's RTL with the
+patch of commit 7b6416d, in simulations of each case at its margin and one
+cycle past it, with the NR waits made by holding the RE valid low at the merge
+input. They are not runs of the testbench.
+
 Memories
 --------
 
