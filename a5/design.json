@@ -76,7 +76,7 @@
       "+test=workload",
       "+test=config_change",
       "+test=collisions",
-      "+test=compressed",
+      "+test=compressed +nr_stall=8 +egress_hold=48",
       "+test=backpressure",
       "+test=core_reset",
       "+test=bus_reset",
