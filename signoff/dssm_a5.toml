@@ -126,6 +126,12 @@ built = "build/a5/views/dssm_a5_*.sdc"
 committed = "views/dssm_a5/dssm_a5.scandef"
 built = "build/a5/views/dssm_a5.scandef"
 
+# release 1.1's run of NR REs that trickle in, beside the twelve runs of the design's bench
+[[extra_bench]]
+top = "dssm_tb"
+files = ["build/a5/src/model/dssm_model_pkg.sv", "build/a5/src/tb/dssm_bench_pkg.sv", "build/a5/src/tb/dssm_plan_pkg.sv", "build/a5/src/tb/dssm_tb.sv"]
+plusargs = ["+test=nr_trickle"]
+
 # faults planted in a copy, for the project's own checks. The copy leaves out built files of over
 # 1 MB once the project passes 3 GB, so each fault names the built files that its check reads.
 [[fault]]
