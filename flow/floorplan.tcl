@@ -78,9 +78,9 @@ foreach inst $grids {
 }
 puts "floorplan: [llength $samples] sample and [llength $grids] grid memories"
 
-# a pin band lies between two memories wherever either has its pins on that side
+# a memory band lies between two memories wherever either has its pins on that side
 proc row_gap {left_orient right_orient} {
-    expr {$left_orient eq "MY" || $right_orient eq "R0" ? $::pin_band : 0.0}
+    expr {$left_orient eq "MY" || $right_orient eq "R0" ? $::memory_band : 0.0}
 }
 
 set dl512 [macro_named *u_dl512*]
@@ -128,7 +128,7 @@ foreach pass {sizing final} {
     # grid memories from the egress strip westward
     set x [expr {$east - $egress_width}]
     if {[lindex $grid_orients end] eq "MY"} {
-        set x [expr {$x - $pin_band}]
+        set x [expr {$x - $memory_band}]
     }
     set next ""
     foreach inst [lreverse $grids] orientation [lreverse $grid_orients] {
@@ -140,10 +140,13 @@ foreach pass {sizing final} {
         set next $orientation
     }
 
-    # the pipeline input sits in the channel between the groups
+    # the pipeline input sits in the channel between the groups, beside the bands of the memories that face it
     set channel [expr {$x - $samples_east}]
-    if {$channel < $pin_band} {
-        error "floorplan: the channel between sample and grid memories is only $channel um wide"
+    set facing [expr {([lindex $sample_orients end] eq "MY") + ([lindex $grid_orients 0] eq "R0")}]
+    set channel_needed [expr {$facing * $memory_band + $input_width}]
+    if {$pass eq "final" && $channel < $channel_needed} {
+        error [format "floorplan: the channel between sample and grid memories is %.3f um wide, under the %.3f um of %d facing bands and the pipeline input" \
+            $channel $channel_needed $facing]
     }
 
     # delay lines along the north edge, each with its pin band on its west side. The stage 3 regfile
@@ -191,13 +194,15 @@ foreach inst [concat $samples $grids] {
     set box [$inst getBBox]
     puts [format "%s %s at x %.3f to %.3f um" [$inst getName] [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
 }
-puts [format "channel between the groups %.3f um" $channel]
+puts [format "channel between the groups %.3f um, needs %.3f um: %d x %.3f um of facing bands and %.3f um for the pipeline input" \
+    $channel $channel_needed $facing $memory_band $input_width]
 
 # keep-outs. Tapcell leaves no rows in each macro's halo, and a soft blockage keeps the band
 # along the pin edge empty for the hold buffers of the macro inputs.
 foreach inst [concat $samples $grids [list $dl512 $dl256 $dl128 $dl64]] {
     set box [$inst getBBox]
-    set band_depth [expr {round(($pin_band - $macro_halo) * $dbu)}]
+    set band [expr {$inst in [concat $samples $grids] ? $memory_band : $pin_band}]
+    set band_depth [expr {round(($band - $macro_halo) * $dbu)}]
     set clearance [expr {round(($macro_halo + $row_height) * $dbu)}]
     if {[$inst getOrient] eq "MY"} {
         set x0 [expr {[$box xMax] + $clearance}]

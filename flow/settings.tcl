@@ -27,7 +27,11 @@ set start_utilization 0.53
 set aspect_ratio 1.2
 set core_margin 2.16
 set macro_halo 1.0
+# bands along the pin edges of the delay lines and of the 2048x39 memories
 set pin_band 20.0
+set memory_band 20.0
+# what the channel between sample and grid memories keeps for the pipeline input beyond the bands facing it
+set input_width 4.0
 set ingress_width 18.0
 set egress_width 16.0
 set tap_distance 25

@@ -26,7 +26,8 @@ if {abs($ratio - $aspect_ratio) > 0.02} {
 }
 
 # the 2048x39 memories upright on the south edge, sample memories west of grid memories, each pair
-# facing one pin channel, and at least a pin band between the groups for the pipeline input
+# facing one band, and the channel between the groups wide enough for the bands that face it and
+# the pipeline input
 set layouts {
     3 {u_sample0 MY u_sample1 R0 u_grid0 R0 u_grid1 MY}
     4 {u_sample0 MY u_sample1 R0 u_grid0 R0 u_grid1 MY u_grid2 R0}
@@ -45,6 +46,7 @@ if {[llength $memories] != [llength $expected] / 2} {
 }
 set previous_x -1
 set previous_east 0
+set previous_orientation ""
 set ram_top 0
 foreach {name orientation} $expected {
     set found {}
@@ -68,11 +70,20 @@ foreach {name orientation} $expected {
     if {[$box xMin] <= $previous_x} {
         fault "$name is out of the west to east order"
     }
-    if {$name eq "u_grid0" && [$box xMin] - $previous_east < ($pin_band - 1) * $dbu} {
-        fault [format "the channel between sample and grid memories is %.3f um wide" [um [expr {[$box xMin] - $previous_east}]]]
+    if {$name eq "u_grid0"} {
+        set channel [um [expr {[$box xMin] - $previous_east}]]
+        set facing [expr {($previous_orientation eq "MY") + ($orientation eq "R0")}]
+        set room [limit INPUT_WIDTH $input_width]
+        set needed [expr {$facing * $memory_band + $room}]
+        puts [format "channel between sample and grid memories: %.3f um, needs %.3f um: %d x %.3f um of facing bands and %.3f um for the pipeline input" \
+            $channel $needed $facing $memory_band $room]
+        if {$channel < $needed - 0.001} {
+            fault [format "the channel between sample and grid memories is %.3f um wide, under %.3f um" $channel $needed]
+        }
     }
     set previous_x [$box xMin]
     set previous_east [$box xMax]
+    set previous_orientation $orientation
     set ram_top [expr {max($ram_top, [$box yMax])}]
 }
 foreach name {u_dl512 u_dl256 u_dl128 u_dl64} {
@@ -104,12 +115,14 @@ foreach inst [$block getInsts] {
         }
     }
     set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set band [expr {[[$inst getMaster] getName] eq "fakeram7_2048x39" ? $memory_band : $pin_band}]
+    set reach [expr {2 * $macro_halo * $dbu}]
     set banded 0
     foreach blockage [$block getBlockages] {
         set b [$blockage getBBox]
-        set touches [expr {abs([$b xMin] - $pin_x) < $pin_band * $dbu / 4 || abs([$b xMax] - $pin_x) < $pin_band * $dbu / 4}]
+        set touches [expr {abs([$b xMin] - $pin_x) < $reach || abs([$b xMax] - $pin_x) < $reach}]
         if {[$blockage isSoft] && $touches && [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax]
-                && [$b getDX] >= ($pin_band - 2 * $macro_halo - 1) * $dbu} {
+                && [$b getDX] >= ($band - 2 * $macro_halo - 1) * $dbu} {
             set banded 1
         }
     }
