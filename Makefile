@@ -20,7 +20,7 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_SCRIPTS := flow/settings.tcl flow/open.tcl flow/save.tcl constraints/func.sdc constraints/dssm.sdc
+FLOW_SCRIPTS := flow/settings.tcl $(FLOW_SETTINGS) flow/open.tcl flow/save.tcl constraints/func.sdc constraints/dssm.sdc
 
 # run a layout stage from its script, step and input stage (none for the first)
 define layout_stage
@@ -285,6 +285,7 @@ check-faults: $(FLOW_DIR)/3_3_place.odb
 	@$(call expect_failure,$(call check,flow_check,$(FLOW_DIR)/3_2_stitch.def,SDC=tests/cases/flow_check_unmatched.sdc),flow_check)
 	@$(call expect_failure,$(call check,flow_check,$(FLOW_DIR)/3_2_stitch.def,SDC=tests/cases/flow_check_unclocked.sdc),flow_check)
 	@$(call expect_failure,$(call check,floorplan_check,$(FLOW_DIR)/3_3_place.def,START_DEF=$(FLOW_DIR)/2_1_floorplan.def SCAN_CHAINS=7),floorplan_check)
+	@$(call expect_failure,$(call check,floorplan_check,$(FLOW_DIR)/3_3_place.def,START_DEF=$(FLOW_DIR)/2_1_floorplan.def INPUT_WIDTH=60),floorplan_check)
 
 # worst placed slack under each unit of the top
 units: $(FLOW_DIR)/3_3_place.odb
