@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 
-.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image clean-flow cts route final views signoff signoff-1.0 signoff-level FORCE
+.PHONY: ci ci-flow synth floorplan place checks units bench check-faults image macro-inputs path-groups clean-flow cts route final views signoff signoff-1.0 signoff-level FORCE
 .DELETE_ON_ERROR:
 
 # Each stage keeps a digest of its inputs beside its output. The digest file is rewritten only
@@ -292,11 +292,19 @@ units: $(FLOW_DIR)/3_3_place.odb
 	FLOW_IN=$(FLOW_DIR)/3_3_place.odb $(PNR) scripts/unit_slack.tcl | sed -n '/^unit/,$$p'
 
 image: $(FLOW_DIR)/3_3_place.odb
-	DEF=$(FLOW_DIR)/3_3_place.def IMAGE=$(realpath $(FLOW_DIR))/3_3_place.png $(OPENROAD) scripts/layout_image.tcl
+	DEF=$(FLOW_DIR)/3_3_place.def IMAGE=$(realpath $(FLOW_DIR))/3_3_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+
+# hold at FF on each macro's inputs, with the hold cells and pin registers in front of them, and
+# the worst setup at SS between the units around the memories
+macro-inputs: $(FLOW_DIR)/5_2_eco.odb
+	$(call check,macro_inputs,$(FLOW_DIR)/5_2_eco.def,SPEF=$(FLOW_DIR)/5_2_eco.spef) | sed -n '/^macro/,$$p'
+path-groups: $(FLOW_DIR)/5_2_eco.odb
+	$(call check,path_groups,$(FLOW_DIR)/5_2_eco.def,SPEF=$(FLOW_DIR)/5_2_eco.spef) | sed -n '/^paths/,$$p'
 
 # the README's picture: the routed layout at 480 pixels wide in 64 colours
+README_IMAGE ?= doc/images/layout.png
 readme-image: $(FLOW_DIR)/6_final.png
-	convert $< -resize 480x -colors 64 PNG8:doc/images/layout.png
+	convert $< -resize 480x -colors 64 PNG8:$(README_IMAGE)
 
 # netlist checks: scan definitions, scan shift, reset from an unknown state, idle power.
 # They take the routed netlist once it exists, else the placed one, and never rebuild either.

@@ -9,7 +9,7 @@ A5_RTL := $(patsubst rtl/%,$(A5_SRC)/rtl/%,$(subst rtl/dssm.sv,rtl/$(A5_TOP).sv,
 A5_MAKE = $(MAKE) --no-print-directory BUILD=$(A5_DIR) TOP=$(A5_TOP) ANTENNAS=5 RTL="$(A5_RTL)" \
 	BENCH_LIST=$(A5_SRC)/dssm_tb.f TB_DIR=$(A5_SRC)/tb MODEL_DIR=$(A5_SRC)/model FLOW_SETTINGS=a5/settings.tcl
 
-.PHONY: a5-src a5-synth a5-sim a5-sim-run a5-bench a5-layout a5-views a5-signoff a5-views-commit a5-ci-flow a5-ci
+.PHONY: a5-src a5-synth a5-sim a5-sim-run a5-bench a5-layout a5-views a5-signoff a5-views-commit a5-ci-flow a5-ci a5-readme-image
 
 # release 1.1's patches, the top file renamed, then the derivative's own patches; a fresh copy on
 # every call, since the stages that read it compare content, not dates
@@ -60,6 +60,11 @@ a5-ci: a5-bench a5-ci-flow
 # the whole sign-off of the derivative and the project's own checks on its layout and views
 a5-signoff: a5-views
 	+$(A5_MAKE) signoff-level
+
+# the derivative's routed layout for the README, beside the four-antenna picture
+a5-readme-image:
+	@test -f $(A5_SRC)/dssm_tb.f || { echo "FAIL: no copy of the sources in $(A5_SRC)"; exit 1; }
+	+$(A5_MAKE) readme-image README_IMAGE=doc/images/layout_a5.png
 
 a5-views-commit: a5-views
 	@mkdir -p views/$(A5_TOP)
