@@ -6,8 +6,13 @@ A5_SRC := $(A5_DIR)/src
 A5_TOP := dssm_a5
 A5_PATCHES ?= a5/rtl.patch a5/bench.patch
 A5_RTL := $(patsubst rtl/%,$(A5_SRC)/rtl/%,$(subst rtl/dssm.sv,rtl/$(A5_TOP).sv,$(RTL)))
+# The burst window of the idle power check starts about 1,750 cycles before the first egress of
+# symbol 1, as at four antennas. Five antennas move that egress from cycle 24,227 to 26,347, and the
+# four-antenna window at 22,500 holds no egress.
+A5_BURST_START := 24600
 A5_MAKE = $(MAKE) --no-print-directory BUILD=$(A5_DIR) TOP=$(A5_TOP) ANTENNAS=5 RTL="$(A5_RTL)" \
-	BENCH_LIST=$(A5_SRC)/dssm_tb.f TB_DIR=$(A5_SRC)/tb MODEL_DIR=$(A5_SRC)/model FLOW_SETTINGS=a5/settings.tcl
+	BENCH_LIST=$(A5_SRC)/dssm_tb.f TB_DIR=$(A5_SRC)/tb MODEL_DIR=$(A5_SRC)/model FLOW_SETTINGS=a5/settings.tcl \
+	burst_START=$(A5_BURST_START)
 
 .PHONY: a5-src a5-synth a5-sim a5-sim-run a5-bench a5-layout a5-views a5-signoff a5-views-commit a5-ci-flow a5-ci a5-readme-image
 
