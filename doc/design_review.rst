@@ -11,7 +11,12 @@ had no part in them, against the requirements, the plan, the review of
 revision 2 and the specification. DR34 is the fault of release 1.0 that release
 1.1 mends by an ECO, and the later rows come from a review of that change,
 worked through cycle by cycle by a reviewer who had no part in it, against the
-requirements, the specification and the change.
+requirements, the specification and the change. DR40 to DR47 come from the
+review of revision 3 of the plan, the five-antenna derivative ``dssm_a5``, and
+DR48 was found while DR40 was worked through on its RTL. DR49 to DR53 come from
+a review of the derivative's section of the specification by a reviewer who
+had no part in it and worked concrete cases against the requirements and the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -476,3 +481,158 @@ requirements, the specification and the change.
        before the frame ends its last section.
      - no bench run; in the review's case with 50 one-PRB sections per
        antenna and ``nr_valid`` high, every frame waited 6 cycles or none
+   * - DR40
+     - Five antennas, strobe of symbol n + 1 at t0 + 1 and that of n + 2
+       13,000 cycles later. Output 4 of symbol n is still sent after the
+       strobe of n + 2 (380 reads to go), which writes the context slot of
+       symbol n, so anything that egress or its abandon accounting read from
+       the context would be wrong for those samples.
+     - medium
+     - No change. Egress reads nothing from the context: each output's
+       completion record holds its antenna, memory, half and slot number, and
+       the slot number is compared only with the slot of the latest forward
+       start, which changes at a forward start and never at a strobe
+       (specification, section Five-antenna schedule). At three and four
+       antennas the last sample of symbol n leaves 4,124 and 2,571 cycles
+       before that strobe when egress is not held.
+     - bench run compressed of ``dssm_a5``, three symbols at the earliest
+       strobes, every antenna-symbol exact and counted (run record bench-03)
+   * - DR41
+     - Eight chains of equal length cannot keep the four-antenna chain length
+       at five antennas.
+     - low
+     - Eight chains, so the port list is that of ``dssm``. Chain 7 keeps the
+       151 ``fab_clk`` flip-flops, and chains 0 to 6 take the ``core_clk``
+       flip-flops, balanced to within a few (specification, section
+       Five-antenna derivative).
+     - the scan shift simulation through every chain of ``dssm_a5`` (run
+       signoff-17)
+   * - DR42
+     - The width left for the pin bands and the channel at five antennas was
+       overstated, and release 1.0's 20 um band at every memory does not fit.
+     - low
+     - The bands of the 2048x39 memories are sized from their own 52 inputs
+       (4.05 um for a mirrored pair), ``u_dl512`` keeps 20 um, and the
+       floorplan stage and check measure the channel (49.22 um against the
+       12.10 um it must hold).
+     - run records a5-place-01 and a5-route-01, floorplan check and hold at
+       each memory input in run signoff-17
+   * - DR43
+     - The locked cell figure of ``dssm_a5`` (102,000) is a ceiling of twice
+       the plan, so a synthesis without the delay-line macros would pass the
+       size check.
+     - medium
+     - No change. The locked figure is set at twice each level's estimate,
+       because synthesis settings alone move the count by about half. A
+       missing macro fails the macro, floorplan and LVS checks, and the README
+       gives the synthesized and placed counts against the planned 51,000.
+     - synthesis and final counts of ``dssm_a5`` in the runs table (run
+       signoff-17)
+   * - DR44
+     - Five antennas, compressed case (next t0 at t0 + 10,319). Neither the
+       NR stall that I0 to I3 can take before I4 is cut or dropped nor the
+       egress hold before an antenna-symbol is lost was derived, and the
+       plan's margin rested on flush samples that it did not state.
+     - medium
+     - The specification (section Five-antenna schedule) derives both: I0 to
+       I3 can wait 14 cycles in all beyond their NR restarts (at most
+       8 + 2 ``a`` up to the end of frame ``a``), past which the waiting frame
+       is cut and I4 keeps its REs, and the longest hold without loss is 48
+       cycles during output 3 (1,003, 59, 53 and 52 during outputs 0, 1, 2
+       and 4). Both rest on flush samples filling the cycles between I4's
+       last merge input and the next forward start. With sections on time and
+       no hold nothing is lost.
+     - bench run compressed of ``dssm_a5`` with ``+nr_stall=8
+       +egress_hold=48``: NR stall of I0 at 8 and 9, of I3 at 14 and 15, hold
+       of 48 and 49 during output 3 (run record bench-03)
+   * - DR45
+     - The latency budget is stated three ways (256, about 250 and 254 at
+       five).
+     - low
+     - No change. The specification derives the latency of the built design
+       (``s`` + ``R`` + ``e`` = 50 at four and five antennas), and the bench
+       measures it against 1,024 (``A`` + 2) + 256.
+     - latency goals of each level (6,198 and 7,222 cycles)
+   * - DR46
+     - Four equal full-scale samples 256 apart halve to 32,767 in stage 1 and
+       saturate in stage 2.
+     - low
+     - No change. The specification states that a full-range input clips in
+       the unscaled stages, and the model saturates at every stage as the RTL
+       does.
+     - bench run full_scale against the model, at four and five antennas
+   * - DR47
+     - AHB-Lite allows ``ahb_hresetn`` to be asserted asynchronously, and with
+       ``fab_clk`` stopped the slave would keep ``ahb_hreadyout`` low.
+     - low
+     - No change. The interface specification and the integration notes
+       require ``ahb_hresetn`` synchronous to ``fab_clk`` and held for at least
+       one edge, and it is timed as an AHB input.
+     - bench run bus_reset, at four and five antennas
+   * - DR48
+     - Five antennas, I4 dropped by the start rule (first useful sample of
+       the next symbol 37 cycles early, or run contract_breach). The drop
+       comes at I3's last merge input, about 30 cycles before output 2 is
+       complete, and egress marked output 2, not output 3, as followed by a
+       dropped frame. Output 3 then waited for an output 4 that never came
+       and was abandoned although it was complete 324 cycles after the next
+       forward start, inside its start limit of 2,084. Two antenna-symbols
+       were lost for one drop.
+     - medium
+     - Egress keeps the antenna of the first dropped frame and marks the
+       completion record of the output just before it alone (``dssm_a5``
+       only, in the logic that exists at five antennas). Three and four
+       antennas have no such wait and are not affected.
+     - bench run contract_breach of ``dssm_a5`` (output 3 sent after I4 of
+       symbol 5 is dropped), which failed before the change (run record
+       bench-03)
+   * - DR49
+     - The first bench list of ``dssm_a5`` held run contract_breach timed for
+       four antennas, which loses antennas 3 and 4 of symbol 1 at five, and
+       no configuration ran nr_trickle at five.
+     - high
+     - contract_breach is timed for four and five antennas, and nr_trickle
+       runs beside the twelve runs of ``dssm_a5``.
+     - the bench check of ``dssm_a5`` (runs bench-03 and signoff-17)
+   * - DR50
+     - The hold slack at a memory input cannot tell a good band from a
+       crowded one, because repair raises every input to its margin wherever
+       a cell fits.
+     - medium
+     - The bands are judged by the hold cells per input, their distance from
+       the pin edge, the setup from each pin register to its memory input and
+       legal placement, besides the hold (``make a5-make-macro-inputs``).
+       On the routed layout each memory input has 0.7 to 2.1 hold cells, none
+       more than 1.8 um from the pin edge, inside the 4.05 um bands, and
+       setup at the inputs keeps at least 519 ps.
+     - run record a5-route-01 and the integration notes
+   * - DR51
+     - The specification said that figures resting on the fakeram Liberty are
+       timed with a 10% derate, but the derate reaches the macros' delay arcs
+       only, not their 50 ps setup and hold checks. Derated too, the hold
+       check at a memory input would be 55 ps.
+     - medium
+     - No change of the constraints, which follow the sign-off command's
+       timing rules for typical-only views and are those of ``dssm``. The
+       specification states that the checks are taken at their typical
+       values, and the effect of a derated check is measured.
+     - ``make a5-make-macro-inputs SDC=constraints/macro_check_derate.sdc``
+       on the routed layout of ``dssm_a5`` (the flow's parasitics, FF): the
+       worst hold at a memory input falls from 7.7 to 2.7 ps
+       (``u_sample1``), and every macro input still meets hold
+   * - DR52
+     - The band-sizing text miscounted: it gave 53 inputs for a 2048x39 (52
+       and ``clk``), 60 um for 20 um bands everywhere (84 um with two pin
+       edges facing the pipeline input), and a density argument that did not
+       hold.
+     - low
+     - The specification gives the sizing from the pair's 104 inputs over
+       the 94.4 um that the input pins span, and the widths.
+     - no run
+   * - DR53
+     - The derivative's plan gave the block 3% of IR drop per rail but not its
+       share of the limit, which the requirements divide between levels.
+     - low
+     - The block takes 1.5% per rail, as ``dssm`` does, and the chip's grid
+       the rest.
+     - ir check of ``dssm_a5`` (VDD and VSS drop, run signoff-17)

@@ -625,7 +625,10 @@ closest spacing of 13,000-cycle strobes (next t0 at t0 + 13,000 - 8 x
 ``ANTENNAS``) and in the compressed case (the next symbol at full rate after a
 slow one, next t0 at t0 + 5,199 + 1,024 x ``ANTENNAS``). The figures are
 estimates from the schedule and assume the output queue empty when the hold
-starts. The samples it holds (at most 8) only add to them.
+starts. The samples it holds (at most 8) only add to them. At five antennas
+the figures are derived, and run at the limit and one cycle past it, in the
+specification, section Five-antenna schedule, which also gives the limit for a
+hold during each other output.
 
 .. list-table::
    :header-rows: 1
@@ -644,10 +647,10 @@ starts. The samples it holds (at most 8) only add to them.
      - 4,630
      - 960
    * - 5
-     - outputs 2 and 4 (Q high, P high) before grids 0 and 2 of the next
-       symbol (Q low, P low)
-     - 2,690
-     - 50
+     - output 4 (P high) reaching its start limit, with the hold during
+       output 3
+     - 2,694
+     - 48
 
 At three and four antennas a hold during output 0 beyond the limit given in
 `Egress framing`_ also makes every later output come a slot later, which in the

@@ -1970,8 +1970,9 @@ The level ``dssm_a5`` is the block at ``ANTENNAS`` = 5 with the function of
 release 1.1 (the NR deadline change), hardened flat in an outline of its own.
 Its netlist and hand-off views name the cell ``dssm_a5``, so that one chip
 library holds both blocks. The sources are a copy of the RTL with the NR
-deadline patch applied, the top renamed ``dssm_a5`` and 5 made the default of
-``ANTENNAS``, and the testbench is the patched one at five antennas. Ports,
+deadline patch applied, the top renamed ``dssm_a5``, 5 made the default of
+``ANTENNAS``, and the egress change of `Later start after a drop`_, which acts
+at five antennas only. The testbench is the patched one at five antennas. Ports,
 clocks, modes, periods, uncertainties and port budgets are those of ``dssm``,
 and ``eg_antenna`` uses all three bits. The levels ``dssm`` (releases 1.0 and
 1.1) build from their own sources and settings, which the derivative leaves
@@ -1990,21 +1991,21 @@ to ``u_grid2`` (``fakeram7_2048x39``, roles as in `Memory roles`_),
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (synthesis of release 1.1's RTL)
-     - ``ANTENNAS`` = 4
-     - ``ANTENNAS`` = 5
+   * - Figure (synthesis)
+     - ``dssm``, release 1.1
+     - ``dssm_a5``
    * - cells
      - 37,726
-     - 38,006
+     - 38,157
    * - registers
      - 10,536
-     - 10,703
+     - 10,706
    * - planned placed cells
      - 50,000
      - 51,000
 
 The fifth antenna adds its ingress counters, a sample memory wrapper, owner
-flags and collision counters, so synthesis grows by about 300 cells. The
+flags and collision counters, so synthesis grows by about 400 cells. The
 planned 51,000 placed cells are the requirements' estimate at four antennas
 with that step. The counts of synthesis and of the final layout are reported
 against it (the review table, DR43).
@@ -2024,29 +2025,27 @@ core 1.2 times as tall as wide:
      - Value
      - Derivation
    * - standard cells
-     - 6,034 um\ :sup:`2`
-     - synthesized netlist at five antennas
+     - 6,044.1 um\ :sup:`2`
+     - synthesized netlist
    * - macros
-     - 22,627 um\ :sup:`2`
+     - 22,627.0 um\ :sup:`2`
      - six 20.33 x 166.6 um, 33.25 x 46.8, 8.36 x 33.6, two 8.36 x 28.0
    * - tap cells
-     - about 280 um\ :sup:`2`
+     - 268.5 um\ :sup:`2`
      - first pass at the size without them
-   * - core at 53% utilization
-     - about 54,600 um\ :sup:`2`
-     - (22,627 + 6,034 + 280) / 0.53
    * - core, 1.2 tall to 1 wide
-     - about 213.2 x 255.9 um
-     - on the site and row grids
+     - 213.300 x 255.960 um (54,596.3 um\ :sup:`2`)
+     - width from the area at 53% on the 0.054 um site grid, height on the
+       0.27 um row grid
    * - die
-     - about 217.6 x 260.2 um (56,600 um\ :sup:`2`)
+     - 217.620 x 260.280 um (56,642.1 um\ :sup:`2`)
      - core plus 2 x 2.16 um, against the limit of 59,000 um\ :sup:`2`
 
-The die limit alone would allow about 50.8% starting utilization. The
+The die limit alone would allow about 50.8% starting utilization, and the
 project's floorplan check holds the outline to 53%.
 
-Macro placement
-~~~~~~~~~~~~~~~
+Macro placement and bands
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The data flow is that of four antennas, and so is the order of the columns.
 The sample memories stand beside the ingress strip and the grid memories
@@ -2054,39 +2053,96 @@ between the pipeline input and egress, all six upright and flush with the
 south core edge. Sample memories pair from the west (``u_sample0`` MY with
 ``u_sample1`` R0), and the lone ``u_sample2`` (MY) faces the pipeline input.
 ``u_grid0`` (R0) faces the pipeline input from the east, and ``u_grid1`` (MY)
-and ``u_grid2`` (R0) pair behind it. So there are three gaps across the core,
-two shared pin channels and the pipeline input channel, which holds the bands
-of ``u_sample2`` and ``u_grid0``.
+and ``u_grid2`` (R0) pair behind it. There are three gaps across the core: two
+shared pin channels and the pipeline input channel, which holds the bands of
+``u_sample2`` and ``u_grid0``. Abutting memories (``u_sample1`` with
+``u_sample2``, ``u_grid0`` with ``u_grid1``) and the memories beside the
+strips need no gap, because neither side holds rows inside the 1 um halo.
 
-Across a core of about 213.2 um the strips take 34 um (18 + 16) and the six
-memories 122.0 um, which leaves about 57.2 um for the three gaps. Abutting
-memories (``u_sample1`` with ``u_sample2``, ``u_grid0`` with ``u_grid1``) and
-the memories beside the strips need no gap of their own, because the strips
-and the memories on the other side hold no rows inside the 1 um halo. The
-four-antenna arrangement, with a 20 um band at every memory, needs 60 um, so
-the bands are sized per macro.
+The strips take 34 um (18 + 16) of the core width and the six memories
+121.98 um, which leaves 57.32 um for the three gaps. The four-antenna
+arrangement, with a 20 um band on every pin edge, would need 20 + 20 for the
+two shared channels and 2 x 20 + 4 for the pipeline input channel, 84 um. The
+bands are therefore sized for each macro from its own inputs, as the band of
+``u_dl512`` is (see `Hold-buffer bands`_).
 
-Each macro's band is sized from its own inputs. A 2048x39 memory has 53 inputs
-and 39 outputs spread over its 166.6 um pin edge. Its wrapper registers (92
-scan flip-flops, about 30 um\ :sup:`2`) and up to five hold buffers on each
-input (about 40 um\ :sup:`2`) fill about 0.4 um of depth at full density,
-against 10 um for ``u_dl512``, whose 264 inputs and 256 outputs crowd 46.8 um
-of edge. A 2048x39 band is therefore set by pin access and the reach of its
-wires, not by area, and 10 um per shared channel keeps it near the density of
-the four-antenna channels. ``u_dl512`` and the regfiles keep their 20 um
-bands. The pipeline input channel then measures about 37.2 um, the two 9 um
-bands of its facing memories and about 19 um between them for the feed queue
-of the pipeline input, against 5 um at four antennas. The floorplan stage
-prints the channel's width, and the floorplan check fails if it is less than
-the two facing bands together.
+A 2048x39 memory has 52 inputs besides ``clk``, spread over 94.4 um of its
+166.6 um pin edge (y 70.3 to 164.7 um above its base), with its 39 outputs
+below them. On the four-antenna layout no hold cell stood more than 1.8 um
+from a memory's pin edge, with 1.2 to 1.6 hold cells an input (run record
+a5-place-01), so 18 um of each 20 um band stayed empty. The band of a mirrored
+pair is sized for its 104 inputs:
 
-The hold at FF on the memories' data inputs was the four-antenna block's
-worst hold slack (6.9 ps). The derivative's bands are judged against it at
-placement and after routing, before any band is narrowed further.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
 
-The delay lines stand along the north edge with their pins west, as at four
-antennas. The core is about 255.9 um tall, so the 2048x39 memories leave a
-strip of about 89 um above them, and ``u_dl128`` stands under ``u_dl256``.
+   * - Item
+     - Value
+   * - pin register (SDFHx1) and inverter per input
+     - 0.365 + 0.044 um\ :sup:`2`
+   * - five hold cells (HB4xp67) per input
+     - 5 x 0.102 um\ :sup:`2`
+   * - area of the pair, 104 inputs
+     - 95.5 um\ :sup:`2`
+   * - depth over the 94.4 um of input pins, at half density
+     - 2.02 um
+   * - two halos of 1 um
+     - 2.00 um
+   * - band, the gap between the pair
+     - 4.05 um
+
+``u_dl512`` and the regfiles keep their 20 um bands. The columns, west to
+east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Column
+     - x (um)
+     - Contents
+   * - ingress strip
+     - 2.16 to 20.16
+     - LTE writer and NR ingest
+   * - ``u_sample0``
+     - 20.16 to 40.49
+     - MY, pins east
+   * - shared pin channel
+     - 40.49 to 44.54
+     - band of both sample memories
+   * - ``u_sample1``, ``u_sample2``
+     - 44.54 to 85.20
+     - R0 (pins west), MY (pins east)
+   * - pipeline input channel
+     - 85.20 to 134.42
+     - bands of ``u_sample2`` and ``u_grid0``, feed queue, wrappers
+   * - ``u_grid0``, ``u_grid1``
+     - 134.42 to 175.08
+     - R0 (pins west), MY (pins east)
+   * - shared pin channel
+     - 175.08 to 179.13
+     - band of ``u_grid1`` and ``u_grid2``
+   * - ``u_grid2``
+     - 179.13 to 199.46
+     - R0, pins west
+   * - egress strip
+     - 199.46 to 215.46
+     - egress registers under the east-edge ports
+
+The pipeline input channel is 49.22 um wide. It must hold the two facing bands
+and 4 um for the pipeline input (``input_width``, the room that four antennas
+leave beside the band of ``u_grid0``), 12.10 um in all, and the floorplan
+stage and the floorplan check both fail below that. The delay lines stand
+along the north edge with their pins west, as at four antennas. The core is
+256 um tall, so the 2048x39 memories leave a strip of about 87 um above them,
+and ``u_dl128`` stands under ``u_dl256``.
+
+The bands are judged on the routed layout by the hold cells in front of each
+memory input, their distance from the pin edge, the setup from each pin
+register to its memory input, and the hold at FF there (``make
+a5-make-macro-inputs``). The figures are in the integration notes, section
+Five-antenna derivative.
 
 Pins, power and clocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2095,20 +2151,27 @@ Pins keep their edges: the west edge carries the 104 ingress and NR pins, the
 east edge the 39 egress pins and the north edge the 110 bus, strobe, clock,
 reset and test pins. The power grid is that of four antennas (M1 rails, M5 and
 M6 straps, an M8 and M9 mesh, a grid of its own down to each macro's M4 power
-pins), found by query over the six tall memories. Static IR drop is at most 3%
-per rail with the 11.4 mW of macros. There is one clock tree per clock, as at
-four antennas.
+pins), found by query over the ten macros. Static IR drop is limited to 3% per
+rail with the 11.4 mW of macros, and as at four antennas the block takes 1.5%
+per rail of it and the chip's grid down to the block's mesh the other 1.5%
+(the integration notes, section Power). There is one clock tree per clock, as
+at four antennas.
+
+The fakeram Liberty is typical-only. Its delay arcs take the 10% derate of the
+sign-off command's timing rules, and its setup and hold checks (50 ps each) are
+taken at their typical values, as at four antennas. A 10% derate of the checks
+as well would raise the hold requirement at the memory inputs to 55 ps. On the
+routed layout the worst hold at a memory input then falls from 7.7 to 2.7 ps
+with the flow's parasitics, still met (the review table, DR51).
 
 Scan
 ~~~~
 
 The derivative keeps eight chains, so its port list is that of ``dssm`` (the
-review table, DR41). Chain 7 holds the ``fab_clk`` flip-flops, which the fifth
-antenna does not change, and chains 0 to 6 the ``core_clk`` flip-flops,
-balanced in length to within a few flip-flops. About 10,550 ``core_clk``
-flip-flops give chains of about 1,507, against 1,478 to 1,482 at four
-antennas. The shift mode runs at 100 MHz, so the longer chains cost only
-shift time.
+review table, DR41). Chain 7 holds the 151 ``fab_clk`` flip-flops, which the
+fifth antenna does not change, and chains 0 to 6 the ``core_clk`` flip-flops,
+balanced in length to within a few flip-flops (six of 1,506 and one of 1,504 on the final layout, 10,691 flip-flops on the eight chains). The shift mode runs
+at 100 MHz, so the longer chains cost only shift time.
 
 Latency budget
 ~~~~~~~~~~~~~~
