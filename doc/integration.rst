@@ -2,7 +2,8 @@ Linnet-DSSM integration notes
 =============================
 
 Linnet-DSSM is delivered as one flat hard block, ``dssm``, built with
-``ANTENNAS`` = 4 on ASAP7. The gateway carries six instances, one per 4T4R
+``ANTENNAS`` = 4 on ASAP7, and as the five-antenna derivative ``dssm_a5`` (see
+`Five-antenna derivative`_). The gateway carries six instances, one per 4T4R
 radio unit on a 10 MHz DSS carrier. The instances are independent. Each has its
 own clock, reset, data and register ports, and the chip decodes ``ahb_hsel``
 for each instance's 4 KB register window. The ports and registers are given in
@@ -400,8 +401,9 @@ time and egress never held, and requires one value:
 
 The longest interval between the first samples of consecutive antenna-symbols
 was 1,150 cycles at three antennas (1,467 with the next symbol at full rate),
-1,156 at four and 2,060 at five, against the bound of 3,200. Only four antennas
-are laid out.
+1,156 at four and 2,060 at five, against the bound of 3,200. Four antennas are
+laid out as ``dssm`` and five as ``dssm_a5`` (see `Five-antenna derivative`_),
+whose sign-off bench measures the latency at five (run signoff-17).
 
 Scan and test mode
 ------------------
@@ -432,6 +434,90 @@ registers that are.
 Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 100 MHz. In functional operation both must be 0. The scan definitions give the
 order, clock and length of each chain.
+
+Five-antenna derivative
+-----------------------
+
+``dssm_a5`` is the block at ``ANTENNAS`` = 5 with the function of release 1.1,
+a hard block of its own with its own views in ``views/dssm_a5``. It has the
+ports, registers, clocks, resets, modes, port budgets and scan ports of
+``dssm``, so the same chip-level connections and constraints serve both, and
+one chip library holds both cells. The figures below are from run signoff-17
+(commit c5fde99) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``dssm`` (release 1.1)
+     - ``dssm_a5``
+   * - cell name
+     - ``dssm``
+     - ``dssm_a5``
+   * - antennas
+     - 4, ``eg_antenna[2]`` always 0
+     - 5, all three bits of ``eg_antenna`` used
+   * - die
+     - 204.390 x 244.350 um (49,943 um\ :sup:`2`)
+     - 217.620 x 260.280 um (56,642 um\ :sup:`2`)
+   * - core
+     - 200.070 x 240.030 um
+     - 213.300 x 255.960 um, 2.16 um inside the die edge
+   * - macros
+     - nine (five 2048x39)
+     - ten (six 2048x39: ``u_sample0`` to ``u_sample2``, ``u_grid0`` to
+       ``u_grid2``)
+   * - macro power assumed
+     - 9.9 mW
+     - 11.4 mW
+   * - power, bench run workload (estimate)
+     - 48.7 mW
+     - 55.7 mW, of which the macros 29.7 mW
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.01%, 0.56%
+     - 0.80%, 0.74%
+   * - M9 supply straps
+     - 18 VDD, 19 VSS
+     - 20 VDD, 20 VSS
+   * - latency
+     - 6,198 cycles (5.51 us), bound 6,400
+     - 7,222 cycles (6.42 us), bound 7,424
+   * - longest interval between antenna-symbols
+     - 1,156 cycles
+     - 2,060 cycles (once a symbol, between antennas 0 and 1)
+   * - scan chains 0 to 6, chain 7
+     - 1,478 to 1,482, 151 flip-flops
+     - 1,504 to 1,506, 151 flip-flops
+   * - setup at SS, hold at FF
+     - +37.7 ps, +6.9 ps
+     - +17.8 ps, +6.4 ps
+
+The pins keep their edges and layers (west M4, east M4, north M5), spread
+over the longer edges of the larger outline. The block's share of the static
+IR limit is 1.5% per rail, as for ``dssm`` (see `Power`_), and its drop of
+0.80% leaves the chip's grid the same 1.5% down to the block's mesh. The
+macros' power and every figure resting on the fakeram Liberty are estimates.
+
+The egress hold limits of the interface specification, section Holding
+egress, are tighter at five antennas: 48 cycles in all in the compressed case
+and 2,694 at the 13,000-cycle spacing, during output 3. A frame dropped at five
+antennas costs only its own antenna-symbols, because egress keeps the dropped
+antenna with the output ahead of it (the review table, DR48). Release 1.1 at
+four antennas has no such wait and needs no change.
+
+Its hand-off views are made by ``make a5-views`` and ``make a5-views-commit``,
+in the same way as those of ``dssm`` (see `How the views are made`_), with the
+cell named ``dssm_a5`` throughout. The SDC of both modes is that of ``dssm``
+written for the derivative's netlist.
+
+.. image:: images/layout_a5.png
+   :width: 60%
+
+The routed layout of ``dssm_a5`` (``make a5-readme-image``). The six tall
+memories stand on the south edge, the sample memories in the west and the grid
+memories in the east, with the pipeline input in the 49.2 um channel between
+them, and the delay lines along the north edge.
 
 Hand-off views
 --------------

@@ -2286,9 +2286,9 @@ most twelve runs:
      - DR5, DR28
 
 The same testbench runs at three and five antennas in ``make
-bench-antennas``, which is part of CI but not of the sign-off command. It runs
-every run above but contract_breach, whose timing is set for four antennas,
-and fails unless every run passes and the runs of one count give one latency.
+bench-antennas``, outside the sign-off command (CI runs it at three). It runs
+every run above but contract_breach, and fails unless every run passes and the
+runs of one count give one latency.
 ``make eco-bench-antennas`` does the same with the testbench of release 1.1,
 nr_trickle included, and ``make eco-trickle-v1.0`` runs nr_trickle on the RTL
 of release 1.0 at three, four and five antennas, where it must fail: at four
@@ -2308,6 +2308,18 @@ The cases differ in three places:
   on P and is abandoned unsent, and no frame is dropped (DR28).
 * nr_trickle at three antennas cuts I0 of symbol 1 and I1 of symbol 3, and
   output 2 of both symbols is then abandoned at its start limit on P (DR35).
+
+The derivative ``dssm_a5`` runs the twelve runs at five antennas in its own
+sign-off bench check, with nr_trickle beside them (run record bench-03). Its
+testbench times contract_breach for five antennas as well as four, and extends
+run compressed, which the configuration runs with ``+nr_stall=8
++egress_hold=48``, by three symbols at the earliest strobes (DR40) and by the
+margins of the section Five-antenna schedule at the limit and one cycle past
+it: NR waits of I0 of 8 and 9 cycles and of I3 of 14 and 15, and holds of 48
+and 49 cycles during output 3 (DR44). The cases past a margin lose exactly what
+that section gives, counted apart from the figures that the goals read. Run
+signoff-17 passes all of them, with 30 of 30 mutants, 18 of 20 in control, and
+99.2% of lines and 98.7% of branches covered.
 
 The figures of the twelve runs come from the sign-off command's bench check,
 and those at three and five antennas from ``make bench-antennas``, both on
