@@ -47,6 +47,7 @@ eco-02,2026-12-21,4d92ec0,ECO of release 1.1 with the final patch (reserve armed
 signoff-14,2026-12-21,02d3dab,signoff run --record on the ECO layout of release 1.1: SIGNOFF PASS and every own check,37.7,0.0,6.9 (FF),0,0,7454.5,56.10,46572
 release-1.1,2026-12-21,b3d17f6,signoff run --release with the ECO configuration on the build of signoff-14: SIGNOFF PASS,37.7,0.0,6.9 (FF),0,0,7454.5,56.10,46572
 signoff-16,2026-12-21,35808b8,make signoff from a fresh clone: SIGNOFF PASS for dssm and dssm_nr_trickle and every own check,37.7,0.0,6.9 (FF),0,0,7454.5,56.10,46572
+synth-03-a5,2026-12-21,9b7222d,"synthesis of dssm_a5 (release 1.1 RTL with the egress change, ANTENNAS=5; 51,000 placed cells planned)",-24 (estimate),,,,,6044.1,,38157
 a5-place-01-band20,2026-12-21,3d46f3f,"floorplan of dssm_a5, stopped: channel 16.29 um with the 20 um band",,,,,,,,
 a5-place-01,2026-12-21,1517770,detailed placement of dssm_a5 (2048x39 bands 4.05 um),59.3,0.0,-7.4 (ideal clocks),0 (1 track before the last extra iteration),not routed,7234.0,54.7,39283
 a5-route-01,2026-12-21,1517770,"detailed route of dssm_a5, views, sign-off timing and layout groups (14 passed)",45.7,0.0,5.4 (FF),0,0,7781.0,55.7,46626
