@@ -52,3 +52,4 @@ a5-place-01-band20,2026-12-21,3d46f3f,"floorplan of dssm_a5, stopped: channel 16
 a5-place-01,2026-12-21,1517770,detailed placement of dssm_a5 (2048x39 bands 4.05 um),59.3,0.0,-7.4 (ideal clocks),0 (1 track before the last extra iteration),not routed,7234.0,54.7,39283
 a5-route-01,2026-12-21,1517770,"detailed route of dssm_a5, views, sign-off timing and layout groups (14 passed)",45.7,0.0,5.4 (FF),0,0,7781.0,55.7,46626
 signoff-17,2026-12-21,c5fde99,signoff run --record on the layout of dssm_a5: SIGNOFF PASS and every own check,17.8,0.0,6.4 (FF),0,0,7483.3,55.64,46528
+release-1.2,2026-12-21,eada0a6,signoff run --release with dssm_a5.toml on the build of signoff-17: SIGNOFF PASS,17.8,0.0,6.4 (FF),0,0,7483.3,55.64,46528

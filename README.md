@@ -37,7 +37,7 @@ five-antenna derivative `dssm_a5`, new in this version.
 | --- | --- | --- | --- | --- | --- |
 | `dssm` | 1.0 (commit ab236f9) | `rtl/` and the flow scripts (`make final`) | `signoff/dssm.toml` | `views/` | signoff-13, release-1.0, again in signoff-16 |
 | `dssm` | 1.1 | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `signoff/dssm_nr_trickle.toml` | `views/1.1/` | signoff-14, release-1.1, again in signoff-16 |
-| `dssm_a5` | 1.2 | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, its own outline (`make a5-layout`) | `signoff/dssm_a5.toml` | `views/dssm_a5/` | signoff-17 |
+| `dssm_a5` | 1.2 | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, its own outline (`make a5-layout`) | `signoff/dssm_a5.toml` | `views/dssm_a5/` | signoff-17, release-1.2 |
 
 **Release 1.0 and 1.1** stay as they were: `rtl/`, `tb/`, `model/`, `eco/` and their settings
 build both layouts byte for byte (their `[[rebuilt]]` and `[frozen]` entries compare them), and
@@ -72,8 +72,9 @@ Outlines: `dssm` die 204.39 by 244.35 um (49,942.7 um²), core 200.07 by 240.03 
 
 **Signed off: SIGNOFF PASS at every level.** `signoff run signoff/dssm_a5.toml --record` gave
 SIGNOFF PASS with all 30 applicable checks, and every one of the project's own checks passed on
-that layout (run signoff-17, commit c5fde99). The release bars (`--release`) and `make signoff` from a fresh clone
-of version 1.2 have not been run yet. The four-antenna releases keep their sign-off:
+that layout (run signoff-17, commit c5fde99). `signoff run signoff/dssm_a5.toml --release` on the
+same build passed every release bar (run release-1.2, started at commit eada0a6). `make signoff`
+from a fresh clone of version 1.2, for all three configurations, has not finished yet. The four-antenna releases keep their sign-off:
 signoff-14 and release-1.1 for release 1.1, signoff-13 and release-1.0 for release 1.0, both
 rebuilt and signed off again from a fresh clone in signoff-16.
 
