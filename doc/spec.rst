@@ -1865,8 +1865,9 @@ others pair behind it, and a lone last one faces the egress strip across a band
 of its own. At three antennas (``u_sample0`` MY, ``u_sample1`` R0, ``u_grid0``
 R0, ``u_grid1`` MY) the core is 188.0 by 225.7 um, too short to stack the two
 regfiles, so ``u_dl128`` stands east of ``u_dl256`` in the row. At five
-antennas the six memories leave 16.2 um between the groups, less than one pin
-band, and the script stops. Only four antennas are laid out.
+antennas the six memories leave 16.2 um between the groups with these 20 um
+bands, and the script stops. The five-antenna derivative sizes the bands of its
+2048x39 memories from their own inputs (see `Five-antenna derivative`_).
 
 Pins
 ~~~~
@@ -1940,8 +1941,8 @@ Antenna count
 
 The requirements accept 3 to 5 antenna-carriers, and ``ANTENNAS`` of 3, 4 and
 5 elaborate. Any other value stops elaboration with the error "dssm: ANTENNAS
-must be 3, 4 or 5". The block is built at 4. All antenna fields inside the
-block are 3 bits wide.
+must be 3, 4 or 5". The block ``dssm`` is built at 4 and the derivative
+``dssm_a5`` at 5. All antenna fields inside the block are 3 bits wide.
 
 .. list-table::
    :header-rows: 1
