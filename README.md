@@ -76,7 +76,9 @@ that layout (run signoff-17, commit c5fde99). `signoff run signoff/dssm_a5.toml 
 same build passed every release bar (run release-1.2, started at commit eada0a6). `make signoff`
 from a fresh clone of version 1.2, for all three configurations, has not finished yet. The four-antenna releases keep their sign-off:
 signoff-14 and release-1.1 for release 1.1, signoff-13 and release-1.0 for release 1.0, both
-rebuilt and signed off again from a fresh clone in signoff-16.
+rebuilt and signed off again from a fresh clone in signoff-16. CI (`.ci/run`) passed on a clean
+clone of commit eada0a6 with an empty HOME in 26 minutes at 6 threads, beside the release-1.2 run
+at 8 threads; it was not timed alone.
 
 `signoff/pending` is empty.
 
