@@ -62,9 +62,13 @@ a5-ci-flow: a5-src
 
 a5-ci: a5-bench a5-ci-flow
 
-# the whole sign-off of the derivative and the project's own checks on its layout and views
+# The whole sign-off of the derivative and the project's own checks on its layout and views. The
+# sign-off runs from this make, not from the derivative's, because its fault runs call make in a
+# copy of the project and would inherit the derivative's variables.
 a5-signoff: a5-views
-	+$(A5_MAKE) signoff-level
+	$(SIGNOFF) run signoff/$(A5_TOP).toml -j $(THREADS) --out $(A5_DIR)/signoff-full; status=$$?; \
+	$(A5_MAKE) final-checks scan-check reset-x-check idle-power sdc-check arc-check domain-check || status=1; \
+	exit $$status
 
 # the derivative's routed layout for the README, beside the four-antenna picture
 a5-readme-image:
