@@ -74,7 +74,12 @@ Outlines: `dssm` die 204.39 by 244.35 um (49,942.7 um²), core 200.07 by 240.03 
 SIGNOFF PASS with all 30 applicable checks, and every one of the project's own checks passed on
 that layout (run signoff-17, commit c5fde99). `signoff run signoff/dssm_a5.toml --release` on the
 same build passed every release bar (run release-1.2, started at commit eada0a6). `make signoff`
-from a fresh clone of version 1.2, for all three configurations, has not finished yet. The four-antenna releases keep their sign-off:
+from a fresh clone of commit ea468de, with an empty HOME and the lock beside it, rebuilt all three
+layouts byte for byte and gave SIGNOFF PASS for `dssm` and `dssm_nr_trickle` with every own check,
+and for `dssm_a5` every check but the planted faults, whose runs inherited the derivative's make
+variables (run signoff-18, 99 minutes). With that fixed (commit 7b94650), `make a5-signoff` in the
+same clone gave SIGNOFF PASS dssm_a5 (and every own check passed on the layout (utilization, SLVT share, clock-gate share, fanout, floorplan and scan rules, clock reports, scan shift through 8 chains, four-state reset, idle power 9.0%, the hand-off SDC, the models' arcs and the ports' clock domains)). A single `make signoff` from a fresh clone of the fixed commit has not been
+run. The four-antenna releases keep their sign-off:
 signoff-14 and release-1.1 for release 1.1, signoff-13 and release-1.0 for release 1.0, both
 rebuilt and signed off again from a fresh clone in signoff-16. CI (`.ci/run`) passed on a clean
 clone of commit eada0a6 with an empty HOME in 26 minutes at 6 threads, beside the release-1.2 run
@@ -115,6 +120,9 @@ Open, or not measured by anything here:
   (`doc/integration.rst`), and the LEF blocks every layer over the outline.
 - Run nr_trickle and the three-antenna bench run beside the sign-off runs (the sign-off command
   takes twelve), so they do not count at a release.
+- `make signoff` has not yet run in one piece from a fresh clone of commit 7b94650 or later: run
+  signoff-18 passed `dssm` and `dssm_nr_trickle` in one run and `dssm_a5` after the fix of its
+  fault runs, in the same clone.
 
 Hand-off views: `views/` holds release 1.0's (`make views-commit`), `views/1.1/` release 1.1's
 (`make eco-views-commit`) and `views/dssm_a5/` the derivative's (`make a5-views-commit`). Release
