@@ -32,4 +32,6 @@ stage's inputs were unchanged) and gave, in 49 minutes::
 
     SIGNOFF PASS dssm_a5: 31 passed; not applicable: frozen, antenna, levels
 
-and every own check passed on the layout (utilization, SLVT share, clock-gate share, fanout, floorplan and scan rules, clock reports, scan shift through 8 chains, four-state reset, idle power 9.0%, the hand-off SDC, the models' arcs and the ports' clock domains).
+Every own check passed on the layout: utilization, SLVT share, clock-gate share, fanout, floorplan
+and scan rules, clock reports, scan shift through 8 chains, four-state reset, idle power (9.0%),
+the hand-off SDC, the models' arcs and the ports' clock domains.

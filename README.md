@@ -78,8 +78,9 @@ from a fresh clone of commit ea468de, with an empty HOME and the lock beside it,
 layouts byte for byte and gave SIGNOFF PASS for `dssm` and `dssm_nr_trickle` with every own check,
 and for `dssm_a5` every check but the planted faults, whose runs inherited the derivative's make
 variables (run signoff-18, 99 minutes). With that fixed (commit 7b94650), `make a5-signoff` in the
-same clone gave SIGNOFF PASS dssm_a5 (and every own check passed on the layout (utilization, SLVT share, clock-gate share, fanout, floorplan and scan rules, clock reports, scan shift through 8 chains, four-state reset, idle power 9.0%, the hand-off SDC, the models' arcs and the ports' clock domains)). A single `make signoff` from a fresh clone of the fixed commit has not been
-run. The four-antenna releases keep their sign-off:
+same clone gave SIGNOFF PASS for `dssm_a5`, 31 checks, and every own check passed on its layout.
+A single `make signoff` from a fresh clone of the fixed commit has not been run. The four-antenna
+releases keep their sign-off:
 signoff-14 and release-1.1 for release 1.1, signoff-13 and release-1.0 for release 1.0, both
 rebuilt and signed off again from a fresh clone in signoff-16. CI (`.ci/run`) passed on a clean
 clone of commit eada0a6 with an empty HOME in 26 minutes at 6 threads, beside the release-1.2 run
