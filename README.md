@@ -35,9 +35,9 @@ five-antenna derivative `dssm_a5`, new in this version.
 
 | Level | Release | Built from | Configuration | Hand-off views | Signed off |
 | --- | --- | --- | --- | --- | --- |
-| `dssm` | 1.0 (commit ab236f9) | `rtl/` and the flow scripts (`make final`) | `signoff/dssm.toml` | `views/` | signoff-13, release-1.0, again in signoff-16 |
-| `dssm` | 1.1 | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `signoff/dssm_nr_trickle.toml` | `views/1.1/` | signoff-14, release-1.1, again in signoff-16 |
-| `dssm_a5` | 1.2 | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, its own outline (`make a5-layout`) | `signoff/dssm_a5.toml` | `views/dssm_a5/` | signoff-17, release-1.2 |
+| `dssm` | 1.0 (commit ab236f9) | `rtl/` and the flow scripts (`make final`) | `signoff/dssm.toml` | `views/` | signoff-13, release-1.0, again in signoff-16 and signoff-19 |
+| `dssm` | 1.1 | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `signoff/dssm_nr_trickle.toml` | `views/1.1/` | signoff-14, release-1.1, again in signoff-16 and signoff-19 |
+| `dssm_a5` | 1.2 | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, its own outline (`make a5-layout`) | `signoff/dssm_a5.toml` | `views/dssm_a5/` | signoff-17, release-1.2, again in signoff-19 |
 
 **Release 1.0 and 1.1** stay as they were: `rtl/`, `tb/`, `model/`, `eco/` and their settings
 build both layouts byte for byte (their `[[rebuilt]]` and `[frozen]` entries compare them), and
@@ -74,15 +74,14 @@ Outlines: `dssm` die 204.39 by 244.35 um (49,942.7 um²), core 200.07 by 240.03 
 SIGNOFF PASS with all 30 applicable checks, and every one of the project's own checks passed on
 that layout (run signoff-17, commit c5fde99). `signoff run signoff/dssm_a5.toml --release` on the
 same build passed every release bar (run release-1.2, started at commit eada0a6). `make signoff`
-from a fresh clone of commit ea468de, with an empty HOME and the lock beside it, rebuilt all three
-layouts byte for byte and gave SIGNOFF PASS for `dssm` and `dssm_nr_trickle` with every own check,
-and for `dssm_a5` every check but the planted faults, whose runs inherited the derivative's make
-variables (run signoff-18, 99 minutes). With that fixed (commit 7b94650), `make a5-signoff` in the
-same clone gave SIGNOFF PASS for `dssm_a5`, 31 checks, and every own check passed on its layout.
-A single `make signoff` from a fresh clone of the fixed commit has not been run. The four-antenna
-releases keep their sign-off:
+from a fresh clone of commit 63533b5, with an empty HOME and the lock beside it, rebuilt all three
+layouts byte for byte and gave SIGNOFF PASS for `dssm` (31 checks), `dssm_nr_trickle` (32) and
+`dssm_a5` (31) in one run, with every own check passing on the three layouts, in 117 minutes at 8
+threads (run signoff-19). The run before it, signoff-18, had failed the derivative's planted
+faults, whose runs inherited the derivative's make variables; commit 7b94650 fixed that. The
+four-antenna releases keep their sign-off:
 signoff-14 and release-1.1 for release 1.1, signoff-13 and release-1.0 for release 1.0, both
-rebuilt and signed off again from a fresh clone in signoff-16. CI (`.ci/run`) passed on a clean
+rebuilt and signed off again from fresh clones in signoff-16 and signoff-19. CI (`.ci/run`) passed on a clean
 clone of commit eada0a6 with an empty HOME in 26 minutes at 6 threads, beside the release-1.2 run
 at 8 threads; it was not timed alone.
 
@@ -121,9 +120,6 @@ Open, or not measured by anything here:
   (`doc/integration.rst`), and the LEF blocks every layer over the outline.
 - Run nr_trickle and the three-antenna bench run beside the sign-off runs (the sign-off command
   takes twelve), so they do not count at a release.
-- `make signoff` has not yet run in one piece from a fresh clone of commit 7b94650 or later: run
-  signoff-18 passed `dssm` and `dssm_nr_trickle` in one run and `dssm_a5` after the fix of its
-  fault runs, in the same clone.
 
 Hand-off views: `views/` holds release 1.0's (`make views-commit`), `views/1.1/` release 1.1's
 (`make eco-views-commit`) and `views/dssm_a5/` the derivative's (`make a5-views-commit`). Release
@@ -137,7 +133,8 @@ Figures name the run that produced them; runs are recorded in `runs/runs.csv` an
 The `dssm` column is release 1.1, run signoff-14 at commit 02d3dab (release 1.0, signoff-13 at
 commit ab236f9, gave the same figures except where a row says otherwise). The `dssm_a5` column is
 run signoff-17 at commit c5fde99. The project's own checks ran on the same layouts and are named
-where they give the figure.
+where they give the figure. Run signoff-19, from a fresh clone of commit 63533b5, rebuilt all
+three layouts byte for byte and passed again.
 
 | Target | Requirement | `dssm` (signoff-14) | `dssm_a5` (signoff-17) |
 | --- | --- | --- | --- |
