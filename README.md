@@ -81,9 +81,11 @@ threads (run signoff-19). The run before it, signoff-18, had failed the derivati
 faults, whose runs inherited the derivative's make variables; commit 7b94650 fixed that. The
 four-antenna releases keep their sign-off:
 signoff-14 and release-1.1 for release 1.1, signoff-13 and release-1.0 for release 1.0, both
-rebuilt and signed off again from fresh clones in signoff-16 and signoff-19. CI (`.ci/run`) passed on a clean
-clone of commit eada0a6 with an empty HOME in 26 minutes at 6 threads, beside the release-1.2 run
-at 8 threads; it was not timed alone.
+rebuilt and signed off again from fresh clones in signoff-16 and signoff-19. CI (`.ci/run`) passed on
+clean clones with an empty HOME, with no other run on the machine's 15 cores: commit
+63533b5 in 26 min 6 s with the parts of `make ci` one after another at 8 threads, and the tree of
+commit 5515284 (whose `.ci/run` runs three parts at a time at 5 threads each) in 12 min 54 s, with
+the same checks passing.
 
 `signoff/pending` is empty.
 
@@ -188,7 +190,8 @@ sign-off of the placed design. For release 1.1 it adds the same function checks 
 `signoff/dssm_nr_trickle.toml` on the patched copy, the patched bench at three antennas with run
 nr_trickle, and run nr_trickle on release 1.0's RTL, which must fail. For `dssm_a5` it adds the
 function checks under `signoff/dssm_a5.toml` and the derivative's flow through global placement
-with the same checks, equivalence and early sign-off (`make a5-ci`).
+with the same checks, equivalence and early sign-off (`make a5-ci`). The parts share no output
+folder; `.ci/run` runs three at a time (`make -k -j 3 --output-sync=target ci THREADS=5`).
 
 | Target | What it does |
 | --- | --- |
