@@ -85,7 +85,7 @@ rebuilt and signed off again from fresh clones in signoff-16 and signoff-19. CI 
 clean clones with an empty HOME, with no other run on the machine's 15 cores: commit
 63533b5 in 26 min 6 s with the parts of `make ci` one after another at 8 threads, and the tree of
 commit 5515284 (whose `.ci/run` runs three parts at a time at 5 threads each) in 12 min 54 s, with
-the same checks passing.
+the same checks passing (run ci-01).
 
 `signoff/pending` is empty.
 
