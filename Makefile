@@ -468,3 +468,5 @@ lint-antennas:
 
 include eco/eco.mk
 include a5/a5.mk
+include lp/lp.mk
+include lp/power.mk

@@ -1,0 +1,136 @@
+include = "signoff/dssm_lp.limits.toml"
+design = "lp/design.json"
+
+# Release 1.3: a new layout of the four-antenna block with release 1.1's function and less power
+# in the workload, built from the copy of the sources in build/lp/src (release 1.1's patches and
+# the release's own power patches), as a drop-in for release 1.1.
+
+[vars]
+layout = "6_final"
+
+[files]
+synth = "build/lp/synth/dssm.v"
+def = "build/lp/flow/$layout.def"
+gds = "build/lp/flow/$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# structures the interfaces leave unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are word aligned and only word transfers are taken, so the byte lanes of the address are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes sequential and non-sequential transfers alike and needs only htrans[1] to tell a transfer from idle"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable field is wider than 16 bits (the collision threshold is the widest)"
+
+[[allow]]
+what = "unread_input"
+names = ["nr_data[59]"]
+reason = "bit 59 is zero in the message header, the section header and every data beat, and zero bits are not checked"
+
+[[allow]]
+what = "constant_output"
+names = ["eg_antenna[2]"]
+reason = "the antenna tag is three bits wide at the port, and with four antennas its top bit is always 0"
+
+# register block crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.config_req", "u_regs.u_ahb.snapshot_req"]
+to = ["u_regs.u_sync_config_req.stage1", "u_regs.u_sync_snapshot_req.stage1"]
+reason = "configuration and snapshot requests from the bus side, each a level held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.config_ack", "u_regs.u_core.snapshot_ack"]
+to = ["u_regs.u_sync_config_ack.stage1", "u_regs.u_sync_snapshot_ack.stage1"]
+reason = "acknowledges of the two handshakes, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.cfg_valid", "u_regs.u_core.core_in_reset"]
+to = ["u_regs.u_sync_config_loaded.stage1", "u_regs.u_sync_core_reset.stage1"]
+reason = "status bits read over the bus: configuration loaded and core in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.config_hold"]
+to = ["u_regs.u_core.cfg_nr_shift", "u_regs.u_core.cfg_cell_id", "u_regs.u_core.cfg_crs_ports", "u_regs.u_core.cfg_control_symbols", "u_regs.u_core.cfg_mbsfn_subframes", "u_regs.u_core.cfg_threshold"]
+reason = "the committed set is held from the request until the acknowledge, and the core loads it behind a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.snapshot_index"]
+to = ["u_regs.u_core.select"]
+reason = "the counter index is held with the snapshot request, and the core takes it only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot"]
+to = ["u_regs.u_ahb.snapshot_value"]
+reason = "the snapshot register is loaded before the acknowledge rises and held until the next request, and the bus side loads it into its read register only in the cycle in which it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "core_rst_n is asserted and released at any time and passes through two plain flops on core_clk, so the core reset and the port gating change only at core_clk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode hands core_rst_n straight to the scan flops, so the core reset is controlled from the pin in test"
+
+# run nr_trickle, which the bench of design.json leaves out (it holds twelve runs)
+[[extra_bench]]
+top = "dssm_tb"
+files = ["build/lp/src/model/dssm_model_pkg.sv", "build/lp/src/tb/dssm_bench_pkg.sv", "build/lp/src/tb/dssm_plan_pkg.sv", "build/lp/src/tb/dssm_tb.sv"]
+plusargs = ["+test=nr_trickle"]
+
+# a drop-in for release 1.1: its ports, pin shapes, pin order and outline
+[frozen]
+start = "build/eco/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 replaces release 1.1 in a chip without other change; macro places, the grid below M8, scan order, clock trees and routing inside may change"
+
+# release 1.1's M8 and M9 mesh, which the frozen table does not see, through its committed LEF
+[[rebuilt]]
+committed = "views/1.1/dssm.lef"
+built = "build/lp/views/dssm.lef"
