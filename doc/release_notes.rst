@@ -1,0 +1,300 @@
+Linnet-DSSM release notes
+=========================
+
+Linnet-DSSM is hardened flat on ASAP7 at 1,125 MHz in two levels, ``dssm`` at
+four antennas and the derivative ``dssm_a5`` at five. A release is one layout
+of a level with its own sign-off configuration in ``signoff/`` and its own
+hand-off views. It is signed off only when the sign-off command reports
+SIGNOFF PASS under that configuration. Releases 1.0, 1.1 and 1.2 are signed
+off, and release 1.3 is in progress. Every figure below names the run that
+made it, and the run records in ``runs/`` hold the reports.
+
+Release 1.3 (dssm_lp)
+---------------------
+
+Release 1.3 is a new layout of the four-antenna block with the function of
+release 1.1 and less power in the workload. It is a drop-in for release 1.1,
+so its cell is still named ``dssm``. The release is in progress and not
+signed off. It has no signing run and no measured figure yet, and its hand-off
+views will go in ``views/1.3/``.
+
+``make lp-src`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/lp/src``,
+applies release 1.1's patches (``eco/rtl.patch`` and ``eco/bench.patch``) and
+then the power patches of ``lp/``. The release is built in ``build/lp`` from
+that copy. Its configuration is ``signoff/dssm_lp.toml``, whose limits are
+those of ``dssm`` with two goals added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Goal
+     - Limit
+     - Release 1.1 (signoff-14)
+   * - power in the workload
+     - at most 46.0 mW
+     - 48.7 mW (estimate)
+   * - hold slack
+     - at least 6 ps
+     - +6.9 ps at FF
+
+To keep the release a drop-in, the configuration compares the layout with
+release 1.1's final DEF and requires the same ports, pin shapes, pin order and
+outline. The M8 and M9 mesh is not seen by that comparison, so the built LEF
+is compared with release 1.1's committed LEF as well. Macro places, the grid
+below M8, the scan order, the clock trees and the routing inside may change.
+Run nr_trickle is an extra bench beside the design's twelve runs, as in
+release 1.1.
+
+Release 1.2 (dssm_a5)
+---------------------
+
+Release 1.2 is the derivative ``dssm_a5``. It is the same design at
+``ANTENNAS`` = 5 with the function of release 1.1, hardened flat in its own
+outline, so that its netlist and views name the cell ``dssm_a5`` and one chip
+library holds both blocks. It has ten SRAM macros and about 46,500 placed
+cells.
+
+Version 1.2 of the repository adds this release and leaves releases 1.0 and
+1.1 as they were. ``rtl/``, ``tb/``, ``model/``, ``eco/`` and their settings
+build both four-antenna layouts byte for byte (their ``[[rebuilt]]`` and
+``[frozen]`` entries compare them), and the derivative's settings are read
+over the flow's only when ``FLOW_SETTINGS`` names them.
+
+Build
+~~~~~
+
+``make a5-src`` copies the sources to ``build/a5/src``, applies
+``eco/rtl.patch`` and ``eco/bench.patch``, renames the top and applies
+``a5/rtl.patch`` and ``a5/bench.patch``. ``a5/a5.mk`` then runs the project's
+stage scripts on ``build/a5`` with ``a5/settings.tcl`` (``make a5-layout``).
+The plan is in the specification, sections Five-antenna schedule and
+Five-antenna derivative, and the review table gives its items DR40 to
+DR53. Two changes came out of that work.
+
+A frame dropped at five antennas cost the output ahead of it as well, because
+egress marked the wrong output as followed by a dropped frame (DR48, found in
+run contract_breach at five antennas). The derivative's egress keeps the
+dropped antenna until that output is complete. This logic is in
+``a5/rtl.patch`` and exists only at five antennas.
+
+Release 1.0's floorplan gave every macro a 20 um pin band, which leaves
+16.2 um between the memory groups at five antennas. The derivative sizes the
+bands of the 2048x39 memories from their own 52 inputs (4.05 um for a mirrored
+pair), and the 49.2 um channel between the groups holds the pipeline input and
+both facing bands (runs a5-place-01 and a5-route-01).
+
+The die is 217.62 by 260.28 um (56,642.1 um²) and the core 213.30 by
+255.96 um, at 53.0% starting utilization (run signoff-17). The hand-off views
+are in ``views/dssm_a5/`` (``make a5-views-commit``).
+
+.. image:: images/layout_a5.png
+   :width: 50%
+
+The routed layout of ``dssm_a5`` from run signoff-17
+(``make a5-readme-image``). The integration notes describe it in section
+Five-antenna derivative.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/dssm_a5.toml --record`` gave SIGNOFF PASS with all 30
+applicable checks, and every one of the project's own checks passed on that
+layout (run signoff-17 at commit c5fde99, on the layout built from commit
+9b7222d). ``signoff run signoff/dssm_a5.toml --release`` on the same build
+passed every release bar (run release-1.2, started at commit eada0a6). Run
+nr_trickle does not count at a release, so it was left out of the coverage and
+mutation bars there.
+
+Setup at SS fell to +17.8 ps, against +45.7 ps before the egress change of
+DR48 (runs signoff-17 and a5-route-01), because that change moved the
+synthesis of the transform. It was taken as it stands, since every check
+passes.
+
+``make signoff`` from a fresh clone of commit ea468de passed ``dssm`` and
+``dssm_nr_trickle`` but failed the derivative's planted faults, whose runs
+inherited the derivative's make variables (run signoff-18). Commit 7b94650
+fixed that by running the derivative's sign-off from the top make.
+``make signoff`` from a fresh clone of commit 63533b5, with an empty HOME and
+the lock beside it, then rebuilt all three layouts byte for byte and gave
+SIGNOFF PASS for ``dssm`` (31 checks), ``dssm_nr_trickle`` (32) and
+``dssm_a5`` (31) in one run. Every own check passed on the three layouts, and
+the run took 117 minutes at 8 threads (run signoff-19).
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI (``.ci/run``) passed on clean clones with an empty HOME, with no other run
+on the machine's 15 cores (run ci-01). Commit 63533b5, with the parts of
+``make ci`` one after another at 8 threads, passed in 26 min 6 s. The tree of
+commit 5515284, whose ``.ci/run`` runs three parts at a time at 5 threads
+each, passed in 12 min 54 s with the same checks passing.
+
+Release 1.1 (dssm_nr_trickle)
+-----------------------------
+
+Release 1.1 is release 1.0 with one functional ECO. A frame whose NR REs
+trickle in is held to the NR deadline's reserve for the later frames from the
+eighth cycle that it waits in all, so later antennas are no longer dropped
+while the NR stream keeps its contracts. The specification gives the rule in
+section NR deadline, and the review table covers the change in DR34 to DR39.
+
+``make eco-final`` applies the ECO of ``eco/`` to release 1.0's routed layout.
+The patch changed seven registers of the sequencer, added 204 cells, swept 49,
+moved none and rerouted 414 nets (run eco-02). The worst path through the
+added cells has +198.9 ps of setup at SS and +40.3 ps of hold at FF (run
+eco-02, ``make eco-path-slack``).
+
+``signoff run signoff/dssm_nr_trickle.toml --record`` gave SIGNOFF PASS and
+every own check passed (run signoff-14 at commit 02d3dab, on the layout of run
+eco-02, built at commit 4d92ec0). The release bars passed on the same build
+(run release-1.1, started at commit b3d17f6). Fresh clones rebuilt the layout
+byte for byte and signed it off again in runs signoff-16 and signoff-19.
+
+Release 1.1 keeps release 1.0's setup (+37.7 ps at SS), hold (+6.9 ps at FF),
+power (48.7 mW in the workload) and IR drop (1.01% on VDD, 0.56% on VSS). The
+figures below differ. The two loss counts grew with the new cases of
+backpressure and contract_breach in the bench (run bench-02). Neither release
+drops an antenna-symbol in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (signoff-13)
+     - Release 1.1 (signoff-14)
+   * - cells from synthesis
+     - 37,766
+     - 37,717
+   * - placed cells
+     - 46,417
+     - 46,572
+   * - cell area
+     - 7,440.8 um²
+     - 7,454.5 um²
+   * - utilization, routed
+     - 56.07%
+     - 56.10%
+   * - idle power
+     - 3.267 of 33.758 mW, 9.7%
+     - 3.270 of 33.771 mW, 9.7%
+   * - antenna-symbols lost to egress holds in the bench
+     - 4
+     - 6
+   * - antenna-symbols lost to contract breaches in the bench
+     - 2
+     - 4
+
+Release 1.1's views are in ``views/1.1/`` (``make eco-views-commit``).
+Releases 1.0 and 1.1 share their LEF, SDC and scan definitions. Their Liberty
+files differ at ``core_rst_n`` by up to 50.1 ps and at ``nr_ready`` and
+``eg_valid`` by up to 23.8 ps, and each set belongs to its own layout (the
+integration notes, section How the views are made).
+
+Release 1.0 (dssm)
+------------------
+
+Release 1.0 is the four-antenna block ``dssm``, built from ``rtl/`` and the
+flow scripts (``make final``), with nine SRAM macros. The die is 204.39 by
+244.35 um (49,942.7 um²) and the core 200.07 by 240.03 um, at 53.0% starting
+utilization (run signoff-13).
+
+Memories
+~~~~~~~~
+
+The 2048-word memories depart from the requirements' list, which gives each
+antenna one memory for its samples and grid and adds one reorder memory. The
+macro set is kept exactly, with five 2048x39 single-port macros at four
+antennas (one more than the antennas in general) of the same size, port type
+and power. Their roles change. Sample memories are written only by ingress,
+and grid memories hold the grids and the inverse outputs. With the listed
+roles a symbol sent at full rate right after a slow one could not be sent in
+full at a constant latency, because every output took a write and a read on
+the one reorder port and the inverse frame after I0 read a memory that the
+next symbol's ingress was writing. The specification, section Memories, and
+the review table, DR27, give the reasoning.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` from a fresh clone of commit ab236f9 gave SIGNOFF PASS, and
+every own check passed (run signoff-13). The release bars passed on the same
+build (run release-1.0). Fresh clones rebuilt the layout byte for byte and
+signed it off again in runs signoff-16 and signoff-19. Its hand-off views are
+in ``views/`` (``make views-commit``).
+
+Open items
+----------
+
+The items below are open, or not measured by anything in the project.
+``signoff/pending`` is empty.
+
+Release 1.3
+   Release 1.3 (``dssm_lp``) is in progress. It has no signing run and no
+   figures.
+
+Macro models
+   Every figure that rests on the fakeram Liberty (macro timing, macro power,
+   IR drop) is an estimate, because the view is typical-only. The sign-off
+   command derates its delay arcs by 10%, and its 50 ps setup and hold checks
+   are taken at their typical values. Derated as well, they would leave
+   2.7 ps of hold at the derivative's worst memory input, with the flow's
+   parasitics (run signoff-17, DR51).
+
+Physical checks
+   The kit has no layout for the four macro types, so DRC and LVS treat the
+   macros as black boxes at their LEF pins, and ASAP7 has no antenna rules. In
+   run signoff-17 the DRC deck ran on 119 of the die's 594 windows, the
+   sign-off command's sample.
+
+Timing margins
+   Hold at FF is +6.9 ps in ``dssm`` at a grid memory's data input (run
+   signoff-14) and +6.4 ps in ``dssm_a5`` inside the delay lines (run
+   signoff-17). Setup at SS is +17.8 ps in ``dssm_a5``, against +37.7 ps in
+   ``dssm``, because the egress change moved the synthesis of the transform
+   (run signoff-17).
+
+Egress holds
+   Egress holds have limits (the interface specification, section Holding
+   egress). A hold of more than 128 cycles during output 0 leaves a gap of
+   about one slot inside the antenna-symbol at three and four antennas. At
+   five antennas in the compressed case a hold of 49 cycles during output 3
+   loses an antenna-symbol. The limit of 48 cycles is derived in the
+   specification and run in the bench of ``dssm_a5``.
+
+Late NR at three antennas
+   Late NR REs can cost output 2 at three antennas (DR35). With the next
+   symbol at full rate from t0 + 5,200, NR waits of I0 and I1 of about
+   470 cycles in all, or a late I2, make output 2 complete past its start
+   limit, and it is abandoned unsent. No frame is dropped.
+
+Drops at five antennas
+   A drop of I2 or I3, which happens only under a contract breach, can still
+   cost outputs 1 and 2 on their memory's 36-cycle start limit (the
+   specification, section Five-antenna schedule).
+
+ECO cells
+   Release 1.1's ECO copied whole fan-in cones, so 135 of its 204 cells repeat
+   logic that release 1.0 already has, among them a copy of the core reset
+   select (run eco-02).
+
+Mutants
+   Two mutants survive above the bars at both levels, survivors 92 and 107
+   (runs bench-02 and bench-03). One changes no port or grid word under the
+   stream contracts, and the other is unreachable with the memory placement.
+
+RTL check
+   The RTL-against-netlist check rests 120 of its compare points (of 32,549 in
+   ``dssm``, run signoff-14, and 33,113 in ``dssm_a5``, run signoff-17) on
+   20,000 random cycles rather than a proof. They are the transform's folded
+   twiddle registers.
+
+Chip integration
+   The chip's SDC must restore the ``core_rst_n`` exception that the timing
+   models leave out (the integration notes, section Timing models), and the
+   LEF blocks every layer over the outline.
+
+Extra benches
+   Run nr_trickle and the three-antenna bench run beside the sign-off runs,
+   whose bench takes twelve runs, so they do not count at a release.
