@@ -41,6 +41,24 @@ define changed_registers
 	@echo "$$(wc -l < $(4)) registers changed: $$(paste -sd' ' $(4))"
 endef
 
+# The same where registers were replaced or added (old, new, folder, table of renames and
+# reasons): renamed registers are compared as pairs, and every other register or clock gate
+# without a partner is cut into a free input of both netlists. The clock gates whose enable
+# differs are listed apart, and every difference must have its reason in the table.
+define paired_register_changes
+	@test -f $(1) || { echo "FAIL: no netlist $(1)"; exit 1; }
+	@test -f $(2) || { echo "FAIL: no netlist $(2)"; exit 1; }
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@python3 tools/register_pairs.py cut $(1) $(2) $(3)/in $(4)
+	@sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' \
+		-e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|' tools/register_changes.yaml > $(3)/job.yaml
+	@cd "$$(realpath $(3))" && { $(EQUIV) --config job.yaml > equiv.log 2>&1; echo $$? > equiv.status; }; \
+		tail -1 equiv.log | sed 's/.*\] //'
+	@cd "$$(realpath $(3))" && python3 $(CURDIR)/tools/register_pairs.py split report.json in/new.v \
+		&& python3 $(CURDIR)/tools/register_changes.py report_registers.json $$(cat equiv.status) > registers.txt \
+		&& python3 $(CURDIR)/tools/register_pairs.py report . $(CURDIR)/$(4)
+endef
+
 .PHONY: tool-check
 tool-check:
 	@for tool in gatesyn laypnr eqcheck $(SIM); do command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
