@@ -69,6 +69,8 @@ SIM := poppy
 SIM_THREADS ?= 4
 gate_file_list = printf '%s\n' $(addprefix -v ,$(CELL_MODEL_FILES)) $(1) > $(2)
 gate_sim = $(SIM) sim -f $(1) -nospecify --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
+# the same, writing the activity of every net below one scope as SAIF (file list, top, seed, SAIF, scope, plusargs)
+gate_sim_activity = $(SIM) sim -f $(1) -nospecify --top $(2) --seed $(3) --threads $(SIM_THREADS) --activity $(4) --activity-scope $(5) $(6)
 
 # RTL simulation and elaboration in four states, with our own models of the clock gate and macros
 rtl_sim = $(SIM) sim $(RTL) -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
