@@ -56,3 +56,4 @@ release-1.2,2026-12-21,eada0a6,signoff run --release with dssm_a5.toml on the bu
 signoff-18,2026-12-21,ea468de,make signoff from a fresh clone: SIGNOFF PASS for dssm and dssm_nr_trickle; dssm_a5 failed only its planted faults (make variables leaked into the fault runs); after 7b94650 make a5-signoff in the same clone: SIGNOFF PASS and every own check,17.8,0.0,6.4 (FF),0,0,7483.3,55.64,46528
 signoff-19,2026-12-21,63533b5,make signoff from a fresh clone in one run: SIGNOFF PASS for dssm, dssm_nr_trickle and dssm_a5 with every own check (117 min),17.8,0.0,6.4 (FF),0,0,7483.3,55.64,46528
 ci-01,2026-12-21,5515284,".ci/run on clean clones, alone: 26 min 6 s serially at 8 threads (63533b5), 12 min 54 s three parts at a time at 5 threads",,,,,,,,
+power-01,2026-12-21,b3d17f6,"power check of release-1.1 grouped by unit and kind: 48.664 mW (23.013 mW in cells), project estimate with the check's SPEF 48.536 mW",,,,,,,,
