@@ -6,6 +6,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 FLOW_DIR ?= $(BUILD)/flow
 RTL ?= rtl/dssm_pkg.sv $(filter-out rtl/dssm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 include tools/tools.mk
 
@@ -20,7 +21,9 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_SCRIPTS := flow/settings.tcl $(FLOW_SETTINGS) flow/open.tcl flow/save.tcl constraints/func.sdc constraints/dssm.sdc
+# a level's own settings, and files that they name
+FLOW_INPUTS ?=
+FLOW_SCRIPTS := flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) flow/open.tcl flow/drop_in.tcl flow/save.tcl constraints/func.sdc constraints/dssm.sdc
 
 # run a layout stage from its script, step and input stage (none for the first)
 define layout_stage
@@ -64,7 +67,7 @@ $(FLOW_DIR)/3_1_global.sum: $(FLOW_DIR)/2_3_pdn.sum $(FLOW_SCRIPTS) flow/place.t
 $(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/3_1_global.sum | $(FLOW_DIR)/2_3_pdn.odb
 	$(call layout_stage,place.tcl,global,2_3_pdn)
 
-$(FLOW_DIR)/3_2_stitch.sum: $(FLOW_DIR)/3_1_global.sum $(FLOW_SCRIPTS) flow/scan.tcl FORCE
+$(FLOW_DIR)/3_2_stitch.sum: $(FLOW_DIR)/3_1_global.sum $(FLOW_SCRIPTS) flow/scan.tcl flow/spares.tcl FORCE
 	$(call digest,stitch)
 $(FLOW_DIR)/3_2_stitch.odb: $(FLOW_DIR)/3_2_stitch.sum | $(FLOW_DIR)/3_1_global.odb
 	$(call layout_stage,scan.tcl,stitch,3_1_global)
@@ -79,7 +82,7 @@ place: $(FLOW_DIR)/3_3_place.odb checks
 # clock trees, then timing repair in both modes at both corners
 cts: $(FLOW_DIR)/4_1_cts.odb
 
-$(FLOW_DIR)/4_1_cts.sum: $(FLOW_DIR)/3_3_place.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/cts.tcl $(PNR_HOOKS) FORCE
+$(FLOW_DIR)/4_1_cts.sum: $(FLOW_DIR)/3_3_place.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/cts.tcl flow/scan_order.tcl $(PNR_HOOKS) FORCE
 	$(call digest,cts)
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.sum | $(FLOW_DIR)/3_3_place.odb
 	$(call layout_stage,cts.tcl,cts,3_3_place)
@@ -89,12 +92,12 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.sum | $(FLOW_DIR)/3_3_place.odb
 # global and detailed route, then one repair round on the extracted layout if slack is negative
 route: $(FLOW_DIR)/5_2_eco.odb
 
-$(FLOW_DIR)/5_1_route.sum: $(FLOW_DIR)/4_1_cts.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/route.tcl FORCE
+$(FLOW_DIR)/5_1_route.sum: $(FLOW_DIR)/4_1_cts.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/route.tcl flow/clock_trim.tcl flow/port_registers.tcl FORCE
 	$(call digest,route)
 $(FLOW_DIR)/5_1_route.odb: $(FLOW_DIR)/5_1_route.sum | $(FLOW_DIR)/4_1_cts.odb
 	$(call layout_stage,route.tcl,route,4_1_cts)
 
-$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_1_route.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/eco.tcl FORCE
+$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_1_route.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl FORCE
 	$(call digest,eco)
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.sum | $(FLOW_DIR)/5_1_route.odb
 	$(call layout_stage,eco.tcl,eco,5_1_route)
@@ -266,7 +269,7 @@ ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 	$(call check,slvt_share,$(FLOW_DIR)/3_2_stitch.def,)
 	$(call check,clock_gate_share,$(FLOW_DIR)/3_2_stitch.def,)
 	$(call equivalence,$(FLOW_DIR)/3_2_stitch.v)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/3_2_stitch.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_2_stitch.def
 	$(call check,floorplan_check,$(FLOW_DIR)/3_2_stitch.def,START_DEF=$(FLOW_DIR)/2_1_floorplan.def)
 
 bench:
@@ -470,3 +473,4 @@ include eco/eco.mk
 include a5/a5.mk
 include lp/lp.mk
 include lp/power.mk
+include lp/rtl.mk

@@ -61,6 +61,9 @@ set clock_tree_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)
 }
+if {[llength $clock_buffers]} {
+    lappend clock_tree_options -buf_list $clock_buffers
+}
 clock_tree_synthesis {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
@@ -69,8 +72,15 @@ set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 read_sdc -mode shift constraints/shift.sdc
 set_scene func_ss
+if {[llength $drop_in_slacks]} {
+    source flow/drop_in.tcl
+}
 
 estimate_parasitics -placement
+if {$scan_order_by_clock} {
+    source flow/scan_order.tcl
+    estimate_parasitics -placement
+}
 report_stage_timing 4_1_cts_tree
 
 # setup at the slow corner, then hold at the fast one with delay cells freed

@@ -24,11 +24,18 @@ proc worst {side scenes} {
     return $worst
 }
 
-# one repair round on the routed database while any slack is negative
-set setup [worst max {func_ss shift_ss}]
-set hold [worst min {func_ss func_ff shift_ss shift_ff}]
+# one repair round on the routed database while setup is negative or hold under its target,
+# and the clock trim where a level sets clock targets
+set setup_scenes {func_ss shift_ss}
+set hold_scenes {func_ss func_ff shift_ss shift_ff}
+if {[info exists ::drop_in_scenes]} {
+    lappend setup_scenes {*}$::drop_in_scenes
+    lappend hold_scenes {*}$::drop_in_scenes
+}
+set setup [worst max $setup_scenes]
+set hold [worst min $hold_scenes]
 puts "eco: worst setup $setup ps, worst hold $hold ps"
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < $routed_hold_target || [llength $clock_targets]} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
@@ -36,10 +43,17 @@ if {$setup < 0 || $hold < 0} {
 
     remove_fillers
     global_route -start_incremental
+    if {[llength $clock_targets]} {
+        source flow/clock_trim.tcl
+        read_spef [file rootname $::env(FLOW_IN)].spef
+        set setup [worst max $setup_scenes]
+        set hold [worst min $hold_scenes]
+        puts "eco: after the clock trim, worst setup $setup ps, worst hold $hold ps"
+    }
     if {$setup < 0} {
         repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
     }
-    if {$hold < 0} {
+    if {$hold < $routed_hold_target} {
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $routed_hold_margin
         set_dont_use $hold_cells

@@ -96,9 +96,13 @@ lassign [macro_size $dl64] dl64_width dl64_height
 # core size, with the taps counted from a first pass at the size without them
 set tap_area 0.0
 foreach pass {sizing final} {
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $start_utilization}]
-    set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-    set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+    if {[llength $core_size]} {
+        lassign $core_size core_width core_height
+    } else {
+        set core_area [expr {($cell_area + $macro_area + $tap_area) / $start_utilization}]
+        set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+        set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+    }
     set die_width [expr {$core_width + 2 * $core_margin}]
     set die_height [expr {$core_height + 2 * $core_margin}]
     initialize_floorplan -site $site \
@@ -216,9 +220,42 @@ foreach inst [concat $samples $grids [list $dl512 $dl256 $dl128 $dl64]] {
 }
 
 # pins by interface
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_abstract eq ""} {
+    set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
+    set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:*
+    set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    # signal pins drawn where the abstract of the block being replaced has them
+    set tech [ord::get_db_tech]
+    set abstract [open $pin_abstract]
+    set pin ""
+    set copied 0
+    while {[gets $abstract line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            set use ""
+        } elseif {[regexp {^\s*USE\s+(\w+)} $line -> use]} {
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {$pin ne "" && $use eq "SIGNAL" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL"} {
+                error "floorplan: $pin of $pin_abstract is no port of $design"
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+            $bpin setPlacementStatus PLACED
+            incr copied
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        }
+    }
+    close $abstract
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: [$bterm getName] has no pin in $pin_abstract"
+        }
+    }
+    puts "floorplan: $copied pins from $pin_abstract"
+}
 
 source flow/save.tcl

@@ -42,6 +42,9 @@ if {$timed_scenes} {
     define_scene shift_ss -mode shift -liberty $slow_libs
     define_scene shift_ff -mode shift -liberty $fast_libs
     set_scene func_ss
+    if {[llength $drop_in_slacks] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        source flow/drop_in.tcl
+    }
 } else {
     read_sdc constraints/func.sdc
 }

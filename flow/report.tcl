@@ -4,7 +4,11 @@ file mkdir $reports
 # worst setup and hold in every scene, and the worst paths behind them
 proc report_stage_timing {stage} {
     set summary ""
-    foreach scene {func_ss func_ff shift_ss shift_ff} {
+    set scenes {func_ss func_ff shift_ss shift_ff}
+    if {[info exists ::drop_in_scenes]} {
+        lappend scenes {*}$::drop_in_scenes
+    }
+    foreach scene $scenes {
         foreach {side label} {max setup min hold} {
             with_output_to_variable text {
                 report_checks -path_delay $side -scenes $scene -format end -group_path_count 1 -endpoint_count 1 -digits 1

@@ -11,8 +11,12 @@ global_route -congestion_report_file $reports/$stage.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing ${stage}_global
 
-# repair on global routes
+# repair on global routes, after the clock trim where a level sets clock targets
 global_route -start_incremental
+if {[llength $clock_targets]} {
+    source flow/clock_trim.tcl
+    estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
 unset_dont_use $hold_cells

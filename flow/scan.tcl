@@ -116,6 +116,10 @@ switch $::env(FLOW_STEP) {
             return $source
         }
 
+        if {[llength $spare_units]} {
+            source flow/spares.tcl
+        }
+
         set fab_flops {}
         set core_flops {}
         foreach inst [$block getInsts] {

@@ -35,6 +35,9 @@ set input_width 4.0
 set ingress_width 18.0
 set egress_width 16.0
 set tap_distance 25
+# a drop-in takes its core size (width, height) and signal pins from the block it replaces
+set core_size {}
+set pin_abstract ""
 
 # layers
 set signal_layers M2-M7
@@ -58,10 +61,17 @@ set max_fanout 32
 
 # clock tree and timing repair, in ps
 set clock_wire_layer M5
+# cells the tree builder may use, all buffers and inverters when empty
+set clock_buffers {}
 set clock_max_skew 30
 set clock_max_sink_slew 60
 set placed_hold_margin 10
 set routed_hold_margin 5
+# worst routed hold under which the routed layout is repaired once more
+set routed_hold_target 0
+# mean clock arrival at the port registers of each clock, at SS and FF, with buffers for the trim
+set clock_targets {}
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing and fill
@@ -80,6 +90,23 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 # flops of synchronizer and reset_synchronizer stay plain and off the chains
 set unscanned_flops {*.stage1$* *.stage2$* *.stage3$*}
+# chains ordered again after the clock tree, by clock gate and clock arrival
+set scan_order_by_clock 0
+
+# drop-in
+# port slacks of the timing models of the block being replaced, by corner, from the port timing
+# check in model mode; none by default
+set drop_in_slacks {}
+set drop_in_tolerance 3.0
+
+# spares
+# unit name, instance pattern and cluster count for each unit that gets spares; none by default
+set spare_units {}
+set spare_gates {}
+set spare_flop_count 2
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_clock_gate ICGx2_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
 
 # a derivative's own settings, read over these
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {

@@ -5,8 +5,11 @@ LP_DIR := $(BUILD)/lp
 LP_SRC := $(LP_DIR)/src
 LP_PATCHES ?= $(sort $(wildcard lp/rtl*.patch)) $(wildcard lp/bench.patch)
 LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
+# port slacks of release 1.1's timing models, which lp/settings.tcl names for the layout
+LP_BUDGET_DIR := $(LP_DIR)/flow/drop_in
+LP_BUDGETS := $(LP_BUDGET_DIR)/release_1.1_SS.txt $(LP_BUDGET_DIR)/release_1.1_FF.txt
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" BENCH_LIST=$(LP_SRC)/dssm_tb.f \
-	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl
+	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl FLOW_INPUTS="$(LP_BUDGETS)"
 
 .PHONY: lp-src lp-synth lp-sim lp-sim-run lp-bench
 
@@ -39,3 +42,66 @@ lp-bench: lp-src
 lp-make-%:
 	@test -f $(LP_SRC)/dssm_tb.f || { echo "FAIL: no copy of the sources in $(LP_SRC)"; exit 1; }
 	+$(LP_MAKE) $*
+
+.PHONY: lp-layout lp-views lp-views-commit lp-spares lp-drop-in lp-signoff lp-ci-flow lp-ci
+
+# from the sources to the GDS, and the list of spares on the final layout
+lp-layout: lp-src
+	+$(LP_MAKE) synth
+	+$(MAKE) --no-print-directory $(LP_BUDGETS)
+	+$(LP_MAKE) final
+	+$(MAKE) --no-print-directory lp-spares
+
+# Release 1.1's models read as port_timing's check reads a model, with the port list of the
+# synthesized netlist, which the drop-in keeps.
+$(LP_BUDGET_DIR)/release_1.1_%.txt: views/1.1/$(TOP)_%.lib views/1.1/$(TOP)_func.sdc $(LP_DIR)/synth/$(TOP).v scripts/port_timing.tcl
+	@mkdir -p $(LP_BUDGET_DIR)/release_1.1_$*
+	cp $(LP_DIR)/synth/$(TOP).v views/1.1/$(TOP)_func.sdc $(LP_BUDGET_DIR)/release_1.1_$*/
+	VIEWS_DIR=$(LP_BUDGET_DIR)/release_1.1_$* CORNER=$* MODEL=views/1.1/$(TOP)_$*.lib PORT_TIMING=$(LP_BUDGET_DIR)/release_1.1_$*/ports.txt \
+		$(STA) scripts/port_timing.tcl > $(LP_BUDGET_DIR)/release_1.1_$*.log 2>&1 || { tail -5 $(LP_BUDGET_DIR)/release_1.1_$*.log; exit 1; }
+	cp $(LP_BUDGET_DIR)/release_1.1_$*/ports.txt $@
+
+lp-spares:
+	DEF=$(LP_DIR)/flow/6_final.def SPARE_LIST=$(LP_DIR)/spares.txt $(OPENROAD) scripts/spare_list.tcl \
+		> $(LP_DIR)/spares.log 2>&1 || { tail -5 $(LP_DIR)/spares.log; exit 1; }
+	@grep -E '^(spares|PASS)' $(LP_DIR)/spares.log
+
+lp-views: lp-layout
+	+$(LP_MAKE) views
+
+lp-views-commit: lp-views
+	@mkdir -p views/1.3
+	cp $(addprefix $(LP_DIR)/views/,$(COMMITTED_VIEWS)) views/1.3/
+
+# The drop-in rule against release 1.1, on both final layouts with their extracted parasitics and
+# on both releases' timing models, at SS and FF. It builds neither layout.
+DROP_IN_DIR := $(LP_DIR)/views/drop_in
+drop_in_side = NETLIST=$(1)/6_final.v SPEF=$(1)/5_2_eco.spef CORNER=$(2) PORT_INSERTION=$(DROP_IN_DIR)/$(3)_$(2).txt \
+	$(STA) scripts/port_insertion.tcl > $(DROP_IN_DIR)/$(3)_$(2).log 2>&1 || { tail -5 $(DROP_IN_DIR)/$(3)_$(2).log; exit 1; }
+lp-drop-in:
+	@mkdir -p $(DROP_IN_DIR)
+	@status=0; for corner in SS FF; do \
+		$(call drop_in_side,$(ECO_FLOW),$$corner,release_1.1); \
+		$(call drop_in_side,$(LP_DIR)/flow,$$corner,release_1.3); \
+		tclsh scripts/drop_in_compare.tcl $$corner views/1.1/$(TOP)_$$corner.lib $(LP_DIR)/views/$(TOP)_$$corner.lib \
+			$(DROP_IN_DIR)/release_1.1_$$corner.txt $(DROP_IN_DIR)/release_1.3_$$corner.txt > $(DROP_IN_DIR)/compare_$$corner.log 2>&1 || status=1; \
+		cat $(DROP_IN_DIR)/compare_$$corner.log; \
+	done; exit $$status
+
+# The whole sign-off of the release and the project's own checks on its layout and views, the
+# drop-in comparison included. The sign-off runs from this make, because its fault runs call make
+# in a copy of the project and would inherit the release's variables.
+lp-signoff: lp-views
+	$(SIGNOFF) run signoff/$(TOP)_lp.toml -j $(THREADS) --out $(LP_DIR)/signoff-full; status=$$?; \
+	$(LP_MAKE) final-checks scan-check reset-x-check idle-power sdc-check arc-check domain-check || status=1; \
+	$(MAKE) --no-print-directory lp-drop-in || status=1; \
+	exit $$status
+
+# CI: the function checks, then the flow through global placement, spares and stitching with its
+# checks, equivalence and early sign-off
+lp-ci-flow: lp-src
+	+$(LP_MAKE) synth
+	+$(MAKE) --no-print-directory $(LP_BUDGETS)
+	+$(LP_MAKE) ci-flow SIGNOFF_CONFIG=signoff/$(TOP)_lp.toml
+
+lp-ci: lp-bench lp-ci-flow

@@ -33,6 +33,10 @@ proc latency {pin} {
     if {$late eq "" || $early eq ""} {
         return ""
     }
+    # a register behind a clock gate that a tie cell holds shut, such as a spare, has no arrival
+    if {abs($late) > 1e12 || abs($early) > 1e12} {
+        return stopped
+    }
     expr {($late + $early) / 2.0}
 }
 
@@ -43,9 +47,14 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set times {}
     set macro_times {}
+    set stopped 0
     foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
         set time [latency $pin]
         if {$time eq ""} {
+            continue
+        }
+        if {$time eq "stopped"} {
+            incr stopped
             continue
         }
         if {[get_full_name [$pin instance]] in $macros} {
@@ -63,6 +72,9 @@ foreach clock [all_clocks] {
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts [format "%-9s %6d %8.1f %8.1f %8.1f %8.1f" $name [llength $times] $low $mean $high [expr {$high - $low}]]
+    if {$stopped} {
+        puts "  $stopped registers behind clock gates held shut"
+    }
     foreach entry [lsort -index 0 $macro_times] {
         lassign $entry pin time
         puts [format "  macro %-44s %8.1f ps, %+6.1f from the registers' mean" $pin $time [expr {$time - $mean}]]

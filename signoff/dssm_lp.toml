@@ -134,3 +134,72 @@ reason = "release 1.3 replaces release 1.1 in a chip without other change; macro
 [[rebuilt]]
 committed = "views/1.1/dssm.lef"
 built = "build/lp/views/dssm.lef"
+
+# hand-off views of release 1.3, as committed by make lp-views-commit, against those of this layout
+[[rebuilt]]
+committed = "views/1.3/dssm.lef"
+built = "build/lp/views/dssm.lef"
+
+[[rebuilt]]
+committed = "views/1.3/dssm_*.lib"
+built = "build/lp/views/dssm_*.lib"
+
+[[rebuilt]]
+committed = "views/1.3/dssm_*.sdc"
+built = "build/lp/views/dssm_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.3/dssm.scandef"
+built = "build/lp/views/dssm.scandef"
+
+# faults planted in a copy, for the project's own checks. The copy leaves out built files of over
+# 1 MB once the project passes 3 GB, so each fault names the built files that its check reads.
+[[fault]]
+name = "scan_chain_skip"
+build = "make lp-make-fault-netlist FAULT=scan THREADS=4"
+command = "make lp-make-scan-check THREADS=4"
+says = "FAIL: scan shift"
+needs = ["build/lp/flow/6_final.v", "build/lp/flow/6_final.def"]
+
+[[fault]]
+name = "reset_port_open"
+build = "make lp-make-fault-netlist FAULT=reset THREADS=4"
+command = "make lp-make-reset-x-check THREADS=4"
+says = "unknown values on control outputs after reset"
+needs = ["build/lp/flow/6_final.v", "build/lp/flow/6_final.def"]
+
+[[fault]]
+name = "antenna_memory_turned"
+build = "sed -i -E '/^ *- [^ ]*u_sample0[^ ]* fakeram7_2048x39 /{s/\\) (N|FN|FS|W|FW|E|FE) ;/) S ;/;t;s/\\) S ;/) N ;/}' build/lp/flow/6_final.def"
+command = "make lp-make-floorplan-check THREADS=4"
+says = "floorplan or scan faults"
+needs = ["build/lp/flow/6_final.def", "build/lp/flow/2_1_floorplan.def"]
+
+[[fault]]
+name = "handoff_sdc_uncertainty"
+build = "sed -i -E 's/^(set_clock_uncertainty -setup )[0-9.]+( core_clk)$/\\10.0000\\2/' build/lp/views/dssm_func.sdc"
+command = "make lp-make-sdc-check THREADS=4"
+says = "FAIL: func SS setup"
+needs = ["build/lp/views/dssm.gds", "build/lp/views/dssm.lef", "build/lp/views/dssm_SS.lib", "build/lp/views/dssm_FF.lib", "build/lp/views/dssm_SS.spef", "build/lp/views/dssm_FF.spef", "build/lp/views/dssm.v", "build/lp/views/dssm_func.sdc", "build/lp/views/dssm_shift.sdc", "build/lp/views/dssm.scandef"]
+
+[[fault]]
+name = "lef_without_m8"
+build = "sed -i '/^  OBS/,/^  END/{/LAYER M8 ;/{N;d}}' build/lp/views/dssm.lef"
+command = "make lp-make-lef-check THREADS=4"
+says = "supply shapes on M8 lie outside"
+needs = ["build/lp/flow/6_final.def", "build/lp/views/dssm.lef"]
+
+[[fault]]
+name = "model_arcs_unset"
+build = "cp build/lp/views/model/dssm_SS.lib build/lp/views/dssm_SS.lib"
+command = "make lp-make-arc-check THREADS=4"
+says = "differ by more than 0.5 ps"
+needs = ["build/lp/views/dssm.gds", "build/lp/views/dssm.lef", "build/lp/views/dssm_SS.lib", "build/lp/views/dssm_FF.lib", "build/lp/views/dssm_SS.spef", "build/lp/views/dssm_FF.spef", "build/lp/views/dssm.v", "build/lp/views/dssm_func.sdc", "build/lp/views/dssm_shift.sdc", "build/lp/views/dssm.scandef", "build/lp/views/model/dssm_SS.lib", "build/lp/views/model/dssm_FF.lib"]
+
+# the drop-in comparison with release 1.1, on a model whose setup and hold at lte_valid start at 999 ps
+[[fault]]
+name = "drop_in_arc_raised"
+build = "sed -i -E '/pin\\(\"lte_valid\"\\)/,/^    pin\\(/{s/values\\(\"[-0-9.]+/values(\"999/}' build/lp/views/dssm_SS.lib"
+command = "make lp-drop-in THREADS=4"
+says = "FAIL: SS:"
+needs = ["build/lp/views/dssm_SS.lib", "build/lp/views/dssm_FF.lib", "build/lp/flow/6_final.v", "build/lp/flow/5_2_eco.spef", "build/eco/flow/6_final.v", "build/eco/flow/5_2_eco.spef"]

@@ -1,0 +1,81 @@
+# Port budgets of a drop-in: a mode for each corner in which every port's slack is the slack
+# that the timing model of the block being replaced gives it, less drop_in_tolerance. The mode
+# is the functional one as written for the layout, with the port delays taken from the clock
+# port and inputs switching ideally, as the models are read. Its setup slack turns negative where
+# a port's setup requirement or late clock-to-output would grow by more than the tolerance, and
+# its hold slack falls under the hold margin where a hold requirement would grow or an early
+# clock-to-output shrink by more, so the repairs keep every port arc within the tolerance.
+proc read_port_slacks {path} {
+    set table [dict create]
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[llength $line] == 6} {
+            dict set table [lindex $line 0] [lrange $line 2 end]
+        }
+    }
+    close $file
+    return $table
+}
+
+set written [file tempfile written_path drop_in.sdc]
+close $written
+write_sdc -mode func $written_path
+set source [open $written_path]
+set lines [split [read $source] \n]
+close $source
+file delete $written_path
+
+# the written constraints without drivers, and each port's delays by side
+set kept {}
+set delays [dict create]
+set skip 0
+foreach line $lines {
+    if {$skip || [string match set_driving_cell* $line]} {
+        set skip [string match {*\\} $line]
+        continue
+    }
+    if {[regexp {^set_(input|output)_delay\s+(\S+)\s.*-clock \[get_clocks \{(\S+)\}\].*-(min|max)\s.*\[get_ports \{(\S+)\}\]\s*$} $line \
+            -> direction value clock side port]} {
+        dict lappend delays $port [list $direction $clock $side $value]
+        continue
+    }
+    regsub {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line {} line
+    lappend kept $line
+}
+
+set ::drop_in_scenes {}
+foreach {corner slack_table} $drop_in_slacks {
+    set slacks [read_port_slacks $slack_table]
+    set path [file join [file dirname $::env(FLOW_OUT)] drop_in_$corner.sdc]
+    set sdc [open $path w]
+    puts $sdc [join $kept \n]
+    dict for {port entries} $delays {
+        if {![dict exists $slacks $port]} {
+            continue
+        }
+        lassign [dict get $slacks $port] max_rise max_fall min_rise min_fall
+        foreach entry $entries {
+            lassign $entry direction clock side value
+            foreach edge {rise fall} slack [expr {$side eq "max" ? [list $max_rise $max_fall] : [list $min_rise $min_fall]}] {
+                if {$slack eq "INF"} {
+                    continue
+                }
+                # a hold repair stops at its margin, which is added back on the early side
+                if {$side eq "max"} {
+                    set budget [expr {$value + $slack - $drop_in_tolerance}]
+                } else {
+                    set budget [expr {$value - $slack + $drop_in_tolerance + $routed_hold_margin}]
+                }
+                puts $sdc [format "set_%s_delay %.3f -clock \[get_clocks {%s}\] -%s -%s -add_delay \[get_ports {%s}\]" \
+                    $direction $budget $clock $edge $side $port]
+            }
+        }
+    }
+    close $sdc
+
+    set scene drop_in_[string tolower $corner]
+    read_sdc -mode $scene $path
+    define_scene $scene -mode $scene -liberty [expr {$corner eq "FF" ? $fast_libs : $slow_libs}]
+    lappend ::drop_in_scenes $scene
+}
+set_scene func_ss
