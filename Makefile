@@ -474,3 +474,4 @@ include a5/a5.mk
 include lp/lp.mk
 include lp/power.mk
 include lp/rtl.mk
+include lp/advance.mk
