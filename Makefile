@@ -97,7 +97,7 @@ $(FLOW_DIR)/5_1_route.sum: $(FLOW_DIR)/4_1_cts.sum $(FLOW_SCRIPTS) constraints/s
 $(FLOW_DIR)/5_1_route.odb: $(FLOW_DIR)/5_1_route.sum | $(FLOW_DIR)/4_1_cts.odb
 	$(call layout_stage,route.tcl,route,4_1_cts)
 
-$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_1_route.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl FORCE
+$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_1_route.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl flow/port_clock_taps.tcl FORCE
 	$(call digest,eco)
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.sum | $(FLOW_DIR)/5_1_route.odb
 	$(call layout_stage,eco.tcl,eco,5_1_route)
@@ -234,12 +234,13 @@ final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
 	&& $(call check,clock_report,$(FLOW_DIR)/6_final.def,SPEF=$(FLOW_DIR)/5_2_eco.spef CORNER=FF) \
 	&& $(call check,hold_buffers,$(FLOW_DIR)/6_final.def,)
 
-# every level: release 1.0 from the sources, the ECO of release 1.1 on its routed layout, and the
-# five-antenna derivative
+# every level: release 1.0 from the sources, the ECO of release 1.1 on its routed layout, the
+# five-antenna derivative, and release 1.3, whose drop-in checks read release 1.1's layout
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 		$(MAKE) --no-print-directory eco-signoff || status=1; \
-		$(MAKE) --no-print-directory a5-signoff || status=1; exit $$status
+		$(MAKE) --no-print-directory a5-signoff || status=1; \
+		$(MAKE) --no-print-directory lp-signoff || status=1; exit $$status
 
 signoff-1.0: signoff-level
 
@@ -276,7 +277,7 @@ bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 ci: BENCH_ANTENNA_COUNTS = 3
-ci: bench bench-antennas ci-flow eco-ci a5-ci
+ci: bench bench-antennas ci-flow eco-ci a5-ci lp-ci
 
 # each check must fail on a deliberately wrong input or bar
 expect_failure = if $(1) > $(BUILD)/check-faults.log 2>&1; then echo "$(2) passed a bad input"; exit 1; else echo "$(2) failed as expected: $$(grep FAIL: $(BUILD)/check-faults.log | head -1)"; fi

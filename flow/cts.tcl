@@ -16,6 +16,49 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[[$block findBTerm test_mode] getNet] getName]] \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# A drop-in keeps the port cells of the block it replaces, held with their nets against the
+# repairs, because their pin capacitance and drive are part of the port arcs. A port whose net
+# the placement repairs have already buffered gets a new cell next to its pin.
+if {$port_cells ne ""} {
+    set cells [open $port_cells]
+    set kept 0
+    set added 0
+    while {[gets $cells line] >= 0} {
+        if {[string index $line 0] eq "#" || [llength $line] != 2} {
+            continue
+        }
+        lassign $line port master
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        set iterms [$net getITerms]
+        set cell ""
+        if {[llength $iterms] == 1} {
+            set cell [[lindex $iterms 0] getInst]
+            if {![regexp {^(input|output)[0-9]+$} [$cell getName]] || ![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+                set cell ""
+            }
+        }
+        if {$cell eq ""} {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $master \
+                -buffer_name port_cell_$added -net_name port_cell_net_$added
+            set cell [[lindex [[$bterm getNet] getITerms] 0] getInst]
+            set box [$bterm getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$cell getBBox] getDX])}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [[$cell getBBox] getDY])}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            incr added
+        } else {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            incr kept
+        }
+        $cell setDoNotTouch 1
+        [$bterm getNet] setDoNotTouch 1
+    }
+    close $cells
+    puts "cts: port cells of $port_cells, $kept kept and $added added at their pins"
+}
+
 # clock gates to the middle of the sinks they drive
 set moved 0
 foreach inst [$block getInsts] {
@@ -72,9 +115,6 @@ set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 read_sdc -mode shift constraints/shift.sdc
 set_scene func_ss
-if {[llength $drop_in_slacks]} {
-    source flow/drop_in.tcl
-}
 
 estimate_parasitics -placement
 if {$scan_order_by_clock} {

@@ -45,6 +45,9 @@ if {$setup < 0 || $hold < $routed_hold_target || [llength $clock_targets]} {
     global_route -start_incremental
     if {[llength $clock_targets]} {
         source flow/clock_trim.tcl
+        if {$port_arrivals ne ""} {
+            source flow/port_clock_taps.tcl
+        }
         read_spef [file rootname $::env(FLOW_IN)].spef
         set setup [worst max $setup_scenes]
         set hold [worst min $hold_scenes]

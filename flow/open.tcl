@@ -42,7 +42,10 @@ if {$timed_scenes} {
     define_scene shift_ss -mode shift -liberty $slow_libs
     define_scene shift_ff -mode shift -liberty $fast_libs
     set_scene func_ss
-    if {[llength $drop_in_slacks] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    # Port budgets of a drop-in are read against the extracted parasitics only, since clock
+    # arrivals on placement and global-route estimates ran 25 to 47 ps late on this block and
+    # hold cells padded on them stay after the tree speeds up.
+    if {[llength $drop_in_slacks] && $::env(FLOW_STEP) in {eco final}} {
         source flow/drop_in.tcl
     }
 } else {

@@ -113,6 +113,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
 
+    # the chain's ends stay where the stitch put them, next to the scan ports
+    set tail [lindex $flops end]
+    set ordered [concat [list $head] [lsearch -all -inline -not -exact $ordered $head]]
+    set ordered [concat [lsearch -all -inline -not -exact $ordered $tail] [list $tail]]
+
     set stale {}
     set previous $input_net
     foreach flop $ordered {

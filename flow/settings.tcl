@@ -98,6 +98,10 @@ set scan_order_by_clock 0
 # check in model mode; none by default
 set drop_in_slacks {}
 set drop_in_tolerance 3.0
+# port cells and clock arrival at the port registers of the block being replaced; none by default
+set port_cells ""
+set port_arrivals ""
+set port_tap_tolerance 2.0
 
 # spares
 # unit name, instance pattern and cluster count for each unit that gets spares; none by default

@@ -9,7 +9,7 @@ LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
 LP_BUDGET_DIR := $(LP_DIR)/flow/drop_in
 LP_BUDGETS := $(LP_BUDGET_DIR)/release_1.1_SS.txt $(LP_BUDGET_DIR)/release_1.1_FF.txt
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" BENCH_LIST=$(LP_SRC)/dssm_tb.f \
-	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl FLOW_INPUTS="$(LP_BUDGETS)"
+	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl FLOW_INPUTS="$(LP_BUDGETS) lp/port_cells.txt lp/port_arrivals.txt"
 
 .PHONY: lp-src lp-synth lp-sim lp-sim-run lp-bench
 
@@ -43,7 +43,23 @@ lp-make-%:
 	@test -f $(LP_SRC)/dssm_tb.f || { echo "FAIL: no copy of the sources in $(LP_SRC)"; exit 1; }
 	+$(LP_MAKE) $*
 
-.PHONY: lp-layout lp-views lp-views-commit lp-spares lp-drop-in lp-signoff lp-ci-flow lp-ci
+.PHONY: lp-layout lp-views lp-views-commit lp-spares lp-drop-in lp-signoff lp-ci-flow lp-ci lp-port-tables
+
+# Release 1.1's port cells and the clock arrival at each of its port registers at SS and FF, read
+# off its final layout. They are committed, so that release 1.3 builds without that layout.
+LP_TABLES_DIR := $(LP_DIR)/port_tables
+lp-port-tables:
+	@mkdir -p $(LP_TABLES_DIR)
+	NETLIST=$(ECO_FLOW)/6_final.v PORT_CELLS=lp/port_cells.txt $(STA) scripts/port_cells.tcl > $(LP_TABLES_DIR)/cells.log 2>&1 \
+		|| { tail -5 $(LP_TABLES_DIR)/cells.log; exit 1; }
+	@for corner in SS FF; do \
+		NETLIST=$(ECO_FLOW)/6_final.v SPEF=$(ECO_FLOW)/5_2_eco.spef CORNER=$$corner PORT_INSERTION=$(LP_TABLES_DIR)/$$corner.txt \
+			$(STA) scripts/port_insertion.tcl > $(LP_TABLES_DIR)/$$corner.log 2>&1 || { tail -5 $(LP_TABLES_DIR)/$$corner.log; exit 1; }; \
+	done
+	@{ echo "# clock arrival at release 1.1's port registers in ps, SS then FF, written by make lp-port-tables"; \
+		awk '$$1 == "register" { if (FNR == NR) { ss[$$3] = $$4; clock[$$3] = $$2 } else if ($$3 in ss) print $$3, clock[$$3], ss[$$3], $$4 }' \
+			$(LP_TABLES_DIR)/SS.txt $(LP_TABLES_DIR)/FF.txt | sort; } > lp/port_arrivals.txt
+	@echo "lp/port_cells.txt: $$(grep -vc '^#' lp/port_cells.txt) ports, lp/port_arrivals.txt: $$(grep -vc '^#' lp/port_arrivals.txt) registers"
 
 # from the sources to the GDS, and the list of spares on the final layout
 lp-layout: lp-src
@@ -95,13 +111,15 @@ lp-signoff: lp-views
 	$(SIGNOFF) run signoff/$(TOP)_lp.toml -j $(THREADS) --out $(LP_DIR)/signoff-full; status=$$?; \
 	$(LP_MAKE) final-checks scan-check reset-x-check idle-power sdc-check arc-check domain-check || status=1; \
 	$(MAKE) --no-print-directory lp-drop-in || status=1; \
+	$(MAKE) --no-print-directory lp-advance-check lp-register-changes-run || status=1; \
 	exit $$status
 
 # CI: the function checks, then the flow through global placement, spares and stitching with its
-# checks, equivalence and early sign-off
+# checks, equivalence and early sign-off, and the count of delay-line advances
 lp-ci-flow: lp-src
 	+$(LP_MAKE) synth
 	+$(MAKE) --no-print-directory $(LP_BUDGETS)
 	+$(LP_MAKE) ci-flow SIGNOFF_CONFIG=signoff/$(TOP)_lp.toml
 
 lp-ci: lp-bench lp-ci-flow
+	+$(MAKE) --no-print-directory lp-advance-check

@@ -18,6 +18,10 @@ set routed_hold_target 10
 # Every port arc of the models stays within 3 ps of release 1.1's, inside the drop-in rule's 5 ps.
 set drop_in_slacks {SS build/lp/flow/drop_in/release_1.1_SS.txt FF build/lp/flow/drop_in/release_1.1_FF.txt}
 set drop_in_tolerance 3.0
+# release 1.1's port cells, and its clock arrival at each port register, which the routed
+# layout's groups of port registers are tapped to within 2 ps (make lp-port-tables)
+set port_cells lp/port_cells.txt
+set port_arrivals lp/port_arrivals.txt
 
 # spares
 # 32 clusters of ten gates, two flops and a clock gate, 416 cells or about 0.9% of the 46,500

@@ -1,7 +1,10 @@
 lassign $argv corner old_lib new_lib old_insertion new_insertion
 set tolerance 5.0
+# fF of pin capacitance that a port may gain over the old release
+set capacitance_tolerance 0.5
 
-# port arcs of a timing model: key {pin related_pin timing_type early table} to {variables rows columns values}
+# port arcs of a timing model: key {pin related_pin timing_type early table} to {variables rows columns values},
+# and the capacitance of each pin
 proc read_model {path} {
     set file [open $path]
     set text [read $file]
@@ -10,6 +13,7 @@ proc read_model {path} {
 
     set templates [dict create]
     set arcs [dict create]
+    set capacitances [dict create]
     set stack {}
     set pin ""
     set direction ""
@@ -66,6 +70,8 @@ proc read_model {path} {
                 lappend rows [split [string map {" " ""} $row] ,]
             }
             dict set group values $rows
+        } elseif {$kind eq "pin" && [regexp {^capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> value]} {
+            dict set capacitances $pin $value
         } elseif {$kind eq "pin" && [regexp {^direction\s*:\s*(\w+)} $line -> direction]} {
         } elseif {$kind eq "timing" && [regexp {^related_pin\s*:\s*"?([^";]*)"?\s*;} $line -> related]} {
         } elseif {$kind eq "timing" && [regexp {^timing_type\s*:\s*(\w+)} $line -> type]} {
@@ -73,7 +79,7 @@ proc read_model {path} {
             set early 1
         }
     }
-    return $arcs
+    return [list $arcs $capacitances]
 }
 
 # linear in each axis between the two nearest points, and beyond the ends along the last two
@@ -130,13 +136,34 @@ proc points {group} {
     return $found
 }
 
-set old [read_model $old_lib]
-set new [read_model $new_lib]
-if {[dict size $old] == 0} {
-    puts "FAIL: no port arc in $old_lib"
+lassign [read_model $old_lib] old old_capacitances
+lassign [read_model $new_lib] new new_capacitances
+if {[dict size $old] == 0 || [dict size $old_capacitances] == 0} {
+    puts "FAIL: no port arc or pin capacitance in $old_lib"
     exit 1
 }
 set faults 0
+
+# pin capacitances, clock pins included
+set worst_capacitance -inf
+set worst_capacitance_pin ""
+dict for {pin old_value} $old_capacitances {
+    if {![dict exists $new_capacitances $pin]} {
+        puts [format "%-18s capacitance missing from the new model" $pin]
+        incr faults
+        continue
+    }
+    set gain [expr {[dict get $new_capacitances $pin] - $old_value}]
+    if {$gain > $worst_capacitance} {
+        set worst_capacitance $gain
+        set worst_capacitance_pin $pin
+    }
+    if {$gain > $capacitance_tolerance} {
+        puts [format "%-18s capacitance %.4f fF, was %.4f fF" $pin [dict get $new_capacitances $pin] $old_value]
+        incr faults
+    }
+}
+puts [format "worst capacitance gain %+.4f fF at %s over %d pins" $worst_capacitance $worst_capacitance_pin [dict size $old_capacitances]]
 
 # mean clock arrival at the port registers
 proc read_means {path} {
