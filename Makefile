@@ -273,6 +273,10 @@ ci-flow: $(FLOW_DIR)/3_2_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_2_stitch.def
 	$(call check,floorplan_check,$(FLOW_DIR)/3_2_stitch.def,START_DEF=$(FLOW_DIR)/2_1_floorplan.def)
 
+# the final netlist against the RTL, as CI takes the placed one
+final-equivalence:
+	$(call equivalence,$(FLOW_DIR)/6_final.v)
+
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 

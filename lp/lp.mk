@@ -9,7 +9,8 @@ LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
 LP_BUDGET_DIR := $(LP_DIR)/flow/drop_in
 LP_BUDGETS := $(LP_BUDGET_DIR)/release_1.1_SS.txt $(LP_BUDGET_DIR)/release_1.1_FF.txt
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" BENCH_LIST=$(LP_SRC)/dssm_tb.f \
-	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl FLOW_INPUTS="$(LP_BUDGETS) lp/port_cells.txt lp/port_arrivals.txt"
+	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl FLOW_INPUTS="$(LP_BUDGETS) lp/port_cells.txt lp/port_arrivals.txt" \
+	FLOW_TIMING=$(LP_DIR)/flow/reports/6_final.summary.rpt
 
 .PHONY: lp-src lp-synth lp-sim lp-sim-run lp-bench
 
@@ -43,7 +44,7 @@ lp-make-%:
 	@test -f $(LP_SRC)/dssm_tb.f || { echo "FAIL: no copy of the sources in $(LP_SRC)"; exit 1; }
 	+$(LP_MAKE) $*
 
-.PHONY: lp-layout lp-views lp-views-commit lp-spares lp-drop-in lp-signoff lp-ci-flow lp-ci lp-port-tables
+.PHONY: lp-layout lp-views lp-views-commit lp-spares lp-drop-in lp-drop-in-self lp-spare-timing lp-spare-timing-fault lp-signoff lp-ci-flow lp-ci lp-port-tables
 
 # Release 1.1's port cells and the clock arrival at each of its port registers at SS and FF, read
 # off its final layout. They are committed, so that release 1.3 builds without that layout.
@@ -104,6 +105,32 @@ lp-drop-in:
 		cat $(DROP_IN_DIR)/compare_$$corner.log; \
 	done; exit $$status
 
+# The same comparison of release 1.1's committed models with those built from its layout, which
+# must pass, so that a fault planted in the built ones shows the comparison failing.
+lp-drop-in-self:
+	@mkdir -p $(DROP_IN_DIR)
+	@status=0; for corner in SS FF; do \
+		$(call drop_in_side,$(ECO_FLOW),$$corner,release_1.1); \
+		tclsh scripts/drop_in_compare.tcl $$corner views/1.1/$(TOP)_$$corner.lib $(ECO_DIR)/views/$(TOP)_$$corner.lib \
+			$(DROP_IN_DIR)/release_1.1_$$corner.txt $(DROP_IN_DIR)/release_1.1_$$corner.txt > $(DROP_IN_DIR)/self_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(DROP_IN_DIR)/self_$$corner.log; \
+	done; exit $$status
+
+# Scan shift timing into and out of the spare flip-flops, with their clock gates' tied enables
+# lifted, which the timer otherwise takes as a stopped clock in every mode. The fault keeps the
+# ties and must fail.
+SPARE_TIMING = DEF=$(LP_DIR)/flow/6_final.def SPEF=$(LP_DIR)/flow/5_2_eco.spef SDC=$(LP_DIR)/views/$(TOP)_shift.sdc
+lp-spare-timing:
+	@status=0; for corner in SS FF; do \
+		$(SPARE_TIMING) CORNER=$$corner $(OPENROAD) scripts/spare_timing.tcl > $(LP_DIR)/spare_timing_$$corner.log 2>&1 || status=1; \
+		grep -E '^(spare timing|PASS|FAIL)' $(LP_DIR)/spare_timing_$$corner.log | grep -v 'no timed path'; \
+	done; exit $$status
+
+lp-spare-timing-fault:
+	@if $(SPARE_TIMING) CORNER=FF SPARE_KEEP_TIE=1 $(OPENROAD) scripts/spare_timing.tcl > $(LP_DIR)/spare_timing_fault.log 2>&1; then \
+		echo "FAIL: spare_timing passed with the spare clock gates' enables tied"; exit 1; \
+	else echo "spare_timing failed with the ties kept, as it must: $$(grep -m1 'have no clock' $(LP_DIR)/spare_timing_fault.log)"; fi
+
 # The whole sign-off of the release and the project's own checks on its layout and views, the
 # drop-in comparison included. The sign-off runs from this make, because its fault runs call make
 # in a copy of the project and would inherit the release's variables.
@@ -111,7 +138,8 @@ lp-signoff: lp-views
 	$(SIGNOFF) run signoff/$(TOP)_lp.toml -j $(THREADS) --out $(LP_DIR)/signoff-full; status=$$?; \
 	$(LP_MAKE) final-checks scan-check reset-x-check idle-power sdc-check arc-check domain-check || status=1; \
 	$(MAKE) --no-print-directory lp-drop-in || status=1; \
-	$(MAKE) --no-print-directory lp-advance-check lp-register-changes-run || status=1; \
+	$(MAKE) --no-print-directory lp-advance-check lp-register-changes-run lp-spare-timing lp-spare-timing-fault || status=1; \
+	$(LP_MAKE) final-equivalence || status=1; \
 	exit $$status
 
 # CI: the function checks, then the flow through global placement, spares and stitching with its

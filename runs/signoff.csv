@@ -46,6 +46,29 @@ dssm_a5,setup_slack_ns,0.017848
 dssm_a5,synth_cells,38147
 dssm_a5,timed_endpoints,44971
 dssm_a5,wire_length_um,295983
+dssm_lp,bench_antenna_symbol_cycles,1156
+dssm_lp,bench_breach_lost_antenna_symbols,4
+dssm_lp,bench_cycles,80957
+dssm_lp,bench_dropped_antenna_symbols,0
+dssm_lp,bench_held_lost_antenna_symbols,6
+dssm_lp,bench_late_frames,9
+dssm_lp,bench_late_lost_antenna_symbols,0
+dssm_lp,bench_latency_cycles,6198
+dssm_lp,cell_area_um2,7555.44
+dssm_lp,cell_power_mw,20.6897
+dssm_lp,core_area_um2,48022.8
+dssm_lp,die_area_um2,49942.7
+dssm_lp,excepted_endpoints,380
+dssm_lp,exceptions,10
+dssm_lp,hold_slack_ns,0.01216
+dssm_lp,latency_spread_cycles,0
+dssm_lp,max_delays_ns,0.8888
+dssm_lp,period_ns,0.8888
+dssm_lp,power_mw,45.4772
+dssm_lp,setup_slack_ns,0.053135
+dssm_lp,synth_cells,37414
+dssm_lp,timed_endpoints,44487
+dssm_lp,wire_length_um,341261
 dssm_nr_trickle,bench_antenna_symbol_cycles,1156
 dssm_nr_trickle,bench_breach_lost_antenna_symbols,4
 dssm_nr_trickle,bench_cycles,80957

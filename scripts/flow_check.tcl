@@ -33,6 +33,38 @@ with_output_to_variable setup_report {
 }
 puts $setup_report
 
+# The timer takes a clock gate with its functional enable tied low as stopped in every mode, so
+# the scan inputs that only spare flip-flops drive are unconstrained here. They are set apart by
+# name, and scripts/spare_timing.tcl times them in scan shift with the ties lifted.
+set held 0
+set kept {}
+foreach line [split $setup_report \n] {
+    set name [string trim $line]
+    if {[string match "  *" $line] && [llength [get_pins -quiet $name]] == 1} {
+        set starts [lsort -unique [lmap start [get_fanin -to [get_pins $name] -startpoints_only -flat] {
+            get_full_name [$start instance]
+        }]]
+        if {[llength $starts] && [llength [lsearch -all -inline -not -glob $starts spare_*_flop*]] == 0} {
+            incr held
+            continue
+        }
+    }
+    lappend kept $line
+}
+if {$held} {
+    puts "check_setup: $held unconstrained endpoints driven only by spare flip-flops, set apart"
+    set count 0
+    foreach line $kept {
+        if {[string match "  *" $line]} {
+            incr count
+        }
+    }
+    if {$count == 0} {
+        set kept [lsearch -all -inline -not -glob $kept {Warning: There are * unconstrained endpoints.}]
+    }
+    set setup_report [join $kept \n]
+}
+
 # macros placed, fixed, inside the core, on the grid and apart
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]

@@ -196,10 +196,11 @@ command = "make lp-make-arc-check THREADS=4"
 says = "differ by more than 0.5 ps"
 needs = ["build/lp/views/dssm.gds", "build/lp/views/dssm.lef", "build/lp/views/dssm_SS.lib", "build/lp/views/dssm_FF.lib", "build/lp/views/dssm_SS.spef", "build/lp/views/dssm_FF.spef", "build/lp/views/dssm.v", "build/lp/views/dssm_func.sdc", "build/lp/views/dssm_shift.sdc", "build/lp/views/dssm.scandef", "build/lp/views/model/dssm_SS.lib", "build/lp/views/model/dssm_FF.lib"]
 
-# the drop-in comparison with release 1.1, on a model whose setup and hold at lte_valid start at 999 ps
+# the drop-in comparison, run on release 1.1's built models against its committed ones, with the
+# setup and hold at lte_valid raised to 999 ps in the built SS model
 [[fault]]
 name = "drop_in_arc_raised"
-build = "sed -i -E '/pin\\(\"lte_valid\"\\)/,/^    pin\\(/{s/values\\(\"[-0-9.]+/values(\"999/}' build/lp/views/dssm_SS.lib"
-command = "make lp-drop-in THREADS=4"
+build = "sed -i -E '/pin\\(\"lte_valid\"\\)/,/^    pin\\(/{s/values\\(\"[-0-9.]+/values(\"999/}' build/eco/views/dssm_SS.lib"
+command = "make lp-drop-in-self THREADS=4"
 says = "FAIL: SS:"
-needs = ["build/lp/views/dssm_SS.lib", "build/lp/views/dssm_FF.lib", "build/lp/flow/6_final.v", "build/lp/flow/5_2_eco.spef", "build/eco/flow/6_final.v", "build/eco/flow/5_2_eco.spef"]
+needs = ["build/eco/views/dssm_SS.lib", "build/eco/views/dssm_FF.lib", "build/eco/flow/6_final.v", "build/eco/flow/5_2_eco.spef"]
