@@ -13,10 +13,3 @@ write_def $out.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $out.v
 write_sdc -mode func $out.func.sdc
 write_sdc -mode shift $out.shift.sdc
-
-# a drop-in's own timing report, with the four scenes alone
-if {[llength $drop_in_slacks]} {
-    source flow/report.tcl
-    read_spef [file rootname $::env(FLOW_IN)].spef
-    report_stage_timing 6_final
-}

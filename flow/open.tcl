@@ -44,8 +44,7 @@ if {$timed_scenes} {
     set_scene func_ss
     # Port budgets of a drop-in are read against the extracted parasitics only, since clock
     # arrivals on placement and global-route estimates ran 25 to 47 ps late on this block and
-    # hold cells padded on them stay after the tree speeds up. Their two scenes move the other
-    # scenes' slack by up to 6 ps, so the final stage reports timing without them.
+    # hold cells padded on them stay after the tree speeds up.
     if {[llength $drop_in_slacks] && $::env(FLOW_STEP) eq "eco"} {
         source flow/drop_in.tcl
     }

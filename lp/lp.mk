@@ -9,8 +9,7 @@ LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
 LP_BUDGET_DIR := $(LP_DIR)/flow/drop_in
 LP_BUDGETS := $(LP_BUDGET_DIR)/release_1.1_SS.txt $(LP_BUDGET_DIR)/release_1.1_FF.txt
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(LP_RTL)" BENCH_LIST=$(LP_SRC)/dssm_tb.f \
-	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl FLOW_INPUTS="$(LP_BUDGETS) lp/port_cells.txt lp/port_arrivals.txt" \
-	FLOW_TIMING=$(LP_DIR)/flow/reports/6_final.summary.rpt
+	TB_DIR=$(LP_SRC)/tb MODEL_DIR=$(LP_SRC)/model FLOW_SETTINGS=lp/settings.tcl FLOW_INPUTS="$(LP_BUDGETS) lp/port_cells.txt lp/port_arrivals.txt"
 
 .PHONY: lp-src lp-synth lp-sim lp-sim-run lp-bench
 
