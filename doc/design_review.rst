@@ -16,7 +16,15 @@ review of revision 3 of the plan, the five-antenna derivative ``dssm_a5``, and
 DR48 was found while DR40 was worked through on its RTL. DR49 to DR53 come from
 a review of the derivative's section of the specification by a reviewer who
 had no part in it and worked concrete cases against the requirements and the
-specification.
+specification. DR54 to DR58 come from the review of revision 4 of the plan,
+the power recovery of release 1.3 (``dssm_lp``), against the requirements and
+the built design. DR59 to DR69 come from a review of the release 1.3 section
+of the specification that worked concrete cases through it against the
+requirements and the specification: the power budget, hold after fewer hold
+cells, the delay-line structure against the 889 ps period and the latency, the
+clock insertion delay, the scan order and scan definitions, and the spares
+against the scan and power checks. DR70 and DR71 were found while the layout
+of release 1.3 was taken through its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -636,3 +644,203 @@ specification.
      - The block takes 1.5% per rail, as ``dssm`` does, and the chip's grid
        the rest.
      - ir check of ``dssm_a5`` (VDD and VSS drop, run signoff-17)
+   * - DR54
+     - The frozen table keeps ports, pins, pin order and outline, which cover
+       the signal pins and the die but no supply strap. Release 1.1's LEF has
+       VDD on 18 M9 straps at x = 8.56 + 10.8 ``k`` um (``k`` = 0 to 17) and
+       VSS on 19 at x = 5.36 + 10.8 ``k`` um (``k`` = 0 to 18), each 1.6 um
+       wide. A mesh moved 3.2 um west to clear re-placed macros puts VDD where
+       release 1.1 has VSS, every check still passes, and each chip via on the
+       old VDD straps lands on VSS.
+     - high
+     - Release 1.1's M8 and M9 mesh is kept exactly, and a rebuilt entry of
+       the sign-off configuration compares release 1.3's LEF with release
+       1.1's committed LEF.
+     - the rebuilt entry on ``views/1.1/dssm.lef`` in the sign-off of
+       ``dssm_lp`` (run signoff-20)
+   * - DR55
+     - The port budgets count from the mean clock arrival at the port
+       registers, about 270 ps for ``core_clk`` at SS in release 1.1, and
+       layouts of this block have given 247 to 325 ps. A tree at 300 ps still
+       signs off alone, but in the chip the launch of the abutting deframer
+       on ``lte_*`` arrives about 30 ps early against the capture, and with
+       the 0 ps minimum input budget hold at FF fails by about that much less
+       the deframer's own delay. At 240 ps ``eg_*`` takes 30 ps from the
+       framer's setup.
+     - high
+     - The mean insertion delay of ``core_clk`` and ``fab_clk`` at the port
+       registers stays within 5 ps of release 1.1's at SS and at FF, and the
+       flow trims the new trees towards release 1.1's arrivals. No port arc
+       of release 1.3's Liberty asks more of the chip than release 1.1's by
+       over 5 ps (DR60).
+     - ``make lp-drop-in`` on both final layouts and both releases' Liberty
+       files (run signoff-20)
+   * - DR56
+     - The macros take about 25.6 mW (the locked 9.9 mW, about 14.5 mW of
+       access energy and 1.2 mW of leakage), so the standard cells take about
+       23 mW and the cut is about 12% of them. Two of the plan's sources are
+       worth almost nothing: changing every SLVT cell to LVT saves at most
+       0.06 mW, and the memory wrappers already clock a macro only on an
+       access. Removing all hold cells off the macro inputs saves at most
+       about 1 mW.
+     - medium
+     - Threshold voltage and macro enables are dropped as sources. Release
+       1.1's power is split by unit and kind of cell before the first layout,
+       which puts standard-cell leakage at 0.07 mW, the hold cells off the
+       macro inputs at 0.31 mW and the delay lines of stages 5 to 8 at
+       3.87 mW in their registers and gated clock. Release 1.3 takes
+       addressed delay lines for stages 5 to 8 and a frame window for the
+       delay-line advances of stages 1 to 8.
+     - run record power-01, and the before-and-after table by group (run
+       signoff-20)
+   * - DR57
+     - Release 1.1 gives the chip +6.9 ps of hold at FF, and its next worst
+       paths are shift paths at +8.5 to +8.9 ps behind hold cells. Release
+       1.3 removes shift-path hold cells, the flow repaired to its own 5 ps
+       margin, and sign-off has read 2.2 to 3.2 ps below the flow on this
+       block, so those paths would sign off near +2 ps. Flat chip timing has
+       read hold inside a block 4 to 6 ps worse than the block alone.
+     - medium
+     - A locked goal of hold slack at least +6 ps in sign-off, and a routed
+       repair margin of 10 ps in the flow of release 1.3 (DR59).
+     - the hold goal in every sign-off of ``dssm_lp`` (run signoff-20)
+   * - DR58
+     - The floorplan check counts every scan flip-flop and requires each to
+       be stitched, so tied-off ``SDFHx1`` spares fail it. Plain flip-flops as
+       spares would let a later metal fix add a register that no chain tests.
+     - low
+     - Spare flip-flops are scan flip-flops stitched into the chains with
+       their data input tied, on a clock gate whose functional enable is tied
+       off, and counted in the chain lengths.
+     - floorplan and scan checks and the scan shift simulation through every
+       chain on the layout of ``dssm_lp`` (run signoff-20)
+   * - DR59
+     - The routed hold repair ran only where the worst hold read under
+       9.2 ps, with a margin of 10 ps. A layout whose worst routed hold read
+       9.2 ps got no repair, and with sign-off reading 2.2 to 3.2 ps below the
+       flow it could sign off at +6.0 ps, at the goal with no margin.
+     - high
+     - Every routed path under 10 ps is repaired up to 10 ps, so the trigger
+       equals the margin. The release is judged on the sign-off command's own
+       timing, and a last hold shortfall there is mended by the ECO stage, a
+       script on the routed database.
+     - the hold goal in the sign-off of ``dssm_lp`` (run signoff-20)
+   * - DR60
+     - The first draft of the drop-in rule bounded the port arcs only where a
+       change asks more of the chip's setup. The hold side (the hold
+       requirement at an input, the minimum clock-to-output) and the pin
+       capacitances, clock pins included, can move as well, and a release 1.3
+       that moved them would pass the rule.
+     - medium
+     - The comparison takes every arc both ways (a larger setup or hold
+       requirement at an input, a larger maximum or a smaller minimum
+       clock-to-output, each within 5 ps) and every pin's capacitance. It is
+       seen to fail on a raised arc.
+     - ``make lp-drop-in`` (run signoff-20) and its planted fault
+   * - DR61
+     - The new order and the spares change the chain lengths and chain ends,
+       so the chip's test patterns and its shift-mode timing at the scan ports
+       change.
+     - medium
+     - The integration notes state the new chain lengths, the release hands
+       over the scan definitions of the new order, and the chip regenerates
+       its patterns. The shift mode's port arcs are in the Liberty of release
+       1.3.
+     - scan shift check on the final netlist (run signoff-20), views of
+       release 1.3
+   * - DR62
+     - Burst power falls and idle power barely moves, so the idle ratio rises
+       from release 1.1's 9.7% (run signoff-14) to about 11% by estimate. The
+       entry clock gates of the addressed delay lines take the ungated core
+       clock at their clock pins in idle too.
+     - medium
+     - Both releases' idle figures and ratios are given against the 15% limit.
+       Each entry gate is enabled only by its stage's advance and its pointer
+       decode, so no entry opens in idle, and the load of the entry gates'
+       clock pins on the ungated clock is measured within the clock figures of
+       the before-and-after table.
+     - idle-power check of ``dssm_lp`` (run signoff-20)
+   * - DR63
+     - The savings estimate left out the pointer copies, the entry gates, the
+       toggling of the read multiplexers, the spare cells, extra hold cells
+       and the macro accounting per clocked cycle.
+     - medium
+     - The measured figures settle it. Power is read at placement and at
+       global route with the workload activity, and the run record gives the
+       before-and-after table by group.
+     - runs lp-route-01 and signoff-20
+   * - DR64
+     - The specification put the scan stitch of release 1.3 after clock tree
+       synthesis, while the section Scan and CI stitch after global
+       placement.
+     - low
+     - The release 1.3 section states both steps: a stitch by location after
+       global placement, as in the other releases and in CI, then an order
+       within each chain by clock gate and clock arrival once the tree is
+       built.
+     - floorplan and scan checks (run signoff-20)
+   * - DR65
+     - The spare clock gates draw clock-pin power and each sits on some clock
+       and chain.
+     - low
+     - The integration notes list each cluster's clock gate with its clock
+       and its chain. The gate's functional enable is tied off, so the spare
+       flip-flops get no functional clock.
+     - the spare list (``make lp-spares``, run lp-route-01)
+   * - DR66
+     - The delay-line text was one advance out. A sample pushed at advance
+       ``k`` is read into the head at ``k`` + ``L`` - 1 and used by the
+       butterfly at advance ``k`` + ``L``.
+     - low
+     - Text corrected.
+     - no run of its own. The bench's runs pass on the patched RTL (run
+       lp-rtl-01).
+   * - DR67
+     - The frame-window text used ``D`` for a stage's delay, where the rest of
+       the section uses ``L``.
+     - low
+     - The text uses ``L``.
+     - no run
+   * - DR68
+     - The locked bench cannot see a frame window that stays open for ever,
+       because the outputs stay right and only the power changes, so a
+       stuck-open window passes every bench run.
+     - low
+     - An RTL check counts each stage's advances per symbol in the workload
+       and compares them with the table of the specification. It is seen to
+       fail on a planted stuck-open window.
+     - ``make lp-advance-check`` (run lp-rtl-01)
+   * - DR69
+     - The section gave standard-cell leakage as about 0.2 mW in one place and
+       0.07 mW in another.
+     - low
+     - 0.07 mW, the figure of run power-01. The 0.2 mW is named as the plan's
+       estimate.
+     - no run
+   * - DR70
+     - The timer takes the output of a clock gate whose functional enable is
+       tied low as constant 0, whatever its test enable does, so the spare
+       flip-flops have no clock in scan shift either, and the shift paths
+       into and out of them are not timed by the flow, the sign-off or the
+       project's flow check. The sign-off's equiv check also leaves 24 of the
+       64 spares undecided.
+     - medium
+     - A check of the project lifts the ties in a timing session of its own
+       and times every path into and out of the spare flip-flops in scan shift
+       at SS and FF, and fails with the ties kept. The final netlist, spares
+       included, is proved equal to the RTL with ``scan_en`` at 0. Both
+       sign-off items are open with a reason that names the tool.
+     - ``make lp-spare-timing`` and ``make lp-make-final-equivalence`` (run
+       signoff-20)
+   * - DR71
+     - The SDC check reads the hand-off SDC of release 1.3 6 ps above the
+       flow's routed report at SS setup. The router's timer reads the worst
+       path, through two clock gates from ``u_twiddle1`` to ``u_stage3``, 6 ps
+       worse than the static timer does with the same functional constraints,
+       and at FF the drop-in scenes of the routed repair move the flow's figure
+       by 1.7 ps. The hand-off SDC agrees with the constraints in the static
+       timer.
+     - low
+     - Open. The check and its tolerance are kept, and the fault that rests on
+       the check is listed in ``signoff/pending``.
+     - ``make lp-make-sdc-check`` (run signoff-20)

@@ -519,6 +519,115 @@ memories stand on the south edge, the sample memories in the west and the grid
 memories in the east, with the pipeline input in the 49.2 um channel between
 them, and the delay lines along the north edge.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of ``dssm`` at four antennas with the function of
+release 1.1, built to take release 1.1's place in a chip and to draw less
+power. Its views are in ``views/1.3`` (``make lp-views`` and ``make
+lp-views-commit``). Its RTL is release 1.1's with the two power patches of
+the specification, section Power recovery (release 1.3): addressed delay lines
+in stages 5 to 8 and a frame window on the delay-line advances of stages 1 to
+8. The figures below are from run lp-route-01 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - power, bench run workload (estimate)
+     - 48.66 mW (run release-1.1)
+     - 45.48 mW
+   * - setup at SS, hold at FF
+     - +37.7 ps, +6.9 ps
+     - +53.1 ps, +12.2 ps
+   * - scan chains 0 to 6, chain 7
+     - 1,478 to 1,482, 151 flip-flops
+     - 1,498 each, 157 flip-flops, the 64 spare flip-flops included
+   * - spare cells
+     - none
+     - 416 in 32 clusters (see below)
+   * - port arcs more than 5 ps above release 1.1's
+     - 
+     - 263 of 878 at SS, 191 of 878 at FF (``make lp-drop-in``)
+
+The following are unchanged: the die (204.390 x 244.350 um) and core, the
+ports and their pin shapes and order (the sign-off's frozen table against
+release 1.1's final layout), the LEF, which equals release 1.1's byte for
+byte and so keeps its M8 and M9 mesh, the pin capacitances within 0.5 fF
+(worst +0.41 fF at ``core_clk``), the registers that the interface
+specification names, and the latency of 6,198 cycles. The mean clock arrival
+at the port registers is within 5 ps of release 1.1's: ``core_clk`` 260.9 ps
+against 264.9 ps at SS and 160.9 ps against 161.8 ps at FF, ``fab_clk``
+206.6 ps against 207.2 ps at SS and 122.1 ps against 122.9 ps at FF.
+
+Release 1.3 does not yet meet the drop-in rule on every port arc. Its port
+registers sit on other branches of a new clock tree, up to 37 ps from release
+1.1's arrival at SS before the layout's port taps, and the hold cells that
+keep their hold requirement add to the setup requirement, so a chip's timing
+with release 1.1's models does not hold for release 1.3. The worst arcs are
+the scan inputs in the functional mode (setup +110.7 ps at ``scan_in[2]``),
+``ahb_haddr`` (+58.0 ps), ``core_rst_n`` (+43.4 ps) and ``ahb_hrdata``
+(late clock-to-output +30.7 ps). A chip that takes release 1.3 must be timed
+with release 1.3's own models.
+
+The chains keep their ports and their first and last flip-flops, but their
+order and lengths change, so the chip must load the scan definitions of
+``views/1.3`` and generate its test patterns again.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 is the base of later metal-only fixes. Each of its 32 clusters
+holds ten gates, two scan flip-flops, the clock gate of the flip-flops and a
+tie-low cell, within 2.0 to 4.0 um: two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, a ``BUFx2``, an ``AO21x1``, an ``OA21x2`` and an ``AO22x1``. The
+gates' inputs are on the tie cell and their outputs are open. The flip-flops
+(``SDFHx1``, five of them resized by the repairs to ``SDFHx2`` or
+``SDFHx4``) have their data input on the tie cell, their scan enable on
+``scan_en``, and their clock from an ``ICGx2`` whose functional enable is on
+the tie cell and whose test enable is ``scan_en``, so they are clocked only in
+scan shift. ``make lp-spares`` writes the list with every cluster's place,
+clock and cells (``build/lp/spares.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Unit
+     - Clusters
+     - Place
+     - Clock and chains
+   * - pipeline input (``u_sequencer.u_feed``)
+     - ``spare_input_0`` to ``_7``
+     - x = 83 to 116 um, y = 43 to 173 um
+     - ``core_clk``, chain 4 (``_4`` on chain 3)
+   * - sequencer
+     - ``spare_sequencer_0`` to ``_7``
+     - x = 12 to 118 um, y = 83 to 184 um
+     - ``core_clk``, chains 1 to 4
+   * - register block
+     - ``spare_regs_0`` to ``_7``
+     - x = 6 to 15 um, y = 91 to 220 um
+     - ``core_clk`` on chains 0 and 1, ``_3``, ``_4`` and ``_6`` on
+       ``fab_clk``, chain 7
+   * - egress
+     - ``spare_egress_0`` to ``_7``
+     - x = 134 to 198 um, y = 6 to 174 um
+     - ``core_clk``, chains 5 and 6
+
+A metal-only fix leaves every cell and the layers below M1 as they are. It
+takes a spare gate by cutting its inputs from the tie cell and wiring them to
+the new logic, and a spare flip-flop by moving its data input and the clock
+gate's functional enable onto the new nets. The ECO of release 1.1 shows the
+routing: the touched nets lose their wires, an incremental global route and a
+detailed route wire them again on M2 to M7 while every other wire stays
+(``flow/eco_route.tcl``), and the parasitics are extracted again for the
+sign-off. A spare flip-flop stays in its chain, so the scan definitions keep
+their order.
+
 Hand-off views
 --------------
 

@@ -6,45 +6,78 @@ four antennas and the derivative ``dssm_a5`` at five. A release is one layout
 of a level with its own sign-off configuration in ``signoff/`` and its own
 hand-off views. It is signed off only when the sign-off command reports
 SIGNOFF PASS under that configuration. Releases 1.0, 1.1 and 1.2 are signed
-off, and release 1.3 is in progress. Every figure below names the run that
+off, and release 1.3 is laid out but not signed off. Every figure below names the run that
 made it, and the run records in ``runs/`` hold the reports.
 
 Release 1.3 (dssm_lp)
 ---------------------
 
 Release 1.3 is a new layout of the four-antenna block with the function of
-release 1.1 and less power in the workload. It is a drop-in for release 1.1,
-so its cell is still named ``dssm``. The release is in progress and not
-signed off. It has no signing run and no measured figure yet, and its hand-off
-views will go in ``views/1.3/``.
+release 1.1 and less power in the workload, meant to take release 1.1's place
+in a chip, so its cell is still named ``dssm``. It draws 45.48 mW in the
+workload against release 1.1's 48.66 mW, with setup at +53.1 ps and hold at
++12.2 ps. Its sign-off (run signoff-20) passed 28 checks and failed three,
+equiv, constrained and faults, which are now open in ``signoff/pending``. It is
+not signed off and not released:
+
+* 263 of its 878 port arcs at SS and 191 at FF ask more of the chip than
+  release 1.1's by over 5 ps (``make lp-drop-in``, run lp-route-01), so it is
+  not yet a drop-in for release 1.1.
+* The sign-off command's equiv check leaves the next state of 24 of the 64
+  spare scan flip-flops undecided, and its constrained check finds the 25 scan
+  inputs that the spares drive unconstrained, because the timer takes their
+  clock gates, whose functional enable is tied low, as stopped in every mode.
+  Both items are open with a reason starting with 'tool:'. ``make
+  lp-make-final-equivalence`` stands in for the first, which proves the final
+  netlist, spares included, equal to the RTL with ``scan_en`` at 0, and ``make
+  lp-spare-timing`` for the second, which times the spares' shift paths with
+  the ties lifted.
+* The project's SDC check reads the hand-off SDC 6 ps above the flow's routed
+  report at SS setup, on a path that the router's timer reads 6 ps worse than
+  the static timer with the same constraints, so the fault that rests on that
+  check is open too (run signoff-20).
 
 ``make lp-src`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/lp/src``,
 applies release 1.1's patches (``eco/rtl.patch`` and ``eco/bench.patch``) and
 then the power patches of ``lp/``. The release is built in ``build/lp`` from
-that copy. Its configuration is ``signoff/dssm_lp.toml``, whose limits are
-those of ``dssm`` with two goals added.
+that copy by ``make lp-views``. Its configuration is ``signoff/dssm_lp.toml``,
+whose limits are those of ``dssm`` with two goals added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 20 25 25
 
    * - Goal
      - Limit
-     - Release 1.1 (signoff-14)
+     - Release 1.1 (release-1.1)
+     - Release 1.3 (signoff-20)
    * - power in the workload
      - at most 46.0 mW
-     - 48.7 mW (estimate)
+     - 48.66 mW (estimate)
+     - 45.48 mW (estimate)
    * - hold slack
      - at least 6 ps
      - +6.9 ps at FF
+     - +12.2 ps at FF
+
+The power comes from two RTL changes of the specification, section Power
+recovery (release 1.3), and a new scan order. The addressed delay lines of
+stages 5 to 8 and the gated clock below them save 2.73 mW in registers and
+clock buffers, the frame window removes 0.86 mW of delay-line memory accesses,
+and the chains ordered by clock gate and arrival need 480 scan-path hold cells
+instead of 4,144. The port budgets of the drop-in cost 2,138 more functional
+hold cells (0.15 mW), and the trims, taps and entry gates 0.23 mW of ungated
+clock. Run lp-route-01 has the table by kind of cell and unit, and run
+lp-rtl-01 the bench, mutants, coverage and register changes of the RTL.
 
 To keep the release a drop-in, the configuration compares the layout with
 release 1.1's final DEF and requires the same ports, pin shapes, pin order and
-outline. The M8 and M9 mesh is not seen by that comparison, so the built LEF
-is compared with release 1.1's committed LEF as well. Macro places, the grid
-below M8, the scan order, the clock trees and the routing inside may change.
-Run nr_trickle is an extra bench beside the design's twelve runs, as in
-release 1.1.
+outline, and compares the built LEF with release 1.1's committed LEF, which
+it equals byte for byte. The mean clock arrival at the port registers is
+within 5 ps of release 1.1's at SS and FF, and every pin capacitance within
+0.5 fF. The port arcs are the open part: groups of port registers sit up to
+37 ps off release 1.1's arrival on the new tree, and the hold cells that hold
+their hold requirements add to their setup requirements (run lp-route-01).
 
 Release 1.2 (dssm_a5)
 ---------------------
@@ -228,11 +261,17 @@ Open items
 ----------
 
 The items below are open, or not measured by anything in the project.
-``signoff/pending`` is empty.
+``signoff/pending`` holds the rows of release 1.3 and of its early run.
 
 Release 1.3
-   Release 1.3 (``dssm_lp``) is in progress. It has no signing run and no
-   figures.
+   Release 1.3 (``dssm_lp``) is not signed off. Its port arcs miss the drop-in
+   rule (263 arcs at SS and 191 at FF over 5 ps, run lp-route-01), and
+   ``signoff/pending`` lists three of its sign-off items: equiv and
+   constrained on the spare flip-flops, with a 'tool:' reason, and the fault of
+   the SDC check, which fails on release 1.3 at SS setup (run signoff-20). The two
+   control mutants that survive at release 1.1 survive on its RTL as well
+   (run lp-rtl-01). ``make signoff`` from a clean clone has not been run with
+   release 1.3 in it.
 
 Macro models
    Every figure that rests on the fakeram Liberty (macro timing, macro power,

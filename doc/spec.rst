@@ -2186,6 +2186,287 @@ the wider channel, which costs wire delay and no register stage, because the
 RTL's stages are the same at every antenna count. An antenna-symbol takes
 1,024 cycles, and 2,060 once between antennas 0 and 1, against 3,200.
 
+Power recovery (release 1.3)
+----------------------------
+
+Release 1.3 is a new layout of the level ``dssm`` at four antennas with the
+function of release 1.1, which draws less power in the workload and can take
+the place of release 1.1 in a chip without any other change. Its sign-off
+configuration is ``dssm_lp``. The cell, clocks, modes, periods, uncertainties
+and port budgets are those of ``dssm``. The sources are a copy of the RTL with
+release 1.1's patches and the release's own power patches applied, and the
+testbench is release 1.1's, unchanged. Releases 1.0 to 1.2 build from their own
+sources and settings, which this release leaves as they are.
+
+Power budget
+~~~~~~~~~~~~
+
+The specification's limit for release 1.3 is 46.0 mW in the workload run of the
+sign-off command's power check, against 48.66 mW for release 1.1 (run
+release-1.1). The nine macros take 25.65 mW of it (9.9 mW of the
+specification's per-macro figures, the rest their access energy and leakage),
+and the standard cells 23.01 mW, so at least 2.66 mW, 11.6% of the standard
+cells' share, must go. The split by unit and kind of cell is in run power-01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Kind of cell (run power-01)
+     - Cells
+     - mW
+   * - macros, with the specification's 9.9 mW
+     - 9
+     - 25.65
+   * - registers
+     - 10,536
+     - 11.45
+   * - logic
+     - 28,899
+     - 6.32
+   * - clock buffers below the clock gates
+     - 631
+     - 3.09
+   * - clock buffers above the clock gates
+     - 196
+     - 1.44
+   * - hold cells
+     - 6,090
+     - 0.48
+   * - clock gates
+     - 220
+     - 0.22
+
+The shift-register delay lines of stages 5 to 8 draw 4.25 mW, 3.87 mW of it in
+their 1,920 flip-flops and the clock buffers below their gates, and are the
+largest part that the function does not need. Standard-cell leakage is 0.07 mW
+at the typical corner, and the hold cells off the macro inputs draw 0.31 mW.
+
+Changes
+~~~~~~~
+
+The changes are chosen from the split of run power-01. Threshold voltage and
+macro enables are left alone, because standard-cell leakage is small (see
+above, against the plan's estimate of 0.2 mW) and the memory wrappers already
+clock a macro only on an access (the review table, DR56 and DR69).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Change
+     - What it removes
+     - Estimate
+   * - addressed delay lines, stages 5 to 8
+     - flip-flop clocks of the 1,920-flop shift registers: 107.6 M of them in
+       the workload become 22.3 M
+     - 2.8 mW
+   * - frame window of the delay-line advances, stages 1 to 8
+     - 7,670 advances and 3,832 delay-line macro accesses per symbol
+     - 1.0 mW, 0.86 mW of it in the macros
+
+Addressed delay lines
+  The delay lines of stages 5 to 8 (32, 16, 8 and 4 samples) are a push
+  register, ``L`` - 2 addressed entries and a head register instead of a shift
+  register of ``L`` words. On each advance the push register takes the
+  butterfly's sample, the entry at the write pointer takes the push register,
+  the head takes that entry's old word, and the pointer moves on round the
+  entries. A sample pushed at advance ``k`` is written into entry ``w`` at
+  ``k`` + 1, read into the head at ``k`` + ``L`` - 1 when the pointer is back
+  on ``w``, and used by the butterfly at advance ``k`` + ``L``, as in the
+  shift register (the review table, DR66). Each entry has a clock gate of its
+  own, enabled only by the stage's advance and the pointer's decode, so an
+  advance clocks three words instead of ``L`` and no entry is clocked while
+  the pipeline is idle. The entry gates take the ungated core clock at their
+  clock pins, and that load is measured within the clock figures of the
+  before-and-after table (DR62). The butterfly still writes one register and
+  reads one register, so the butterfly's path and the one-cycle loops are as
+  in release 1.1, and the read multiplexer from the entries to the head is a
+  register-to-register path of its own (+104 to +431 ps in synthesis). The write pointer is reset with the
+  core and the data registers are not. Stages 9 and 10 keep their shift
+  registers.
+
+Frame window
+  A stage with delay ``L`` needs its delay line for a frame's 1,024 samples
+  and the ``L`` samples after them, which push the frame's last differences out
+  of the line. The delay line of stages 1 to 8 therefore advances only when a
+  valid sample reaches the stage inside a frame window: from the frame's first
+  sample to the ``L``-th sample after its last (positions 0 to ``L`` - 1 of the
+  block that follows). A frame's first sample opens a new window, so when the
+  next frame follows within ``L`` samples (the 126 flush samples between I1 and
+  I2 at stages 1 to 3) the two windows join. Outside every window the samples
+  are flush samples, or the output of earlier stages before a frame's data
+  reaches the stage, and the line holds nothing that an output reads. A line
+  advances only by its advances, so every advance inside a window sees the
+  contents of release 1.1 and the frame outputs and the latency are unchanged.
+  The stages' outputs outside every window differ from release 1.1's, and no
+  port shows them, because the output unit takes only the 1,024 samples from
+  the frame marker. Stages 9 and 10 advance on every valid sample, because
+  their one-cycle loops are the tightest paths and a window there would save
+  about 0.01 mW (the review table, DR67).
+
+In the workload (six symbols, 48 frames, 56,046 pipeline samples) the window
+removes these advances per symbol:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Stage
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - advances removed
+     - 511
+     - 767
+     - 895
+     - 1,021
+     - 1,085
+     - 1,117
+     - 1,133
+     - 1,141
+   * - macro accesses removed
+     - 128
+     - 767
+     - 895
+     - 2,042
+     - 
+     - 
+     - 
+     - 
+
+A window that stays open changes no output and only adds power, so the
+testbench cannot see it. An RTL check counts each stage's advances per symbol
+in the workload and compares them with this table (the review table, DR68).
+
+The estimates of the changes come from the groups of run power-01, not from
+netlists of the changes, and leave out the pointer copies, the entry gates,
+the toggling of the read multiplexers, the spare cells, any extra hold cells
+and the macro energy per clocked cycle. They are settled by measured power
+(DR63): the project's estimate with the workload activity at placement and at
+global route of release 1.3's layout, and the power check at sign-off, whose
+run record gives the before-and-after table by group against run power-01.
+
+Hold cells on scan shift paths switch with their driving flip-flop in
+functional operation, because a flip-flop's output feeds both its logic and the
+next scan input. The chains of release 1.3 are therefore built in two steps.
+They are stitched by location after the first global placement, spares
+included, as in the other releases and in CI (see the section Scan). Once the
+clock tree is built, the flip-flops of each chain are ordered again within
+that chain, by clock gate and then by clock arrival, so that consecutive
+flip-flops share a clock branch and fewer shift paths need hold cells (the
+review table, DR64).
+
+Drop-in rules
+~~~~~~~~~~~~~
+
+A chip takes release 1.3 in place of release 1.1 with no change to its
+floorplan, grid or timing. The following stay exactly as release 1.1 has them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - How it is held
+   * - ports, pin shapes, pin order, outline
+     - the sign-off's frozen table against release 1.1's final layout
+   * - M8 and M9 supply mesh
+     - release 1.3's LEF equal to release 1.1's committed LEF, because the
+       frozen table does not see supply pins (the review table, DR54)
+   * - clock arrival at the port registers
+     - mean insertion delay of ``core_clk`` and ``fab_clk`` at the port
+       registers within 5 ps of release 1.1's at SS and at FF (DR55)
+   * - port arcs and pin capacitances
+     - every arc of release 1.3's Liberty compared both ways with release
+       1.1's, and none asks more of the chip by over 5 ps: a larger setup or
+       hold requirement at an input, a larger maximum or a smaller minimum
+       clock-to-output. No pin, clock pins included, has a capacitance over
+       0.5 fF larger than in release 1.1's Liberty (DR55, DR60)
+   * - scan ports and chain count
+     - eight chains on the same ports
+
+Macro places, the grid below M8, the clock trees, the scan order and all
+routing inside may change. The port registers are those whose data or
+clock-to-output path reaches a port without another register between. The
+5 ps bound is taken on the mean over each clock's port registers, from the
+final layout's extracted parasitics. The project's comparison of the two
+releases fails on any miss, and is seen to fail on a planted raised arc.
+
+The layout holds the port arcs in four steps. The cell on each signal port's
+net takes release 1.1's cell type after the ports are buffered, and the repairs
+leave it alone, since its pin capacitance and drive are part of the arcs. A
+chain of buffers between each clock port and the root of its tree moves the
+mean arrival at the port registers onto release 1.1's, on global routes and
+again on the extracted layout, where the earlier stages are resized first.
+Each group of port registers on one leaf net whose arrival is more than 2 ps
+off release 1.1's then moves onto a buffer of its own, tapped from the leaf
+net when the group is early and from the net in front of the leaf buffer when
+it is late. Last, the routed repair times the functional mode a second time
+with each port's delays set from release 1.1's model slack, less 3 ps, so that
+the setup and hold repairs keep every arc inside the rule. The port budgets
+are read on extracted parasitics only, because clock arrivals on placement and
+global-route estimates ran 25 to 47 ps late on this block, and hold cells
+padded against them stay once the tree speeds up. Release 1.1's port cells and
+per-register arrivals are tables in ``lp/``, written from its final layout by
+``make lp-port-tables``.
+
+The new scan order and the spare flip-flops change the chain lengths, and the
+stitch keeps each chain's first and last flip-flop next to its scan ports. A
+chip that takes release 1.3 must regenerate its test patterns
+(the review table, DR61). The release hands over the scan definitions of the
+new order, the integration notes give the new chain lengths, and the shift
+mode's port arcs are in release 1.3's Liberty.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 is the base layout of later metal-only fixes, so it carries
+spare cells, about 1% of the placed cells, in small clusters over the
+sequencer, the register block, egress and the pipeline input. Spare gates have
+their inputs tied. Spare flip-flops are scan flip-flops with the data input
+tied, stitched into the chains and counted in their lengths, on a clock gate
+whose functional enable is tied off (the review table, DR58). They are tested
+by the scan shift and draw no clock power in functional operation. Their types,
+count and places, and each cluster's clock gate with its clock and its chain,
+are in the integration notes (DR65).
+The static timer takes a clock gate whose functional enable is tied low as
+stopped in every mode, so the shift paths into and out of the spare
+flip-flops are timed by a check of the project that lifts the ties in a session
+of its own (the review table, DR70).
+The layout carries 32 clusters of ten gates (two NAND2, two NOR2, two
+inverters, a buffer, an AO21, an OA21 and an AO22), two scan flip-flops and
+their clock gate, 416 cells in all, eight clusters over each of the four
+units.
+
+Margins
+~~~~~~~
+
+Setup at SS stays positive in both modes with the specification's
+uncertainties and the sign-off command's 5% OCV, and hold at FF is at least
++6 ps in the sign-off command's own timing, the specification's goal for
+release 1.3. Release 1.1 gives the chip +6.9 ps, and flat chip timing has read
+hold inside a block 4 to 6 ps worse than the block alone (DR57). Sign-off has
+read hold 2.2 to 3.2 ps below the flow's own figure on this block, so after
+routing every path whose hold reads under 10 ps is repaired up to 10 ps, with
+the trigger equal to the margin (the review table, DR59). The release is
+judged on the sign-off timing alone, and a hold shortfall left there is
+mended by the ECO stage of the flow, a script on the routed database. No
+constraint, derate, port budget or margin of the flow is eased to save power.
+
+The idle power ratio (at most 15% of burst), the clock-gate share (at least
+90% of flip-flops), the pipeline fanout, the SLVT share and the IR limit are
+measured again on the new layout. Release 1.1 draws 3.270 mW idle against
+33.771 mW burst, 9.7% (run signoff-14). Release 1.3 lowers the burst power
+more than the idle power, so its ratio rises, and the run record of its
+sign-off gives both releases' idle and burst figures and ratios against the
+15% limit (DR62).
+
 Verification
 ------------
 

@@ -57,3 +57,6 @@ signoff-18,2026-12-21,ea468de,make signoff from a fresh clone: SIGNOFF PASS for 
 signoff-19,2026-12-21,63533b5,make signoff from a fresh clone in one run: SIGNOFF PASS for dssm, dssm_nr_trickle and dssm_a5 with every own check (117 min),17.8,0.0,6.4 (FF),0,0,7483.3,55.64,46528
 ci-01,2026-12-21,5515284,".ci/run on clean clones, alone: 26 min 6 s serially at 8 threads (63533b5), 12 min 54 s three parts at a time at 5 threads",,,,,,,,
 power-01,2026-12-21,b3d17f6,"power check of release-1.1 grouped by unit and kind: 48.664 mW (23.013 mW in cells), project estimate with the check's SPEF 48.536 mW",,,,,,,,
+lp-rtl-01,2026-12-21,c8aff5d,"release 1.3 RTL: bench, coverage 99.2/98.7%, mutants 30/30 and 18/20, register changes with reasons, advance count as the table",,,,,,,,37414
+lp-route-01,2026-12-22,c8aff5d,"five layouts of release 1.3; layout 5: 45.477 mW, drop-in misses 263 of 878 arcs at SS and 191 at FF",53.1,0.0,12.2 (FF),0,0,7555.4,56.0,44768
+signoff-20,2026-12-22,c8aff5d,"signoff run --record on release 1.3: SIGNOFF FAIL (equiv, constrained, faults), own checks: SDC check and drop-in comparison fail",53.1,0.0,12.2 (FF),0,0,7555.4,56.0,44768

@@ -20,19 +20,24 @@ delay-line memories and the transform lie in the strip above them.
 
 ## Levels and releases
 
-Releases 1.0, 1.1 and 1.2 are signed off with SIGNOFF PASS. Release 1.3 is in progress and not
-signed off. How each release was built and signed off is in the
+Releases 1.0, 1.1 and 1.2 are signed off with SIGNOFF PASS. Release 1.3 is laid out and meets
+its power goal, 45.48 mW against 46.0 mW, but is not signed off: its port arcs miss the drop-in
+rule against release 1.1, and three sign-off items are open in `signoff/pending` (run
+signoff-20). How each release was built and signed off is in the
 [release notes](doc/release_notes.rst).
 
 | Release | Level | Configuration | Built from | Views | Signing runs | Layout built at |
 | --- | --- | --- | --- | --- | --- | --- |
-| 1.3, in progress | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/` (`make lp-src`) | `views/1.3/` (to come) | none yet, not signed off | not yet built |
+| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` | signoff-20 at c8aff5d: SIGNOFF FAIL, with equiv, constrained and one fault now open in `signoff/pending` | c8aff5d (lp-route-01) |
 | 1.2 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, in its own outline (`make a5-layout`) | `views/dssm_a5/` | signoff-17 at c5fde99, release-1.2 at eada0a6, again signoff-19 | 9b7222d |
 | 1.1 | `dssm` | `signoff/dssm_nr_trickle.toml` | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `views/1.1/` | signoff-14 at 02d3dab, release-1.1 at b3d17f6, again signoff-16 and signoff-19 | 4d92ec0 (eco-02) |
 | 1.0 | `dssm` | `signoff/dssm.toml` | `rtl/` and the flow scripts (`make final`) | `views/` | signoff-13 and release-1.0 at ab236f9, again signoff-16 and signoff-19 | ab236f9 |
 
 Run signoff-19 rebuilt the layouts of releases 1.0, 1.1 and 1.2 byte for byte from a fresh clone
-of commit 63533b5 and gave SIGNOFF PASS for all three. `signoff/pending` is empty.
+of commit 63533b5 and gave SIGNOFF PASS for all three. On 2026-12-22 the flow of commit d17cdeb
+rebuilt release 1.0's and 1.1's DEF, netlist and SPEF and release 1.1's views byte for byte,
+and the flow of commit 9a219a1 release 1.2's; `make signoff` with release 1.3 in it has not been
+run from a clean clone. `signoff/pending` holds three rows of release 1.3.
 
 ## Targets and results
 
@@ -42,56 +47,58 @@ Figures name the run that produced them, and runs are recorded in `runs/runs.csv
 list the figures in which it differs. The `dssm_a5` column is run signoff-17 at commit c5fde99.
 The project's own checks ran on the same layouts and are named where they give the figure. Run
 signoff-19, from a fresh clone of commit 63533b5, rebuilt all three layouts byte for byte and
-passed again. Release 1.3 has no figures yet.
+passed again. The release 1.3 column is run signoff-20 on the layout of commit c8aff5d, with the
+project's own checks run on the same layout on 2026-12-22.
 
-| Target | Requirement | `dssm` (signoff-14) | `dssm_a5` (signoff-17) |
-| --- | --- | --- | --- |
-| Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C, with 27 ps setup uncertainty | setup slack +37.7 ps (func, SS) | +17.8 ps |
-| Hold | 8 ps uncertainty, met at FF too | hold slack +6.9 ps (FF) | +6.4 ps |
-| Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met | met |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF, shift setup +675.6 ps | shift setup +663.4 ps |
-| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met, port-register skew 13.0 ps | met, 14.9 ps |
-| Outline | 1.2:1 tall, 53% starting utilization, die at most 52,000 um² (`dssm`), 59,000 um² (`dssm_a5`) | 204.4 x 244.4 um (49,943 um²), 53.00% at the start, 56.10% routed | 217.6 x 260.3 um (56,642 um²), 53.01%, 55.64% routed |
-| Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | the same |
-| Static IR | at most 3% per rail (the block's share 1.5%) | VDD 1.01%, VSS 0.56% (estimate) | VDD 0.80%, VSS 0.74% (estimate) |
-| SLVT share | at most 32% of cells | 4.0% (`slvt_share`) | 4.8% |
-| Idle power | standard cells at most 15% of burst | 9.7% (3.27 of 33.77 mW, `idle-power`) | 9.0% (2.99 of 33.22 mW) |
-| Clock gating | at least 90% of flops behind clock gates | 95.7% (10,085 of 10,536, `clock_gate_share`) | 95.7% (10,245 of 10,706) |
-| Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,574 over 32 (`fanout_check`) | 0 of 6,574 |
-| Throughput | at most 3,200 cycles per antenna-symbol | 1,156 cycles | 2,060 cycles (once a symbol) |
-| Latency | constant, at most 1,024 x (antennas + 2) + 256 cycles | 6,198 (bound 6,400), equal in every run | 7,222 (bound 7,424), equal in every run |
-| No lost antenna-symbol within the deframer's rules | none lost | none dropped in any run that keeps the stream contracts. At three antennas late NR can cost output 2 (Open items) | none dropped, the compressed case at the earliest strobes and its margins included |
-| Antenna count | 3 to 5 accepted | 3, 4 and 5 build and pass the bench (`make lint-antennas`, `make eco-bench-antennas`) | built and laid out at 5 |
-| Size | about 50,000 placed cells (estimate), 51,000 planned at five | 37,717 cells from synthesis, 46,572 placed, nine macros | 38,147 from synthesis, 46,528 placed, ten macros |
-| DRC, LVS, routing | no class of error beyond a stock block's | pass, 0 router violations, opens or shorts | the same |
-| Power | (activity of the workload run) | 48.7 mW (estimate) | 55.7 mW (estimate) |
+| Target | Requirement | `dssm` (signoff-14) | `dssm_a5` (signoff-17) | `dssm` release 1.3 (signoff-20) |
+| --- | --- | --- | --- | --- |
+| Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C, with 27 ps setup uncertainty | setup slack +37.7 ps (func, SS) | +17.8 ps | +53.1 ps |
+| Hold | 8 ps uncertainty, met at FF too | hold slack +6.9 ps (FF) | +6.4 ps | +12.2 ps (goal at least +6 ps) |
+| Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met | met | met |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF, shift setup +675.6 ps | shift setup +663.4 ps | both timed, shift setup +675.6 ps |
+| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met, port-register skew 13.0 ps | met, 14.9 ps | met, port-register skew 13.2 ps; 263 of 878 arcs at SS and 191 at FF over release 1.1's by more than 5 ps (lp-route-01) |
+| Outline | 1.2:1 tall, 53% starting utilization, die at most 52,000 um² (`dssm`), 59,000 um² (`dssm_a5`) | 204.4 x 244.4 um (49,943 um²), 53.00% at the start, 56.10% routed | 217.6 x 260.3 um (56,642 um²), 53.01%, 55.64% routed | release 1.1's die and pins, 53.22% at the start |
+| Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | the same | the same |
+| Static IR | at most 3% per rail (the block's share 1.5%) | VDD 1.01%, VSS 0.56% (estimate) | VDD 0.80%, VSS 0.74% (estimate) | VDD 0.95%, VSS 0.52% (estimate) |
+| SLVT share | at most 32% of cells | 4.0% (`slvt_share`) | 4.8% | 3.6% |
+| Idle power | standard cells at most 15% of burst | 9.7% (3.27 of 33.77 mW, `idle-power`) | 9.0% (2.99 of 33.22 mW) | 12.0% (3.64 of 30.42 mW) |
+| Clock gating | at least 90% of flops behind clock gates | 95.7% (10,085 of 10,536, `clock_gate_share`) | 95.7% (10,245 of 10,706) | 95.8% (10,207 of 10,658) |
+| Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,574 over 32 (`fanout_check`) | 0 of 6,574 | 0 of 6,632 over 32 |
+| Throughput | at most 3,200 cycles per antenna-symbol | 1,156 cycles | 2,060 cycles (once a symbol) | 1,156 cycles |
+| Latency | constant, at most 1,024 x (antennas + 2) + 256 cycles | 6,198 (bound 6,400), equal in every run | 7,222 (bound 7,424), equal in every run | 6,198, equal in every run |
+| No lost antenna-symbol within the deframer's rules | none lost | none dropped in any run that keeps the stream contracts. At three antennas late NR can cost output 2 (Open items) | none dropped, the compressed case at the earliest strobes and its margins included | none dropped in any run of the twelve (lp-rtl-01) |
+| Antenna count | 3 to 5 accepted | 3, 4 and 5 build and pass the bench (`make lint-antennas`, `make eco-bench-antennas`) | built and laid out at 5 | built at 4 |
+| Size | about 50,000 placed cells (estimate), 51,000 planned at five | 37,717 cells from synthesis, 46,572 placed, nine macros | 38,147 from synthesis, 46,528 placed, ten macros | 37,414 from synthesis, 44,768 placed with 416 spares, nine macros |
+| DRC, LVS, routing | no class of error beyond a stock block's | pass, 0 router violations, opens or shorts | the same | pass |
+| Power | (activity of the workload run) | 48.7 mW (estimate) | 55.7 mW (estimate) | 45.5 mW (estimate, goal at most 46.0 mW) |
 
 | ECO of release 1.1 | Goal | Measured | Run |
-| --- | --- | --- | --- |
+| --- | --- | --- | --- | --- |
 | Cells of release 1.0 moved | 0 | 0 | signoff-14 (`frozen`, `goals`) |
 | Cells added | at most 218 | 204 (49 swept, 0 resized) | signoff-14 |
 | Nets rerouted | at most 538 | 414 | signoff-14 |
 | Ports, pins, pin order, outline, placement, clock tree kept | unchanged | unchanged, the 49 swept cells aside | signoff-14 (`frozen`) |
 
-| Verification | `dssm` | `dssm_a5` |
-| --- | --- | --- |
-| Bench, 12 runs against the model, on RTL and both netlists | pass (signoff-14) | pass, run compressed with the earliest strobes and the margins (signoff-17) |
-| Run nr_trickle | pass on release 1.1 at three, four and five antennas, fails on release 1.0 (`make eco-trickle-v1.0`) | pass (signoff-17, beside the twelve runs) |
-| Coverage | 99.2% of lines, 98.6% of branches | 99.2%, 98.7% |
-| Mutants | 30 of 30, 18 of 20 in control | 30 of 30, 18 of 20 |
-| Equivalence, final netlist against the resynthesized RTL, and against the RTL | proved, 120 of 32,549 points of the RTL check by random cycles | proved, 120 of 33,113 by random cycles |
-| Clock-domain crossings | 10 of 10 listed and of their scheme | the same |
-| Scan shift through all 8 chains | pass (10,521 flops) | pass (10,691 flops) |
-| Four-state reset: no control output unknown | pass | pass |
-| Hand-off views: SDC alone, models against the flat netlist, LEF against the DEF | pass (`make eco-views`) | pass (`make a5-views`) |
-| Model SQNR, forward at -20 dBFS | 63.8 dB (`make model-check`) | the same model |
+| Verification | `dssm` | `dssm_a5` | release 1.3 |
+| --- | --- | --- | --- |
+| Bench, 12 runs against the model, on RTL and both netlists | pass (signoff-14) | pass, run compressed with the earliest strobes and the margins (signoff-17) | pass, and nr_trickle (signoff-20) |
+| Run nr_trickle | pass on release 1.1 at three, four and five antennas, fails on release 1.0 (`make eco-trickle-v1.0`) | pass (signoff-17, beside the twelve runs) | pass at four antennas (signoff-20) |
+| Coverage | 99.2% of lines, 98.6% of branches | 99.2%, 98.7% | 99.2%, 98.7% (signoff-20) |
+| Mutants | 30 of 30, 18 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 (signoff-20) |
+| Equivalence, final netlist against the resynthesized RTL, and against the RTL | proved, 120 of 32,549 points of the RTL check by random cycles | proved, 120 of 33,113 by random cycles | against the RTL proved, 144 of 32,747 points by random cycles; against synthesis 24 spare flip-flops undecided (open, `tool:`), proved by eqcheck (`make lp-make-final-equivalence`) |
+| Clock-domain crossings | 10 of 10 listed and of their scheme | the same | 10 of 10 |
+| Scan shift through all 8 chains | pass (10,521 flops) | pass (10,691 flops) | pass (10,643 flops, 64 spares among them) |
+| Four-state reset: no control output unknown | pass | pass | pass |
+| Hand-off views: SDC alone, models against the flat netlist, LEF against the DEF | pass (`make eco-views`) | pass (`make a5-views`) | models and LEF pass; SDC alone 6 ps above the flow's report at SS setup (open) |
+| Model SQNR, forward at -20 dBFS | 63.8 dB (`make model-check`) | the same model | the same model |
 
 ## Open items
 
 Each item is described with its reasons in the [release notes](doc/release_notes.rst), section
 Open items.
 
-- Release 1.3 (`dssm_lp`) is in progress and not signed off.
+- Release 1.3 (`dssm_lp`) is not signed off: 263 port arcs at SS and 191 at FF miss the drop-in rule (lp-route-01), and equiv, constrained and one fault are open in `signoff/pending` (signoff-20), two of them with a 'tool:' reason and a check of the project standing in.
+- `make signoff` from a clean clone has not been run with release 1.3 in it.
 - Macro timing, macro power and IR drop are estimates, because the fakeram Liberty is typical-only.
 - The macros are black boxes in DRC and LVS, and ASAP7 has no antenna rules.
 - Hold at FF is +6.9 ps in `dssm` (signoff-14) and +6.4 ps in `dssm_a5` (signoff-17).
@@ -119,8 +126,11 @@ folder, so `.ci/run` runs three at a time (`make -k -j 3 --output-sync=target ci
 a clean clone with nothing else running, CI passed in 12 min 54 s (run ci-01, the tree of commit
 5515284).
 
-`make signoff` rebuilds and signs off releases 1.0, 1.1 and 1.2 from a clean checkout. Release
-1.3 is not yet part of `make ci` or `make signoff`.
+For release 1.3 `make ci` adds `make lp-ci`: the function checks under `signoff/dssm_lp.toml`
+with mutants and coverage, the flow through global placement with the spares stitched, its
+checks, equivalence and early sign-off, and the count of delay-line advances. `make signoff`
+rebuilds and signs off releases 1.0, 1.1 and 1.2 from a clean checkout, then release 1.3
+(`make lp-signoff`), whose drop-in comparison and SDC check fail on the present layout.
 
 | Target | What it does |
 | --- | --- |
@@ -148,6 +158,9 @@ a clean clone with nothing else running, CI passed in 12 min 54 s (run ci-01, th
 | `make a5-signoff`, `a5-ci` | the derivative's whole sign-off with the project's own checks, and its CI checks |
 | `make a5-make-TARGET` | any of the targets above on the derivative's folder, for example `a5-make-scan-check` or `a5-make-macro-inputs` |
 | `make lp-src`, `lp-synth`, `lp-sim TEST=workload`, `lp-bench` | release 1.3's copy of the sources, its synthesis, one bench run, and the sign-off command's function checks |
+| `make lp-views`, `lp-views-commit`, `lp-signoff`, `lp-ci` | release 1.3's stages to GDS and its views, its text views into `views/1.3/`, its whole sign-off with the project's own checks, and its CI checks |
+| `make lp-drop-in`, `lp-spare-timing`, `lp-advance-check`, `lp-register-changes-run`, `lp-port-tables` | the comparison with release 1.1's models and clock arrival, the scan shift timing of the spares, the advance count, the registers whose next state differs from release 1.1, and the tables of release 1.1's port cells and arrivals |
+| `make power-estimate`, `power-groups` | the workload power of one layout stage, and a power check's table by unit and kind of cell |
 | `make lp-make-TARGET` | any of the targets above on release 1.3's folder |
 
 `THREADS` (default 8) pins the thread count of every tool, so that runs repeat exactly. Build
@@ -174,11 +187,11 @@ sign-off command calls. The ASAP7 platform is read where it is installed
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair, final and view stages, and the ECO stages of release 1.1 (`eco_*.tcl`). A level's own settings file is read over `flow/settings.tcl`. |
 | `eco/` | release 1.1's patches to the RTL and the testbench, its design description and make rules |
 | `a5/` | the derivative's patches, design description, layout settings and make rules |
-| `lp/` | release 1.3's design description and make rules, and its power patches as they are added |
+| `lp/` | release 1.3's power patches, design description, layout settings, tables of release 1.1's port cells and arrivals, advance monitor and make rules |
 | `scripts/` | the project's own checks, the twiddle table generator, the GDS streamer |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of every level and release, the specification's limits, open sign-off items (`signoff/pending`) |
-| `views/` | the text views handed to chip integration, release 1.0's as `make views-commit` wrote them, release 1.1's in `views/1.1/` and `dssm_a5`'s in `views/dssm_a5/` |
+| `views/` | the text views handed to chip integration, release 1.0's as `make views-commit` wrote them, release 1.1's in `views/1.1/`, release 1.3's in `views/1.3/` and `dssm_a5`'s in `views/dssm_a5/` |
 | `doc/` | specification, interface specification, review table, integration notes, release notes |
 | `runs/` | the runs table and a record of each run that decided something |
 
