@@ -17,8 +17,9 @@ release 1.1 and less power in the workload, meant to take release 1.1's place
 in a chip, so its cell is still named ``dssm``. It draws 45.48 mW in the
 workload against release 1.1's 48.66 mW, with setup at +53.1 ps and hold at
 +12.2 ps. Its sign-off (run signoff-20) passed 28 checks and failed three,
-equiv, constrained and faults, which are now open in ``signoff/pending``. It is
-not signed off and not released:
+equiv, constrained and faults, which are now open in ``signoff/pending``, and
+on the rebuilt layout it gives SIGNOFF OPEN with those three open (run
+signoff-21). It is not signed off and not released:
 
 * 263 of its 878 port arcs at SS and 191 at FF ask more of the chip than
   release 1.1's by over 5 ps (``make lp-drop-in``, run lp-route-01), so it is

@@ -22,13 +22,13 @@ delay-line memories and the transform lie in the strip above them.
 
 Releases 1.0, 1.1 and 1.2 are signed off with SIGNOFF PASS. Release 1.3 is laid out and meets
 its power goal, 45.48 mW against 46.0 mW, but is not signed off: its port arcs miss the drop-in
-rule against release 1.1, and three sign-off items are open in `signoff/pending` (run
-signoff-20). How each release was built and signed off is in the
+rule against release 1.1, and its sign-off gives SIGNOFF OPEN with three items on
+`signoff/pending` (run signoff-21). How each release was built and signed off is in the
 [release notes](doc/release_notes.rst).
 
 | Release | Level | Configuration | Built from | Views | Signing runs | Layout built at |
 | --- | --- | --- | --- | --- | --- | --- |
-| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` | signoff-20 at c8aff5d: SIGNOFF FAIL, with equiv, constrained and one fault now open in `signoff/pending` | c8aff5d (lp-route-01) |
+| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` | signoff-20 at c8aff5d (FAIL), signoff-21 at ab8b79d: SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending` | c8aff5d (lp-route-01) |
 | 1.2 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, in its own outline (`make a5-layout`) | `views/dssm_a5/` | signoff-17 at c5fde99, release-1.2 at eada0a6, again signoff-19 | 9b7222d |
 | 1.1 | `dssm` | `signoff/dssm_nr_trickle.toml` | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `views/1.1/` | signoff-14 at 02d3dab, release-1.1 at b3d17f6, again signoff-16 and signoff-19 | 4d92ec0 (eco-02) |
 | 1.0 | `dssm` | `signoff/dssm.toml` | `rtl/` and the flow scripts (`make final`) | `views/` | signoff-13 and release-1.0 at ab236f9, again signoff-16 and signoff-19 | ab236f9 |
@@ -97,7 +97,7 @@ project's own checks run on the same layout on 2026-12-22.
 Each item is described with its reasons in the [release notes](doc/release_notes.rst), section
 Open items.
 
-- Release 1.3 (`dssm_lp`) is not signed off: 263 port arcs at SS and 191 at FF miss the drop-in rule (lp-route-01), and equiv, constrained and one fault are open in `signoff/pending` (signoff-20), two of them with a 'tool:' reason and a check of the project standing in.
+- Release 1.3 (`dssm_lp`) is not signed off: 263 port arcs at SS and 191 at FF miss the drop-in rule (lp-route-01), and equiv, constrained and one fault are open in `signoff/pending` (SIGNOFF OPEN, signoff-21), two of them with a 'tool:' reason and a check of the project standing in.
 - `make signoff` from a clean clone has not been run with release 1.3 in it.
 - Macro timing, macro power and IR drop are estimates, because the fakeram Liberty is typical-only.
 - The macros are black boxes in DRC and LVS, and ASAP7 has no antenna rules.
