@@ -10,7 +10,8 @@ passes the faults check, and the record check found every figure within 2% of ru
 .. code-block:: text
 
    OPEN  constrained  17 of 19 items passed
-   OPEN  equiv        (24 of 10630 registers' next states undecided: the spare flip-flops)
+   OPEN  equiv        5 of 6 items passed
+         error registers: 24 of 10630 registers' next states are undecided: spare_egress_0_flop1, ...
    OPEN  faults       6 of 7 items passed
          error handoff_sdc_uncertainty: the command fails without the fault
    PASS  record       25 of 25 items passed

@@ -35,9 +35,10 @@ rule against release 1.1, and its sign-off gives SIGNOFF OPEN with three items o
 
 Run signoff-19 rebuilt the layouts of releases 1.0, 1.1 and 1.2 byte for byte from a fresh clone
 of commit 63533b5 and gave SIGNOFF PASS for all three. On 2026-12-22 the flow of commit d17cdeb
-rebuilt release 1.0's and 1.1's DEF, netlist and SPEF and release 1.1's views byte for byte,
-and the flow of commit 9a219a1 release 1.2's; `make signoff` with release 1.3 in it has not been
-run from a clean clone. `signoff/pending` holds three rows of release 1.3.
+rebuilt the DEF, netlist and SPEF of every stage of releases 1.0, 1.1 and 1.2 and release 1.1's
+text views byte for byte, against builds of commit 14f1514 (the GDS streams carry their write
+times, so they differ); `make signoff` with release 1.3 in it has not been run from a clean
+clone. `signoff/pending` holds three rows of release 1.3.
 
 ## Targets and results
 
