@@ -480,3 +480,4 @@ include lp/lp.mk
 include lp/power.mk
 include lp/rtl.mk
 include lp/advance.mk
+include lp/flags.mk

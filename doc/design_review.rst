@@ -24,7 +24,8 @@ requirements and the specification: the power budget, hold after fewer hold
 cells, the delay-line structure against the 889 ps period and the latency, the
 clock insertion delay, the scan order and scan definitions, and the spares
 against the scan and power checks. DR70 and DR71 were found while the layout
-of release 1.3 was taken through its sign-off.
+of release 1.3 was taken through its sign-off, and DR72 and DR73 while its two
+surviving mutants were worked on.
 
 .. list-table::
    :header-rows: 1
@@ -844,3 +845,37 @@ of release 1.3 was taken through its sign-off.
      - Open. The check and its tolerance are kept, and the fault that rests on
        the check is listed in ``signoff/pending``.
      - ``make lp-make-sdc-check`` (run signoff-20)
+   * - DR72
+     - Control mutant 92 of the sign-off's draw, which holds the owner-flag
+       lookup enable on in every cycle that is not inverse, changes no port
+       and no pipeline write in any bench run: an idle lookup repeats the
+       last forward output's offset and context. The locked bench cannot
+       catch it, and the sign-off's mutants check has no way to take a check
+       that looks inside the design.
+     - low
+     - A monitor of the project checks that the owner flags are looked up
+       once for each grid word, five cycles before its write, and at no other
+       time, in the workload, nr_late, contract_breach and nr_trickle runs. It
+       fails with the mutant planted by hand while the bench passes. The
+       sign-off's figure stays 18 of 20.
+     - ``make lp-flags-check`` and ``lp-flags-check-fault`` (run lp-rtl-01)
+   * - DR73
+     - Control mutant 109 is reachable only outside the stream contract,
+       through the sequencer: when the early start of the next inverse frame
+       falls in the cycle of the last pop of the frame before, the sequencer
+       starts that frame twice, reads of a memory meet writes to it, and the
+       block stops producing output. A k-induction proof over the sequencer,
+       feed, output stage, transform control and memory bank, with every other
+       unit's outputs free, shows no state with a write and a read on one
+       memory given that the two never coincide. Release 1.1 has the same
+       logic.
+     - medium
+     - Open. Gating the early start with the end of the inverse frames removes
+       the double start in a scratch copy, with the thirteen bench runs
+       unchanged, but changes release 1.1's function and is left to a later
+       release. The scratch run that reaches the case cuts a symbol short and
+       times the next strobe onto the last pop, outside the stream contracts;
+       that no stream within them reaches it rests on reasoning, not on a
+       proof.
+     - the proof and the scratch run (run lp-rtl-01), no bench run
+

@@ -269,7 +269,11 @@ Release 1.3
    rule (263 arcs at SS and 191 at FF over 5 ps, run lp-route-01), and
    ``signoff/pending`` lists three of its sign-off items: equiv and
    constrained on the spare flip-flops, with a 'tool:' reason, and the fault of
-   the SDC check, which fails on release 1.3 at SS setup (run signoff-20). The two
+   the SDC check, which fails on release 1.3 at SS setup (run signoff-20).
+   When the early start of an inverse frame falls in the cycle of the last pop
+   of the frame before, which a stream outside the contracts can cause, the
+   sequencer starts that frame twice and the block stops; releases 1.1 and
+   1.3 share the logic (the review table, DR73). The two
    control mutants that survive at release 1.1 survive on its RTL as well
    (run lp-rtl-01). ``make signoff`` from a clean clone has not been run with
    release 1.3 in it.

@@ -137,16 +137,17 @@ lp-signoff: lp-views
 	$(SIGNOFF) run signoff/$(TOP)_lp.toml -j $(THREADS) --out $(LP_DIR)/signoff-full; status=$$?; \
 	$(LP_MAKE) final-checks scan-check reset-x-check idle-power sdc-check arc-check domain-check || status=1; \
 	$(MAKE) --no-print-directory lp-drop-in || status=1; \
-	$(MAKE) --no-print-directory lp-advance-check lp-register-changes-run lp-spare-timing lp-spare-timing-fault || status=1; \
+	$(MAKE) --no-print-directory lp-advance-check lp-flags-check lp-register-changes-run lp-spare-timing lp-spare-timing-fault || status=1; \
 	$(LP_MAKE) final-equivalence || status=1; \
 	exit $$status
 
 # CI: the function checks, then the flow through global placement, spares and stitching with its
-# checks, equivalence and early sign-off, and the count of delay-line advances
+# checks, equivalence and early sign-off, the count of delay-line advances and the owner-flag
+# lookups
 lp-ci-flow: lp-src
 	+$(LP_MAKE) synth
 	+$(MAKE) --no-print-directory $(LP_BUDGETS)
 	+$(LP_MAKE) ci-flow SIGNOFF_CONFIG=signoff/$(TOP)_lp.toml
 
 lp-ci: lp-bench lp-ci-flow
-	+$(MAKE) --no-print-directory lp-advance-check
+	+$(MAKE) --no-print-directory lp-advance-check lp-flags-check

@@ -45,6 +45,24 @@ the kind that survived at release 1.1 (survivors 92 and 107 there):
 * 109: ``~write_request[m]`` held at 1 in ``read_hit`` (``memory_bank.sv``), which matters only
   when a direct write and a pipeline read meet on one memory in a cycle.
 
+The two survivors were worked on after the run (review table, DR72 and DR73):
+
+* 92 changes no port and no pipeline write in any of the thirteen runs (every pipeline write and
+  the port traffic hashed with and without it). ``make lp-flags-check`` binds
+  ``lp/flags_monitor.sv`` into the design and checks one owner-flag lookup for each grid word,
+  five cycles before its write, and none at other times: it passes in the workload, nr_late,
+  contract_breach and nr_trickle runs, and with the mutant planted by hand
+  (``make lp-flags-check-fault``) fails in all four (5,864 lookups without a grid word in
+  nr_late) while the bench passes. The sign-off's check draws from the RTL that the locked bench
+  runs, so its figure stays 18 of 20.
+* 109 cannot be caught by a run that passes on the design. A k-induction proof over the
+  sequencer, feed, output stage, transform control and memory bank, with the other units' outputs
+  free, showed no state with a pipeline write and a feed read on one memory, given that the early
+  start of an inverse frame never falls in the cycle of the last pop of the frame before; without
+  that assumption the proof fails. A scratch copy of the bench that cuts a symbol short and times
+  the next strobe onto that cycle, outside the stream contracts, makes the sequencer start the
+  frame twice and the block stop. Release 1.1 has the same logic, and no change was made.
+
 Synthesis
 ---------
 

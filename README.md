@@ -107,7 +107,7 @@ Open items.
 - At three antennas late NR REs can cost output 2, although no frame is dropped.
 - At five antennas a drop of I2 or I3 under a contract breach can still cost outputs 1 and 2.
 - 135 of the 204 cells that release 1.1's ECO added repeat logic that release 1.0 already has (eco-02).
-- Two mutants survive above the bars at both levels.
+- Two mutants survive above the bars at every level; for release 1.3 a project check catches one (`make lp-flags-check`), and the other is reachable only through a sequencer double start outside the stream contracts (review table, DR73).
 - 120 compare points of the RTL-against-netlist check rest on random cycles (signoff-14, signoff-17).
 - The chip's SDC must restore the `core_rst_n` exception, and the LEF blocks every layer over the outline.
 - Run nr_trickle and the three-antenna bench do not count at a release.
