@@ -127,10 +127,11 @@ folder, so `.ci/run` runs three at a time (`make -k -j 3 --output-sync=target ci
 a clean clone with nothing else running, CI passed in 12 min 54 s (run ci-01, the tree of commit
 5515284).
 
-On a clean clone with nothing else running, CI passed in 10 min 41 s with release 1.3's checks
-in it (run ci-02, commit e1e546b). For release 1.3 `make ci` adds `make lp-ci`: the function checks under `signoff/dssm_lp.toml`
+On a clean clone with nothing else running, CI passed in 10 min 40 s with release 1.3's checks
+in it (run ci-03, commit e6c4457). For release 1.3 `make ci` adds `make lp-ci`: the function checks under `signoff/dssm_lp.toml`
 with mutants and coverage, the flow through global placement with the spares stitched, its
-checks, equivalence and early sign-off, and the count of delay-line advances. `make signoff`
+checks, equivalence and early sign-off, the count of delay-line advances and the owner-flag
+lookups. `make signoff`
 rebuilds and signs off releases 1.0, 1.1 and 1.2 from a clean checkout, then release 1.3
 (`make lp-signoff`), whose drop-in comparison and SDC check fail on the present layout.
 
