@@ -38,7 +38,7 @@ of commit 63533b5 and gave SIGNOFF PASS for all three. On 2026-12-22 the flow of
 rebuilt the DEF, netlist and SPEF of every stage of releases 1.0, 1.1 and 1.2 and release 1.1's
 text views byte for byte, against builds of commit 14f1514 (the GDS streams carry their write
 times, so they differ); `make signoff` with release 1.3 in it has not been run from a clean
-clone. `signoff/pending` holds three rows of release 1.3.
+clone. `signoff/pending` holds three rows of release 1.3 and one of its early run.
 
 ## Targets and results
 
