@@ -79,3 +79,26 @@ foreach {corner slack_table} $drop_in_slacks {
     lappend ::drop_in_scenes $scene
 }
 set_scene func_ss
+
+# worst slack of a port's paths in the drop-in scenes, late or early
+proc drop_in_port_slack {port side} {
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set worst inf
+    foreach end [find_timing_paths $direction $port -path_delay $side -scenes $::drop_in_scenes \
+            -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $end slack])}]
+    }
+    return $worst
+}
+
+# how far a set of ports misses its budgets, from their setup and hold slacks in the drop-in
+# scenes, summed in ps: setup under zero, and hold under the hold margin by more than the setup
+# slack that the hold repair may spend on padding
+proc drop_in_miss {slacks} {
+    set miss 0.0
+    foreach {setup hold} $slacks {
+        set short [expr {max(0.0, $::routed_hold_margin - $hold) - max(0.0, $setup)}]
+        set miss [expr {$miss + max(0.0, -$setup) + max(0.0, $short)}]
+    }
+    return $miss
+}

@@ -4,6 +4,11 @@
 # registers keeps release 1.1's arrival and the port arcs built on it. The delays are measured
 # on placement estimates against the same estimate before the change, and added to the
 # extracted arrivals.
+# With the drop-in scenes loaded, the choice goes by the ports' budgets instead: a group is
+# tapped where the ports that reach its registers miss their setup or hold budgets, and takes the
+# tap and buffer that miss them least, with its arrival kept within port_tap_spread of release
+# 1.1's or no further off than before. The clock slew at a register moves its setup and hold
+# times, so a tap that keeps the arrival alone could widen the ports' windows.
 source flow/port_registers.tcl
 set registers [port_registers]
 
@@ -64,6 +69,41 @@ dict for {leaf names} $leaves {
     dict set errors $leaf [list [expr {$mean_ss - $target_ss}] [expr {$mean_ff - $target_ff}]]
 }
 
+# the ports of each group and their slacks in the drop-in scenes, on the extracted parasitics
+set by_budget [info exists ::drop_in_scenes]
+set group_ports [dict create]
+set extracted_slacks [dict create]
+if {$by_budget} {
+    dict for {leaf names} $leaves {
+        set ports {}
+        foreach name $names {
+            lappend ports {*}[dict get $registers $name]
+        }
+        set ports [lsort -unique $ports]
+        dict set group_ports $leaf $ports
+        foreach port $ports {
+            if {![dict exists $extracted_slacks $port]} {
+                set object [get_ports $port]
+                dict set extracted_slacks $port [list [drop_in_port_slack $object max] [drop_in_port_slack $object min]]
+            }
+        }
+    }
+}
+
+proc port_slacks {ports} {
+    set slacks {}
+    foreach port $ports {
+        set object [get_ports $port]
+        lappend slacks [drop_in_port_slack $object max] [drop_in_port_slack $object min]
+    }
+    return $slacks
+}
+
+# extracted slacks moved by the change between two estimates
+proc moved_slacks {extracted base now} {
+    lmap e $extracted b $base n $now {expr {$e == inf || $b == inf || $n == inf ? $e : $e + $n - $b}}
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -77,7 +117,13 @@ set estimated 0
 set tapped 0
 dict for {leaf names} $leaves {
     lassign [dict get $errors $leaf] error_ss error_ff
-    if {max(abs($error_ss), abs($error_ff)) <= $port_tap_tolerance} {
+    if {$by_budget} {
+        set ports [dict get $group_ports $leaf]
+        set extracted [concat {*}[lmap port $ports {dict get $extracted_slacks $port}]]
+        if {[drop_in_miss $extracted] == 0 && max(abs($error_ss), abs($error_ff)) <= $port_tap_tolerance} {
+            continue
+        }
+    } elseif {max(abs($error_ss), abs($error_ff)) <= $port_tap_tolerance} {
         continue
     }
     # behind a clock gate the group can only be delayed
@@ -98,6 +144,11 @@ dict for {leaf names} $leaves {
     }
     lassign [group_means $names] base_ss base_ff
     set best [expr {max(abs($error_ss), abs($error_ff))}]
+    if {$by_budget} {
+        set base_slacks [port_slacks $ports]
+        set spread [expr {max($best, $port_tap_spread)}]
+        set best [expr {[drop_in_miss $extracted] - 1.0}]
+    }
 
     # the new buffer at the middle of the registers it drives
     set sum_x 0
@@ -128,6 +179,12 @@ dict for {leaf names} $leaves {
             estimate_parasitics -placement
             lassign [group_means $names] new_ss new_ff
             set value [expr {max(abs($error_ss + $new_ss - $base_ss), abs($error_ff + $new_ff - $base_ff))}]
+            if {$by_budget} {
+                if {$value > $spread} {
+                    continue
+                }
+                set value [drop_in_miss [moved_slacks $extracted $base_slacks [port_slacks $ports]]]
+            }
             if {$value < $best} {
                 set best $value
                 set choice [list $tap $master [expr {$error_ss + $new_ss - $base_ss}] [expr {$error_ff + $new_ff - $base_ff}]]

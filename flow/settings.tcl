@@ -102,6 +102,12 @@ set drop_in_tolerance 3.0
 set port_cells ""
 set port_arrivals ""
 set port_tap_tolerance 2.0
+# ps by which a group tapped for its ports' budgets may leave release 1.1's arrival, where it was
+# closer before; the mean over all port registers must stay within 5 ps
+set port_tap_spread 6.0
+# ps of hold slack over the hold margin that drop-in sizing leaves, for the routing and
+# extraction that follow it
+set drop_in_sizing_spare 2.0
 
 # spares
 # unit name, instance pattern and cluster count for each unit that gets spares; none by default
