@@ -1,0 +1,141 @@
+lp-route-02: release 1.3's port arcs against the drop-in rule, layouts 6 to 9
+=============================================================================
+
+Run lp-route-01 left release 1.3 with 263 of 878 port arcs at SS and 191 at FF more than 5 ps
+above release 1.1's (``make lp-drop-in``). This run, on 2026-12-22, looked for the causes on the
+paths themselves and changed the routed repair (``flow/eco.tcl``) of levels that load drop-in
+scenes. Release 1.0 to 1.2 load none, and run the eco stage as before. Layouts 6 to 9 were built
+whole in ``build/lp`` by ``make lp-views`` at 8 threads; the trials of the eco stage alone ran in
+scratch folders from the routed stage of layout 5. Layout 9 is the release candidate, built by the
+flow of commit c8c0861, whose text views are ``views/1.3`` at commit 5e37888.
+
+Causes found
+------------
+
+* The routed setup repair gave up on the drop-in scenes. Its log sets the far ends apart and
+  marks further steps as gaining less than they cost; it resized 8 cells, and the worst drop-in
+  setup slack at SS stayed at -106 ps. With the router's own option for the price of area against
+  period at 10 and at 30 (two trials of the eco stage), it resized 8 and 28 cells and the worst
+  slack was unchanged. Not kept.
+* The port taps measured each group's arrival on the placement estimates that the root trim
+  leaves, not on the extracted parasitics that their comment names. On layout 5 they put the three
+  gated groups of ``nr_data``'s registers 11 ps late; on the extracted SPEF of the trial build
+  below, OpenSTA puts them 12 ps early (``u_nr_ingest.u_parser.hold_data[57]``: 258.3 ps against
+  release 1.1's 270.1 ps, mean of early and late at SS), and the setup arcs of ``nr_data`` had
+  risen by about that much.
+* The taps' BUFx6f buffers gave small groups a faster clock edge than release 1.1's: 9.7 ps of
+  clock slew at ``u_lte_ingress.valid_q`` against 26.3 ps, 13.6 ps at ``antenna_q[0]`` against
+  23.6 ps (SS, layout 5). The registers' setup and hold times follow that slew: the library hold
+  time on the worst early path into ``antenna_q[0]`` is +3.6 ps against -8.7 ps in release 1.1,
+  and the window of ``lte_antenna[0]`` (setup plus hold requirement) grew by about 16 ps, which
+  no shift of clock or data takes back.
+* Most input ports of the ingest units reach their registers through chains of hold buffers, both
+  in release 1.1 and in release 1.3; the setup repair cannot shorten a hold buffer.
+
+Changes
+-------
+
+``flow/eco.tcl``, ``flow/port_clock_taps.tcl``, ``flow/drop_in.tcl`` and the new
+``flow/drop_in_sizing.tcl``:
+
+* The SPEF is read again between the root trim and the port taps.
+* Under drop-in scenes a group is tapped where its ports miss their budgets, and the tap and
+  buffer are chosen by the ports' misses in the drop-in scenes, each group held within 6 ps of
+  release 1.1's arrival or no further off than before (``port_tap_spread``). A hold miss counts
+  only beyond the setup slack that the hold repair may spend on padding.
+* Drop-in sizing, between the setup and the hold repair: the cells of each port's worst late path
+  in the drop-in scenes go to a faster drive or threshold voltage, and hold buffers to shorter
+  ones, one at a time, while the port's hold and the hold through each changed cell stay at the
+  margin plus 2 ps (``drop_in_sizing_spare``) or where they were.
+* A second round of drop-in sizing and hold repair on the extracted parasitics of the first, since
+  the rerouted wires of the changed cells moved some port slacks by about 20 ps: in a trial of the
+  eco stage, ``ahb_hrdata[27]`` went from +3.4 ps setup and +12.3 ps hold in the drop-in scenes at
+  sizing to +19.0 ps and -9.2 ps after routing and extraction.
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 18 18
+
+   * - Layout
+     - Change
+     - Drop-in misses SS / FF
+     - Drop-in scenes, worst setup / hold at SS
+   * - 5
+     - release candidate of run lp-route-01
+     - 263 / 191
+     - -106.4 / -3.9 ps
+   * - trial
+     - sizing (setup only, its guards read by instance name) and taps by budget, no second round;
+       built at 3 threads by a check's make call
+     - 232 / 134
+     - 
+   * - 6
+     - taps on extracted arrivals and by budget, sizing with its guards on the timer's pins, second
+       round
+     - 213 / 117
+     - -30.8 / -7.3 ps
+   * - 7
+     - hold buffers in the sizing
+     - 208 / 111
+     - -30.8 / -2.8 ps
+   * - 8
+     - sizing by the ports' misses on their late and early paths
+     - 213 / 109
+     - -30.7 / -2.6 ps
+   * - 9
+     - layout 7's flow again, the release candidate
+     - 208 / 111
+     - -30.8 / -2.8 ps
+
+Layout 8 was not kept: more cells changed (102 against 91) for no fewer misses at SS. Layout 9
+repeats layout 7 exactly.
+
+On layout 9, ``signoff run signoff/dssm_lp.toml --only power,slack,clocks,electrical,frozen,record``
+(own ``--out``, 6 threads) passed: power 45.455 mW (layout 5: 45.477 mW), setup +53.1 ps, hold
++12.2 ps. The sizing changed 62 and 29 cells in its two rounds; the hold repair added 1,028 and
+165 hold buffers (layout 5: 1,049 in its one round). The mean clock arrival at the port registers
+is within 5 ps of release 1.1's (``core_clk`` -3.9 ps at SS and -0.8 ps at FF, ``fab_clk`` +0.2
+and -0.3 ps), the LEF and scan definitions are those of layout 5, and the five resized spare
+flip-flops are the same.
+
+.. image:: ../doc/images/layout_lp_2.png
+   :width: 360
+
+Layout 9 (``make lp-make-readme-image README_IMAGE=doc/images/layout_lp_2.png``).
+
+What stays
+----------
+
+208 arcs at SS and 111 at FF still break the rule. By port and kind at SS: ``nr_data`` hold 28 and
+setup 19, ``lte_data`` hold 21 and setup 18, ``ahb_hrdata`` late clock-to-output 28,
+``eg_data`` early clock-to-output 27, ``ahb_hwdata`` hold 27, ``scan_in`` setup 10,
+``lte_antenna`` setup 6. At FF: ``ahb_hwdata`` hold 29, ``ahb_hrdata`` late 23, ``eg_data`` late
+18. The worst at SS: setup +40.5 ps at ``core_rst_n``, hold +28.9 ps at ``ahb_hwdata[10]``, late
+clock-to-output +28.9 ps at ``ahb_hrdata[19]``, early clock-to-output +13.3 ps at
+``eg_data[14]``.
+
+The input ports of the ingest units and ``ahb_hwdata`` are limited by their windows, not by where
+the windows sit: their setup and hold requirements together exceed release 1.1's by more than the
+rule's 5 ps each way allows, because the clock or data slew at their registers differs (on the
+trial build, 58.8 ps of data slew at one of ``ahb_hwdata[7]``'s registers against 29.8 ps). Tapping ``nr_data``'s early groups onto
+a buffer of their own would move them onto release 1.1's arrival, but every buffer tried widened
+the windows by more than the shift gained, by the taps' own estimate. What would close them: port
+registers on clock branches built to release 1.1's arrival and slew, and the last cell before
+each port register sized for release 1.1's data slew. Neither was tried.
+
+Other findings
+--------------
+
+* The SDC check (``make sdc-check``) was tried against the flow's own constraints timed in
+  OpenSTA, instead of the flow's report, so that it would compare SDCs in one timer. It does not
+  serve: the hand-off SDC differs from the flow's constraints by design (driving cells without a
+  library, ``scan_en`` by a false path in shift), and OpenSTA gave 685.74 ps of shift setup at SS
+  with the flow's constraints against 673.39 ps with the hand-off SDC. The check was left as it
+  was, and its row stays on ``signoff/pending``.
+* A whole sign-off of layout 5 with signoff 1.6d (``--out build/lp/signoff-22``, not recorded)
+  left equiv and constrained open for the same reasons as run signoff-21, so both 'tool:' rows
+  stay. Its faults check failed on two items because the fault runs copy the working tree, which
+  held unfinished edits of the taps at the time; the run is not a sign-off record.
