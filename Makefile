@@ -97,7 +97,7 @@ $(FLOW_DIR)/5_1_route.sum: $(FLOW_DIR)/4_1_cts.sum $(FLOW_SCRIPTS) constraints/s
 $(FLOW_DIR)/5_1_route.odb: $(FLOW_DIR)/5_1_route.sum | $(FLOW_DIR)/4_1_cts.odb
 	$(call layout_stage,route.tcl,route,4_1_cts)
 
-$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_1_route.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl flow/port_clock_taps.tcl flow/drop_in_sizing.tcl FORCE
+$(FLOW_DIR)/5_2_eco.sum: $(FLOW_DIR)/5_1_route.sum $(FLOW_SCRIPTS) constraints/shift.sdc flow/report.tcl flow/eco.tcl flow/clock_trim.tcl flow/port_registers.tcl flow/port_clock_taps.tcl flow/drop_in_sizing.tcl flow/drop_in_centering.tcl FORCE
 	$(call digest,eco)
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.sum | $(FLOW_DIR)/5_1_route.odb
 	$(call layout_stage,eco.tcl,eco,5_1_route)

@@ -102,3 +102,11 @@ proc drop_in_miss {slacks} {
     }
     return $miss
 }
+
+# a port's setup and hold slacks in the drop-in scenes as slacks under the drop-in rule itself,
+# whose tolerance is drop_in_rule where the scenes allow drop_in_tolerance
+proc drop_in_rule_slacks {setup hold} {
+    set spare [expr {$::drop_in_rule - $::drop_in_tolerance}]
+    list [expr {$setup == inf ? inf : $setup + $spare}] \
+        [expr {$hold == inf ? inf : $hold - $::routed_hold_margin + $spare}]
+}

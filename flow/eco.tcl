@@ -102,6 +102,9 @@ if {$setup < 0 || $hold < $routed_hold_target || [llength $clock_targets]} {
         repair_timing -hold -hold_margin $routed_hold_margin
         set_dont_use $hold_cells
     }
+    if {[info exists ::drop_in_scenes]} {
+        source flow/drop_in_centering.tcl
+    }
     eco_route $before
 
     # A drop-in takes a second round on the extracted parasitics of the first, because the
@@ -120,6 +123,7 @@ if {$setup < 0 || $hold < $routed_hold_target || [llength $clock_targets]} {
         unset_dont_use $hold_cells
         repair_timing -hold -hold_margin $routed_hold_margin
         set_dont_use $hold_cells
+        source flow/drop_in_centering.tcl
         eco_route $before
     }
 }

@@ -98,6 +98,10 @@ set scan_order_by_clock 0
 # check in model mode; none by default
 set drop_in_slacks {}
 set drop_in_tolerance 3.0
+# ps by which a port arc may ask more of the chip than the block it replaces, as
+# scripts/drop_in_compare.tcl applies it, and the slack under it that drop-in centering aims for
+set drop_in_rule 5.0
+set drop_in_centering_target 1.0
 # port cells and clock arrival at the port registers of the block being replaced; none by default
 set port_cells ""
 set port_arrivals ""
