@@ -1,13 +1,14 @@
-lp-route-02: release 1.3's port arcs against the drop-in rule, layouts 6 to 9
-=============================================================================
+lp-route-02: release 1.3's port arcs against the drop-in rule, layouts 6 to 11
+==============================================================================
 
 Run lp-route-01 left release 1.3 with 263 of 878 port arcs at SS and 191 at FF more than 5 ps
 above release 1.1's (``make lp-drop-in``). This run, on 2026-12-22, looked for the causes on the
 paths themselves and changed the routed repair (``flow/eco.tcl``) of levels that load drop-in
 scenes. Release 1.0 to 1.2 load none, and run the eco stage as before. Layouts 6 to 9 were built
 whole in ``build/lp`` by ``make lp-views`` at 8 threads; the trials of the eco stage alone ran in
-scratch folders from the routed stage of layout 5. Layout 9 is the release candidate, built by the
-flow of commit c8c0861, whose text views are ``views/1.3`` at commit 5e37888.
+scratch folders from the routed stage of layout 5 or of the trial build. Layout 10 is the release
+candidate, built by the flow of commit c9f880b, whose text views are ``views/1.3`` at commit
+95eb765; layout 9 (flow of c8c0861, views at 5e37888) was the candidate before it.
 
 Causes found
 ------------
@@ -51,6 +52,14 @@ Changes
   the rerouted wires of the changed cells moved some port slacks by about 20 ps: in a trial of the
   eco stage, ``ahb_hrdata[27]`` went from +3.4 ps setup and +12.3 ps hold in the drop-in scenes at
   sizing to +19.0 ps and -9.2 ps after routing and extraction.
+* Drop-in centering (``flow/drop_in_centering.tcl``), after the hold repair of each round: the
+  hold repair aims at its margin, and on layout 9 it left unpadded the ports whose setup slack
+  could not pay for all of it, though the rule's 5 ps would take them (``eg_data[14]``: +5.2 ps
+  of setup and -3.4 ps of hold under the rule itself). Each port under the rule on either side
+  gets a faster master on its late path or a slower one on its early path (a smaller drive, the
+  higher threshold, a longer hold buffer), while the setup and hold through each changed cell
+  stay at the repair's margins, until both of its slacks under the rule reach +1 ps
+  (``drop_in_centering_target``).
 
 Layouts
 -------
@@ -86,40 +95,54 @@ Layouts
      - 213 / 109
      - -30.7 / -2.6 ps
    * - 9
-     - layout 7's flow again, the release candidate
+     - layout 7's flow again
      - 208 / 111
      - -30.8 / -2.8 ps
+   * - 10
+     - centering after each hold repair, the release candidate
+     - 186 / 99
+     - -30.4 / -2.4 ps
+   * - 11
+     - centering may also resize the scan flip-flop that launches an output
+     - 186 / 103
+     - -30.4 / -2.4 ps
 
 Layout 8 was not kept: more cells changed (102 against 91) for no fewer misses at SS. Layout 9
-repeats layout 7 exactly.
+repeats layout 7 exactly, and a second build of layout 10's flow gave the same DEF and views.
+Layout 11 was not kept: no fewer misses, and four more at FF. Before layout 10, the centering ran
+as a trial of the eco stage alone on layout 9's routed stage at 3 threads: the ports off the rule
+in the drop-in scenes (setup under -2 ps or hold under 8 ps) fell from 122 to 107.
 
 On layout 9, ``signoff run signoff/dssm_lp.toml --only power,slack,clocks,electrical,frozen,record``
 (own ``--out``, 6 threads) passed: power 45.455 mW (layout 5: 45.477 mW), setup +53.1 ps, hold
-+12.2 ps. The sizing changed 62 and 29 cells in its two rounds; the hold repair added 1,028 and
-165 hold buffers (layout 5: 1,049 in its one round). The mean clock arrival at the port registers
-is within 5 ps of release 1.1's (``core_clk`` -3.9 ps at SS and -0.8 ps at FF, ``fab_clk`` +0.2
-and -0.3 ps), the LEF and scan definitions are those of layout 5, and the five resized spare
-flip-flops are the same.
++12.2 ps. On layout 10 the same run passed with 45.456 mW, +53.1 ps and +12.2 ps
+(``hold_slack_ns`` 0.012157). In layout 10 the sizing changed 62 and 4 cells in its two rounds,
+the centering 46 and 27; the hold repair added 1,028 and 177 hold buffers (layout 5: 1,049 in its
+one round). The mean clock arrival at the port registers is within 5 ps of release 1.1's
+(``core_clk`` -3.8 ps at SS and -0.8 ps at FF, ``fab_clk`` +0.1 and -0.4 ps), the LEF, SDC and
+scan definitions are those of layout 9, and the LEF and scan definitions those of layout 5. The
+five resized spare flip-flops are the same.
 
 .. image:: ../doc/images/layout_lp_2.png
    :width: 360
 
-Layout 9 (``make lp-make-readme-image README_IMAGE=doc/images/layout_lp_2.png``).
+Layout 10 (``make lp-make-readme-image README_IMAGE=doc/images/layout_lp_2.png``).
 
 What stays
 ----------
 
-208 arcs at SS and 111 at FF still break the rule. By port and kind at SS: ``nr_data`` hold 28 and
-setup 19, ``lte_data`` hold 21 and setup 18, ``ahb_hrdata`` late clock-to-output 28,
-``eg_data`` early clock-to-output 27, ``ahb_hwdata`` hold 27, ``scan_in`` setup 10,
-``lte_antenna`` setup 6. At FF: ``ahb_hwdata`` hold 29, ``ahb_hrdata`` late 23, ``eg_data`` late
-18. The worst at SS: setup +40.5 ps at ``core_rst_n``, hold +28.9 ps at ``ahb_hwdata[10]``, late
-clock-to-output +28.9 ps at ``ahb_hrdata[19]``, early clock-to-output +13.3 ps at
-``eg_data[14]``.
+186 arcs at SS and 99 at FF still break the rule on layout 10. By port and kind at SS:
+``ahb_hrdata`` late clock-to-output 29, ``ahb_hwdata`` hold 28, ``nr_data`` hold 27 and setup 18,
+``eg_data`` early clock-to-output 22, ``lte_data`` hold 15 and setup 10, ``scan_in`` setup 10,
+``lte_antenna`` setup 4. At FF: ``ahb_hwdata`` hold 29, ``ahb_hrdata`` late 22, ``eg_data`` late
+18. The worst at SS: setup +40.4 ps at ``core_rst_n``, hold +28.5 ps at ``ahb_hwdata[10]``, late
+clock-to-output +28.8 ps at ``ahb_hrdata[19]``, early clock-to-output +12.9 ps at
+``eg_data[13]``.
 
 The input ports of the ingest units and ``ahb_hwdata`` are limited by their windows, not by where
 the windows sit: their setup and hold requirements together exceed release 1.1's by more than the
-rule's 5 ps each way allows, because the clock or data slew at their registers differs (on the
+rule's 5 ps each way allows, or by less than one step of the cells at hand, because the clock
+or data slew at their registers differs (on the
 trial build, 58.8 ps of data slew at one of ``ahb_hwdata[7]``'s registers against 29.8 ps). Tapping ``nr_data``'s early groups onto
 a buffer of their own would move them onto release 1.1's arrival, but every buffer tried widened
 the windows by more than the shift gained, by the taps' own estimate. What would close them: port
