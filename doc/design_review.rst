@@ -24,8 +24,9 @@ requirements and the specification: the power budget, hold after fewer hold
 cells, the delay-line structure against the 889 ps period and the latency, the
 clock insertion delay, the scan order and scan definitions, and the spares
 against the scan and power checks. DR70 and DR71 were found while the layout
-of release 1.3 was taken through its sign-off, and DR72 and DR73 while its two
-surviving mutants were worked on.
+of release 1.3 was taken through its sign-off, DR72 and DR73 while its two
+surviving mutants were worked on, and DR74 and DR75 while its port arcs were
+worked on against the drop-in rule.
 
 .. list-table::
    :header-rows: 1
@@ -878,4 +879,32 @@ surviving mutants were worked on.
        that no stream within them reaches it rests on reasoning, not on a
        proof.
      - the proof and the scratch run (run lp-rtl-01), no bench run
-
+   * - DR74
+     - The port taps of the routed repair measured each group of port
+       registers on the placement estimates that the root trim leaves, where
+       their text and the drop-in rule mean the extracted parasitics. They put
+       the gated groups of ``nr_data``'s registers 11 ps late, which the
+       extracted SPEF puts 12 ps early, so ``nr_data``'s setup arcs grew by
+       about that much.
+     - medium
+     - The SPEF is read again before the taps, and under drop-in scenes a tap
+       is chosen by how far the ports that reach the group miss their
+       budgets, since a tap buffer also changes the clock slew and with it
+       the registers' setup and hold times. Drop-in misses fell from 263 to
+       213 at SS and from 191 to 117 at FF with the other changes of that
+       layout.
+     - ``make lp-drop-in`` (run lp-route-02, layout 6)
+   * - DR75
+     - Many port arcs of release 1.3 are limited by their registers' setup and
+       hold window rather than by where it sits: the clock slew at small
+       groups of port registers (9.7 ps against 26.3 ps at
+       ``u_lte_ingress.valid_q``) and the data slew at ``ahb_hwdata``'s
+       registers differ from release 1.1's, and the setup and hold times
+       follow them, so no shift of clock or data brings both arcs within
+       5 ps.
+     - high
+     - Open. Sizing, centering and taps chosen by the budgets bring the misses
+       to 186 at SS and 99 at FF. Clock branches of the port registers built
+       to release 1.1's arrival and slew, and the last cell before each port
+       register sized for release 1.1's data slew, were not tried.
+     - ``make lp-drop-in`` (run lp-route-02, layout 10)
