@@ -5,32 +5,21 @@
 # rule's 5 ps would take it. Here each port whose slack under the rule itself
 # (drop_in_rule_slacks) is negative on either side has cells changed, one at a time: a faster
 # master on its worst late path where setup is the shorter side, a slower one (a smaller drive,
-# the higher threshold, a longer hold buffer) on its worst early path where hold is. A change
+# the higher threshold, a hold buffer for a buffer or a longer one) on its worst early path where
+# hold is. A change
 # stays only where it raises the shorter of the two slacks by 0.3 ps or more; the hold through a
 # cell made faster and the setup through a cell made slower stay at the repair's margins or where
 # they were, over all scenes, and so does the setup of the cells that drive a cell made larger.
 
-# slower masters of the same function: one or two drives less, the higher threshold, or a longer
-# hold buffer
+# slower masters of the same function: one or two drives less, the higher threshold, or for a
+# buffer or hold buffer the next steps of the delay ladder
 proc centering_slower {name} {
-    if {[regexp {^HB([1-4])xp67_ASAP7_75t_(L|SL)$} $name -> level vt]} {
-        set found {}
-        if {$vt eq "SL" && [[ord::get_db] findMaster HB${level}xp67_ASAP7_75t_L] ne "NULL"} {
-            lappend found HB${level}xp67_ASAP7_75t_L
-        }
-        for {set longer [expr {$level + 1}]} {$longer <= min(4, $level + 2)} {incr longer} {
-            if {[[ord::get_db] findMaster HB${longer}xp67_ASAP7_75t_$vt] ne "NULL"} {
-                lappend found HB${longer}xp67_ASAP7_75t_$vt
-            }
-        }
+    set found [ladder_steps $name 0]
+    if {[string match HB* $name] || ![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> base drive f vt]} {
         return $found
-    }
-    if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> base drive f vt]} {
-        return {}
     }
     set drives [lsort -integer -decreasing -unique [lmap entry [dict get $::sizing_masters $base] {lindex $entry 0}]]
     set lower [lrange [lmap d $drives {expr {$d < $drive ? $d : [continue]}}] 0 1]
-    set found {}
     foreach entry [lsort -index 2 [dict get $::sizing_masters $base]] {
         lassign $entry d v master
         if {$master eq $name} {
@@ -40,7 +29,7 @@ proc centering_slower {name} {
             lappend found $master
         }
     }
-    return $found
+    return [lsort -unique $found]
 }
 
 proc lmin {values} {

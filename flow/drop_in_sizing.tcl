@@ -3,12 +3,12 @@
 # stops where a step gains less than it costs, and port paths have a whole period of slack in the
 # functional scenes. Here each port whose setup slack in the drop-in scenes is negative gets the
 # cells of its worst late path changed, one at a time, to a faster drive or threshold voltage of
-# the same function; a hold buffer may become a shorter one. A change stays only where it raises
-# the port's worst setup slack by 0.5 ps or more, the port's hold slack in the drop-in scenes
-# stays at the hold margin plus drop_in_sizing_spare or where it was, the cell's outputs keep
-# their hold slack over all scenes likewise, and the cells that drive its inputs lose no setup
-# slack below zero. Cells held against repair (port cells, spares), registers and clock cells
-# keep their masters.
+# the same function; a hold buffer may become a shorter one or a buffer. A change stays only
+# where it raises the port's worst setup slack by 0.5 ps or more, the port's hold slack in the
+# drop-in scenes stays at the hold margin plus drop_in_sizing_spare or where it was, the cell's
+# outputs keep their hold slack over all scenes likewise, and the cells that drive its inputs
+# lose no setup slack below zero. Cells held against repair (port cells, spares), registers and
+# clock cells keep their masters.
 
 # masters of each function by drive and threshold voltage; the names carry both
 set sizing_masters [dict create]
@@ -20,21 +20,34 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+# buffers and hold buffers from fast to slow, the steps of a port path's delay
+set delay_ladder {}
+foreach cell {BUFx4f BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {SL L} {
+        if {[[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt] ne "NULL"} {
+            lappend delay_ladder ${cell}_ASAP7_75t_$vt
+        }
+    }
+}
+
+# the next steps of the delay ladder from a master, faster or slower
+proc ladder_steps {name faster} {
+    set i [lsearch -exact $::delay_ladder $name]
+    if {$i < 0} {
+        return {}
+    }
+    if {$faster} {
+        return [lreverse [lrange $::delay_ladder [expr {max(0, $i - 3)}] [expr {$i - 1}]]]
+    }
+    lrange $::delay_ladder [expr {$i + 1}] [expr {$i + 3}]
+}
+
 # faster masters of the same function: the same drive at the lower threshold, and up to two
 # drives more at either threshold
 proc sizing_candidates {name} {
-    # a hold buffer gives way to a shorter one, or to itself at the lower threshold
-    if {[regexp {^HB([1-4])xp67_ASAP7_75t_(L|SL)$} $name -> level vt]} {
-        set found {}
-        for {set shorter $level} {$shorter >= 1} {incr shorter -1} {
-            foreach v {L SL} {
-                set master HB${shorter}xp67_ASAP7_75t_$v
-                if {$master ne $name && ($shorter < $level || $v eq "SL") && [[ord::get_db] findMaster $master] ne "NULL"} {
-                    lappend found $master
-                }
-            }
-        }
-        return $found
+    # a hold buffer gives way to a shorter one or to a buffer
+    if {[string match HB* $name]} {
+        return [ladder_steps $name 1]
     }
     if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> base drive f vt]} {
         return {}
