@@ -904,7 +904,7 @@ worked on against the drop-in rule.
        5 ps.
      - high
      - Open. Sizing, centering and taps chosen by the budgets bring the misses
-       to 186 at SS and 99 at FF. Clock branches of the port registers built
+       to 159 at SS and 99 at FF. Clock branches of the port registers built
        to release 1.1's arrival and slew, and the last cell before each port
        register sized for release 1.1's data slew, were not tried.
-     - ``make lp-drop-in`` (run lp-route-02, layout 10)
+     - ``make lp-drop-in`` (run lp-route-02, layout 12)

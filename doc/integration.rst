@@ -528,7 +528,7 @@ power. Its views are in ``views/1.3`` (``make lp-views`` and ``make
 lp-views-commit``). Its RTL is release 1.1's with the two power patches of
 the specification, section Power recovery (release 1.3): addressed delay lines
 in stages 5 to 8 and a frame window on the delay-line advances of stages 1 to
-8. The views are those of layout 10 of run lp-route-02, which replaced layout 5 of run lp-route-01
+8. The views are those of layout 12 of run lp-route-02, which replaced layout 5 of run lp-route-01
 with the same LEF, scan definitions and spares; the figures below are from run lp-route-02
 unless another run is named.
 
@@ -553,7 +553,7 @@ unless another run is named.
      - 416 in 32 clusters (see below)
    * - port arcs more than 5 ps above release 1.1's
      - 
-     - 186 of 878 at SS, 99 of 878 at FF (``make lp-drop-in``)
+     - 159 of 878 at SS, 99 of 878 at FF (``make lp-drop-in``)
 
 The following are unchanged: the die (204.390 x 244.350 um) and core, the
 ports and their pin shapes and order (the sign-off's frozen table against
@@ -561,8 +561,8 @@ release 1.1's final layout), the LEF, which equals release 1.1's byte for
 byte and so keeps its M8 and M9 mesh, the pin capacitances within 0.5 fF
 (worst +0.41 fF at ``core_clk``), the registers that the interface
 specification names, and the latency of 6,198 cycles. The mean clock arrival
-at the port registers is within 5 ps of release 1.1's: ``core_clk`` 261.1 ps
-against 264.9 ps at SS and 160.9 ps against 161.8 ps at FF, ``fab_clk``
+at the port registers is within 5 ps of release 1.1's: ``core_clk`` 261.3 ps
+against 264.9 ps at SS and 161.1 ps against 161.8 ps at FF, ``fab_clk``
 207.3 ps against 207.2 ps at SS and 122.5 ps against 122.9 ps at FF.
 
 Release 1.3 does not yet meet the drop-in rule on every port arc, so a
@@ -574,9 +574,9 @@ setup and hold times follow the slew. For the input ports of the ingest units
 and ``ahb_hwdata`` the setup and hold requirements together exceed release
 1.1's by more than the rule allows, which no shift of clock or data takes
 back (run lp-route-02). The worst arcs at SS are setup +40.4 ps at
-``core_rst_n``, hold +28.5 ps at ``ahb_hwdata[10]``, late clock-to-output
-+28.8 ps at ``ahb_hrdata[19]`` and early clock-to-output +12.9 ps at
-``eg_data[13]``. The routed repair of a drop-in sizes the cells of late port
+``core_rst_n``, hold +22.4 ps at ``ahb_hwdata[10]``, late clock-to-output
++28.8 ps at ``ahb_hrdata[19]`` and early clock-to-output +13.4 ps at
+``eg_data[14]``. The routed repair of a drop-in sizes the cells of late port
 paths, centers port windows under the rule and taps groups of port
 registers by the ports' budgets (run lp-route-02).
 

@@ -19,13 +19,13 @@ workload against release 1.1's 48.66 mW, with setup at +53.1 ps and hold at
 +12.2 ps. Its sign-off (run signoff-20) passed 28 checks and failed three,
 equiv, constrained and faults, which are now open in ``signoff/pending``, and
 on the rebuilt layout it gives SIGNOFF OPEN with those three open (run
-signoff-21). Run lp-route-02 replaced that layout with layout 10, whose
+signoff-21). Run lp-route-02 replaced that layout with layout 12, whose
 routed repair sizes late port paths, centers port windows under the rule and
 taps port registers by the ports' budgets: 45.46 mW, setup +53.1 ps and hold +12.2 ps in the sign-off's power
 and slack checks, the same LEF, scan definitions and spares. It is not signed
 off and not released:
 
-* 186 of its 878 port arcs at SS and 99 at FF ask more of the chip than
+* 159 of its 878 port arcs at SS and 99 at FF ask more of the chip than
   release 1.1's by over 5 ps (``make lp-drop-in``, run lp-route-02; 263 and
   191 on layout 5 of run lp-route-01), so it is not yet a drop-in for release
   1.1. The remaining arcs are mostly limited by their registers' setup and
@@ -272,7 +272,7 @@ The items below are open, or not measured by anything in the project.
 
 Release 1.3
    Release 1.3 (``dssm_lp``) is not signed off. Its port arcs miss the drop-in
-   rule (186 arcs at SS and 99 at FF over 5 ps, run lp-route-02; 263 and 191
+   rule (159 arcs at SS and 99 at FF over 5 ps, run lp-route-02; 263 and 191
    on the layout of run lp-route-01), and
    ``signoff/pending`` lists three of its sign-off items: equiv and
    constrained on the spare flip-flops, with a 'tool:' reason, and the fault of

@@ -1,4 +1,4 @@
-lp-route-02: release 1.3's port arcs against the drop-in rule, layouts 6 to 11
+lp-route-02: release 1.3's port arcs against the drop-in rule, layouts 6 to 12
 ==============================================================================
 
 Run lp-route-01 left release 1.3 with 263 of 878 port arcs at SS and 191 at FF more than 5 ps
@@ -6,9 +6,10 @@ above release 1.1's (``make lp-drop-in``). This run, on 2026-12-22, looked for t
 paths themselves and changed the routed repair (``flow/eco.tcl``) of levels that load drop-in
 scenes. Release 1.0 to 1.2 load none, and run the eco stage as before. Layouts 6 to 9 were built
 whole in ``build/lp`` by ``make lp-views`` at 8 threads; the trials of the eco stage alone ran in
-scratch folders from the routed stage of layout 5 or of the trial build. Layout 10 is the release
-candidate, built by the flow of commit c9f880b, whose text views are ``views/1.3`` at commit
-95eb765; layout 9 (flow of c8c0861, views at 5e37888) was the candidate before it.
+scratch folders from the routed stage of layout 5 or of the trial build. Layout 12 is the release
+candidate, built by the flow of commit 649bb83, whose text views are ``views/1.3`` at commit
+d632fab; layout 9 (flow of c8c0861, views at 5e37888) and layout 10 (c9f880b, views at 95eb765)
+were candidates before it.
 
 Causes found
 ------------
@@ -60,6 +61,9 @@ Changes
   higher threshold, a longer hold buffer), while the setup and hold through each changed cell
   stay at the repair's margins, until both of its slacks under the rule reach +1 ps
   (``drop_in_centering_target``).
+* A ladder of delay steps for both (``BUFx4f``, ``BUFx3``, ``BUFx2``, ``HB1xp67`` to
+  ``HB4xp67``, each at SLVT and LVT), so that a buffer may become a hold buffer and a hold buffer
+  a shorter one or a buffer, in steps smaller than a hold buffer.
 
 Layouts
 -------
@@ -106,6 +110,10 @@ Layouts
      - centering may also resize the scan flip-flop that launches an output
      - 186 / 103
      - -30.4 / -2.4 ps
+   * - 12
+     - layout 10 with the ladder of delay steps, the release candidate
+     - 159 / 99
+     - -27.6 / +0.1 ps
 
 Layout 8 was not kept: more cells changed (102 against 91) for no fewer misses at SS. Layout 9
 repeats layout 7 exactly, and a second build of layout 10's flow gave the same DEF and views.
@@ -115,29 +123,33 @@ in the drop-in scenes (setup under -2 ps or hold under 8 ps) fell from 122 to 10
 
 On layout 9, ``signoff run signoff/dssm_lp.toml --only power,slack,clocks,electrical,frozen,record``
 (own ``--out``, 6 threads) passed: power 45.455 mW (layout 5: 45.477 mW), setup +53.1 ps, hold
-+12.2 ps. On layout 10 the same run passed with 45.456 mW, +53.1 ps and +12.2 ps
-(``hold_slack_ns`` 0.012157). In layout 10 the sizing changed 62 and 4 cells in its two rounds,
-the centering 46 and 27; the hold repair added 1,028 and 177 hold buffers (layout 5: 1,049 in its
-one round). The mean clock arrival at the port registers is within 5 ps of release 1.1's
-(``core_clk`` -3.8 ps at SS and -0.8 ps at FF, ``fab_clk`` +0.1 and -0.4 ps), the LEF, SDC and
-scan definitions are those of layout 9, and the LEF and scan definitions those of layout 5. The
-five resized spare flip-flops are the same.
++12.2 ps. On layout 10 the same run passed with 45.456 mW, +53.1 ps and +12.2 ps, and on layout
+12 with 45.463 mW, +53.1 ps and +12.2 ps (``hold_slack_ns`` 0.012158). In layout 12 the sizing
+changed 66 and 7 cells in its two rounds, the centering 94 and 55; the hold repair added 1,029
+and 165 hold buffers (layout 5: 1,049 in its one round). The mean clock arrival at the port
+registers is within 5 ps of release 1.1's (``core_clk`` -3.6 ps at SS and -0.7 ps at FF,
+``fab_clk`` +0.0 and -0.4 ps), the LEF, SDC and scan definitions are those of layout 9, and the
+LEF and scan definitions those of layout 5. The five resized spare flip-flops are the same. A
+second build of layout 12's flow, after a change of comments only, gave the same DEF and views.
 
 .. image:: ../doc/images/layout_lp_2.png
    :width: 360
 
-Layout 10 (``make lp-make-readme-image README_IMAGE=doc/images/layout_lp_2.png``).
+Layout 12 (``make lp-make-readme-image README_IMAGE=doc/images/layout_lp_2.png``).
 
 What stays
 ----------
 
-186 arcs at SS and 99 at FF still break the rule on layout 10. By port and kind at SS:
-``ahb_hrdata`` late clock-to-output 29, ``ahb_hwdata`` hold 28, ``nr_data`` hold 27 and setup 18,
-``eg_data`` early clock-to-output 22, ``lte_data`` hold 15 and setup 10, ``scan_in`` setup 10,
-``lte_antenna`` setup 4. At FF: ``ahb_hwdata`` hold 29, ``ahb_hrdata`` late 22, ``eg_data`` late
-18. The worst at SS: setup +40.4 ps at ``core_rst_n``, hold +28.5 ps at ``ahb_hwdata[10]``, late
-clock-to-output +28.8 ps at ``ahb_hrdata[19]``, early clock-to-output +12.9 ps at
-``eg_data[13]``.
+159 arcs at SS and 99 at FF still break the rule on layout 12. By port and kind at SS:
+``ahb_hrdata`` late clock-to-output 29, ``ahb_hwdata`` hold 28 and setup 4, ``eg_data`` early
+clock-to-output 25, ``nr_data`` hold 17 and setup 9, ``lte_data`` hold 10 and setup 5,
+``scan_in`` setup 10. At FF: ``ahb_hwdata`` hold 28, ``ahb_hrdata`` late 23, ``eg_data`` late 15.
+The worst at SS: setup +40.4 ps at ``core_rst_n``, hold +22.4 ps at ``ahb_hwdata[10]``, late
+clock-to-output +28.8 ps at ``ahb_hrdata[19]``, early clock-to-output +13.4 ps at
+``eg_data[14]``. The register behind ``ahb_hrdata[19]`` drives 6.5 fF of wire on its output
+where release 1.1's drove 0.8 fF (105 ps against 71 ps from clock to output at SS): it stands
+farther from the inverter and the scan neighbour that it drives. The other registers were not
+measured so.
 
 The input ports of the ingest units and ``ahb_hwdata`` are limited by their windows, not by where
 the windows sit: their setup and hold requirements together exceed release 1.1's by more than the

@@ -63,4 +63,4 @@ signoff-20,2026-12-22,c8aff5d,"signoff run --record on release 1.3: SIGNOFF FAIL
 ci-02,2026-12-22,e1e546b,".ci/run on a clean clone with an empty HOME, alone, three parts at a time at 5 threads: passed in 10 min 41 s, release 1.3's CI checks included",,,,,,,,
 signoff-21,2026-12-22,ab8b79d,"signoff run on release 1.3 rebuilt: SIGNOFF OPEN (equiv, constrained and one fault on signoff/pending), 29 checks passed",53.1,0.0,12.2 (FF),0,0,7555.4,56.0,44768
 ci-03,2026-12-22,e6c4457,".ci/run on a clean clone with an empty HOME, alone, three parts at a time at 5 threads: passed in 10 min 40 s, the owner-flag check of release 1.3 included",,,,,,,,
-lp-route-02,2026-12-22,c9f880b,"layouts 6 to 11 of release 1.3; layout 10: 45.456 mW, drop-in misses 186 of 878 arcs at SS and 99 at FF",53.1,0.0,12.2 (FF),0,0,,56,
+lp-route-02,2026-12-22,649bb83,"layouts 6 to 12 of release 1.3; layout 12: 45.463 mW, drop-in misses 159 of 878 arcs at SS and 99 at FF",53.1,0.0,12.2 (FF),0,0,,56,

@@ -21,7 +21,7 @@ delay-line memories and the transform lie in the strip above them.
 ## Levels and releases
 
 Releases 1.0, 1.1 and 1.2 are signed off with SIGNOFF PASS. Release 1.3 is laid out and meets
-its power goal, 45.46 mW against 46.0 mW (lp-route-02), but is not signed off: 186 of its 878
+its power goal, 45.46 mW against 46.0 mW (lp-route-02), but is not signed off: 159 of its 878
 port arcs at SS and 99 at FF miss the drop-in rule against release 1.1, and its last whole
 sign-off gave SIGNOFF OPEN with three items on `signoff/pending` (run signoff-21, on the layout
 that lp-route-02 replaced). How each release was built and signed off is in the
@@ -29,7 +29,7 @@ that lp-route-02 replaced). How each release was built and signed off is in the
 
 | Release | Level | Configuration | Built from | Views | Signing runs | Layout built at |
 | --- | --- | --- | --- | --- | --- | --- |
-| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (95eb765) | on the layout of lp-route-01: signoff-20 at c8aff5d (FAIL), signoff-21 at ab8b79d (SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`) | c9f880b (lp-route-02, layout 10) |
+| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (d632fab) | on the layout of lp-route-01: signoff-20 at c8aff5d (FAIL), signoff-21 at ab8b79d (SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`) | 649bb83 (lp-route-02, layout 12) |
 | 1.2 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, in its own outline (`make a5-layout`) | `views/dssm_a5/` | signoff-17 at c5fde99, release-1.2 at eada0a6, again signoff-19 | 9b7222d |
 | 1.1 | `dssm` | `signoff/dssm_nr_trickle.toml` | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `views/1.1/` | signoff-14 at 02d3dab, release-1.1 at b3d17f6, again signoff-16 and signoff-19 | 4d92ec0 (eco-02) |
 | 1.0 | `dssm` | `signoff/dssm.toml` | `rtl/` and the flow scripts (`make final`) | `views/` | signoff-13 and release-1.0 at ab236f9, again signoff-16 and signoff-19 | ab236f9 |
@@ -53,7 +53,7 @@ The project's own checks ran on the same layouts and are named where they give t
 signoff-19, from a fresh clone of commit 63533b5, rebuilt all three layouts byte for byte and
 passed again. The release 1.3 column is run signoff-20 on the layout of commit c8aff5d (layout 5
 of lp-route-01), with the project's own checks run on the same layout on 2026-12-22, but for the
-port budgets. Layout 10 of run lp-route-02 (commit c9f880b), which replaced it, gave 45.456 mW,
+port budgets. Layout 12 of run lp-route-02 (commit 649bb83), which replaced it, gave 45.463 mW,
 +53.1 ps of setup and +12.2 ps of hold in the sign-off's power and slack checks.
 
 | Target | Requirement | `dssm` (signoff-14) | `dssm_a5` (signoff-17) | `dssm` release 1.3 (signoff-20) |
@@ -62,7 +62,7 @@ port budgets. Layout 10 of run lp-route-02 (commit c9f880b), which replaced it, 
 | Hold | 8 ps uncertainty, met at FF too | hold slack +6.9 ps (FF) | +6.4 ps | +12.2 ps (goal at least +6 ps) |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met | met | met |
 | Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF, shift setup +675.6 ps | shift setup +663.4 ps | both timed, shift setup +675.6 ps |
-| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met, port-register skew 13.0 ps | met, 14.9 ps | met, port-register skew 13.2 ps; 186 of 878 arcs at SS and 99 at FF over release 1.1's by more than 5 ps (lp-route-02, layout 10) |
+| Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met, port-register skew 13.0 ps | met, 14.9 ps | met, port-register skew 13.2 ps; 159 of 878 arcs at SS and 99 at FF over release 1.1's by more than 5 ps (lp-route-02, layout 12) |
 | Outline | 1.2:1 tall, 53% starting utilization, die at most 52,000 um² (`dssm`), 59,000 um² (`dssm_a5`) | 204.4 x 244.4 um (49,943 um²), 53.00% at the start, 56.10% routed | 217.6 x 260.3 um (56,642 um²), 53.01%, 55.64% routed | release 1.1's die and pins, 53.22% at the start |
 | Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | the same | the same |
 | Static IR | at most 3% per rail (the block's share 1.5%) | VDD 1.01%, VSS 0.56% (estimate) | VDD 0.80%, VSS 0.74% (estimate) | VDD 0.95%, VSS 0.52% (estimate) |
@@ -103,7 +103,7 @@ port budgets. Layout 10 of run lp-route-02 (commit c9f880b), which replaced it, 
 Each item is described with its reasons in the [release notes](doc/release_notes.rst), section
 Open items.
 
-- Release 1.3 (`dssm_lp`) is not signed off: 186 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), and equiv, constrained and one fault are open in `signoff/pending` (SIGNOFF OPEN, signoff-21), two of them with a 'tool:' reason and a check of the project standing in.
+- Release 1.3 (`dssm_lp`) is not signed off: 159 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), and equiv, constrained and one fault are open in `signoff/pending` (SIGNOFF OPEN, signoff-21), two of them with a 'tool:' reason and a check of the project standing in.
 - `make signoff` from a clean clone with release 1.3 in it has no recorded result yet.
 - Macro timing, macro power and IR drop are estimates, because the fakeram Liberty is typical-only.
 - The macros are black boxes in DRC and LVS, and ASAP7 has no antenna rules.
