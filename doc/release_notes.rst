@@ -21,9 +21,10 @@ equiv, constrained and faults, which are now open in ``signoff/pending``, and
 on the rebuilt layout it gives SIGNOFF OPEN with those three open (run
 signoff-21). Run lp-route-02 replaced that layout with layout 12, whose
 routed repair sizes late port paths, centers port windows under the rule and
-taps port registers by the ports' budgets: 45.46 mW, setup +53.1 ps and hold +12.2 ps in the sign-off's power
-and slack checks, the same LEF, scan definitions and spares. It is not signed
-off and not released:
+taps port registers by the ports' budgets, with the same LEF, scan
+definitions and spares. Its whole sign-off (run signoff-24) gives SIGNOFF
+OPEN with the same three items open: 45.46 mW, setup +53.1 ps and hold
++12.2 ps. It is not signed off and not released:
 
 * 159 of its 878 port arcs at SS and 99 at FF ask more of the chip than
   release 1.1's by over 5 ps (``make lp-drop-in``, run lp-route-02; 263 and
@@ -42,7 +43,7 @@ off and not released:
 * The project's SDC check reads the hand-off SDC 6 ps above the flow's routed
   report at SS setup, on a path that the router's timer reads 6 ps worse than
   the static timer with the same constraints, so the fault that rests on that
-  check is open too (run signoff-20).
+  check is open too (runs signoff-20 and signoff-24).
 
 ``make lp-src`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/lp/src``,
 applies release 1.1's patches (``eco/rtl.patch`` and ``eco/bench.patch``) and
@@ -276,15 +277,18 @@ Release 1.3
    on the layout of run lp-route-01), and
    ``signoff/pending`` lists three of its sign-off items: equiv and
    constrained on the spare flip-flops, with a 'tool:' reason, and the fault of
-   the SDC check, which fails on release 1.3 at SS setup (run signoff-20).
+   the SDC check, which fails on release 1.3 at SS setup (runs signoff-20 and
+   signoff-24).
    When the early start of an inverse frame falls in the cycle of the last pop
    of the frame before, which a stream outside the contracts can cause, the
    sequencer starts that frame twice and the block stops; releases 1.1 and
    1.3 share the logic (the review table, DR73). The two
    control mutants that survive at release 1.1 survive on its RTL as well
-   (run lp-rtl-01). ``make signoff`` from a clean clone with release 1.3 in it
-   was started at commit 5e37888 (release 1.3 at layout 9 of run lp-route-02)
-   and has no recorded result yet.
+   (run lp-rtl-01). ``make signoff`` from a clean clone of commit 5e37888
+   (run signoff-23) passed releases 1.0 to 1.2 and ended with status 2 on
+   release 1.3's own checks, with release 1.3 at layout 9 of run lp-route-02;
+   layout 12 went through the whole sign-off in the working copy (run
+   signoff-24, SIGNOFF OPEN). ``--release`` was not run.
 
 Macro models
    Every figure that rests on the fakeram Liberty (macro timing, macro power,

@@ -19,3 +19,9 @@ with constrained open.
 The log of run ci-03 holds no FAIL line outside the planted faults' expected failures, every
 sign-off run in it ends with SIGNOFF PARTIAL, and its three equivalence runs end with the verdict
 EQUIVALENT.
+
+Run ci-04: a clean clone of commit 5e37888 with an empty HOME passed in 715 s, three parts at a
+time at 5 threads, while ``make signoff`` at 8 threads (run signoff-23) ran beside it, so the
+time is not that of CI alone. Its log holds no FAIL line, every sign-off run in it ends with
+SIGNOFF PARTIAL, and its three equivalence runs end with EQUIVALENT. The commits after it change
+the eco stage, which CI does not run, and documents.

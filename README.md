@@ -20,28 +20,31 @@ delay-line memories and the transform lie in the strip above them.
 
 ## Levels and releases
 
-Releases 1.0, 1.1 and 1.2 are signed off with SIGNOFF PASS. Release 1.3 is laid out and meets
-its power goal, 45.46 mW against 46.0 mW (lp-route-02), but is not signed off: 159 of its 878
-port arcs at SS and 99 at FF miss the drop-in rule against release 1.1, and its last whole
-sign-off gave SIGNOFF OPEN with three items on `signoff/pending` (run signoff-21, on the layout
-that lp-route-02 replaced). How each release was built and signed off is in the
+Releases 1.0, 1.1 and 1.2 are signed off with SIGNOFF PASS, and `make signoff` from a clean
+clone rebuilt them byte for byte and passed them again (run signoff-23). Release 1.3 is laid out
+and meets its power goal, 45.46 mW against 46.0 mW, but is not signed off: 159 of its 878 port
+arcs at SS and 99 at FF miss the drop-in rule against release 1.1, its SDC check fails at SS
+setup, and its sign-off gives SIGNOFF OPEN with three items on `signoff/pending` (run
+signoff-24). How each release was built and signed off is in the
 [release notes](doc/release_notes.rst).
 
 | Release | Level | Configuration | Built from | Views | Signing runs | Layout built at |
 | --- | --- | --- | --- | --- | --- | --- |
-| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (d632fab) | on the layout of lp-route-01: signoff-20 at c8aff5d (FAIL), signoff-21 at ab8b79d (SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`) | 649bb83 (lp-route-02, layout 12) |
-| 1.2 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, in its own outline (`make a5-layout`) | `views/dssm_a5/` | signoff-17 at c5fde99, release-1.2 at eada0a6, again signoff-19 | 9b7222d |
-| 1.1 | `dssm` | `signoff/dssm_nr_trickle.toml` | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `views/1.1/` | signoff-14 at 02d3dab, release-1.1 at b3d17f6, again signoff-16 and signoff-19 | 4d92ec0 (eco-02) |
-| 1.0 | `dssm` | `signoff/dssm.toml` | `rtl/` and the flow scripts (`make final`) | `views/` | signoff-13 and release-1.0 at ab236f9, again signoff-16 and signoff-19 | ab236f9 |
+| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (d632fab) | signoff-24 at 80bac9b: SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`; earlier layouts in signoff-20, -21 and -23 | 649bb83 (lp-route-02, layout 12) |
+| 1.2 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas, in its own outline (`make a5-layout`) | `views/dssm_a5/` | signoff-17 at c5fde99, release-1.2 at eada0a6, again signoff-19 and signoff-23 | 9b7222d |
+| 1.1 | `dssm` | `signoff/dssm_nr_trickle.toml` | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `views/1.1/` | signoff-14 at 02d3dab, release-1.1 at b3d17f6, again signoff-16, -19 and -23 | 4d92ec0 (eco-02) |
+| 1.0 | `dssm` | `signoff/dssm.toml` | `rtl/` and the flow scripts (`make final`) | `views/` | signoff-13 and release-1.0 at ab236f9, again signoff-16, -19 and -23 | ab236f9 |
 
 Run signoff-19 rebuilt the layouts of releases 1.0, 1.1 and 1.2 byte for byte from a fresh clone
 of commit 63533b5 and gave SIGNOFF PASS for all three. On 2026-12-22 the flow of commit d17cdeb
 rebuilt the DEF, netlist and SPEF of every stage of releases 1.0, 1.1 and 1.2 and release 1.1's
 text views byte for byte, against builds of commit 14f1514 (the GDS streams carry their write
-times, so they differ). `make signoff` with release 1.3 in it was started from a clean clone of
-commit 5e37888 (release 1.3 at layout 9) at 8 threads on 2026-12-22; its result is not recorded
-here yet. `signoff/pending`
-holds three rows of release 1.3 and one of its early run.
+times, so they differ). Run signoff-23, `make signoff` from a clean clone of commit 5e37888 with
+an empty HOME (119 minutes at 8 threads), gave SIGNOFF PASS for `dssm`, `dssm_nr_trickle` and
+`dssm_a5` with every own check passing and the same DEF and netlists as those builds, and
+SIGNOFF OPEN for release 1.3 at its layout of that commit (layout 9), whose drop-in comparison and
+SDC check failed; the make ended with status 2. `signoff/pending` holds three rows of release 1.3
+and one of its early run.
 
 ## Targets and results
 
@@ -51,32 +54,32 @@ Figures name the run that produced them, and runs are recorded in `runs/runs.csv
 list the figures in which it differs. The `dssm_a5` column is run signoff-17 at commit c5fde99.
 The project's own checks ran on the same layouts and are named where they give the figure. Run
 signoff-19, from a fresh clone of commit 63533b5, rebuilt all three layouts byte for byte and
-passed again. The release 1.3 column is run signoff-20 on the layout of commit c8aff5d (layout 5
-of lp-route-01), with the project's own checks run on the same layout on 2026-12-22, but for the
-port budgets. Layout 12 of run lp-route-02 (commit 649bb83), which replaced it, gave 45.463 mW,
-+53.1 ps of setup and +12.2 ps of hold in the sign-off's power and slack checks.
+passed again, as did run signoff-23 from a clean clone of commit 5e37888. The release 1.3 column
+is run signoff-24 on layout 12 of run lp-route-02 (commit 649bb83), with the project's own checks
+of the same run, except the fanout row, which is run signoff-20's on layout 5 of run lp-route-01,
+and the throughput, latency and lost-symbol rows, whose RTL and bench are the same in both.
 
-| Target | Requirement | `dssm` (signoff-14) | `dssm_a5` (signoff-17) | `dssm` release 1.3 (signoff-20) |
+| Target | Requirement | `dssm` (signoff-14) | `dssm_a5` (signoff-17) | `dssm` release 1.3 (signoff-24) |
 | --- | --- | --- | --- | --- |
 | Core clock | 1,125 MHz (888.8 ps) at SS, 0.63 V, 100 C, with 27 ps setup uncertainty | setup slack +37.7 ps (func, SS) | +17.8 ps | +53.1 ps |
 | Hold | 8 ps uncertainty, met at FF too | hold slack +6.9 ps (FF) | +6.4 ps | +12.2 ps (goal at least +6 ps) |
 | Fabric clock | 400 MHz, asynchronous, 75 ps setup uncertainty | met | met | met |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF, shift setup +675.6 ps | shift setup +663.4 ps | both timed, shift setup +675.6 ps |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF, shift setup +675.6 ps | shift setup +663.4 ps | both timed, shift setup +675.7 ps |
 | Port budgets | LTE 355 ps, NR 445 ps both ways, egress 355 ps, AHB and strobe 45% | met, port-register skew 13.0 ps | met, 14.9 ps | met, port-register skew 13.2 ps; 159 of 878 arcs at SS and 99 at FF over release 1.1's by more than 5 ps (lp-route-02, layout 12) |
 | Outline | 1.2:1 tall, 53% starting utilization, die at most 52,000 um² (`dssm`), 59,000 um² (`dssm_a5`) | 204.4 x 244.4 um (49,943 um²), 53.00% at the start, 56.10% routed | 217.6 x 260.3 um (56,642 um²), 53.01%, 55.64% routed | release 1.1's die and pins, 53.22% at the start |
 | Layers | M1 to M7 for signals, M8 and M9 for power | no net above M7, no signal on M8 or M9 | the same | the same |
 | Static IR | at most 3% per rail (the block's share 1.5%) | VDD 1.01%, VSS 0.56% (estimate) | VDD 0.80%, VSS 0.74% (estimate) | VDD 0.95%, VSS 0.52% (estimate) |
-| SLVT share | at most 32% of cells | 4.0% (`slvt_share`) | 4.8% | 3.6% |
-| Idle power | standard cells at most 15% of burst | 9.7% (3.27 of 33.77 mW, `idle-power`) | 9.0% (2.99 of 33.22 mW) | 12.0% (3.64 of 30.42 mW) |
+| SLVT share | at most 32% of cells | 4.0% (`slvt_share`) | 4.8% | 3.8% |
+| Idle power | standard cells at most 15% of burst | 9.7% (3.27 of 33.77 mW, `idle-power`) | 9.0% (2.99 of 33.22 mW) | 11.9% (3.63 of 30.40 mW) |
 | Clock gating | at least 90% of flops behind clock gates | 95.7% (10,085 of 10,536, `clock_gate_share`) | 95.7% (10,245 of 10,706) | 95.8% (10,207 of 10,658) |
 | Fanout | no transform flop drives more than 32 loads after placement | 0 of 6,574 over 32 (`fanout_check`) | 0 of 6,574 | 0 of 6,632 over 32 |
 | Throughput | at most 3,200 cycles per antenna-symbol | 1,156 cycles | 2,060 cycles (once a symbol) | 1,156 cycles |
 | Latency | constant, at most 1,024 x (antennas + 2) + 256 cycles | 6,198 (bound 6,400), equal in every run | 7,222 (bound 7,424), equal in every run | 6,198, equal in every run |
 | No lost antenna-symbol within the deframer's rules | none lost | none dropped in any run that keeps the stream contracts. At three antennas late NR can cost output 2 (Open items) | none dropped, the compressed case at the earliest strobes and its margins included | none dropped in any run of the twelve (lp-rtl-01) |
 | Antenna count | 3 to 5 accepted | 3, 4 and 5 build and pass the bench (`make lint-antennas`, `make eco-bench-antennas`) | built and laid out at 5 | built at 4 |
-| Size | about 50,000 placed cells (estimate), 51,000 planned at five | 37,717 cells from synthesis, 46,572 placed, nine macros | 38,147 from synthesis, 46,528 placed, ten macros | 37,414 from synthesis, 44,768 placed with 416 spares, nine macros |
+| Size | about 50,000 placed cells (estimate), 51,000 planned at five | 37,717 cells from synthesis, 46,572 placed, nine macros | 38,147 from synthesis, 46,528 placed, ten macros | 37,414 from synthesis, 44,899 cells in the SLVT check's count with the 416 spares, nine macros |
 | DRC, LVS, routing | no class of error beyond a stock block's | pass, 0 router violations, opens or shorts | the same | pass |
-| Power | (activity of the workload run) | 48.7 mW (estimate) | 55.7 mW (estimate) | 45.5 mW (estimate, goal at most 46.0 mW) |
+| Power | (activity of the workload run) | 48.7 mW (estimate) | 55.7 mW (estimate) | 45.5 mW (45.463, estimate, goal at most 46.0 mW) |
 
 | ECO of release 1.1 | Goal | Measured | Run |
 | --- | --- | --- | --- | --- |
@@ -95,7 +98,7 @@ port budgets. Layout 12 of run lp-route-02 (commit 649bb83), which replaced it, 
 | Clock-domain crossings | 10 of 10 listed and of their scheme | the same | 10 of 10 |
 | Scan shift through all 8 chains | pass (10,521 flops) | pass (10,691 flops) | pass (10,643 flops, 64 spares among them) |
 | Four-state reset: no control output unknown | pass | pass | pass |
-| Hand-off views: SDC alone, models against the flat netlist, LEF against the DEF | pass (`make eco-views`) | pass (`make a5-views`) | models and LEF pass; SDC alone 6 ps above the flow's report at SS setup (open) |
+| Hand-off views: SDC alone, models against the flat netlist, LEF against the DEF | pass (`make eco-views`) | pass (`make a5-views`) | models and LEF pass; SDC alone 6 ps above the flow's report at SS setup (open, signoff-24) |
 | Model SQNR, forward at -20 dBFS | 63.8 dB (`make model-check`) | the same model | the same model |
 
 ## Open items
@@ -103,8 +106,8 @@ port budgets. Layout 12 of run lp-route-02 (commit 649bb83), which replaced it, 
 Each item is described with its reasons in the [release notes](doc/release_notes.rst), section
 Open items.
 
-- Release 1.3 (`dssm_lp`) is not signed off: 159 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), and equiv, constrained and one fault are open in `signoff/pending` (SIGNOFF OPEN, signoff-21), two of them with a 'tool:' reason and a check of the project standing in.
-- `make signoff` from a clean clone with release 1.3 in it has no recorded result yet.
+- Release 1.3 (`dssm_lp`) is not signed off: 159 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), the SDC check fails at SS setup, and equiv, constrained and one fault are open in `signoff/pending` (SIGNOFF OPEN, signoff-24), two of them with a 'tool:' reason and a check of the project standing in. `--release` was not run.
+- `make signoff` from a clean clone (signoff-23) ends with status 2 on release 1.3's own checks, and ran release 1.3 at layout 9; layout 12 went through the whole sign-off in the working copy (signoff-24, SIGNOFF OPEN).
 - Macro timing, macro power and IR drop are estimates, because the fakeram Liberty is typical-only.
 - The macros are black boxes in DRC and LVS, and ASAP7 has no antenna rules.
 - Hold at FF is +6.9 ps in `dssm` (signoff-14) and +6.4 ps in `dssm_a5` (signoff-17).
@@ -133,7 +136,8 @@ a clean clone with nothing else running, CI passed in 12 min 54 s (run ci-01, th
 5515284).
 
 On a clean clone with nothing else running, CI passed in 10 min 40 s with release 1.3's checks
-in it (run ci-03, commit e6c4457). For release 1.3 `make ci` adds `make lp-ci`: the function checks under `signoff/dssm_lp.toml`
+in it (run ci-03, commit e6c4457), and in 11 min 55 s beside a `make signoff` run (ci-04, commit
+5e37888). For release 1.3 `make ci` adds `make lp-ci`: the function checks under `signoff/dssm_lp.toml`
 with mutants and coverage, the flow through global placement with the spares stitched, its
 checks, equivalence and early sign-off, the count of delay-line advances and the owner-flag
 lookups. `make signoff`
