@@ -25,3 +25,7 @@ time at 5 threads, while ``make signoff`` at 8 threads (run signoff-23) ran besi
 time is not that of CI alone. Its log holds no FAIL line, every sign-off run in it ends with
 SIGNOFF PARTIAL, and its three equivalence runs end with EQUIVALENT. The commits after it change
 the eco stage, which CI does not run, and documents.
+
+Run ci-05: a clean clone of commit 5436cf1 with an empty HOME passed in 618 s (10 min 18 s),
+three parts at a time at 5 threads, with nothing else running. Its log holds no FAIL line, every
+sign-off run in it ends with SIGNOFF PARTIAL, and its three equivalence runs end with EQUIVALENT.

@@ -67,3 +67,4 @@ lp-route-02,2026-12-22,649bb83,"layouts 6 to 12 of release 1.3; layout 12: 45.46
 ci-04,2026-12-22,5e37888,".ci/run on a clean clone with an empty HOME, three parts at a time at 5 threads, beside make signoff at 8 threads: passed in 11 min 55 s",,,,,,,,
 signoff-23,2026-12-22,5e37888,"make signoff from a clean clone (119 min): SIGNOFF PASS for dssm, dssm_nr_trickle and dssm_a5 with every own check, releases 1.0 to 1.2 rebuilt byte for byte; dssm_lp at layout 9 SIGNOFF OPEN, its drop-in comparison (208/111) and SDC check fail",53.1,0.0,12.2 (FF),0,0,7562.3,56,44898
 signoff-24,2026-12-22,80bac9b,"make lp-signoff on layout 12: SIGNOFF OPEN (equiv, constrained and one fault on signoff/pending), 29 checks passed; drop-in comparison (159/99) and SDC check at SS setup fail",53.1,0.0,12.2 (FF),0,0,7563.8,56,44899
+ci-05,2026-12-22,5436cf1,".ci/run on a clean clone with an empty HOME, alone, three parts at a time at 5 threads: passed in 10 min 18 s",,,,,,,,

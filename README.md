@@ -136,8 +136,8 @@ a clean clone with nothing else running, CI passed in 12 min 54 s (run ci-01, th
 5515284).
 
 On a clean clone with nothing else running, CI passed in 10 min 40 s with release 1.3's checks
-in it (run ci-03, commit e6c4457), and in 11 min 55 s beside a `make signoff` run (ci-04, commit
-5e37888). For release 1.3 `make ci` adds `make lp-ci`: the function checks under `signoff/dssm_lp.toml`
+in it (run ci-03, commit e6c4457), and in 10 min 18 s at commit 5436cf1 (run ci-05); run ci-04
+took 11 min 55 s beside a `make signoff` run. For release 1.3 `make ci` adds `make lp-ci`: the function checks under `signoff/dssm_lp.toml`
 with mutants and coverage, the flow through global placement with the spares stitched, its
 checks, equivalence and early sign-off, the count of delay-line advances and the owner-flag
 lookups. `make signoff`
