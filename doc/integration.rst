@@ -224,9 +224,10 @@ Resets
 ------
 
 Each domain has its own reset, and either can be applied alone, in any state
-of the other. After a core reset the core takes no traffic until the fab side
-has answered its request for the committed set, so ``fab_clk`` must run by
-then.
+of the other. ``fab_clk`` may be stopped low while no bus transfer is in
+progress. The core runs on, and after a core reset it takes no traffic until
+``fab_clk`` runs again and the fab side has answered its request for the
+committed set.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +295,8 @@ first useful sample at least 5,200 cycles must pass, and strobes must be at
 least 13,000 cycles apart. Under this contract no grid write is lost, and with
 NR on time and egress keeping up every antenna-symbol is sent at the constant
 latency, also when a slow symbol is followed by one at full rate. Outside it
-the output is not specified, and the counters report what the block saw (the
-interface specification, section LTE ingress).
+the output is not specified until the next core reset, but the counters still
+report what the block saw (the interface specification, section LTE ingress).
 
 NR sections
 ~~~~~~~~~~~
@@ -336,7 +337,7 @@ delays every output still to be sent, in order. The transform never waits for
 egress, so a hold that lasts too long costs output, each antenna-symbol not
 sent in full counted in EGRESS_ABANDONED and every other one sent exactly. The
 interface specification, sections Egress framing and Holding egress, gives the
-rules, and these limits (estimates from the schedule):
+rules and these limits:
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +356,16 @@ rules, and these limits (estimates from the schedule):
      - 4,630 cycles
      - 960 cycles
    * - 5
-     - about 1,000 cycles
-     - 2,690 cycles
-     - 50 cycles
+     - 1,003 cycles
+     - 2,694 cycles
+     - 48 cycles
 
-A longer hold in output 0 leaves a gap of about 1,024 cycles inside it. A hold
-beyond the total loses outputs: one that moves an output's start past its
-start limit abandons that output unsent, usually one antenna-symbol, and one
-that keeps an output running into the next symbol's writes can cut it and
+A longer hold in output 0 leaves a gap of about 1,024 cycles inside it, and at
+three and four antennas a hold of more than 128 cycles in all during output 0
+uses 1,024 cycles of the total. A hold beyond the total loses outputs: one that
+moves an output's start past its start limit abandons that output unsent,
+usually one antenna-symbol, and one that keeps an output running into the next
+symbol's writes can cut it and
 the outputs behind it. The bench measured these outcomes in run backpressure
 (run record bench-01): holds within the limits lost nothing at three to five
 antennas, and at five antennas holds of 60 and 100 cycles in output 1 of a

@@ -312,8 +312,8 @@ ends before the next symbol's forward frames. With sections on time and egress
 held no longer than `Holding egress`_ allows, every antenna-symbol is sent,
 also when a slow symbol is followed by one at full rate (the specification,
 section Symbol schedule). Late sections cost zeros on their own antenna (see
-`Flow control`_). Outside the contract the output is not specified,
-but the counters below still report what the block saw.
+`Flow control`_). Outside the contract the output is not specified until the
+next core reset, but the counters still report what the block saw.
 
 Symbol numbering and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,19 +421,22 @@ section NR block floating point.
 Flow control
 ~~~~~~~~~~~~
 
-The block takes a beat only when it needs it, or when it is to be discarded.
+The block takes a beat when it needs it, holding at most two section headers
+and four data beats ahead of the merge, or when it is to be discarded.
 The target is the inverse frame being fed or next to feed, given by its
 symbol's sequence number and its antenna. It is set at the symbol's t0 and
 moves on as frames complete or are dropped. ``nr_ready`` is low in core reset
 and until the configuration has arrived. After that it is low while the next
 beat is needed by a frame that is not yet being fed, or by a position that the
 frame has not yet reached, and while a message header waits with no target.
-Beats that are to be discarded are taken without waiting, with one exception:
-once a frame has passed its NR deadline, the rest of the section in progress
-is taken only after the frame's last position, at full rate. A source that
-goes on sending that section slowly is therefore stalled for the rest of the
-frame, and the next antenna's beats follow only after it. With the sequence
-number ``tag`` of a message header and ``want`` of the target:
+Beats that are to be discarded are taken without waiting for a frame, at one a
+cycle apart from up to two idle cycles at each header beat and the beat after
+it. A frame past its NR deadline is the exception. The rest of the section in
+progress, beyond the beats already held, is taken only after the frame's last
+position, at full rate. A source that goes on sending that section slowly is
+therefore stalled for the rest of the frame, and the next antenna's beats
+follow only after it. With the sequence number ``tag`` of a message header and
+``want`` of the target:
 
 * ``(tag - want) mod 140`` = 0: the header is taken and its map applies to
   all antennas of the symbol.
@@ -494,7 +497,8 @@ Errors
 
    * - Case
      - Outcome
-   * - message header older than the target (70 to 139 behind)
+   * - message header older than the target (``(tag - want) mod 140`` of
+       70 to 139)
      - message taken and discarded, NR_STALE + 1
    * - message header with a sequence number above 139
      - message taken and discarded, NR_FORMAT + 1
@@ -503,9 +507,11 @@ Errors
    * - section with 0 PRBs, or start PRB + number of PRBs above 50
      - section taken and discarded, NR_FORMAT + 1
    * - section whose start PRB is at or below the last PRB of an earlier
-       section of the same antenna in the message
+       section of the same antenna in the message that had no format error of
+       its own
      - section taken and discarded, NR_FORMAT + 1
    * - section for an antenna below that of an earlier section in the message
+       that had no format error of its own
      - section taken and discarded, NR_FORMAT + 1
    * - section for an antenna whose inverse frame was dropped or passed its
        deadline
@@ -623,12 +629,14 @@ reads for a whole slot, and the outputs behind lose that time. The table gives
 the longest total hold without loss once a symbol's egress has started, at the
 closest spacing of 13,000-cycle strobes (next t0 at t0 + 13,000 - 8 x
 ``ANTENNAS``) and in the compressed case (the next symbol at full rate after a
-slow one, next t0 at t0 + 5,199 + 1,024 x ``ANTENNAS``). The figures are
-estimates from the schedule and assume the output queue empty when the hold
-starts. The samples it holds (at most 8) only add to them. At five antennas
-the figures are derived, and run at the limit and one cycle past it, in the
-specification, section Five-antenna schedule, which also gives the limit for a
-hold during each other output.
+slow one, next t0 at t0 + 5,199 + 1,024 x ``ANTENNAS``). A total hold up to
+the figure loses nothing. At three and four antennas a hold of more than 128
+cycles in all during output 0 uses 1,024 cycles of it, because every later
+output then comes a slot later (see `Egress framing`_). The figures assume the
+output queue empty when the hold starts, and the samples it holds (at most 8)
+only add to them. At five antennas the figures are derived, and run at the
+limit and one cycle past it, in the specification, section Five-antenna
+schedule, which also gives the limit for a hold during each other output.
 
 .. list-table::
    :header-rows: 1
@@ -652,11 +660,8 @@ hold during each other output.
      - 2,694
      - 48
 
-At three and four antennas a hold during output 0 beyond the limit given in
-`Egress framing`_ also makes every later output come a slot later, which in the
-compressed case is past the limit of the table. At five antennas a hold that
-ends before output 1's egress starts is absorbed by the wait of output 1 for
-output 2, up to about 1,000 cycles during output 0.
+At five antennas a hold that ends before output 1's egress starts is absorbed
+by the wait of output 1 for output 2, up to about 1,000 cycles during output 0.
 
 A longer hold loses outputs, each counted in EGRESS_ABANDONED, and every output
 that is not cut or abandoned is still sent exactly. What is lost depends on
@@ -689,9 +694,10 @@ IDLE and BUSY transfers get OKAY with no wait state.
 * Registers in the fab domain (0x000 to 0x03C) complete with no wait state. A
   write takes effect at the edge that ends its data phase, and a read in the
   next transfer returns the new value.
-* Reads of the core registers (0x040 to 0x074) insert wait states while a
-  snapshot is taken from the core, at most 16. Writes to them are ignored and
-  complete with OKAY and no wait state.
+* Reads of the core registers (0x040 to 0x074, except the collision counters
+  of antennas not built) insert wait states while a snapshot is taken from the
+  core, at most 16. Writes to them are ignored and complete with OKAY and no
+  wait state, or with ERROR while the core is in reset.
 * Unmapped addresses read 0 and ignore writes, with OKAY and no wait state.
 * Writes to read-only registers are ignored, with OKAY.
 * An ERROR response takes two cycles. In the first ``ahb_hreadyout`` is low and
@@ -767,8 +773,8 @@ back the storage, not the set that the core uses.
      - COLLISIONS0 to COLLISIONS3
      - RO, core
      - 0
-     - [31:0] collisions on antenna ``a``, COLLISIONS3 reads 0 with three
-       antennas
+     - [31:0] collisions on antenna ``a``, COLLISIONS3 reads 0 with OKAY and
+       no wait state with three antennas, also in core reset
    * - 0x050
      - NR_LATE
      - RO, core
@@ -824,7 +830,8 @@ back the storage, not the set that the core uses.
      - COLLISIONS4
      - RO, core
      - 0
-     - [31:0] collisions on antenna 4, reads 0 below five antennas
+     - [31:0] collisions on antenna 4, reads 0 with OKAY and no wait state
+       below five antennas, also in core reset
 
 STATUS
 ~~~~~~
@@ -899,11 +906,13 @@ window.
 
 After ``core_rst_n`` falls, ``nr_ready`` and ``eg_valid`` fall just after
 edge 2. A beat or sample can move at edge 2 and at no later edge, and an egress
-sample offered but not taken by then is withdrawn. The core enters reset just
-after edge 3 and its flip-flops take their reset values at edge 4. In core
-reset, LTE samples are ignored and no NR beat or egress sample moves. The
-symbols in flight are lost without being counted, an antenna-symbol cut short
-is not completed, and the counters return to 0.
+sample offered but not taken by then is withdrawn. A core reset ends the NR
+message in progress. The source withdraws a beat not taken by edge 2 and starts
+again with a message header. The core enters reset just after edge 3 and its
+flip-flops take their reset values at edge 4. In core reset, LTE samples are
+ignored and no NR beat or egress sample moves. The symbols in flight are lost
+without being counted, an antenna-symbol cut short is not completed, and the
+counters return to 0.
 
 After ``core_rst_n`` rises, the core leaves reset and both ports are enabled
 just after edge 3, and the core runs from edge 4 on. It then requests the

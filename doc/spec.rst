@@ -169,8 +169,8 @@ which is word ``j`` of the grid's half. Bin ``k`` has the frequency ``k`` for
 ``k`` below 512 and ``k - 1024`` above, so the offset ``j`` has the frequency
 ``f = j - 512`` (-512 to 511), and a rising read of the grid is in ascending
 frequency. The inverse reads the grid at ``j`` = 0 to 1023 in order, because NR
-sections arrive in ascending frequency and NR ingest holds no more than the
-RE it is about to deliver (the review table, DR1).
+sections arrive in ascending frequency and NR ingest holds at most two section
+headers and four data beats ahead of the merge (the review table, DR1).
 
 The inverse input at position ``j`` is therefore ``X[(j + 512) mod 1024]``. Its
 output at time index ``n`` is
@@ -437,7 +437,8 @@ The collision counter of the antenna counts one for each RE where
 
 * NR owns the RE and ``mag`` of the LTE grid value is above COLLISION_THRESHOLD,
   or
-* LTE owns the RE, its PRB index is not 63, and the NR RE is nonzero.
+* LTE owns the RE, its PRB index is not 63, and the expanded NR RE is
+  nonzero.
 
 ``mag(v)`` is ``max(|I|, |Q|)`` as a 17-bit value, so ``mag`` of -32768 is
 32768. Guard and DC never count.
@@ -904,6 +905,8 @@ Under the stream contract, with sections on time and egress held no longer
 than the interface specification allows (section Egress framing), every
 antenna-symbol is sent, none is dropped or abandoned, the latency is constant,
 and no grid write is lost. Late sections cost zeros on their own antenna.
+Outside the contract the output is not specified until the next core reset,
+but the counters still report what the block saw.
 
 Five-antenna schedule
 ---------------------
@@ -1090,8 +1093,9 @@ follows.
 
 A hold delays the egress reads by 3 cycles less than its length, which the
 output queue takes up. The longest hold without loss depends on the output it
-falls in. From output 1 on it is 48 cycles in the compressed case and 2,694 at
-the 13,000-cycle spacing (next t0 at t0 + 12,960).
+falls in and applies wherever in the output the hold starts. From output 1 on
+it is 48 cycles in the compressed case and 2,694 at the 13,000-cycle spacing
+(next t0 at t0 + 12,960).
 
 .. list-table::
    :header-rows: 1
@@ -1905,8 +1909,8 @@ The west edge carries one pin per 2.4 um and the north edge one per 1.9 um.
 Power grid
 ~~~~~~~~~~
 
-The standard-cell rows are fed by M1 rails, with straps on M5 and M6 and a
-mesh on M8 and M9 that carries no signals. Signals use M1 to M7. Each macro
+The standard-cell rows are fed by M1 rails, with straps on M5, M6 and M7 and
+a mesh on M8 and M9 that carries no signals. Signals use M1 to M7. Each macro
 gets its own grid down to its M4 power pins. Static IR drop is at most 3% per
 rail, with 1.5 mW assumed for each 2048x39 and 0.6 mW for each other macro,
 9.9 mW for the macros in all. The share of that limit between the block and the
@@ -2150,13 +2154,13 @@ Pins, power and clocks
 
 Pins keep their edges: the west edge carries the 104 ingress and NR pins, the
 east edge the 39 egress pins and the north edge the 110 bus, strobe, clock,
-reset and test pins. The power grid is that of four antennas (M1 rails, M5 and
-M6 straps, an M8 and M9 mesh, a grid of its own down to each macro's M4 power
-pins), found by query over the ten macros. Static IR drop is limited to 3% per
-rail with the 11.4 mW of macros, and as at four antennas the block takes 1.5%
-per rail of it and the chip's grid down to the block's mesh the other 1.5%
-(the integration notes, section Power). There is one clock tree per clock, as
-at four antennas.
+reset and test pins. The power grid is that of four antennas (M1 rails,
+straps on M5, M6 and M7, an M8 and M9 mesh, a grid of its own down to each
+macro's M4 power pins), found by query over the ten macros. Static IR drop is
+limited to 3% per rail with the 11.4 mW of macros, and as at four antennas
+the block takes 1.5% per rail of it and the chip's grid down to the block's
+mesh the other 1.5% (the integration notes, section Power). There is one clock
+tree per clock, as at four antennas.
 
 The fakeram Liberty is typical-only. Its delay arcs take the 10% derate of the
 sign-off command's timing rules, and its setup and hold checks (50 ps each) are

@@ -103,7 +103,7 @@ reason = "the counter index is held with the snapshot request, and the core take
 scheme = "qualified"
 from = ["u_regs.u_core.snapshot"]
 to = ["u_regs.u_ahb.snapshot_value"]
-reason = "the snapshot register is loaded before the acknowledge rises and held until the next request, and the bus side loads it into its read register only in the cycle in which it sees the synchronized acknowledge"
+reason = "the snapshot register is loaded on the core edge at which the acknowledge rises and held until the next request, and the bus side loads it into its read register only in the cycle in which it sees the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
