@@ -35,6 +35,7 @@ define changed_registers
 	cp $(2) $(3)/in/new.v
 	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' \
 		-e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|' tools/register_changes.yaml > $(3)/job.yaml
+	echo 'search: points' >> $(3)/job.yaml
 	cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 		python3 $(CURDIR)/tools/register_changes.py report.json $$? > $(CURDIR)/$(4).new
 	mv $(4).new $(4)
