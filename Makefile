@@ -234,11 +234,13 @@ final_checks = $(call check,slvt_share,$(FLOW_DIR)/6_final.def,) \
 	&& $(call check,clock_report,$(FLOW_DIR)/6_final.def,SPEF=$(FLOW_DIR)/5_2_eco.spef CORNER=FF) \
 	&& $(call check,hold_buffers,$(FLOW_DIR)/6_final.def,)
 
-# every level: release 1.0 from the sources, the ECO of release 1.1 on its routed layout, the
-# five-antenna derivative, and release 1.3, whose drop-in checks read release 1.1's layout
+# every level: release 1.0 from the sources, the ECO of release 1.1 on its routed layout, release
+# 1.4 from the sources, the five-antenna derivative, and release 1.3, whose drop-in checks read
+# release 1.1's layout
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-1.0 || status=1; \
 		$(MAKE) --no-print-directory eco-signoff || status=1; \
+		$(MAKE) --no-print-directory r14-signoff || status=1; \
 		$(MAKE) --no-print-directory a5-signoff || status=1; \
 		$(MAKE) --no-print-directory lp-signoff || status=1; exit $$status
 
@@ -281,7 +283,7 @@ bench:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 ci: BENCH_ANTENNA_COUNTS = 3
-ci: bench bench-antennas ci-flow eco-ci a5-ci lp-ci
+ci: bench bench-antennas ci-flow eco-ci r14-ci a5-ci lp-ci
 
 # each check must fail on a deliberately wrong input or bar
 expect_failure = if $(1) > $(BUILD)/check-faults.log 2>&1; then echo "$(2) passed a bad input"; exit 1; else echo "$(2) failed as expected: $$(grep FAIL: $(BUILD)/check-faults.log | head -1)"; fi
@@ -476,6 +478,7 @@ lint-antennas:
 
 include eco/eco.mk
 include a5/a5.mk
+include r14/r14.mk
 include lp/lp.mk
 include lp/power.mk
 include lp/rtl.mk

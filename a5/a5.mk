@@ -1,4 +1,4 @@
-# The five-antenna derivative dssm_a5: the sources of release 1.1 at ANTENNAS = 5, with the top
+# The five-antenna derivative dssm_a5: the sources of release 1.4 at ANTENNAS = 5, with the top
 # renamed so that one chip library holds both blocks. It builds from a copy in a folder of its
 # own, by the project's stage scripts with the derivative's settings read over the project's.
 A5_DIR := $(BUILD)/a5
@@ -16,17 +16,17 @@ A5_MAKE = $(MAKE) --no-print-directory BUILD=$(A5_DIR) TOP=$(A5_TOP) ANTENNAS=5 
 
 .PHONY: a5-src a5-synth a5-sim a5-sim-run a5-bench a5-layout a5-views a5-signoff a5-views-commit a5-ci-flow a5-ci a5-readme-image
 
-# release 1.1's patches, the top file renamed, then the derivative's own patches; a fresh copy on
+# release 1.4's patches, the top file renamed, then the derivative's own patches; a fresh copy on
 # every call, since the stages that read it compare content, not dates
 a5-src:
 	@rm -rf $(A5_SRC).new && mkdir -p $(A5_SRC).new
 	@cp -r rtl tb model $(A5_SRC).new/
-	@for patch in eco/rtl.patch eco/bench.patch; do patch -s -p1 -d $(A5_SRC).new < $$patch || exit 1; done
+	@for patch in eco/rtl.patch eco/bench.patch $(R14_PATCHES); do patch -s -p1 -d $(A5_SRC).new < $$patch || exit 1; done
 	@mv $(A5_SRC).new/rtl/dssm.sv $(A5_SRC).new/rtl/$(A5_TOP).sv
 	@for patch in $(A5_PATCHES); do patch -s -p1 -d $(A5_SRC).new < $$patch || exit 1; done
 	@sed 's|^|$(A5_SRC)/|' $(A5_SRC).new/tb/dssm_tb.f > $(A5_SRC).new/dssm_tb.f
 	@rm -rf $(A5_SRC) && mv $(A5_SRC).new $(A5_SRC)
-	@echo "$(A5_SRC): release 1.1 and $(A5_PATCHES) applied"
+	@echo "$(A5_SRC): release 1.4 and $(A5_PATCHES) applied"
 
 a5-synth: a5-src
 	+$(A5_MAKE) synth
@@ -76,5 +76,5 @@ a5-readme-image:
 	+$(A5_MAKE) readme-image README_IMAGE=doc/images/layout_a5.png
 
 a5-views-commit: a5-views
-	@mkdir -p views/$(A5_TOP)
-	cp $(addprefix $(A5_DIR)/views/,$(A5_TOP).lef $(A5_TOP)_SS.lib $(A5_TOP)_FF.lib $(A5_TOP)_func.sdc $(A5_TOP)_shift.sdc $(A5_TOP).scandef) views/$(A5_TOP)/
+	@mkdir -p views/1.4
+	cp $(addprefix $(A5_DIR)/views/,$(A5_TOP).lef $(A5_TOP)_SS.lib $(A5_TOP)_FF.lib $(A5_TOP)_func.sdc $(A5_TOP)_shift.sdc $(A5_TOP).scandef) views/1.4/

@@ -322,11 +322,12 @@ counts one. A frame without a header uses an all-zero map, so LTE owns every RE.
 The deadline keeps room for the later frames of the symbol, so the later
 antennas are still sent with their own REs and no frame is dropped. The
 deadline assumes the next symbol at the earliest time the stream contract
-allows, so it can come long before the next symbol actually arrives. At three
-antennas a frame from I1 on that reaches its deadline ends so late that output
-2 passes its start limit and is abandoned unsent, which bench run nr_late at
-three antennas shows in four symbols (run record bench-01). In the same run at
-four and five antennas late NR cost only the zeros.
+allows, so it can come long before the next symbol actually arrives, and a
+frame that waits for NR ends within a bounded time after t0 even while the LTE
+stream pauses. At three antennas, with the next symbol at full rate from
+t0 + 5,200, NR waits of I0 and I1 can still make output 2 pass its start limit,
+and it is then abandoned unsent (the interface specification, section Flow
+control).
 
 Egress
 ~~~~~~

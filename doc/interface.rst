@@ -462,10 +462,16 @@ dropped later antennas when the late REs trickled in without ever keeping the
 frame waiting for 12 cycles in a row. Without a message header every antenna
 of the symbol waits to its own deadline and counts one in NR_LATE.
 
-The deadline follows the earliest next start, which assumes the next symbol's
-first useful sample at t0 + 5,200 until that sample has arrived, so REs can be
-cut long before the next symbol. At three antennas with the message header on
-time and antenna 0's first section late, I0 waits at its first RE (grid
+The deadline assumes the rest of the next symbol at one sample a cycle from its
+strobe or its last useful sample that has arrived, or from t0 + 5,200 before
+either, so REs can be cut long before the next symbol. A frame that waits for
+NR therefore ends within a time after t0 that does not depend on later LTE
+input. If no LTE sample or strobe comes after t0, every frame of the symbol
+ends by t0 + 5,199 + 1,024 x ``ANTENNAS`` + 3. At five antennas a frame that
+waits before the next strobe keeps only a few cycles of waiting beyond the NR
+restart (8 + 2a cycles for frame a), so sections with format errors, discarded
+ahead of its own, can make it late. At three antennas with the message header
+on time and antenna 0's first section late, I0 waits at its first RE (grid
 position 212) and gives up at about t0 + 3,800 (estimate), even at the
 13,000-cycle spacing. The NR source must therefore offer each antenna's
 sections by the start of its inverse frame to be sure they are used.
@@ -484,9 +490,9 @@ in all, or a late I2, make I2 end later than about 1,030 cycles before the
 earliest next start, output 2 completes past its start limit on P (36 cycles
 after the next forward start) and is abandoned unsent (EGRESS_ABANDONED counts
 one). This holds whether or not a deadline is reached, and at the 13,000-cycle
-spacing the same waits lose nothing. Bench run nr_late at three antennas loses
-output 2 so in four symbols. At four and five antennas the last outputs stand on
-memories that the next symbol writes later, and no output is lost this way.
+spacing the same waits lose nothing. At four and five antennas the last outputs
+stand on memories that the next symbol writes later, and no output is lost this
+way.
 
 Errors
 ~~~~~~

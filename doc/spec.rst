@@ -775,6 +775,17 @@ sample was at the port, which ``s`` accounts for. This lead is needed because
 the NR deadline of I0 keeps room for the later frames, up to 5,187 cycles at
 five antennas, which is more than 1024 ``A``.
 
+The NR deadline measures against ``E_d``, which is ``E`` as it stood in the
+last cycle in which the earliest counter changed: during its lead, at the next
+symbol's strobe, or at a useful write. It is the earliest next start if the
+next symbol's samples came at one per cycle from then on. ``E_d`` is at most
+``E``, never decreases, and equals ``E`` while the next symbol comes at full
+rate. A second counter holds ``E_d`` less the present cycle. In every cycle in
+which the earliest counter changes it takes that counter's new value, and
+otherwise it counts down by one, stopping at 0. With no LTE sample or strobe
+after t0, ``E_d`` stays at t0 + 5,199 + 1024 ``A`` + ``s`` however long the
+stream pauses.
+
 Start rule
 ~~~~~~~~~~
 
@@ -830,16 +841,30 @@ While frame ``a`` is being fed, with ``remaining`` the number of its positions
 not yet fed and ``B_r`` = floor(``remaining`` / (``A`` - 1)) at three antennas
 and 0 at four and five, the frame stops waiting when
 
-``now + remaining + B_r + K + s >= E``
+``now + remaining + B_r + K + s >= E_d``
 
 or, in a cycle in which it waits for REs after it has waited 7 cycles in all
 since it started, when
 
-``now + remaining + B_r + K + s + 8 + (A - 1 - a) (1024 + B + G) + D_a >= E``
+``now + remaining + B_r + K + s + 8 + (A - 1 - a) (1024 + B + G) + D_a >= E_d``
 
 with ``D_a`` = ``D`` for frames 0 and 1 and 0 for the later ones. From then
 on the remaining NR REs of the frame are taken as 0, and NR_LATE counts one for
-the frame. The frame therefore always ends before the next forward frames.
+the frame. The frame therefore always ends before the next forward frames,
+and within a time after t0 that does not depend on later LTE input. Without an
+LTE sample after t0 every frame of the symbol ends by t0 + 5,199 + 1024 ``A``
++ ``s``.
+
+The deadline takes ``E_d`` and the start rule ``E``. Because ``E_d`` is at
+most ``E``, the room that the deadline keeps for the later frames is room under
+the start rule as well. At the gateway's pace ``E_d`` lies at most one sample
+spacing below ``E``, about 18 cycles at four antennas, so the deadline is
+nearly that of ``E``, and the start rule still drops no frame (the review
+table, DR17). At the 13,000-cycle spacing with symbols at full rate, ``E_d``
+holds t0 + 5,199 + 1024 ``A`` + ``s`` until the next symbol's strobe, so a
+frame that waits for NR before then has the room of the case of budget 6. At
+five antennas that is 8 + 2 ``a`` cycles of waiting for frame ``a`` beyond the
+NR restart, which sections discarded ahead of the frame's own can use up.
 
 The second form keeps room for every later frame of the symbol (the review
 table, DR28 and DR34). Late REs therefore cost zeros on their own antenna, and
@@ -850,7 +875,7 @@ The second form rests on two counts.
 * A frame whose REs are on time (the interface specification, section Flow
   control) waits only for the NR restart, 6 cycles, or not at all (I0, and I2
   behind the ``D`` flush samples). It never reaches 7 waits, so the second form
-  never cuts it, even when an early next symbol brings ``E`` close to the
+  never cuts it, even when an early next symbol brings ``E_d`` close to the
   reserve.
 * A frame that waits at most 7 cycles in all, or is cut by the second form in
   its eighth waiting cycle or later, goes no more than ``G`` = 8 cycles without
@@ -883,9 +908,10 @@ with a term for output 2 would cut I0 after 8 waits at any spacing, because I0
 always runs inside the counter's lead, so the loss is left and stated in the
 interface specification, section Flow control.
 
-Because ``E`` assumes the next symbol's first useful sample at t0 + 5,200
-until it has been written, the deadline can come long before the next symbol
-(the interface specification, section Flow control, gives an example).
+Because ``E_d`` assumes the next symbol's first useful sample at t0 + 5,200
+until its strobe or that sample has come, the deadline can come long before
+the next symbol (the interface specification, section Flow control, gives an
+example).
 
 Stream contract
 ~~~~~~~~~~~~~~~

@@ -111,26 +111,37 @@ reason = "test_mode hands core_rst_n straight to the scan flops, so the core res
 
 # hand-off views, as committed by make a5-views-commit, against those of this layout
 [[rebuilt]]
-committed = "views/dssm_a5/dssm_a5.lef"
+committed = "views/1.4/dssm_a5.lef"
 built = "build/a5/views/dssm_a5.lef"
 
 [[rebuilt]]
-committed = "views/dssm_a5/dssm_a5_*.lib"
+committed = "views/1.4/dssm_a5_*.lib"
 built = "build/a5/views/dssm_a5_*.lib"
 
 [[rebuilt]]
-committed = "views/dssm_a5/dssm_a5_*.sdc"
+committed = "views/1.4/dssm_a5_*.sdc"
 built = "build/a5/views/dssm_a5_*.sdc"
 
 [[rebuilt]]
-committed = "views/dssm_a5/dssm_a5.scandef"
+committed = "views/1.4/dssm_a5.scandef"
 built = "build/a5/views/dssm_a5.scandef"
 
-# release 1.1's run of NR REs that trickle in, beside the twelve runs of the design's bench
+# release 1.1's run of NR REs that trickle in and the runs of release 1.4's two repairs, beside the
+# twelve runs of the design's bench
 [[extra_bench]]
 top = "dssm_tb"
 files = ["build/a5/src/model/dssm_model_pkg.sv", "build/a5/src/tb/dssm_bench_pkg.sv", "build/a5/src/tb/dssm_plan_pkg.sv", "build/a5/src/tb/dssm_tb.sv"]
 plusargs = ["+test=nr_trickle"]
+
+[[extra_bench]]
+top = "dssm_tb"
+files = ["build/a5/src/model/dssm_model_pkg.sv", "build/a5/src/tb/dssm_bench_pkg.sv", "build/a5/src/tb/dssm_plan_pkg.sv", "build/a5/src/tb/dssm_tb.sv"]
+plusargs = ["+test=nr_pause"]
+
+[[extra_bench]]
+top = "dssm_tb"
+files = ["build/a5/src/model/dssm_model_pkg.sv", "build/a5/src/tb/dssm_bench_pkg.sv", "build/a5/src/tb/dssm_plan_pkg.sv", "build/a5/src/tb/dssm_tb.sv"]
+plusargs = ["+test=section_order"]
 
 # faults planted in a copy, for the project's own checks. The copy leaves out built files of over
 # 1 MB once the project passes 3 GB, so each fault names the built files that its check reads.
