@@ -114,9 +114,18 @@ def cut(old_path, new_path, out_dir):
 def split(report_path, new_netlist):
     # the clock gates' points apart, the registers' points to register_changes.py
     report = json.load(open(report_path))
+    is_gate = lambda name: name.rpartition(':')[0].endswith('u_icg') or 'clockgate$' in name
     differences = report['comparison']['differences']
-    gates = [d for d in differences if d['golden'].rpartition(':')[0].endswith('u_icg') or 'clockgate$' in d['golden']]
+    gates = [d for d in differences if is_gate(d['golden'])]
     report['comparison']['differences'] = [d for d in differences if d not in gates]
+    # a sweep of every point names its differences in the reason points-left
+    for reason in report['reasons']:
+        if reason['code'] == 'points-left':
+            left = reason['objects']
+            gates += [{'golden': point[len('differs '):]} for point in left
+                      if point.startswith('differs ') and is_gate(point[len('differs '):])]
+            reason['objects'] = [point for point in left if not (point.startswith('differs ') and is_gate(point[len('differs '):]))]
+            reason['objects_count'] -= len(left) - len(reason['objects'])
     json.dump(report, open('report_registers.json', 'w'))
     # registers behind each gate of the new netlist
     _, cells = read(new_netlist)

@@ -53,6 +53,7 @@ define paired_register_changes
 	@python3 tools/register_pairs.py cut $(1) $(2) $(3)/in $(4)
 	@sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' \
 		-e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|' tools/register_changes.yaml > $(3)/job.yaml
+	@echo 'search: points' >> $(3)/job.yaml
 	@cd "$$(realpath $(3))" && { $(EQUIV) --config job.yaml > equiv.log 2>&1; echo $$? > equiv.status; }; \
 		tail -1 equiv.log | sed 's/.*\] //'
 	@cd "$$(realpath $(3))" && python3 $(CURDIR)/tools/register_pairs.py split report.json in/new.v \
