@@ -134,12 +134,20 @@ committed = "views/1.4/dssm.lef"
 built = "build/r14/views/dssm.lef"
 
 [[rebuilt]]
-committed = "views/1.4/dssm_*.lib"
-built = "build/r14/views/dssm_*.lib"
+committed = "views/1.4/dssm_SS.lib"
+built = "build/r14/views/dssm_SS.lib"
 
 [[rebuilt]]
-committed = "views/1.4/dssm_*.sdc"
-built = "build/r14/views/dssm_*.sdc"
+committed = "views/1.4/dssm_FF.lib"
+built = "build/r14/views/dssm_FF.lib"
+
+[[rebuilt]]
+committed = "views/1.4/dssm_func.sdc"
+built = "build/r14/views/dssm_func.sdc"
+
+[[rebuilt]]
+committed = "views/1.4/dssm_shift.sdc"
+built = "build/r14/views/dssm_shift.sdc"
 
 [[rebuilt]]
 committed = "views/1.4/dssm.scandef"
