@@ -181,10 +181,15 @@ $(VIEWS_DIR)/$(TOP).scandef: $(FLOW_DIR)/6_final.def
 
 # the hand-off SDC in the static timer with the kit's Liberty alone, against the flow's own report
 FLOW_TIMING ?= $(FLOW_DIR)/reports/5_2_eco.summary.rpt
+# It reads the SDC in the static timer, which must take it cleanly, and compares the figures
+# with the flow's report in the router's timer, where both come from one timing engine.
 sdc-check: | $(VIEW_FILES)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
-		VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode CORNER=$$corner FLOW_TIMING=$(FLOW_TIMING) $(STA) scripts/sdc_check.tcl \
+		VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode CORNER=$$corner FLOW_TIMING=$(FLOW_TIMING) SDC_TIMER=static $(STA) scripts/sdc_check.tcl \
+			> $(VIEW_CHECK_DIR)/sdc_$${mode}_$${corner}_static.log 2>&1 || status=1; \
+		grep -E '^(static timer|FAIL)' $(VIEW_CHECK_DIR)/sdc_$${mode}_$${corner}_static.log || { tail -5 $(VIEW_CHECK_DIR)/sdc_$${mode}_$${corner}_static.log; status=1; }; \
+		VIEWS_DIR=$(VIEWS_DIR) MODE=$$mode CORNER=$$corner FLOW_TIMING=$(FLOW_TIMING) SDC_TIMER=router $(PNR) scripts/sdc_check.tcl \
 			> $(VIEW_CHECK_DIR)/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)' $(VIEW_CHECK_DIR)/sdc_$${mode}_$$corner.log || { tail -5 $(VIEW_CHECK_DIR)/sdc_$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
