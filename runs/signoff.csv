@@ -91,3 +91,25 @@ dssm_nr_trickle,setup_slack_ns,0.03773
 dssm_nr_trickle,synth_cells,37717
 dssm_nr_trickle,timed_endpoints,44178
 dssm_nr_trickle,wire_length_um,314564
+dssm_r14,bench_antenna_symbol_cycles,1156
+dssm_r14,bench_breach_lost_antenna_symbols,4
+dssm_r14,bench_cycles,80957
+dssm_r14,bench_dropped_antenna_symbols,0
+dssm_r14,bench_held_lost_antenna_symbols,6
+dssm_r14,bench_late_frames,9
+dssm_r14,bench_late_lost_antenna_symbols,0
+dssm_r14,bench_latency_cycles,6198
+dssm_r14,cell_area_um2,7421.58
+dssm_r14,core_area_um2,48022.8
+dssm_r14,die_area_um2,49942.7
+dssm_r14,excepted_endpoints,380
+dssm_r14,exceptions,10
+dssm_r14,hold_slack_ns,0.007132
+dssm_r14,latency_spread_cycles,0
+dssm_r14,max_delays_ns,0.8888
+dssm_r14,period_ns,0.8888
+dssm_r14,power_mw,48.4777
+dssm_r14,setup_slack_ns,0.051843
+dssm_r14,synth_cells,37780
+dssm_r14,timed_endpoints,44235
+dssm_r14,wire_length_um,310424
