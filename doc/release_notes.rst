@@ -6,8 +6,55 @@ four antennas and the derivative ``dssm_a5`` at five. A release is one layout
 of a level with its own sign-off configuration in ``signoff/`` and its own
 hand-off views. It is signed off only when the sign-off command reports
 SIGNOFF PASS under that configuration. Releases 1.0, 1.1 and 1.2 are signed
-off, and release 1.3 is laid out but not signed off. Every figure below names the run that
-made it, and the run records in ``runs/`` hold the reports.
+off, release 1.4 replaces 1.1 and 1.2, and release 1.3 is laid out but not
+signed off. Every figure below names the run that made it, and the run records
+in ``runs/`` hold the reports.
+
+Release 1.4 (dssm_r14 and dssm_a5)
+----------------------------------
+
+Release 1.4 repairs two faults of the NR path, at every antenna count, in both
+levels (run record r14-01).
+
+* A frame from I1 on that waited for NR while the LTE stream paused was held
+  until LTE samples came again, because the NR deadline compared with the
+  earliest counter, which holds once its lead runs out. The deadline now reads
+  a second counter that follows the earliest counter while it changes and
+  counts down while it holds (the specification, section Earliest next start).
+  With no LTE sample or strobe after t0 every frame ends by
+  t0 + 5,199 + 1,024 x ``ANTENNAS`` + 3. The start rule is unchanged.
+* A section for an antenna below that of the last section without a format
+  error now counts in NR_FORMAT instead of NR_STALE.
+
+The patches are ``r14/rtl.patch`` and ``r14/bench.patch`` over release 1.1's
+sources. Bench runs nr_pause and section_order fail on release 1.1's RTL at
+three, four and five antennas (``make r14-v1.1``) and pass on release 1.4's.
+Run nr_late's expectations follow the repaired deadline: frames that wait
+before the next strobe at the 13,000-cycle spacing are cut as in the case of
+budget 6, and at three antennas output 2 is no longer abandoned.
+
+Each level is laid out again from its sources by the project's stage scripts,
+with the core size and pins of the release it replaces read from that
+release's LEF. The hand-off LEF of ``dssm`` equals ``views/1.1/dssm.lef`` and
+that of ``dssm_a5`` equals ``views/dssm_a5/dssm_a5.lef``, and the release 1.4
+configuration of ``dssm`` compares its ports, pins, pin order and outline with
+release 1.1's layout. The Liberty models, SDC and scan definitions are new, in
+``views/1.4/``.
+
+``dssm`` (``signoff/dssm_r14.toml``) gives SIGNOFF PASS in run signoff-26:
+setup +51.8 ps at SS, hold +7.1 ps at FF, 48.48 mW in the workload (estimate),
+static IR 1.04% on VDD, 45,991 placed cells. ``dssm_a5``
+(``signoff/dssm_a5.toml``) gives SIGNOFF PASS in run signoff-27: setup
++40.9 ps at SS, hold +9.8 ps at FF, 55.67 mW (estimate), static IR 0.80% on
+VSS, 47,996 placed cells, latency 7,222 cycles.
+
+The SDC check of the project now compares the hand-off SDC with the flow's
+report in the router's timer and reads it in OpenSTA only for warnings,
+because the two timers differ on some arcs of complex cells (integration
+notes, section Constraints). The ECO of release 1.1 and release 1.3's register
+comparison now take eqcheck's register list from one sweep of every compare
+point (``tools/README.rst``), which rebuilt release 1.1's text views equal to
+``views/1.1/``.
 
 Release 1.3 (dssm_lp)
 ---------------------

@@ -25,7 +25,7 @@ Layout                            func SS setup func FF hold  shift SS      util
 ================================= ============= ============= ============= =============
 
 The second layouts are the release. The sign-off's timing check on them gave setup +51.8 ps and
-hold +7.1 ps for ``dssm`` (run signoff-26) and A5TIMING for ``dssm_a5`` (run A5RUNNAME).
+hold +7.1 ps for ``dssm`` (run signoff-26) and setup +40.9 ps and hold +9.8 ps for ``dssm_a5`` (run signoff-27).
 
 Release 1.1's ECO stopped at its register list on this machine: eqcheck's default search flagged
 its seven differences as truncated. One sweep of every compare point (``search: points``) names

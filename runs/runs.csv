@@ -68,3 +68,9 @@ ci-04,2026-12-22,5e37888,".ci/run on a clean clone with an empty HOME, three par
 signoff-23,2026-12-22,5e37888,"make signoff from a clean clone (119 min): SIGNOFF PASS for dssm, dssm_nr_trickle and dssm_a5 with every own check, releases 1.0 to 1.2 rebuilt byte for byte; dssm_lp at layout 9 SIGNOFF OPEN, its drop-in comparison (208/111) and SDC check fail",53.1,0.0,12.2 (FF),0,0,7562.3,56,44898
 signoff-24,2026-12-22,80bac9b,"make lp-signoff on layout 12: SIGNOFF OPEN (equiv, constrained and one fault on signoff/pending), 29 checks passed; drop-in comparison (159/99) and SDC check at SS setup fail",53.1,0.0,12.2 (FF),0,0,7563.8,56,44899
 ci-05,2026-12-22,5436cf1,".ci/run on a clean clone with an empty HOME, alone, three parts at a time at 5 threads: passed in 10 min 18 s",,,,,,,,
+r14-01,2026-12-22,6c72017,"release 1.4 RTL repairs and bench runs nr_pause and section_order: pass at three to five antennas and on dssm_a5, fail on release 1.1 (make r14-v1.1); nr_late expectations follow the repaired deadline",,,,,,,,
+r14-route-01,2026-12-22,77e4746,"release 1.4 layouts of dssm and dssm_a5, second of each in its predecessor's core and pins (LEF equal); release 1.1's ECO rebuilt with the register sweep; SDC check moved to the router's timer",47.6,0.0,7.5 (FF),0,0,7421.6,56,45991
+signoff-25,2026-12-22,ac2fc9d,"signoff run signoff/dssm_r14.toml --record: SIGNOFF FAIL, only rebuilt (its patterns matched the derivative's views in views/1.4)",51.8,0.0,7.1 (FF),0,0,7421.6,56,45991
+signoff-26,2026-12-22,4f765eb,"signoff run signoff/dssm_r14.toml: SIGNOFF PASS dssm_r14, 32 passed, every own check passing (65 min)",51.8,0.0,7.1 (FF),0,0,7421.6,56,45991
+signoff-27,2026-12-22,30ca2c6,"signoff run signoff/dssm_a5.toml --record on release 1.4's layout: SIGNOFF PASS dssm_a5, 30 passed, every own check passing (78 min beside ci-06)",40.9,0.0,9.8 (FF),0,0,7594.8,56,47996
+ci-06,2026-12-22,30ca2c6,".ci/run on a clean clone with an empty HOME, two parts at a time at 3 threads, beside signoff-27 at 8 threads: passed in 77 min 57 s",,,,,,,,

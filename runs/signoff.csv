@@ -27,25 +27,25 @@ dssm_a5,bench_cycles,85028
 dssm_a5,bench_dropped_antenna_symbols,0
 dssm_a5,bench_egress_hold_cycles,48
 dssm_a5,bench_held_lost_antenna_symbols,7
-dssm_a5,bench_late_frames,11
+dssm_a5,bench_late_frames,13
 dssm_a5,bench_late_lost_antenna_symbols,0
 dssm_a5,bench_latency_cycles,7222
 dssm_a5,bench_margin_lost_antenna_symbols,1
 dssm_a5,bench_nr_stall_cycles,8
-dssm_a5,cell_area_um2,7483.33
+dssm_a5,cell_area_um2,7594.78
 dssm_a5,core_area_um2,54596.3
 dssm_a5,die_area_um2,56642.1
 dssm_a5,excepted_endpoints,384
 dssm_a5,exceptions,10
-dssm_a5,hold_slack_ns,0.006377
+dssm_a5,hold_slack_ns,0.009805
 dssm_a5,latency_spread_cycles,0
 dssm_a5,max_delays_ns,0.8888
 dssm_a5,period_ns,0.8888
-dssm_a5,power_mw,55.6735
-dssm_a5,setup_slack_ns,0.017848
-dssm_a5,synth_cells,38147
-dssm_a5,timed_endpoints,44971
-dssm_a5,wire_length_um,295983
+dssm_a5,power_mw,55.6742
+dssm_a5,setup_slack_ns,0.040862
+dssm_a5,synth_cells,38126
+dssm_a5,timed_endpoints,45029
+dssm_a5,wire_length_um,290096
 dssm_lp,bench_antenna_symbol_cycles,1156
 dssm_lp,bench_breach_lost_antenna_symbols,4
 dssm_lp,bench_cycles,80957
