@@ -318,16 +318,16 @@ its inverse frame to be sure they are used.
 
 A section that comes later delays the output until the frame's NR deadline.
 From then on its REs are replaced by zeros on that antenna only, and NR_LATE
-counts one. A frame without a header uses an all-zero map, so LTE owns every RE.
-The deadline keeps room for the later frames of the symbol, so the later
-antennas are still sent with their own REs and no frame is dropped. The
-deadline assumes the next symbol at the earliest time the stream contract
-allows, so it can come long before the next symbol actually arrives, and a
-frame that waits for NR ends within a bounded time after t0 even while the LTE
-stream pauses. At three antennas, with the next symbol at full rate from
-t0 + 5,200, NR waits of I0 and I1 can still make output 2 pass its start limit,
-and it is then abandoned unsent (the interface specification, section Flow
-control).
+counts one. A frame without a header uses an all-zero map, so LTE owns every
+RE. The deadline keeps room for the later frames of the symbol, so the later
+antennas are still sent, with their own REs when these are on time, and no
+frame is dropped. The deadline assumes the next symbol at the earliest time the
+stream contract allows, so it can come long before the next symbol actually
+arrives, and a frame that waits for NR ends within a bounded time after t0 even
+while the LTE stream pauses. At three antennas, with the next symbol at full
+rate from t0 + 5,200, NR waits of I0 and I1 can still make output 2 pass its
+start limit, and it is then abandoned unsent (the interface specification,
+section Flow control).
 
 Egress
 ~~~~~~
@@ -647,12 +647,12 @@ the NR path, and replaces releases 1.1 and 1.2 in a chip.
 
 * The NR deadline measures against the earliest next start as it stood at the
   earliest counter's last change (the specification, section Earliest next
-  start). A frame that waits for NR therefore ends within a time after t0 that
-  does not depend on later LTE input. With no LTE sample or strobe after t0,
-  every frame ends by t0 + 5,199 + 1,024 x ``ANTENNAS`` + 3. At the
-  13,000-cycle spacing, REs that a frame waits for before the next strobe are
-  cut as early as with the next symbol at full rate, and at three antennas
-  output 2 is then sent (see `NR sections`_).
+  start). A pause of the LTE stream therefore cannot keep a frame waiting. With
+  no LTE sample or strobe after t0, every frame ends by
+  t0 + 5,199 + 1,024 x ``ANTENNAS`` + 3. At the 13,000-cycle spacing, REs that
+  a frame waits for before the next strobe are cut as early as with the next
+  symbol at full rate, and at three antennas output 2 is then sent (see `NR
+  sections`_).
 * A section for an antenna below that of the last section without a format
   error counts in NR_FORMAT and is discarded.
 

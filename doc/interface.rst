@@ -422,21 +422,21 @@ Flow control
 ~~~~~~~~~~~~
 
 The block takes a beat when it needs it, holding at most two section headers
-and four data beats ahead of the merge, or when it is to be discarded.
-The target is the inverse frame being fed or next to feed, given by its
-symbol's sequence number and its antenna. It is set at the symbol's t0 and
-moves on as frames complete or are dropped. ``nr_ready`` is low in core reset
-and until the configuration has arrived. After that it is low while the next
-beat is needed by a frame that is not yet being fed, or by a position that the
-frame has not yet reached, and while a message header waits with no target.
-Beats that are to be discarded are taken without waiting for a frame, at one a
-cycle apart from up to two idle cycles at each header beat and the beat after
-it. A frame past its NR deadline is the exception. The rest of the section in
-progress, beyond the beats already held, is taken only after the frame's last
-position, at full rate. A source that goes on sending that section slowly is
-therefore stalled for the rest of the frame, and the next antenna's beats
-follow only after it. With the sequence number ``tag`` of a message header and
-``want`` of the target:
+and six data beats ahead of the merge, or when it is to be discarded. The
+target is the inverse frame being fed or next to feed, given by its symbol's
+sequence number and its antenna. It is set at the symbol's t0 and moves on as
+frames complete or are dropped. ``nr_ready`` is low in core reset and until the
+configuration has arrived. After that it is low while the next beat is needed
+by a frame that is not yet being fed, or by a position that the frame has not
+yet reached, and while a message header waits with no target. Beats that are to
+be discarded are taken without waiting for a frame, at one a cycle apart from
+up to two idle cycles at each header beat and the beat after it. A frame past
+its NR deadline is the exception. The rest of the section in progress, beyond
+the beats already held, is taken only after the frame's last position, at full
+rate. A source that goes on sending that section slowly is therefore stalled
+for the rest of the frame, and the next antenna's beats follow only after it,
+so they can be late as well. With the sequence number ``tag`` of a message
+header and ``want`` of the target:
 
 * ``(tag - want) mod 140`` = 0: the header is taken and its map applies to
   all antennas of the symbol.
@@ -451,30 +451,31 @@ may cover. Once the next section header is for another antenna, or the message
 has ended, the frame's remaining NR REs are zero without waiting.
 
 An inverse frame that waits for NR past its deadline (the specification,
-section Symbol schedule) takes its remaining NR REs as zero, and NR_LATE
-counts one for the frame. If no header has been taken by then, the frame uses
-an all-zero map, so that LTE owns every RE. The deadline keeps room for the
-later frames of the symbol, so late REs cost zeros on the late antenna.
-Every later antenna still runs with its own REs, and none is dropped, however
-the late REs are spread in time. REs on time are never cut by it. At three
-antennas late REs can also cost output 2 (see below). Release 1.0
-dropped later antennas when the late REs trickled in without ever keeping the
-frame waiting for 12 cycles in a row. Without a message header every antenna
-of the symbol waits to its own deadline and counts one in NR_LATE.
+section Symbol schedule) takes its remaining NR REs as zero, and NR_LATE counts
+one for the frame. If no header has been taken by then, the frame uses an
+all-zero map, so that LTE owns every RE. The deadline keeps room for the later
+frames of the symbol, so late REs cost zeros on the late antenna. Every later
+antenna still runs, and none is dropped, however the late REs are spread in
+time, and one whose own beats are on time keeps its REs. REs on time are never
+cut by it. At three antennas late REs can also cost output 2 (see below).
+Release 1.0 dropped later antennas when the late REs trickled in without ever
+keeping the frame waiting for 12 cycles in a row. Without a message header
+every antenna of the symbol waits to its own deadline and counts one in
+NR_LATE.
 
 The deadline assumes the rest of the next symbol at one sample a cycle from its
 strobe or its last useful sample that has arrived, or from t0 + 5,200 before
-either, so REs can be cut long before the next symbol. A frame that waits for
-NR therefore ends within a time after t0 that does not depend on later LTE
-input. If no LTE sample or strobe comes after t0, every frame of the symbol
-ends by t0 + 5,199 + 1,024 x ``ANTENNAS`` + 3. At five antennas a frame that
-waits before the next strobe keeps only a few cycles of waiting beyond the NR
-restart (8 + 2a cycles for frame a), so sections with format errors, discarded
-ahead of its own, can make it late. At three antennas with the message header
-on time and antenna 0's first section late, I0 waits at its first RE (grid
-position 212) and gives up at about t0 + 3,800 (estimate), even at the
-13,000-cycle spacing. The NR source must therefore offer each antenna's
-sections by the start of its inverse frame to be sure they are used.
+either, so REs can be cut long before the next symbol. A pause of the LTE
+stream therefore cannot keep a frame waiting. If no LTE sample or strobe comes
+after t0, every frame of the symbol ends by
+t0 + 5,199 + 1,024 x ``ANTENNAS`` + 3. At five antennas a frame that waits
+before the next strobe keeps only a few cycles of waiting beyond the NR restart
+(8 + 2a cycles for frame a), so sections with format errors, discarded ahead of
+its own, can make it late. At three antennas with the message header on time
+and antenna 0's first section late, I0 waits at its first RE (grid position
+212) and gives up at about t0 + 3,800 (estimate), even at the 13,000-cycle
+spacing. The NR source must therefore offer each antenna's sections by the
+start of its inverse frame to be sure they are used.
 
 Sections are on time when the source offers the frame's beats back to back
 from the start of its inverse frame, with ``nr_valid`` high, and offers the next

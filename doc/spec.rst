@@ -170,7 +170,7 @@ which is word ``j`` of the grid's half. Bin ``k`` has the frequency ``k`` for
 ``f = j - 512`` (-512 to 511), and a rising read of the grid is in ascending
 frequency. The inverse reads the grid at ``j`` = 0 to 1023 in order, because NR
 sections arrive in ascending frequency and NR ingest holds at most two section
-headers and four data beats ahead of the merge (the review table, DR1).
+headers and six data beats ahead of the merge (the review table, DR1).
 
 The inverse input at position ``j`` is therefore ``X[(j + 512) mod 1024]``. Its
 output at time index ``n`` is
@@ -848,12 +848,11 @@ since it started, when
 
 ``now + remaining + B_r + K + s + 8 + (A - 1 - a) (1024 + B + G) + D_a >= E_d``
 
-with ``D_a`` = ``D`` for frames 0 and 1 and 0 for the later ones. From then
-on the remaining NR REs of the frame are taken as 0, and NR_LATE counts one for
-the frame. The frame therefore always ends before the next forward frames,
-and within a time after t0 that does not depend on later LTE input. Without an
-LTE sample after t0 every frame of the symbol ends by t0 + 5,199 + 1024 ``A``
-+ ``s``.
+with ``D_a`` = ``D`` for frames 0 and 1 and 0 for the later ones. From then on
+the remaining NR REs of the frame are taken as 0, and NR_LATE counts one for
+the frame. The frame therefore always ends before the next forward frames, and
+a pause of the LTE stream cannot hold it. Without an LTE sample after t0 every
+frame of the symbol ends by t0 + 5,199 + 1024 ``A`` + ``s``.
 
 The deadline takes ``E_d`` and the start rule ``E``. Because ``E_d`` is at
 most ``E``, the room that the deadline keeps for the later frames is room under
@@ -868,9 +867,9 @@ NR restart, which sections discarded ahead of the frame's own can use up.
 
 The second form keeps room for every later frame of the symbol (the review
 table, DR28 and DR34). Late REs therefore cost zeros on their own antenna, and
-the later antennas still start and run with their own REs, however the late REs
-are spread in time. At three antennas output 2 can still be lost (see below).
-The second form rests on two counts.
+the later antennas still start and run, with their own REs when these are on
+time, however the late REs are spread in time. At three antennas output 2 can
+still be lost (see below). The second form rests on two counts.
 
 * A frame whose REs are on time (the interface specification, section Flow
   control) waits only for the NR restart, 6 cycles, or not at all (I0, and I2
@@ -1040,19 +1039,19 @@ restarts cost I1's reads 4 cycles and those of I2 and I3 6 each.
      - ``E - M_a - (1024 + K + s + 8) - (A - 1 - a)(1024 + G)``
 
 A delay of I4 by ``X`` cycles leaves I4 its own REs up to ``X`` = 23. From 24
-its first form cuts it at its first RE and all its NR REs are zero, and from
-37 the start rule drops it. Waits for REs beyond the NR restarts never delay
-I4 that far, because the second form cuts the waiting frame first. Frame
-``a`` is cut in the first cycle in which the waits of I0 to I\ :sub:`a` beyond
-their NR restarts exceed 8 + 2 ``a`` cycles in all, once it has waited 8 cycles
-in all. The room grows by ``G`` - 6 = 2 at each boundary with REs on time. I0
-to I3 can therefore wait 14 cycles in all beyond their NR restarts, of which
-at most 8 + 2 ``a`` up to the end of frame ``a``. After 14 cycles of waits I4
-starts 22 cycles inside the start rule with a first-form slack of 10. One
-cycle more cuts the waiting frame, whose later REs are zero, and leaves I4 21
-and 9. With I4's REs on
-time, NR waits under the stream contract never cut or drop I4, and late REs
-cost zeros on the late antenna alone.
+its first form cuts it at its first RE and all its NR REs are zero, and from 37
+the start rule drops it. Waits for REs beyond the NR restarts never delay I4
+that far, because the second form cuts the waiting frame first. Frame ``a`` is
+cut in the first cycle in which the waits of I0 to I\ :sub:`a` beyond their NR
+restarts exceed 8 + 2 ``a`` cycles in all, once it has waited 8 cycles in all.
+The room grows by ``G`` - 6 = 2 at each boundary with REs on time. I0 to I3 can
+therefore wait 14 cycles in all beyond their NR restarts, of which at most
+8 + 2 ``a`` up to the end of frame ``a``. After 14 cycles of waits I4 starts 22
+cycles inside the start rule with a first-form slack of 10. One cycle more cuts
+the waiting frame, whose later REs are zero, and leaves I4 21 and 9. With I4's
+REs on time, NR waits under the stream contract never cut or drop I4, and late
+REs cost zeros on the late antenna, and on the next one only when the late
+section is still arriving after its frame's last position.
 
 .. list-table::
    :header-rows: 1

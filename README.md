@@ -111,7 +111,6 @@ Open items.
 - `make signoff` from a clean clone (signoff-23) ends with status 2 on release 1.3's own checks, and ran release 1.3 at layout 9; layout 12 went through the whole sign-off in the working copy (signoff-24, SIGNOFF OPEN). `make signoff` with release 1.4 in it has not been run from a clean clone, and `--release` was not run on release 1.4.
 - Release 1.3 keeps release 1.1's function, so it still has the two faults that release 1.4 repairs. Its SDC check and register comparison were changed with release 1.4 (router's timer, sweep of every compare point) and were not run on it again.
 - The interface specification gives no outcome for a section of a frame's own antenna that follows a section header with a format error for a higher antenna, and no bench run sends one.
-- The interface specification's figure of four data beats held ahead of the merge counts the parser's beat queue only; the stream's output queue can hold the REs of up to two more beats.
 - Macro timing, macro power and IR drop are estimates, because the fakeram Liberty is typical-only.
 - The macros are black boxes in DRC and LVS, and ASAP7 has no antenna rules.
 - Hold at FF is +7.1 ps in `dssm` (signoff-26) and +9.8 ps in `dssm_a5` (signoff-27).
