@@ -49,10 +49,10 @@ static IR 1.04% on VDD, 45,991 placed cells. ``dssm_a5``
 VSS, 47,996 placed cells, latency 7,222 cycles.
 
 The SDC check of the project now compares the hand-off SDC with the flow's
-report in the router's timer and reads it in OpenSTA only for warnings,
-because the two timers differ on some arcs of complex cells (integration
-notes, section Constraints). The ECO of release 1.1 and release 1.3's register
-comparison now take eqcheck's register list from one sweep of every compare
+report in the router's timer and reads it in OpenSTA only for warnings, because
+the two timers differ on some arcs of complex cells (integration notes, section
+Constraints). The ECO of release 1.1 and release 1.3's register comparison now
+take the equivalence checker's register list from one sweep of every compare
 point (``tools/README.rst``), which rebuilt release 1.1's text views equal to
 ``views/1.1/``.
 

@@ -27,10 +27,11 @@ Layout                            func SS setup func FF hold  shift SS      util
 The second layouts are the release. The sign-off's timing check on them gave setup +51.8 ps and
 hold +7.1 ps for ``dssm`` (run signoff-26) and setup +40.9 ps and hold +9.8 ps for ``dssm_a5`` (run signoff-27).
 
-Release 1.1's ECO stopped at its register list on this machine: eqcheck's default search flagged
-its seven differences as truncated. One sweep of every compare point (``search: points``) names
-the same seven registers and leaves no point undecided; the ECO then added 204 cells and swept
-49, as in run eco-02, and release 1.1's six text views came out equal to ``views/1.1/``.
+Release 1.1's ECO stopped at its register list on this machine: the equivalence checker's default
+search flagged its seven differences as truncated. One sweep of every compare point
+(``tools/README.rst``) names the same seven registers and leaves no point undecided; the ECO then
+added 204 cells and swept 49, as in run eco-02, and release 1.1's six text views came out equal to
+``views/1.1/``.
 
 The project's SDC check failed on the derivative's second layout at func SS setup, 34.07 ps in
 OpenSTA against the flow's 28.5 ps. The flow's worst path (``u_twiddle3.rows_re3_q[0][20]`` to

@@ -95,7 +95,7 @@ whose RTL and bench are the same in both.
 | Runs nr_trickle, nr_pause and section_order | pass at three, four and five antennas; nr_pause and section_order fail on release 1.1 (`make r14-v1.1`, r14-01) | pass (signoff-27, beside the twelve runs) | nr_trickle passes at four antennas (signoff-20); the other two are not run, since release 1.3 has release 1.1's function |
 | Coverage | 99.2% of lines, 98.6% of branches | 99.2%, 98.8% | 99.2%, 98.7% (signoff-20) |
 | Mutants | 30 of 30, 18 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 (signoff-20) |
-| Equivalence, final netlist against the resynthesized RTL, and against the RTL | proved, 120 of 10,686 register next states by random cycles | proved, 120 of 10,857 register next states by random cycles | against the RTL proved, 144 of 32,747 points by random cycles; against synthesis 24 spare flip-flops undecided (open, `tool:`), proved by eqcheck (`make lp-make-final-equivalence`) |
+| Equivalence, final netlist against the resynthesized RTL, and against the RTL | proved, 120 of 10,686 register next states by random cycles | proved, 120 of 10,857 register next states by random cycles | against the RTL proved, 144 of 32,747 points by random cycles; against synthesis 24 spare flip-flops undecided (open, `tool:`), proved by the equivalence checker (`make lp-make-final-equivalence`) |
 | Clock-domain crossings | 10 of 10 listed and of their scheme | the same | 10 of 10 |
 | Scan shift through all 8 chains | pass (10,535 flops) | pass (10,705 flops) | pass (10,643 flops, 64 spares among them) |
 | Four-state reset: no control output unknown | pass | pass | pass |
