@@ -1997,16 +1997,16 @@ Five-antenna derivative
 -----------------------
 
 The level ``dssm_a5`` is the block at ``ANTENNAS`` = 5 with the function of
-release 1.1 (the NR deadline change), hardened flat in an outline of its own.
-Its netlist and hand-off views name the cell ``dssm_a5``, so that one chip
-library holds both blocks. The sources are a copy of the RTL with the NR
-deadline patch applied, the top renamed ``dssm_a5``, 5 made the default of
-``ANTENNAS``, and the egress change of `Later start after a drop`_, which acts
-at five antennas only. The testbench is the patched one at five antennas. Ports,
-clocks, modes, periods, uncertainties and port budgets are those of ``dssm``,
-and ``eg_antenna`` uses all three bits. The levels ``dssm`` (releases 1.0 and
-1.1) build from their own sources and settings, which the derivative leaves
-as they are.
+release 1.4 (release 1.1's NR deadline change and release 1.4's two repairs),
+hardened flat in an outline of its own. Its netlist and hand-off views name the
+cell ``dssm_a5``, so that one chip library holds both blocks. The sources are a
+copy of the RTL with the patches of releases 1.1 and 1.4 applied, the top
+renamed ``dssm_a5``, 5 made the default of ``ANTENNAS``, and the egress change
+of `Later start after a drop`_, which acts at five antennas only. The testbench
+is the patched one at five antennas. Ports, clocks, modes, periods,
+uncertainties and port budgets are those of ``dssm``, and ``eg_antenna`` uses
+all three bits. The releases of ``dssm`` build from their own sources and
+settings, which the derivative leaves as they are.
 
 Size and macros
 ~~~~~~~~~~~~~~~
@@ -2040,8 +2040,8 @@ planned 51,000 placed cells are the requirements' estimate at four antennas
 with that step. The counts of synthesis and of the final layout are reported
 against it (the review table, DR43).
 
-Outline
-~~~~~~~
+Five-antenna outline
+~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script sizes the outline exactly as at four antennas (see
 `Outline`_), from the five-antenna netlist at 53% starting utilization and a
