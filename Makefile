@@ -138,12 +138,19 @@ views-commit: views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 .SECONDARY: $(VIEWS_DIR)/model/$(TOP)_SS.lib $(VIEWS_DIR)/model/$(TOP)_FF.lib
-$(VIEWS_DIR)/model/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl
+# The views' inputs by content: the final DEF and the scripts that write the views. A checkout
+# newer than the build, or a copy of the project without the layout databases, then builds no
+# view again while these are unchanged.
+$(VIEWS_DIR)/views.sum: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl scripts/port_timing.tcl \
+		scripts/model_calibrate.tcl scripts/handoff_sdc.tcl FORCE
+	$(call digest,views)
+
+$(VIEWS_DIR)/model/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/views.sum
 	@mkdir -p $(VIEWS_DIR)/model
 	FLOW_STEP=$* FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_OUT=$(VIEWS_DIR)/$(TOP)_$* MODEL_OUT=$(VIEWS_DIR)/model/$(TOP)_$*.lib \
 		$(PNR) flow/views.tcl > $(VIEWS_DIR)/$(TOP)_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/$(TOP)_$*.log; exit 1; }
 	$(call drop_stamp,$(VIEWS_DIR)/model/$(TOP)_$*.lib)
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sum
 	$(call layout_stage,views.tcl,lef,6_final)
 	$(call drop_stamp,$@)
 
@@ -154,8 +161,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/6_final.def flow/views.tcl flow/settings.tc
 port_timing = mkdir -p $(VIEW_CHECK_DIR) && VIEWS_DIR=$(VIEWS_DIR) CORNER=$(1) $(2) PORT_TIMING=$(VIEW_CHECK_DIR)/$(3) $(STA) scripts/port_timing.tcl \
 	> $(VIEW_CHECK_DIR)/$(basename $(3)).log 2>&1 || { tail -20 $(VIEW_CHECK_DIR)/$(basename $(3)).log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/model/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc \
-		scripts/port_timing.tcl scripts/model_calibrate.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/model/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(call port_timing,$*,,ports_flat_$*.txt)
 	$(call port_timing,$*,MODEL=$<,ports_written_$*.txt)
@@ -166,13 +172,13 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/model/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/6_final.def
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/views.sum
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_final.v $@
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/6_final.def scripts/handoff_sdc.tcl
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/views.sum
 	@mkdir -p $(@D)
 	tclsh scripts/handoff_sdc.tcl $(FLOW_DIR)/6_final.$*.sdc $@
-$(VIEWS_DIR)/$(TOP).scandef: $(FLOW_DIR)/6_final.def
+$(VIEWS_DIR)/$(TOP).scandef: $(VIEWS_DIR)/views.sum
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory scandef
 	cp $(SCAN_DIR)/$(TOP).scandef $@
