@@ -74,3 +74,4 @@ signoff-25,2026-12-22,ac2fc9d,"signoff run signoff/dssm_r14.toml --record: SIGNO
 signoff-26,2026-12-22,4f765eb,"signoff run signoff/dssm_r14.toml: SIGNOFF PASS dssm_r14, 32 passed, every own check passing (65 min)",51.8,0.0,7.1 (FF),0,0,7421.6,56,45991
 signoff-27,2026-12-22,30ca2c6,"signoff run signoff/dssm_a5.toml --record on release 1.4's layout: SIGNOFF PASS dssm_a5, 30 passed, every own check passing (78 min beside ci-06)",40.9,0.0,9.8 (FF),0,0,7594.8,56,47996
 ci-06,2026-12-22,30ca2c6,".ci/run on a clean clone with an empty HOME, two parts at a time at 3 threads, beside signoff-27 at 8 threads: passed in 77 min 57 s",,,,,,,,
+lp-retry-01,2026-12-23,21b0f89,"release 1.3 rebuilt (views equal to views/1.3); --only equiv,constrained: both tool rows still fail with sign-off command 1.6d; SDC check passes; --only faults: 7 of 7 faults caught, stale pending row removed; register comparison passes",,,,,,,,
