@@ -4,11 +4,11 @@ Linnet-DSSM release notes
 Linnet-DSSM is hardened flat on ASAP7 at 1,125 MHz in two levels, ``dssm`` at
 four antennas and the derivative ``dssm_a5`` at five. A release is one layout
 of a level with its own sign-off configuration in ``signoff/`` and its own
-hand-off views. It is signed off only when the sign-off command reports
-SIGNOFF PASS under that configuration. Releases 1.0, 1.1 and 1.2 are signed
-off, release 1.4 replaces 1.1 and 1.2, and release 1.3 is laid out but not
-signed off. Every figure below names the run that made it, and the run records
-in ``runs/`` hold the reports.
+hand-off views. It is signed off only when the sign-off command reports SIGNOFF
+PASS under that configuration. Releases 1.0, 1.1, 1.2 and 1.4 are signed off,
+release 1.4 replaces 1.1 and 1.2, and release 1.3 is laid out but not signed
+off. Every figure below names the run that made it, and the run records in
+``runs/`` hold the reports.
 
 Release 1.4 (dssm_r14 and dssm_a5)
 ----------------------------------
@@ -47,6 +47,8 @@ static IR 1.04% on VDD, 45,991 placed cells. ``dssm_a5``
 (``signoff/dssm_a5.toml``) gives SIGNOFF PASS in run signoff-27: setup
 +40.9 ps at SS, hold +9.8 ps at FF, 55.67 mW (estimate), static IR 0.80% on
 VSS, 47,996 placed cells, latency 7,222 cycles.
+With ``--release`` both levels passed every bar on the same layouts, with the
+figures of those runs (run release-1.4).
 
 The SDC check of the project now compares the hand-off SDC with the flow's
 report in the router's timer and reads it in OpenSTA only for warnings, because
@@ -320,22 +322,23 @@ The items below are open, or not measured by anything in the project.
 
 Release 1.3
    Release 1.3 (``dssm_lp``) is not signed off. Its port arcs miss the drop-in
-   rule (159 arcs at SS and 99 at FF over 5 ps, run lp-route-02; 263 and 191
-   on the layout of run lp-route-01), and
-   ``signoff/pending`` lists three of its sign-off items: equiv and
-   constrained on the spare flip-flops, with a 'tool:' reason, and the fault of
-   the SDC check, which fails on release 1.3 at SS setup (runs signoff-20 and
-   signoff-24).
+   rule (159 arcs at SS and 99 at FF over 5 ps, run lp-route-02; 263 and 191 on
+   the layout of run lp-route-01), and ``signoff/pending`` lists two of its
+   sign-off items: equiv and constrained on the spare flip-flops, with a
+   'tool:' reason (runs signoff-20 and signoff-24, and again with sign-off
+   command 1.6d in run lp-retry-01). The SDC check, which failed on release 1.3
+   at SS setup in its earlier form, passes since it compares in the router's
+   timer, and the faults check caught every planted fault (run lp-retry-01).
    When the early start of an inverse frame falls in the cycle of the last pop
    of the frame before, which a stream outside the contracts can cause, the
-   sequencer starts that frame twice and the block stops; releases 1.1 and
-   1.3 share the logic (the review table, DR73). The two
-   control mutants that survive at release 1.1 survive on its RTL as well
-   (run lp-rtl-01). ``make signoff`` from a clean clone of commit 5e37888
-   (run signoff-23) passed releases 1.0 to 1.2 and ended with status 2 on
-   release 1.3's own checks, with release 1.3 at layout 9 of run lp-route-02;
-   layout 12 went through the whole sign-off in the working copy (run
-   signoff-24, SIGNOFF OPEN). ``--release`` was not run.
+   sequencer starts that frame twice and the block stops; releases 1.1 and 1.3
+   share the logic (the review table, DR73). The two control mutants that
+   survive at release 1.1 survive on its RTL as well (run lp-rtl-01).
+   ``make signoff`` from a clean clone of commit 5e37888 (run signoff-23) passed
+   releases 1.0 to 1.2 and ended with status 2 on release 1.3's own checks,
+   with release 1.3 at layout 9 of run lp-route-02; layout 12 went through the
+   whole sign-off in the working copy (run signoff-24, SIGNOFF OPEN).
+   ``--release`` was not run.
 
 Macro models
    Every figure that rests on the fakeram Liberty (macro timing, macro power,

@@ -75,3 +75,7 @@ signoff-26,2026-12-22,4f765eb,"signoff run signoff/dssm_r14.toml: SIGNOFF PASS d
 signoff-27,2026-12-22,30ca2c6,"signoff run signoff/dssm_a5.toml --record on release 1.4's layout: SIGNOFF PASS dssm_a5, 30 passed, every own check passing (78 min beside ci-06)",40.9,0.0,9.8 (FF),0,0,7594.8,56,47996
 ci-06,2026-12-22,30ca2c6,".ci/run on a clean clone with an empty HOME, two parts at a time at 3 threads, beside signoff-27 at 8 threads: passed in 77 min 57 s",,,,,,,,
 lp-retry-01,2026-12-23,21b0f89,"release 1.3 rebuilt (views equal to views/1.3); --only equiv,constrained: both tool rows still fail with sign-off command 1.6d; SDC check passes; --only faults: 7 of 7 faults caught, stale pending row removed; register comparison passes",,,,,,,,
+release-1.4 (first),2026-12-23,edd3d96,"signoff run signoff/dssm_r14.toml --release on the build of signoff-26: SIGNOFF FAIL, only faults (two clean runs rebuilt the abstract in copies without the databases; fixed in a187b85)",51.8,0.0,7.1 (FF),0,0,7421.6,56,45991
+release-1.4,2026-12-23,aa1a073,"signoff run signoff/dssm_r14.toml --release on the build of signoff-26: SIGNOFF PASS dssm_r14, 32 passed (56 min)",51.8,0.0,7.1 (FF),0,0,7421.6,56,45991
+release-1.4 (dssm_a5),2026-12-23,6c5e0ca,"signoff run signoff/dssm_a5.toml --release on the build of signoff-27: SIGNOFF PASS dssm_a5, 31 passed (71 min beside ci-07)",40.9,0.0,9.8 (FF),0,0,7594.8,56,47996
+ci-07,2026-12-23,6c5e0ca,".ci/run on a clean clone with an empty HOME, two parts at a time at 3 threads, beside the release runs at 8 threads: passed in 73 min 0 s",,,,,,,,

@@ -34,9 +34,9 @@ built and signed off is in the [release notes](doc/release_notes.rst).
 
 | Release | Level | Configuration | Built from | Views | Signing runs | Layout built at |
 | --- | --- | --- | --- | --- | --- | --- |
-| 1.4 | `dssm` | `signoff/dssm_r14.toml` | `rtl/` with `eco/rtl.patch` and `r14/`, in release 1.1's core and pins (`make r14-layout`) | `views/1.4/dssm.*` | signoff-26 at 4f765eb (signoff-25 failed only on a pattern of the configuration) | 6c72017 |
-| 1.4 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch`, `r14/` and `a5/` at five antennas, in release 1.2's core and pins (`make a5-layout`) | `views/1.4/dssm_a5.*` | signoff-27 at 30ca2c6 | 77e4746 |
-| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (d632fab) | signoff-24 at 80bac9b: SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`; earlier layouts in signoff-20, -21 and -23 | 649bb83 (lp-route-02, layout 12) |
+| 1.4 | `dssm` | `signoff/dssm_r14.toml` | `rtl/` with `eco/rtl.patch` and `r14/`, in release 1.1's core and pins (`make r14-layout`) | `views/1.4/dssm.*` | signoff-26 at 4f765eb (signoff-25 failed only on a pattern of the configuration), release-1.4 at aa1a073 | 6c72017 |
+| 1.4 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch`, `r14/` and `a5/` at five antennas, in release 1.2's core and pins (`make a5-layout`) | `views/1.4/dssm_a5.*` | signoff-27 at 30ca2c6, release-1.4 at 6c5e0ca | 77e4746 |
+| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (d632fab) | signoff-24 at 80bac9b: SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`; earlier layouts in signoff-20, -21 and -23; lp-retry-01: the fault passes and its row is removed, equiv and constrained still fail | 649bb83 (lp-route-02, layout 12) |
 | 1.2, replaced by 1.4 | `dssm_a5` | `signoff/dssm_a5.toml` at f4b4eeb | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas (`make a5-layout` at f4b4eeb) | `views/dssm_a5/` | signoff-17 at c5fde99, release-1.2 at eada0a6, again signoff-19 and signoff-23 | 9b7222d |
 | 1.1, replaced by 1.4 | `dssm` | `signoff/dssm_nr_trickle.toml` | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `views/1.1/` | signoff-14 at 02d3dab, release-1.1 at b3d17f6, again signoff-16, -19 and -23 | 4d92ec0 (eco-02) |
 | 1.0 | `dssm` | `signoff/dssm.toml` | `rtl/` and the flow scripts (`make final`) | `views/` | signoff-13 and release-1.0 at ab236f9, again signoff-16, -19 and -23 | ab236f9 |
@@ -46,8 +46,8 @@ minutes at 8 threads), gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2 with ever
 passing, rebuilt byte for byte, and SIGNOFF OPEN for release 1.3 at its layout of that commit
 (layout 9). On this machine the flow of commit a8f0266 rebuilt release 1.1's text views equal to
 `views/1.1/`. `make signoff` with release 1.4 in it was not run from a clean clone; its levels
-were signed off in the working copy (runs signoff-26 and signoff-27). `signoff/pending` holds three
-rows of release 1.3 and one of its early run.
+were signed off in the working copy (runs signoff-26 and signoff-27) and passed the release bars
+(run release-1.4). `signoff/pending` holds two rows of release 1.3 and one of its early run.
 
 ## Targets and results
 
@@ -99,7 +99,7 @@ whose RTL and bench are the same in both.
 | Clock-domain crossings | 10 of 10 listed and of their scheme | the same | 10 of 10 |
 | Scan shift through all 8 chains | pass (10,535 flops) | pass (10,705 flops) | pass (10,643 flops, 64 spares among them) |
 | Four-state reset: no control output unknown | pass | pass | pass |
-| Hand-off views: SDC alone, models against the flat netlist, LEF against the DEF | pass (`make r14-views`, `make r14-make-sdc-check`) | pass (`make a5-views`, `make a5-make-sdc-check`) | models and LEF pass; SDC alone 6 ps above the flow's report at SS setup in the SDC check's earlier version (open, signoff-24) |
+| Hand-off views: SDC alone, models against the flat netlist, LEF against the DEF | pass (`make r14-views`, `make r14-make-sdc-check`) | pass (`make a5-views`, `make a5-make-sdc-check`) | models and LEF pass (signoff-24); SDC check passes (lp-retry-01) |
 | Model SQNR, forward at -20 dBFS | 63.8 dB (`make model-check`) | the same model | the same model |
 
 ## Open items
@@ -107,9 +107,9 @@ whose RTL and bench are the same in both.
 Each item is described with its reasons in the [release notes](doc/release_notes.rst), section
 Open items.
 
-- Release 1.3 (`dssm_lp`) is not signed off: 159 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), the SDC check fails at SS setup, and equiv, constrained and one fault are open in `signoff/pending` (SIGNOFF OPEN, signoff-24), two of them with a 'tool:' reason and a check of the project standing in. `--release` was not run.
-- `make signoff` from a clean clone (signoff-23) ends with status 2 on release 1.3's own checks, and ran release 1.3 at layout 9; layout 12 went through the whole sign-off in the working copy (signoff-24, SIGNOFF OPEN). `make signoff` with release 1.4 in it has not been run from a clean clone, and `--release` was not run on release 1.4.
-- Release 1.3 keeps release 1.1's function, so it still has the two faults that release 1.4 repairs. Its SDC check and register comparison were changed with release 1.4 (router's timer, sweep of every compare point) and were not run on it again.
+- Release 1.3 (`dssm_lp`) is not signed off: 159 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), and equiv and constrained are open in `signoff/pending` with a 'tool:' reason and a check of the project standing in (SIGNOFF OPEN, signoff-24; tried again with sign-off command 1.6d in lp-retry-01). Its SDC check and faults pass again since the SDC check compares in the router's timer (lp-retry-01); its whole sign-off was not run again, and `--release` was not run.
+- `make signoff` from a clean clone (signoff-23) ends with status 2 on release 1.3's own checks, and ran release 1.3 at layout 9; layout 12 went through the whole sign-off in the working copy (signoff-24, SIGNOFF OPEN). `make signoff` with release 1.4 in it has not been run from a clean clone; both levels of release 1.4 passed the release bars in the working copy (run release-1.4).
+- Release 1.3 keeps release 1.1's function, so it still has the two faults that release 1.4 repairs.
 - The interface specification gives no outcome for a section of a frame's own antenna that follows a section header with a format error for a higher antenna, and no bench run sends one.
 - Macro timing, macro power and IR drop are estimates, because the fakeram Liberty is typical-only.
 - The macros are black boxes in DRC and LVS, and ASAP7 has no antenna rules.
@@ -150,7 +150,7 @@ with mutants and coverage, the flow through global placement with the spares sti
 checks, equivalence and early sign-off, the count of delay-line advances and the owner-flag
 lookups. `make signoff` rebuilds and signs off release 1.0, release 1.1, release 1.4 of both
 levels (`make r14-signoff`, `make a5-signoff`) and release 1.3 (`make lp-signoff`) from a clean
-checkout. CI with release 1.4's checks: run ci-06, a clean clone of commit 30ca2c6 with an empty HOME, passed in 77 min 57 s at two parts of three threads beside the derivative's whole sign-off at 8, so its time is not that of CI alone.
+checkout. CI with release 1.4's checks: run ci-06, a clean clone of commit 30ca2c6 with an empty HOME, passed in 77 min 57 s at two parts of three threads beside the derivative's whole sign-off at 8, and run ci-07, a clean clone of commit 6c5e0ca, passed in 73 min 0 s the same way beside the release runs at 8 threads, so neither time is that of CI alone.
 
 | Target | What it does |
 | --- | --- |
