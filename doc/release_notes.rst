@@ -355,11 +355,10 @@ Physical checks
    sign-off command's sample.
 
 Timing margins
-   Hold at FF is +6.9 ps in ``dssm`` at a grid memory's data input (run
-   signoff-14) and +6.4 ps in ``dssm_a5`` inside the delay lines (run
-   signoff-17). Setup at SS is +17.8 ps in ``dssm_a5``, against +37.7 ps in
-   ``dssm``, because the egress change moved the synthesis of the transform
-   (run signoff-17).
+   In release 1.4 hold at FF is +7.1 ps in ``dssm`` (run signoff-26) and
+   +9.8 ps in ``dssm_a5`` (run signoff-27), and setup at SS +51.8 ps and
+   +40.9 ps. Releases 1.1 and 1.2 had +6.9 ps and +6.4 ps of hold (runs
+   signoff-14 and signoff-17).
 
 Egress holds
    Egress holds have limits (the interface specification, section Holding
