@@ -79,3 +79,4 @@ release-1.4 (first),2026-12-23,edd3d96,"signoff run signoff/dssm_r14.toml --rele
 release-1.4,2026-12-23,aa1a073,"signoff run signoff/dssm_r14.toml --release on the build of signoff-26: SIGNOFF PASS dssm_r14, 32 passed (56 min)",51.8,0.0,7.1 (FF),0,0,7421.6,56,45991
 release-1.4 (dssm_a5),2026-12-23,6c5e0ca,"signoff run signoff/dssm_a5.toml --release on the build of signoff-27: SIGNOFF PASS dssm_a5, 31 passed (71 min beside ci-07)",40.9,0.0,9.8 (FF),0,0,7594.8,56,47996
 ci-07,2026-12-23,6c5e0ca,".ci/run on a clean clone with an empty HOME, two parts at a time at 3 threads, beside the release runs at 8 threads: passed in 73 min 0 s",,,,,,,,
+signoff-28,2026-12-23,db2d6d3,"signoff run signoff/dssm_lp.toml (release 1.3, layout 12 rebuilt): SIGNOFF FAIL, faults (views built before the digest rule; rerun --only faults at 2b86b6a after make lp-views: 7 of 7 pass), equiv and constrained open under their tool rows, 29 passed (59 min)",53.1,0.0,12.2 (FF),0,0,7563.8,56,44899

@@ -36,7 +36,7 @@ built and signed off is in the [release notes](doc/release_notes.rst).
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.4 | `dssm` | `signoff/dssm_r14.toml` | `rtl/` with `eco/rtl.patch` and `r14/`, in release 1.1's core and pins (`make r14-layout`) | `views/1.4/dssm.*` | signoff-26 at 4f765eb (signoff-25 failed only on a pattern of the configuration), release-1.4 at aa1a073 | 6c72017 |
 | 1.4 | `dssm_a5` | `signoff/dssm_a5.toml` | `rtl/` with `eco/rtl.patch`, `r14/` and `a5/` at five antennas, in release 1.2's core and pins (`make a5-layout`) | `views/1.4/dssm_a5.*` | signoff-27 at 30ca2c6, release-1.4 at 6c5e0ca | 77e4746 |
-| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (d632fab) | signoff-24 at 80bac9b: SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`; earlier layouts in signoff-20, -21 and -23; lp-retry-01: the fault passes and its row is removed, equiv and constrained still fail | 649bb83 (lp-route-02, layout 12) |
+| 1.3, not signed off | `dssm` | `signoff/dssm_lp.toml` | `rtl/` with the patches of `eco/` and `lp/`, in release 1.1's outline and pins (`make lp-views`) | `views/1.3/` (d632fab) | signoff-24 at 80bac9b: SIGNOFF OPEN, equiv, constrained and one fault on `signoff/pending`; earlier layouts in signoff-20, -21 and -23; lp-retry-01: the fault passes and its row is removed, equiv and constrained still fail; signoff-28 at db2d6d3: SIGNOFF FAIL on faults run before the views' digest existed, which passed on their own afterwards | 649bb83 (lp-route-02, layout 12) |
 | 1.2, replaced by 1.4 | `dssm_a5` | `signoff/dssm_a5.toml` at f4b4eeb | `rtl/` with `eco/rtl.patch` and `a5/` at five antennas (`make a5-layout` at f4b4eeb) | `views/dssm_a5/` | signoff-17 at c5fde99, release-1.2 at eada0a6, again signoff-19 and signoff-23 | 9b7222d |
 | 1.1, replaced by 1.4 | `dssm` | `signoff/dssm_nr_trickle.toml` | release 1.0's routed layout with the ECO of `eco/` (`make eco-final`) | `views/1.1/` | signoff-14 at 02d3dab, release-1.1 at b3d17f6, again signoff-16, -19 and -23 | 4d92ec0 (eco-02) |
 | 1.0 | `dssm` | `signoff/dssm.toml` | `rtl/` and the flow scripts (`make final`) | `views/` | signoff-13 and release-1.0 at ab236f9, again signoff-16, -19 and -23 | ab236f9 |
@@ -107,7 +107,7 @@ whose RTL and bench are the same in both.
 Each item is described with its reasons in the [release notes](doc/release_notes.rst), section
 Open items.
 
-- Release 1.3 (`dssm_lp`) is not signed off: 159 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), and equiv and constrained are open in `signoff/pending` with a 'tool:' reason and a check of the project standing in (SIGNOFF OPEN, signoff-24; tried again with sign-off command 1.6d in lp-retry-01). Its SDC check and faults pass again since the SDC check compares in the router's timer (lp-retry-01); its whole sign-off was not run again, and `--release` was not run.
+- Release 1.3 (`dssm_lp`) is not signed off: 159 port arcs at SS and 99 at FF miss the drop-in rule (lp-route-02), and equiv and constrained are open in `signoff/pending` with a 'tool:' reason and a check of the project standing in (SIGNOFF OPEN, signoff-24; tried again with sign-off command 1.6d in lp-retry-01). Its SDC check and faults pass again since the SDC check compares in the router's timer (lp-retry-01); its whole sign-off (signoff-28) failed only on two faults whose clean runs met views built before the views' digest rule, and the faults check passed on its own after `make lp-views`; `--release` was not run.
 - `make signoff` from a clean clone (signoff-23) ends with status 2 on release 1.3's own checks, and ran release 1.3 at layout 9; layout 12 went through the whole sign-off in the working copy (signoff-24, SIGNOFF OPEN). `make signoff` with release 1.4 in it has not been run from a clean clone; both levels of release 1.4 passed the release bars in the working copy (run release-1.4).
 - Release 1.3 keeps release 1.1's function, so it still has the two faults that release 1.4 repairs.
 - The interface specification gives no outcome for a section of a frame's own antenna that follows a section header with a format error for a higher antenna, and no bench run sends one.
